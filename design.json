@@ -55,6 +55,7 @@
     "top": "carnac_rtr_tb",
     "files": [
       "tb/carnac_ref_pkg.sv",
+      "tb/carnac_bench_pkg.sv",
       "tb/carnac_rtr_tb.sv"
     ],
     "inc": [],

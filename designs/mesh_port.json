@@ -59,6 +59,7 @@
       "rtl/reg_core.sv",
       "rtl/carnac_rtr.sv",
       "tb/carnac_ref_pkg.sv",
+      "tb/carnac_bench_pkg.sv",
       "tb/carnac_rtr_tb.sv"
     ],
     "inc": [],

@@ -52,6 +52,14 @@ package carnac_ref_pkg;
     return n;
   endfunction
 
+  function automatic logic [63:0][6:0] build_positions();
+    logic [63:0][6:0] positions;
+    for (int j = 0; j < 64; j++) positions[j] = 7'(data_position(j));
+    return positions;
+  endfunction
+
+  localparam logic [63:0][6:0] DATA_POSITIONS = build_positions();
+
   function automatic logic [6:0][63:0] build_check_masks();
     logic [6:0][63:0] masks = '0;
     for (int j = 0; j < 64; j++) begin
@@ -65,49 +73,6 @@ package carnac_ref_pkg;
 
   localparam logic [6:0][63:0] CHECK_MASKS = build_check_masks();
 
-  function automatic logic [7:0] check_bits(logic [63:0] data);
-    logic [7:0] check;
-    for (int k = 0; k < 7; k++) check[k] = ^(data & CHECK_MASKS[k]);
-    check[7] = (^data) ^ (^check[6:0]);
-    return check;
-  endfunction
-
-  function automatic logic [71:0] encode_word(logic [63:0] data, bit marked);
-    return {check_bits(data) ^ (marked ? POISON_SYNDROME : 8'h00), data};
-  endfunction
-
-  function automatic int syndrome_data_bit(logic [6:0] syndrome);
-    for (int j = 0; j < 64; j++) begin
-      if (data_position(j) == int'(syndrome)) return j;
-    end
-    return -1;
-  endfunction
-
-  // Returns the word class; data is corrected in place where the code allows.
-  function automatic int decode_word(logic [71:0] codeword, output logic [63:0] data);
-    logic [6:0] syndrome;
-    logic parity;
-    int bit_index;
-    data = codeword[63:0];
-    syndrome = check_bits(data)[6:0] ^ codeword[70:64];
-    parity = ^codeword;
-    if (syndrome == 0 && !parity) return WORD_CLEAN;
-    if (!parity) return WORD_UNCORRECTABLE;
-    if (syndrome == 0 || $onehot(syndrome)) return WORD_CORRECTED;
-    bit_index = syndrome_data_bit(syndrome);
-    if (bit_index < 0) return WORD_UNCORRECTABLE;
-    data[bit_index] = ~data[bit_index];
-    return WORD_CORRECTED;
-  endfunction
-
-  function automatic logic [575:0] encode_flit(logic [511:0] data, bit poison);
-    logic [575:0] flit;
-    for (int i = 0; i < LINK_WORDS; i++) begin
-      flit[72*i +: 72] = encode_word(data[64*i +: 64], poison && i > 0);
-    end
-    return flit;
-  endfunction
-
   typedef struct {
     logic [511:0] data;
     bit poison;
@@ -116,21 +81,82 @@ package carnac_ref_pkg;
     bit header_bad;
   } decoded_flit_t;
 
-  function automatic decoded_flit_t decode_flit(logic [575:0] flit);
-    decoded_flit_t result;
-    result.corrected = 0;
-    result.uncorrectable = 0;
-    for (int i = 0; i < LINK_WORDS; i++) begin
-      logic [63:0] word;
-      int word_class = decode_word(flit[72*i +: 72], word);
-      result.data[64*i +: 64] = word;
-      if (word_class == WORD_CORRECTED) result.corrected++;
-      if (word_class == WORD_UNCORRECTABLE) result.uncorrectable++;
-      if (i == 0) result.header_bad = (word_class == WORD_UNCORRECTABLE);
-    end
-    result.poison = (result.uncorrectable != 0);
-    return result;
-  endfunction
+  // The code is kept in static methods because Verilator copies a package function into every caller.
+  class link_code;
+
+    static function logic [7:0] check_bits(logic [63:0] data);
+      logic [7:0] check;
+      for (int k = 0; k < 7; k++) check[k] = ^(data & CHECK_MASKS[k]);
+      check[7] = (^data) ^ (^check[6:0]);
+      return check;
+    endfunction
+
+    static function logic [71:0] encode_word(logic [63:0] data, bit marked);
+      return {check_bits(data) ^ (marked ? POISON_SYNDROME : 8'h00), data};
+    endfunction
+
+    static function int syndrome_data_bit(logic [6:0] syndrome);
+      for (int j = 0; j < 64; j++) begin
+        if (DATA_POSITIONS[j] == syndrome) return j;
+      end
+      return -1;
+    endfunction
+
+    // Returns the word class, with the data corrected in place where the code allows.
+    static function int decode_word(logic [71:0] codeword, output logic [63:0] data);
+      logic [6:0] syndrome;
+      logic parity;
+      int bit_index;
+      data = codeword[63:0];
+      syndrome = check_bits(data)[6:0] ^ codeword[70:64];
+      parity = ^codeword;
+      if (syndrome == 0 && !parity) return WORD_CLEAN;
+      if (!parity) return WORD_UNCORRECTABLE;
+      if (syndrome == 0 || $onehot(syndrome)) return WORD_CORRECTED;
+      bit_index = syndrome_data_bit(syndrome);
+      if (bit_index < 0) return WORD_UNCORRECTABLE;
+      data[bit_index] = ~data[bit_index];
+      return WORD_CORRECTED;
+    endfunction
+
+    static function logic [575:0] encode_flit(logic [511:0] data, bit poison);
+      logic [575:0] flit;
+      for (int i = 0; i < LINK_WORDS; i++) begin
+        flit[72*i +: 72] = encode_word(data[64*i +: 64], poison && i > 0);
+      end
+      return flit;
+    endfunction
+
+    static function decoded_flit_t decode_flit(logic [575:0] flit);
+      decoded_flit_t result;
+      result.corrected = 0;
+      result.uncorrectable = 0;
+      for (int i = 0; i < LINK_WORDS; i++) begin
+        logic [63:0] word;
+        int word_class = decode_word(flit[72*i +: 72], word);
+        result.data[64*i +: 64] = word;
+        if (word_class == WORD_CORRECTED) result.corrected++;
+        if (word_class == WORD_UNCORRECTABLE) result.uncorrectable++;
+        if (i == 0) result.header_bad = (word_class == WORD_UNCORRECTABLE);
+      end
+      result.poison = (result.uncorrectable != 0);
+      return result;
+    endfunction
+
+    // Word 0 carries the packet id and flit index so that every flit names its packet.
+    static function logic [511:0] payload_flit(int id, int index, bit head, int dest_x, int dest_y,
+                                                  bit phase);
+      logic [511:0] data;
+      for (int w = 0; w < LINK_WORDS; w++) begin
+        data[64*w +: 64] = mix64({32'(id), 16'(index), 16'(w)});
+      end
+      data[63:32] = 32'(id);
+      data[31:24] = 8'(index);
+      if (head) data[10:0] = header_bits(dest_x, dest_y, phase);
+      return data;
+    endfunction
+
+  endclass
 
   // HEADER AND TABLE ENTRY
   function automatic logic [10:0] header_bits(int dest_x, int dest_y, bit phase);
@@ -188,24 +214,12 @@ package carnac_ref_pkg;
     return z ^ (z >> 31);
   endfunction
 
-  // Word 0 carries the packet id and flit index so that every flit names its packet.
-  function automatic logic [511:0] payload_flit(int id, int index, bit head, int dest_x, int dest_y,
-                                                bit phase);
-    logic [511:0] data;
-    for (int w = 0; w < LINK_WORDS; w++) begin
-      data[64*w +: 64] = mix64({32'(id), 16'(index), 16'(w)});
-    end
-    data[63:32] = 32'(id);
-    data[31:24] = 8'(index);
-    if (head) data[10:0] = header_bits(dest_x, dest_y, phase);
-    return data;
-  endfunction
-
   typedef struct {
     bit head;
     bit tail;
     logic [2:0] vc;
     logic [575:0] data;
+    bit spend;          // the sender spends a credit on it
   } raw_flit_t;
 
   typedef struct {
@@ -229,10 +243,12 @@ package carnac_ref_pkg;
 
     int sent;
     int accepted;
+    int hold_from;      // flits from this index wait until the test releases them
+    int uncertain_index;
     longint head_in_edge;
     int node_x;
     int node_y;
-    bit closed_at_input;
+    int close_index;    // a poisoned tail ends the packet at this index
     bit cancelled;
     bit lost;
     int fault;
@@ -258,25 +274,28 @@ package carnac_ref_pkg;
       this.length = length;
       out_port = -1;
       out_vc = -1;
+      hold_from = -1;
+      uncertain_index = -1;
+      close_index = -1;
       head_in_edge = -1;
       head_out_edge = -1;
     endfunction
 
     function logic [511:0] plain_flit(int index);
-      return payload_flit(id, index, index == 0, dest_x, dest_y, phase);
+      return link_code::payload_flit(id, index, index == 0, dest_x, dest_y, phase);
     endfunction
 
     // Flit as it stands on the link into the router, errors included.
     function logic [575:0] link_flit(int index);
       logic [575:0] flit;
       if (raw_flit.exists(index)) flit = raw_flit[index];
-      else flit = encode_flit(plain_flit(index), 1'b0);
+      else flit = link_code::encode_flit(plain_flit(index), 1'b0);
       if (error_mask.exists(index)) flit = flit ^ error_mask[index];
       return flit;
     endfunction
 
     function int expected_length();
-      return closed_at_input ? accepted + 1 : length;
+      return (close_index >= 0) ? close_index + 1 : length;
     endfunction
 
     function bit resolved();
@@ -285,19 +304,22 @@ package carnac_ref_pkg;
   endclass
 
   // QUEUES
-  // Each queue sits in a class and is changed only by its own methods: Verilator 5.046 loses elements
+  // Each queue sits in a class and is changed only by its own methods. Verilator 5.046 loses elements
   // pushed to or popped from a queue that is selected out of an array by a variable index.
   class packet_queue;
     rtr_packet items [$];
     function void push(rtr_packet pkt);
       items.push_back(pkt);
     endfunction
+
     function rtr_packet front();
       return items[0];
     endfunction
+
     function void drop_front();
       items.delete(0);
     endfunction
+
     function int size();
       return items.size();
     endfunction
@@ -308,11 +330,13 @@ package carnac_ref_pkg;
     function void push(raw_flit_t flit);
       items.push_back(flit);
     endfunction
+
     function raw_flit_t take();
       raw_flit_t flit = items[0];
       items.delete(0);
       return flit;
     endfunction
+
     function int size();
       return items.size();
     endfunction
@@ -337,6 +361,7 @@ package carnac_ref_pkg;
     function void set(int values[$]);
       items = values;
     endfunction
+
     function int size();
       return items.size();
     endfunction
