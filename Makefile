@@ -4,22 +4,32 @@ LEVELS = mesh_port carnac_rtr
 
 include flow/flow.mk
 include flow/carnac_rtr/carnac_rtr.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-bench ci-levels model bench
+.PHONY: help ci ci-bench ci-levels model bench unit
 
 help:
 	@echo "make ci          checks run by CI (bench, partition through placement, early sign-off, floorplan check)"
 	@echo "make bench       sign-off lock, design and bench on both levels"
 	@echo "make model       Murphi models (needs rumur)"
+	@echo "make unit        unit benches of the allocators, route compute, local link and reset synchronizer"
 	@echo "make mesh_port-place carnac_rtr-place   placement of each level"
 
 # BENCH AND DESIGN CHECKS
 # The partition is tested where it stands, by the top's bench, so CI runs that
 # bench once, on the top; make bench runs it for both configurations.
-ci-bench:
+ci-bench: unit
 	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design --out build/signoff/ci-mesh_port
 	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench --out build/signoff/ci-carnac_rtr
+
+# UNIT BENCHES
+UNIT_TESTS = vc_alloc route_compute route_permits local_link reset_sync
+unit:
+	for test in $(UNIT_TESTS); do \
+	  bash tests/unit/$$test/run.sh rtl build/unit/$$test > build/unit-$$test.log 2>&1 || { tail -n 20 build/unit-$$test.log; exit 1; }; \
+	  grep -h -E "^[a-z_]*:? *[0-9]+ passed" build/unit-$$test.log | tail -n 1; \
+	done
 
 bench:
 	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design,bench --out build/signoff/bench-mesh_port

@@ -1,9 +1,10 @@
 Carnac-RTR design review
 ========================
 
-The architecture was reviewed before design work by reviewers who had no
-part in it and had only the requirements and the architecture. They worked
-concrete cases through it and reported only faults they could show. Every
+The findings R1 to R11 come from the review of the architecture that
+preceded design work, and R12 to R17 from a second reading of the plan
+against the requirements. Each finding is a concrete case worked through
+the plan. Every
 finding below is dealt with in *Carnac-RTR specification* and *Carnac-RTR
 interface*, and each is covered by a bench run (named by its plusarg) or by
 a run of the flow, sign-off or a model.
@@ -129,6 +130,75 @@ a run of the flow, sign-off or a model.
      - Each group is spread over about 60 um of its edge on M3 and M5, and
        the wider groups are counted into the outline.
      - partition pin placement script
+   * - R12
+     - With root (0,0) and the tree made of row 0 and every column, a
+       packet from (5,10) to (8,20) takes the productive north link to
+       (5,11) on an adaptive VC. Its escape hop there is back south, a
+       U-turn, which is a route fault, so the packet is dropped although
+       it could go on. With the east and north links of (5,0) dead, a
+       packet from (4,0) to (7,0) reaches (5,0) and has no way on but back.
+     - high
+     - The escape table entry carries ``x_ok`` and ``y_ok``, which permit
+       adaptive hops per dimension, and firmware sets them only where the
+       escape route from the next router needs no U-turn. A head with no
+       permitted productive output goes to the escape VC at once. The down
+       flag moves from the entry into the per-router register
+       ``DOWN_LINKS``, which frees the bits.
+     - ``test=escape_permits``
+   * - R13
+     - In a two-level tree all packets are on escape VCs. Each of two
+       inputs holds a packet blocked towards the root and, behind it, a
+       queued head that already owns an output VC down the other subtree.
+       The packets in the root's buffers wait for those output VCs, and the
+       four packets wait on each other in a cycle, although every route is
+       legal up*/down*.
+     - high
+     - A queued head is given an escape VC only while the packet ahead has
+       its tail at the front, holds its output VC and has a credit there.
+       Adaptive VCs are still given ahead: with the rule on every VC, the
+       four-router ring of R1 found no head at a front to fall to escape.
+     - ``test=queued_alloc``, ``test=escape``
+   * - R14
+     - The local port has no alive signals. After a core reset alone the
+       router's local output counters restart at zero, but the network
+       interface is not told, so it never announces its free space again
+       and no packet can leave through ``u_local``. A packet that the
+       interface was sending continues without its head.
+     - high
+     - ``local_in_alive`` and ``local_out_alive`` are added, and the local
+       link follows the mesh link rules for discarding, closing open
+       packets and restarting credits.
+     - ``test=local_reset``
+   * - R15
+     - Firmware clears and sets a ``LINK_LIVE`` bit on one side. If the
+       link's ``alive`` only showed reset and enable, the far end would not
+       see the link go down, keep its credits and send flits that are
+       ignored, and after the bit is set again neither end would have
+       credits to send.
+     - medium
+     - None needed. ``link_d_out_alive`` already includes the ``LINK_LIVE``
+       bit, so both ends take the link down and restart together.
+     - ``test=link_live_toggle``
+   * - R16
+     - One-flit packets stream on the escape VC from west to east. The
+       output's escape VC is free only in the cycle after each tail, and
+       the next head needs a cycle of allocation, so the stream moves at
+       0.5 flit a cycle against one flit a cycle per port.
+     - high
+     - The escape VC is handed to a chosen next owner while the owner's
+       tail is at the front with a credit, and passes at that tail's
+       switch grant.
+     - ``test=escape_stream``
+   * - R17
+     - The reset synchronizer asserts its output asynchronously. If
+       ``rst_n`` falls close to a ``clk`` edge, some flops of a link output
+       register are reset at that edge and others load new values, which
+       can send the neighbour a clean tail on the wrong VC. A clock-gate
+       enable can also change within the cycle.
+     - high
+     - Two more plain ``clk`` flops follow the synchronizer, and only their
+       output feeds synchronous resets and gate enables.
+     - ``test=reset_edge``, unit test of ``reset_sync``
 
 The review also checked and found sound the seven-cycle head path, a credit
 round trip of at least 8 cycles against 10 entries per VC at

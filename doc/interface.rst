@@ -30,20 +30,20 @@ signal           use
 ``clk``          core clock, 1,300 ps (base) and 1,250 ps (eco); all ports but the
                  register port are sampled and driven on its rising edge
 ``reg_clk``      register port clock, 10 ns, asynchronous to ``clk``
-``rst_n``        core reset, active low, asserted asynchronously, released through
-                 a two-flop synchronizer in ``clk``
+``rst_n``        core reset, active low, taken through a two-flop synchronizer and
+                 two more flops in ``clk``, so it asserts and releases at clock edges
 ``reg_rst_n``    register port reset, active low, same scheme in ``reg_clk``
 ``test_mode``    held at 1 in test; bypasses the reset synchronizers and opens
                  every clock gate
 ``scan_en``      mux-D scan shift enable
-``scan_in``,     scan chains, ``scan_in[21:0]`` and ``scan_out[21:0]``; chains 0 to
-``scan_out``     15 run through the partitions (four each, N, E, S, W), 16 to 21
+``scan_in``,     scan chains, ``scan_in[23:0]`` and ``scan_out[23:0]``; chains 0 to
+``scan_out``     15 run through the partitions (four each, N, E, S, W), 16 to 23
                  through the top
 ===============  ===================================================================
 
-Core logic resets synchronously from the synchronized ``rst_n``. The
-synchronized reset reaches the partitions on their ``rst_n`` pin, so inside a
-partition ``rst_n`` is a synchronous input.
+Core logic resets synchronously from the delayed ``rst_n``, which reaches the
+partitions on their ``rst_n`` pin, so inside a partition ``rst_n`` is a
+synchronous input.
 
 Flits and the link code
 -----------------------
@@ -101,41 +101,45 @@ Top ports
 Every port below but the register port belongs to ``clk``. ``d`` is one of
 ``n``, ``e``, ``s``, ``w``.
 
-==================================  =====  ===========  ==================================
-port                                dir    width        use
-==================================  =====  ===========  ==================================
-``link_d_in_valid``                 in     1            a flit is on the link this cycle
-``link_d_in_head``                  in     1            the flit opens a packet
-``link_d_in_tail``                  in     1            the flit closes a packet (both for
-                                                        a single-flit packet)
-``link_d_in_vc``                    in     3            VC of the flit, below V
-``link_d_in_data``                  in     576          eight codewords
-``link_d_in_credit_valid``          out    1            one buffer entry of one VC is
-                                                        returned to the sender
-``link_d_in_credit_vc``             out    3            that VC
-``link_d_in_alive``                 in     1            the neighbour's port is out of reset
-                                                        and enabled
-``link_d_out_valid`` ...            out    as in        flit towards the neighbour
-``link_d_out_data``                 out    576          encoded flit
-``link_d_out_credit_valid``         in     1            the neighbour returns one entry
-``link_d_out_credit_vc``            in     3            that VC
-``link_d_out_alive``                out    1            this port is out of reset, enabled
-                                                        in ``PORT_ENABLE`` and live in
-                                                        ``LINK_LIVE``
-``local_in_valid``, ``_head``,      in     1, 1, 1, 3,  flit from the network interface,
-``_tail``, ``_vc``, ``_data``              512          no code
-``local_in_credit_valid``, ``_vc``  out    1, 3         entry returned to the interface
-``local_out_valid``, ``_head``,     out    1, 1, 1, 3,  flit to the network interface
-``_tail``, ``_vc``, ``_data``,             512, 1
+====================================  =====  ===========  ==================================
+port                                  dir    width        use
+====================================  =====  ===========  ==================================
+``link_d_in_valid``                   in     1            a flit is on the link this cycle
+``link_d_in_head``                    in     1            the flit opens a packet
+``link_d_in_tail``                    in     1            the flit closes a packet (both for
+                                                          a single-flit packet)
+``link_d_in_vc``                      in     3            VC of the flit, below V
+``link_d_in_data``                    in     576          eight codewords
+``link_d_in_credit_valid``            out    1            one buffer entry of one VC is
+                                                          returned to the sender
+``link_d_in_credit_vc``               out    3            that VC
+``link_d_in_alive``                   in     1            the neighbour's port is out of reset
+                                                          and enabled
+``link_d_out_valid`` ...              out    as in        flit towards the neighbour
+``link_d_out_data``                   out    576          encoded flit
+``link_d_out_credit_valid``           in     1            the neighbour returns one entry
+``link_d_out_credit_vc``              in     3            that VC
+``link_d_out_alive``                  out    1            this port is out of reset, enabled
+                                                          in ``PORT_ENABLE`` and live in
+                                                          ``LINK_LIVE``
+``local_in_valid``, ``_head``,        in     1, 1, 1, 3,  flit from the network interface,
+``_tail``, ``_vc``, ``_data``                512          no code
+``local_in_credit_valid``, ``_vc``    out    1, 3         entry returned to the interface
+``local_out_valid``, ``_head``,       out    1, 1, 1, 3,  flit to the network interface
+``_tail``, ``_vc``, ``_data``,               512, 1
 ``_poison``
-``local_out_credit_valid``, ``_vc`` in     1, 3         entry returned by the interface
-``reg_req``                         in     1            register request, ``reg_clk``
-``reg_we``                          in     1            1 write, 0 read
-``reg_addr``                        in     12           byte address, bits [1:0] ignored
-``reg_wdata``                       in     32           write data
-``reg_ack``                         out    1            request done
-``reg_rdata``                       out    32           read data, valid while ``reg_ack``
-==================================  =====  ===========  ==================================
+``local_out_credit_valid``, ``_vc``   in     1, 3         entry returned by the interface
+``local_in_alive``                    in     1            the network interface is out of reset
+                                                          and ready
+``local_out_alive``                   out    1            the core is out of reset and ``L`` is
+                                                          enabled in ``PORT_ENABLE``
+``reg_req``                           in     1            register request, ``reg_clk``
+``reg_we``                            in     1            1 write, 0 read
+``reg_addr``                          in     12           byte address, bits [1:0] ignored
+``reg_wdata``                         in     32           write data
+``reg_ack``                           out    1            request done
+``reg_rdata``                         out    32           read data, valid while ``reg_ack``
+====================================  =====  ===========  ==================================
 
 Link and local transfers
 ------------------------
@@ -155,12 +159,21 @@ space. A credit is returned for an entry when its flit leaves the buffer
 ``DEPTH`` is ignored and counted. A flit that arrives at a full VC is
 dropped and counted. The local port follows the same rules with the network
 interface, which also starts at zero and gets the local buffer's free space
-once ``PORT_ENABLE`` bit 4 is set.
+once the local link is up.
 
 Link state. A mesh link is up while both ends are alive:
 ``link_d_out_alive`` and ``link_d_in_alive`` are both 1. ``link_d_out_alive`` is
 a register, 1 when the core is out of reset, the port's bit of
-``PORT_ENABLE`` is 1 and its bit of ``LINK_LIVE`` is 1. When a link goes down:
+``PORT_ENABLE`` is 1 and its bit of ``LINK_LIVE`` is 1. Clearing a
+``LINK_LIVE`` bit therefore takes the link down at both ends, and setting it
+again restarts the credits at both ends. The local link works the same way
+over ``local_out_alive`` (core out of reset and ``PORT_ENABLE`` bit 4) and
+``local_in_alive``, so a core reset that the network interface does not share
+is seen there as the link going down. The input side samples ``in_alive``
+into a register and takes the link down one edge later, so flits sent in
+the first two cycles with the neighbour's ``alive`` low may still be taken,
+and from the third cycle on they are ignored. When a
+link goes down:
 
 - its input side ignores ``valid`` and returns no credits, and closes every
   packet that is open on any of its VCs (head received, tail not) by
@@ -183,11 +196,19 @@ a register, 1 when the core is out of reset, the port's bit of
 - when the link is up again, credits start afresh as above.
 
 Routing. Routes are computed when a head is written. Adaptive VCs may take
-any productive output, that is one that moves the packet closer in x or y,
-or L at the destination, and whose output is up. Outputs are never the
-input's own port (no U-turn). The escape VC follows the per-input escape
-table. A head that falls to the escape VC stays on escape VCs to its
-destination.
+a productive output, that is one that moves the packet closer in x or y,
+or L at the destination, whose output is up and whose dimension the
+packet's table entry permits (``x_ok`` for E and W, ``y_ok`` for N and S; L
+needs no permit). Outputs are never the input's own port (no U-turn). The
+escape VC follows the per-input escape table. A head that falls to the
+escape VC stays on escape VCs to its destination. A head on an adaptive VC
+whose entry permits none of its productive outputs, up or down, requests the
+escape VC from the start, as if it were escape-eligible.
+
+Firmware sets ``x_ok`` or ``y_ok`` only where the escape route from the next
+router, entered through that hop, needs no U-turn. An adaptive hop therefore
+never leads a packet to a router where its only way on is back, and every
+head on an adaptive VC can fall to the escape VC where it stands.
 
 Escape table. Each input (four mesh ports and the local port) has a
 1,024-entry table of 8-bit entries, four to a 32-bit word. The entry for
@@ -197,22 +218,23 @@ byte ``index[1:0]``:
 =======  ============  =======================================================
 bits     field         meaning
 =======  ============  =======================================================
-[2:0]    up_port       next hop while the packet's phase is up
-[3]      up_is_down    the up-phase hop is a down link; the packet leaves in
-                       the down phase
-[6:4]    down_port     next hop while the phase is down
-[7]      valid         entry written by firmware
+[2:0]    up_port       next hop while the packet's phase is up, 7 for none
+[3]      x_ok          adaptive hops in x are permitted
+[6:4]    down_port     next hop while the phase is down, 7 for none
+[7]      y_ok          adaptive hops in y are permitted
 =======  ============  =======================================================
 
-A packet on the escape VC with phase 0 takes ``up_port`` and leaves with
-phase ``up_is_down``. With phase 1 it takes ``down_port`` and keeps phase 1.
+Whether a hop goes down the tree is a property of the output link, so it is
+kept once per router in ``DOWN_LINKS``. A packet on the escape VC with
+phase 0 takes ``up_port`` and leaves with phase 1 if ``DOWN_LINKS`` marks
+that output, else 0. With phase 1 it takes ``down_port`` and keeps phase 1.
 A packet that takes the escape VC here from an adaptive VC counts as phase
 0. The output sets bit 10 of word 0 of the head to the new phase. Phase
 matters only on the escape VC.
 
 Route faults. The packet is dropped at the input when its head has an
-uncorrectable word 0, when its table entry is invalid, when the escape hop
-is larger than 4, is the input's own port, or names an output that is down,
+uncorrectable word 0, when the escape hop for its phase (phase 0 for a head
+on an adaptive VC) is larger than 4 (an unused entry), is the input's own port, or names an output that is down,
 or when a local packet is addressed to this tile. Faults are judged when the
 route is computed. The drop starts when the head reaches the front of its
 VC. While a drop is pending on any VC of an input, that input requests no
@@ -233,9 +255,23 @@ Allocation and throughput. An output VC is given to one packet at a time
 and is free again in the cycle after that packet's tail is sent. The VC
 allocator also allocates the next head queued behind a packet in the same
 input VC, so back-to-back packets on one input VC move at one flit a cycle.
-On the escape VC, which is one per link, back-to-back packets through one
-output lose one cycle each. Each port moves at most one flit a cycle in and
-one out.
+An escape VC goes to such a queued head only while the packet ahead has its
+tail at the front of the VC, holds its output VC and that output VC has a
+credit available. A queued head therefore never holds an escape VC while the
+packet ahead of it waits, which would let escape packets wait on each other
+in a cycle although every up*/down* route is legal. Adaptive VCs are still
+given to a queued head as soon as one is free with a credit. In a ring of
+adaptive packets stuck in mid-packet, those heads can then reach the front
+and fall to the escape VC; with the rule on every VC they stay behind the
+stuck packets and only a neighbour's recovery clears the ring.
+
+The escape VC is one per output, so it is handed on. While its owner has
+its tail at the front with a credit available, the allocator may choose the
+next owner. The VC passes to that packet in the cycle the owner's tail is
+switched, and the new owner may request the switch in the next cycle, so
+back-to-back packets on the escape VC also move at one flit a cycle. An
+escape VC has at most one next owner. Each port moves at most one flit a
+cycle in and one out.
 
 Head latency. Without contention a head written into the input port
 register at edge 0 is in the output port register at edge 7:
@@ -308,14 +344,20 @@ register access during ``reg_rst_n``              ``reg_ack`` low; a request see
 Resets
 ------
 
-``rst_n`` alone (core reset). At the clock edge after ``rst_n`` falls, every
-core register returns to reset: all buffers are empty, every flit held is
+Power-up. Both resets are asserted together and held for at least four
+``reg_clk`` cycles, so that the register front end is idle before the core
+leaves reset. A core released earlier could take an undefined request from
+the front end as a register write.
+
+``rst_n`` alone (core reset). The reset synchronizer's output passes through two more ``clk`` flops, so
+reset asserts at a ``clk`` edge like any other signal, and at the third
+``clk`` edge after ``rst_n`` falls every core register has returned to reset: all buffers are empty, every flit held is
 lost, every credit counter is zero, every link's ``alive`` and every credit
 output is low, and configuration returns to reset (``PORT_ENABLE`` = 0). Input
 ports ignore ``valid`` and return no credits. The escape tables keep their
 contents, which are undefined after power-up. ``reg_ack`` stays low. The
 neighbours see their links go down and recover as above. After ``rst_n``
-rises, two ``clk`` edges pass before the core leaves reset; every port stays
+rises, four ``clk`` edges pass before the core leaves reset; every port stays
 closed until firmware has written ``NODE_COORD``, ``LINK_LIVE``, the
 thresholds and the tables, and set ``PORT_ENABLE``. A register request made
 in the first cycle after the reset ends is served.
@@ -336,23 +378,25 @@ lowers ``reg_req``, and the router lowers ``reg_ack``. Inputs are sampled in
 ``reg_clk``, the access is made in ``clk`` through two-flop synchronizers both
 ways. Unmapped addresses read 0 and ignore writes, and are acknowledged.
 
-=========  =================  ====  ======  ===============================================
-address    name               type  reset   fields
-=========  =================  ====  ======  ===============================================
-0x000      ``PORT_ENABLE``    RW    0       [4:0] enable N, E, S, W, L
-0x004      ``LINK_LIVE``      RW    0       [3:0] link N, E, S, W may carry traffic
-0x008      ``NODE_COORD``     RW    0       [4:0] x, [12:8] y of this tile
-0x00C      ``QL_TH``          RW    DEPTH/2 [5:0] occupancy threshold
-0x010      ``WT_TH``          RW    24      [15:0] wait threshold, cycles
-0x014      ``T_OUT``          RW    128     [15:0] timeout, cycles
-0x018      ``LINK_STATUS``    RO    0       [3:0] link up N, E, S, W; [7:4] ``link_d_in_alive``
-0x020      ``TABLE_INDEX``    RW    0       [7:0] table word, [10:8] input port 0 to 4
-0x024      ``TABLE_DATA``     RW    \-      write: writes the word at ``TABLE_INDEX``;
-                                            read: reads that word
-0x100 +    counters           RC    0       [15:0], saturating; any write clears;
-0x20 port                                   port 0 to 4, counter 0 to 5 below
+=========  =================  ====  ========  ===============================================
+address    name               type  reset     fields
+=========  =================  ====  ========  ===============================================
+0x000      ``PORT_ENABLE``    RW    0         [4:0] enable N, E, S, W, L
+0x004      ``LINK_LIVE``      RW    0         [3:0] link N, E, S, W may carry traffic
+0x008      ``NODE_COORD``     RW    0         [4:0] x, [12:8] y of this tile
+0x00C      ``QL_TH``          RW    DEPTH/2   [5:0] occupancy threshold
+0x010      ``WT_TH``          RW    24        [15:0] wait threshold, cycles
+0x014      ``T_OUT``          RW    128       [15:0] timeout, cycles
+0x018      ``LINK_STATUS``    RO    0         [3:0] link up N, E, S, W; [7:4] ``link_d_in_alive``
+0x01C      ``DOWN_LINKS``     RW    0         [3:0] an escape hop through N, E, S, W goes down
+                                              the tree
+0x020      ``TABLE_INDEX``    RW    0         [7:0] table word, [10:8] input port 0 to 4
+0x024      ``TABLE_DATA``     RW    \-        write: writes the word at ``TABLE_INDEX``;
+                                              read: reads that word
+0x100 +    counters           RC    0         [15:0], saturating; any write clears;
+0x20 port                                     port 0 to 4, counter 0 to 5 below
 + 4 cnt
-=========  =================  ====  ======  ===============================================
+=========  =================  ====  ========  ===============================================
 
 ======  ==================  ===================================================
 cnt     name                counts
@@ -380,58 +424,61 @@ prefixes ``link_in_`` and ``link_out_``, and the groups below. Vectors marked
 V hold one field per VC, VC 0 in the low bits. Every output is a register
 unless marked comb.
 
-===========================  ====  ==========  ==================================================
-port                         dir   width       use
-===========================  ====  ==========  ==================================================
-``cfg_port_id``              in    3           0 to 3, this port's index (a tie at the top)
-``cfg_node_x``, ``_y``       in    5, 5        ``NODE_COORD``
-``cfg_enable``               in    1           this port's ``PORT_ENABLE`` bit
-``cfg_link_live``            in    1           this port's ``LINK_LIVE`` bit
-``cfg_out_up``               in    5           each output is up (top's view), for the escape
-                                               hop fault
-``cfg_ql_th``                in    6           ``QL_TH``
-``cfg_wt_th``, ``cfg_t_out`` in    16, 16      ``WT_TH``, ``T_OUT``
-``cfg_tbl_req``              in    1           one-cycle table access request
-``cfg_tbl_we``               in    1           write
-``cfg_tbl_addr``             in    8           word
-``cfg_tbl_wdata``            in    32          data
-``cfg_tbl_ack``              out   1           access done, two edges after the request
-``cfg_tbl_rdata``            out   32          read word, with ``cfg_tbl_ack``
-``cfg_cnt_clear``            in    6           one-cycle clear per counter
-``cfg_cnt``                  out   6 x 16      counters 0 to 5, counter 0 low
-``cfg_link_up``              out   1           link up (both ends alive)
-``va_req_valid``             out   V           candidate 0 of each input VC: the oldest head
-                                               not yet allocated, route valid, no fault
-``va_req_mask``              out   V x 5       its productive outputs
-``va_req_esc_port``          out   V x 3       its escape hop
-``va_req_eligible``          out   V           it is at the front and escape-eligible
-``va_next_valid``            out   V           candidate 1: the head after candidate 0
-``va_next_mask``             out   V x 5       its productive outputs
-``va_next_esc_port``         out   V x 3       its escape hop
-``va_grant``                 in    V           one candidate of the VC was allocated in the
-                                               previous cycle (top register)
-``sa_front_valid``           out   V           the front entry holds a flit that may be sent
-``sa_front_tail``            out   V           that flit is a tail
-``sa_grant``                 in    V           comb from the top: the front flit of this VC is
-                                               sent; at most one bit set
-``sa_credit_avail``          out   V           output side: after this edge's spend and return
-                                               the output VC holds a credit, or its flits are
-                                               discarded (link down, or a packet sunk to its
-                                               tail)
-``sa_out_grant_valid``       in    1           comb from the top: a flit was switched to this
-                                               output this cycle
-``sa_out_grant_vc``          in    3           its output VC
-``xbar_rd_data``             out   512         buffer read data, from the SRAMs, in the cycle
-                                               after ``sa_grant``
-``xbar_rd_head``, ``_tail``, out   1 each      side bits of that flit, registered at the grant
-``_poison``, ``_esc_down``                     edge; ``esc_down``: the escape hop goes down
-``xbar_tx_valid``            in    1           crossbar register towards this output
-``xbar_tx_head``, ``_tail``, in    1 each
+=============================  ====  ==========  ==================================================
+port                           dir   width       use
+=============================  ====  ==========  ==================================================
+``cfg_port_id``                in    3           0 to 3, this port's index (a tie at the top)
+``cfg_node_x``, ``_y``         in    5, 5        ``NODE_COORD``
+``cfg_enable``                 in    1           this port's ``PORT_ENABLE`` bit
+``cfg_link_live``              in    1           this port's ``LINK_LIVE`` bit
+``cfg_out_up``                 in    5           each output is up (top's view), for the escape
+                                                 hop fault
+``cfg_down_links``             in    4           ``DOWN_LINKS``
+``cfg_ql_th``                  in    6           ``QL_TH``
+``cfg_wt_th``, ``cfg_t_out``   in    16, 16      ``WT_TH``, ``T_OUT``
+``cfg_tbl_req``                in    1           one-cycle table access request
+``cfg_tbl_we``                 in    1           write
+``cfg_tbl_addr``               in    8           word
+``cfg_tbl_wdata``              in    32          data
+``cfg_tbl_ack``                out   1           access done, two edges after the request
+``cfg_tbl_rdata``              out   32          read word, with ``cfg_tbl_ack``
+``cfg_cnt_clear``              in    6           one-cycle clear per counter
+``cfg_cnt``                    out   6 x 16      counters 0 to 5, counter 0 low
+``cfg_link_up``                out   1           link up (both ends alive)
+``va_req_valid``               out   V           candidate 0 of each input VC: the oldest head
+                                                 not yet allocated, route valid, no fault
+``va_req_mask``                out   V x 5       its productive outputs, on an adaptive VC only
+                                                 those that the entry permits
+``va_req_esc_port``            out   V x 3       its escape hop
+``va_req_eligible``            out   V           it is at the front and escape-eligible
+``va_next_valid``              out   V           candidate 1: the head after candidate 0
+``va_next_mask``               out   V x 5       its productive outputs, on an adaptive VC only
+                                                 those that the entry permits
+``va_next_esc_port``           out   V x 3       its escape hop
+``va_grant``                   in    V           one candidate of the VC was allocated in the
+                                                 previous cycle (top register)
+``sa_front_valid``             out   V           the front entry holds a flit that may be sent
+``sa_front_tail``              out   V           that flit is a tail
+``sa_grant``                   in    V           comb from the top: the front flit of this VC is
+                                                 sent; at most one bit set
+``sa_credit_avail``            out   V           output side: after this edge's spend and return
+                                                 the output VC holds a credit, or its flits are
+                                                 discarded (link down, or a packet sunk to its
+                                                 tail)
+``sa_out_grant_valid``         in    1           comb from the top: a flit was switched to this
+                                                 output this cycle
+``sa_out_grant_vc``            in    3           its output VC
+``xbar_rd_data``               out   512         buffer read data, from the SRAMs, in the cycle
+                                                 after ``sa_grant``
+``xbar_rd_head``, ``_tail``,   out   1 each      side bits of that flit, registered at the grant
+``_poison``, ``_esc_down``                       edge; ``esc_down``: the escape hop goes down
+``xbar_tx_valid``              in    1           crossbar register towards this output
+``xbar_tx_head``, ``_tail``,   in    1 each
 ``_poison``, ``_phase``
-``xbar_tx_vc``               in    3           output VC
-``xbar_tx_data``             in    512         data; the encoder writes ``phase`` into bit 10
-                                               of word 0 of a head
-===========================  ====  ==========  ==================================================
+``xbar_tx_vc``                 in    3           output VC
+``xbar_tx_data``               in    512         data; the encoder writes ``phase`` into bit 10
+                                                 of word 0 of a head
+=============================  ====  ==========  ==================================================
 
 VC allocation handshake. The top takes candidate 0 of input VC ``v``, or
 candidate 1 in a cycle when ``va_grant[v]`` is high, because the partition
@@ -439,7 +486,11 @@ moves its candidates on one edge after the top's register shows the grant.
 The partition advances its candidates by exactly one for each cycle that
 ``va_grant[v]`` is high. The top allocates at most two packets per input VC
 ahead of its tail (the packet at the front and the next), and frees an output
-VC when its tail is switched.
+VC when its tail is switched. The next packet is given an escape VC only
+under the rule of Allocation and throughput above, which the top judges from ``sa_front_valid``,
+``sa_front_tail``, its table and ``sa_credit_avail``. An input VC that is
+given an escape VC still owned by another packet does not request the
+switch for it until that owner's tail has been switched.
 
 Switch loop. In one cycle the top ANDs ``sa_front_valid`` with its
 allocation table and the output's ``sa_credit_avail``, grants and accepts,

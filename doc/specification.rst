@@ -178,8 +178,13 @@ into ``clk`` through a four-phase request and acknowledge with ``sync_2ff``
 both ways.
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released by
-``reset_sync`` in their own clock. Core logic resets synchronously from the
-synchronized ``rst_n``, which the partitions receive on their ``rst_n`` pin.
+``reset_sync`` in their own clock. Two more plain flops follow each
+synchronizer, so that assertion also reaches the logic at a clock edge. An
+asynchronous assertion straight into synchronous-reset logic would be seen
+on different sides of one edge by different flops, and could send a
+neighbour a valid flit with half of its fields cleared. Core logic resets
+synchronously from that delayed ``rst_n``, which the partitions receive on
+their ``rst_n`` pin, and so do the clock-gate enables.
 This lets every functional flop be a scan flop, because ASAP7 has no scan
 flop with an asynchronous reset. ``test_mode`` bypasses the synchronizers.
 
@@ -219,8 +224,10 @@ Scan
 
 We use full scan with mux-D scan flops. A chain holds at most about 1,000
 flops. Each partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``)
-and the top has six, so the router has 22, numbered as in *Carnac-RTR
-interface*, Clocks and resets. The flow stitches the chains and brings the
+and the top has eight, so the router has 24, numbered as in *Carnac-RTR
+interface*, Clocks and resets. The top's own 7,000 or so flops (6,785 at
+the first synthesis of ``VC_COUNT`` = 3) make eight chains of under 900;
+six would hold about 1,150 each. The flow stitches the chains and brings the
 partition chains to top pins, so the RTL ties ``scan_out`` to 0. In the
 ``shift`` mode both clocks run at 10 ns with ``scan_en`` = 1, so a load of
 1,000 flops takes 10 us.

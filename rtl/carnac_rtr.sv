@@ -11,8 +11,8 @@ module carnac_rtr
   // TEST
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [21:0]  scan_in,
-  output logic [21:0]  scan_out,
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out,
 
   // LINK N
   input  logic         link_n_in_valid,
@@ -94,6 +94,7 @@ module carnac_rtr
   input  logic [511:0] local_in_data,
   output logic         local_in_credit_valid,
   output logic [2:0]   local_in_credit_vc,
+  input  logic         local_in_alive,
   output logic         local_out_valid,
   output logic         local_out_head,
   output logic         local_out_tail,
@@ -102,6 +103,7 @@ module carnac_rtr
   output logic         local_out_poison,
   input  logic         local_out_credit_valid,
   input  logic [2:0]   local_out_credit_vc,
+  output logic         local_out_alive,
 
   // REGISTER PORT
   input  logic         reg_req,
@@ -156,7 +158,9 @@ module carnac_rtr
   logic [PORTS-1:0]                   port_enable;
   logic [3:0]                         link_live;
   logic [3:0]                         link_up;
+  logic                               local_up;
   logic [PORTS-1:0]                   out_up;
+  logic [3:0]                         down_links;
   logic [4:0]                         node_x;
   logic [4:0]                         node_y;
   logic [5:0]                         ql_th;
@@ -224,6 +228,7 @@ module carnac_rtr
     .cfg_enable            (port_enable[PORT_N]),
     .cfg_link_live         (link_live[int'(PORT_N)]),
     .cfg_out_up            (out_up),
+    .cfg_down_links        (down_links),
     .cfg_ql_th             (ql_th),
     .cfg_wt_th             (wt_th),
     .cfg_t_out             (t_out),
@@ -293,6 +298,7 @@ module carnac_rtr
     .cfg_enable            (port_enable[PORT_E]),
     .cfg_link_live         (link_live[int'(PORT_E)]),
     .cfg_out_up            (out_up),
+    .cfg_down_links        (down_links),
     .cfg_ql_th             (ql_th),
     .cfg_wt_th             (wt_th),
     .cfg_t_out             (t_out),
@@ -362,6 +368,7 @@ module carnac_rtr
     .cfg_enable            (port_enable[PORT_S]),
     .cfg_link_live         (link_live[int'(PORT_S)]),
     .cfg_out_up            (out_up),
+    .cfg_down_links        (down_links),
     .cfg_ql_th             (ql_th),
     .cfg_wt_th             (wt_th),
     .cfg_t_out             (t_out),
@@ -431,6 +438,7 @@ module carnac_rtr
     .cfg_enable            (port_enable[PORT_W]),
     .cfg_link_live         (link_live[int'(PORT_W)]),
     .cfg_out_up            (out_up),
+    .cfg_down_links        (down_links),
     .cfg_ql_th             (ql_th),
     .cfg_wt_th             (wt_th),
     .cfg_t_out             (t_out),
@@ -472,7 +480,7 @@ module carnac_rtr
   );
 
   // The flow stitches the chains of the top onto these pins.
-  assign scan_out[21:16] = '0;
+  assign scan_out[23:16] = '0;
 
   // LOCAL PORT
   local_port u_local (
@@ -487,6 +495,7 @@ module carnac_rtr
     .local_in_data          (local_in_data),
     .local_in_credit_valid  (local_in_credit_valid),
     .local_in_credit_vc     (local_in_credit_vc),
+    .local_in_alive         (local_in_alive),
     .local_out_valid        (local_out_valid),
     .local_out_head         (local_out_head),
     .local_out_tail         (local_out_tail),
@@ -495,10 +504,12 @@ module carnac_rtr
     .local_out_poison       (local_out_poison),
     .local_out_credit_valid (local_out_credit_valid),
     .local_out_credit_vc    (local_out_credit_vc),
+    .local_out_alive        (local_out_alive),
     .cfg_node_x             (node_x),
     .cfg_node_y             (node_y),
     .cfg_enable             (port_enable[PORT_L]),
     .cfg_out_up             (out_up),
+    .cfg_down_links         (down_links),
     .cfg_ql_th              (ql_th),
     .cfg_wt_th              (wt_th),
     .cfg_t_out              (t_out),
@@ -510,6 +521,7 @@ module carnac_rtr
     .cfg_tbl_rdata          (tbl_rdata[PORT_L]),
     .cfg_cnt_clear          (cnt_clear[PORT_L]),
     .cfg_cnt                (cnt[PORT_L]),
+    .cfg_link_up            (local_up),
     .va_req_valid           (va_req_valid[PORT_L]),
     .va_req_mask            (va_req_mask[PORT_L]),
     .va_req_esc_port        (va_req_esc_port[PORT_L]),
@@ -628,8 +640,10 @@ module carnac_rtr
     .ql_th       (ql_th),
     .wt_th       (wt_th),
     .t_out       (t_out),
+    .down_links  (down_links),
     .out_up      (out_up),
     .link_up     (link_up),
+    .local_up    (local_up),
     .in_alive    ({link_w_in_alive, link_s_in_alive, link_e_in_alive, link_n_in_alive}),
     .tbl_req     (tbl_req),
     .tbl_we      (tbl_we),

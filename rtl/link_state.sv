@@ -1,4 +1,4 @@
-// Alive handshake and link-up state of one mesh link.
+// Alive handshake and link-up state of one link.
 module link_state (
   input  logic clk,
   input  logic rst_n,

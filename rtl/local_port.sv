@@ -13,6 +13,7 @@ module local_port (
   input  logic [511:0]                      local_in_data,
   output logic                              local_in_credit_valid,
   output logic [2:0]                        local_in_credit_vc,
+  input  logic                              local_in_alive,
 
   // NETWORK INTERFACE OUT
   output logic                              local_out_valid,
@@ -23,12 +24,14 @@ module local_port (
   output logic                              local_out_poison,
   input  logic                              local_out_credit_valid,
   input  logic [2:0]                        local_out_credit_vc,
+  output logic                              local_out_alive,
 
   // CONFIGURATION
   input  logic [4:0]                        cfg_node_x,
   input  logic [4:0]                        cfg_node_y,
   input  logic                              cfg_enable,
   input  logic [4:0]                        cfg_out_up,
+  input  logic [3:0]                        cfg_down_links,
   input  logic [5:0]                        cfg_ql_th,
   input  logic [15:0]                       cfg_wt_th,
   input  logic [15:0]                       cfg_t_out,
@@ -40,6 +43,7 @@ module local_port (
   output logic [31:0]                       cfg_tbl_rdata,
   input  logic [5:0]                        cfg_cnt_clear,
   output logic [95:0]                       cfg_cnt,
+  output logic                              cfg_link_up,
 
   // VC ALLOCATION
   output logic [carnac_pkg::VC_COUNT-1:0]   va_req_valid,
@@ -82,11 +86,20 @@ module local_port (
   logic ev_sunk;
 
   // LINK STATE
-  assign link_up_next = rst_n & cfg_enable;
+  // The network interface has no LINK_LIVE bit, so its link is up while both
+  // sides are alive.
+  link_state u_link_state (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_enable    (cfg_enable),
+    .cfg_link_live (1'b1),
+    .in_alive      (local_in_alive),
+    .out_alive     (local_out_alive),
+    .link_up       (link_up),
+    .link_up_next  (link_up_next)
+  );
 
-  always_ff @(posedge clk) begin
-    link_up <= link_up_next;
-  end
+  assign cfg_link_up = link_up;
 
   // INPUT SIDE
   port_input #(
@@ -108,6 +121,7 @@ module local_port (
     .cfg_node_x       (cfg_node_x),
     .cfg_node_y       (cfg_node_y),
     .cfg_out_up       (cfg_out_up),
+    .cfg_down_links   (cfg_down_links),
     .cfg_ql_th        (cfg_ql_th),
     .cfg_wt_th        (cfg_wt_th),
     .cfg_t_out        (cfg_t_out),

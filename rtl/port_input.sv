@@ -21,6 +21,7 @@ module port_input
   input  logic [4:0]              cfg_node_x,
   input  logic [4:0]              cfg_node_y,
   input  logic [4:0]              cfg_out_up,
+  input  logic [3:0]              cfg_down_links,
   input  logic [5:0]              cfg_ql_th,
   input  logic [15:0]             cfg_wt_th,
   input  logic [15:0]             cfg_t_out,
@@ -338,6 +339,8 @@ module port_input
   logic                 route_phase;
   logic [2:0]           route_esc_port;
   logic                 route_esc_down;
+  logic                 route_x_ok;
+  logic                 route_y_ok;
   logic                 route_fault;
 
   always_ff @(posedge clk) begin
@@ -361,8 +364,11 @@ module port_input
     .phase       (route_phase),
     .port_id     (cfg_port_id),
     .out_up      (cfg_out_up),
+    .down_links  (cfg_down_links),
     .esc_port    (route_esc_port),
     .esc_down    (route_esc_down),
+    .x_ok        (route_x_ok),
+    .y_ok        (route_y_ok),
     .fault       (route_fault)
   );
 
@@ -419,6 +425,8 @@ module port_input
       .route_fault      (route_fault),
       .route_esc_port   (route_esc_port),
       .route_esc_down   (route_esc_down),
+      .route_x_ok       (route_x_ok),
+      .route_y_ok       (route_y_ok),
       .retry_valid      (retry_valid[v]),
       .retry_front      (retry_front[v]),
       .retry_slot       (retry_slot[v]),

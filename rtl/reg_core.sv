@@ -17,8 +17,10 @@ module reg_core
   output logic [5:0]                    ql_th,
   output logic [15:0]                   wt_th,
   output logic [15:0]                   t_out,
+  output logic [3:0]                    down_links,
   output logic [PORTS-1:0]              out_up,
   input  logic [3:0]                    link_up,
+  input  logic                          local_up,
   input  logic [3:0]                    in_alive,
   output logic [PORTS-1:0]              tbl_req,
   output logic                          tbl_we,
@@ -38,6 +40,7 @@ module reg_core
   localparam logic [9:0] ADDR_WT_TH = 10'h004;
   localparam logic [9:0] ADDR_T_OUT = 10'h005;
   localparam logic [9:0] ADDR_LINK_STATUS = 10'h006;
+  localparam logic [9:0] ADDR_DOWN_LINKS = 10'h007;
   localparam logic [9:0] ADDR_TABLE_INDEX = 10'h008;
   localparam logic [9:0] ADDR_TABLE_DATA = 10'h009;
   localparam logic [3:0] ADDR_COUNTERS = 4'h1;          // 0x100 to 0x1FC
@@ -50,6 +53,7 @@ module reg_core
   logic                     request_seen;
   logic                     busy;
   logic                     table_wait;
+  logic                     settled;
   logic                     start;
   logic                     execute;
   logic                     write_q;
@@ -62,11 +66,10 @@ module reg_core
   logic [2:0]               counter_port;
   logic [2:0]               counter_index;
   logic [PORTS-1:0][5:0]    counter_select;
-  logic [6*PORTS-1:0][15:0] counter_term;
+  logic [PORTS-1:0][15:0]   counter_stage;
   logic [15:0]              counter_value;
   logic [31:0]              register_value;
   logic [31:0]              table_value;
-  logic                     local_up;
 
   // REQUEST CROSSING
   sync_2ff u_request_sync (
@@ -77,7 +80,7 @@ module reg_core
   );
 
   assign start = request_seen & ~busy & ~done;
-  assign execute = busy & ~table_wait;
+  assign execute = busy & settled & ~table_wait;
 
   // The reg_clk side holds write, address and data steady from before the
   // request rises until done is seen, so they are sampled here without a
@@ -113,6 +116,7 @@ module reg_core
       ql_th <= QL_TH_RESET;
       wt_th <= WT_TH_RESET;
       t_out <= T_OUT_RESET;
+      down_links <= '0;
       table_word <= '0;
       table_port <= '0;
     end else if (execute && write_q) begin
@@ -126,6 +130,7 @@ module reg_core
         ADDR_QL_TH: ql_th <= write_data_q[5:0];
         ADDR_WT_TH: wt_th <= write_data_q[15:0];
         ADDR_T_OUT: t_out <= write_data_q[15:0];
+        ADDR_DOWN_LINKS: down_links <= write_data_q[3:0];
         ADDR_TABLE_INDEX: begin
           table_word <= write_data_q[7:0];
           table_port <= write_data_q[10:8];
@@ -135,30 +140,33 @@ module reg_core
     end
   end
 
-  // Bit 4 follows PORT_ENABLE one edge late, as the local port link register
-  // does, so the allocators never see the local output up before it is.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      local_up <= 1'b0;
-    end else begin
-      local_up <= port_enable[PORT_L];
-    end
-  end
-
   assign out_up = {local_up, link_up};
 
   // COUNTER SELECT
+  // Each port's counters are narrowed to one in a register of their own, in
+  // the cycle after the address is taken, so that the read multiplexer across
+  // the die starts from 16 flops per port and not from 96 counter bits.
   for (genvar p = 0; p < PORTS; p++) begin : g_counter_port
     for (genvar c = 0; c < 6; c++) begin : g_counter
       assign counter_select[p][c] = counter_hit && counter_port == 3'(p) && counter_index == 3'(c);
-      assign counter_term[6*p+c] = {16{counter_select[p][c]}} & cnt[p][c];
+    end
+
+    always_ff @(posedge clk) begin
+      counter_stage[p] <= '0;
+      for (int c = 0; c < 6; c++) begin
+        if (counter_index == 3'(c)) begin
+          counter_stage[p] <= cnt[p][c];
+        end
+      end
     end
   end
 
   always_comb begin
     counter_value = '0;
-    for (int n = 0; n < 6 * PORTS; n++) begin
-      counter_value = counter_value | counter_term[n];
+    for (int p = 0; p < PORTS; p++) begin
+      if (counter_hit && counter_port == 3'(p)) begin
+        counter_value = counter_stage[p];
+      end
     end
   end
 
@@ -176,6 +184,7 @@ module reg_core
       ADDR_WT_TH: register_value[15:0] = wt_th;
       ADDR_T_OUT: register_value[15:0] = t_out;
       ADDR_LINK_STATUS: register_value[7:0] = {in_alive, link_up};
+      ADDR_DOWN_LINKS: register_value[3:0] = down_links;
       ADDR_TABLE_INDEX: register_value[10:0] = {table_port, table_word};
       default: register_value[15:0] = counter_value;
     endcase
@@ -194,6 +203,7 @@ module reg_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      settled <= 1'b0;
       table_wait <= 1'b0;
       done <= 1'b0;
       read_data <= '0;
@@ -206,6 +216,7 @@ module reg_core
       if (start) begin
         busy <= 1'b1;
       end
+      settled <= busy & ~execute;
 
       if (execute && table_access) begin
         tbl_req[table_port] <= 1'b1;

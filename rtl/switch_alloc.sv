@@ -5,7 +5,7 @@ module switch_alloc
   input  logic                                         clk,
   input  logic                                         rst_n,
   input  logic [PORTS-1:0][VC_COUNT-1:0]               front_valid,
-  input  logic [PORTS-1:0][VC_COUNT-1:0][PORTS-2:0]    route_port,      // current packet, output slot one-hot
+  input  logic [PORTS-1:0][VC_COUNT-1:0][PORTS-2:0]    route_port,      // current packet, output slot one-hot, 0 while held
   input  logic [PORTS-1:0][VC_COUNT-1:0][VC_COUNT-1:0] route_vc,        // current packet, output VC one-hot
   input  logic [PORTS-1:0][VC_COUNT-1:0]               credit_avail,    // per output, per output VC
   output logic [PORTS-1:0][VC_COUNT-1:0]               input_grant,

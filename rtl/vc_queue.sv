@@ -31,6 +31,8 @@ module vc_queue
   input  logic                  route_fault,
   input  logic [2:0]            route_esc_port,
   input  logic                  route_esc_down,
+  input  logic                  route_x_ok,
+  input  logic                  route_y_ok,
   output logic                  retry_valid,
   output logic                  retry_front,
   output logic [SLOT_BITS-1:0]  retry_slot,
@@ -163,6 +165,7 @@ module vc_queue
   logic [2:0]                candidate_routed;
   logic [2:0]                candidate_ready;
   logic [2:0][4:0]           candidate_mask;
+  logic [2:0][4:0]           candidate_permit;
   logic [2:0][2:0]           candidate_esc_port;
 
   assign candidate_slot[0] = queue_slot[queue_head];
@@ -176,7 +179,7 @@ module vc_queue
     assign faulted = candidate_hit[k] ? route_fault : entry_fault[candidate_slot[k]];
     assign candidate_ready[k] = queue_count > COUNT_BITS'(k) && candidate_routed[k] && !faulted;
     assign candidate_mask[k] = productive(entry_dest_x[candidate_slot[k]], entry_dest_y[candidate_slot[k]],
-                                          cfg_node_x, cfg_node_y, cfg_port_id);
+                                          cfg_node_x, cfg_node_y, cfg_port_id) & candidate_permit[k];
     assign candidate_esc_port[k] = candidate_hit[k] ? route_esc_port : entry_esc_port[candidate_slot[k]];
   end
 
@@ -216,6 +219,37 @@ module vc_queue
     assign retry_phase = entry_phase[candidate_slot[0]];
   end else begin : g_adaptive
     assign retry_phase = 1'b0;
+  end
+
+  // ADAPTIVE PERMITS
+  // Only adaptive VCs keep the permits, because the allocator never reads the
+  // mask of the escape VC.
+  if (!ESCAPE) begin : g_permit
+    logic [DEPTH-1:0] entry_x_ok;
+    logic [DEPTH-1:0] entry_y_ok;
+
+    always_ff @(posedge side_clk) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (route_store && route_slot == SLOT_BITS'(slot)) begin
+          entry_x_ok[slot] <= route_x_ok;
+          entry_y_ok[slot] <= route_y_ok;
+        end
+      end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_candidate
+      logic x_ok;
+      logic y_ok;
+
+      assign x_ok = candidate_hit[k] ? route_x_ok : entry_x_ok[candidate_slot[k]];
+      assign y_ok = candidate_hit[k] ? route_y_ok : entry_y_ok[candidate_slot[k]];
+      assign candidate_permit[k] = {1'b1, x_ok, y_ok, x_ok, y_ok};   // L, W, S, E, N
+    end
+  end else begin : g_no_permit
+    logic unused_permit;
+
+    assign unused_permit = route_x_ok | route_y_ok;
+    assign candidate_permit = '1;
   end
 
   // ESCAPE ELIGIBILITY

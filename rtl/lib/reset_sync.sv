@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts asynchronously, releases after two edges.
+// Reset synchronizer whose output asserts and releases at clock edges.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -8,6 +8,8 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic delay1;
+  logic delay2;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +21,15 @@ module reset_sync (
     end
   end
 
+  // Two plain flops move assertion onto a clock edge as well, so every
+  // synchronous-reset flop and clock-gate enable sees it in the same cycle.
+  // The first may go metastable when stage2 falls, and the second settles it.
+  always_ff @(posedge clk) begin
+    delay1 <= stage2;
+    delay2 <= delay1;
+  end
+
   // Test mode hands the pin straight to the core so that scan controls reset.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  assign rst_n_out = test_mode ? rst_n_in : delay2;
 
 endmodule
