@@ -71,16 +71,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=single_flit",
+      "+test=single_flit,escape_stream",
       "+test=all_to_all",
       "+test=uniform",
-      "+test=resets",
+      "+test=resets,local_reset,reset_edge",
       "+test=ecc",
       "+test=route_faults",
       "+test=table_rewrite",
-      "+test=escape",
-      "+test=link_down",
-      "+test=corner_cases"
+      "+test=escape,escape_permits",
+      "+test=link_down,link_live_toggle",
+      "+test=corner_cases,queued_alloc"
     ]
   },
   "spec": "doc/interface.rst",

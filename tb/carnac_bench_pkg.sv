@@ -20,7 +20,7 @@ package carnac_bench_pkg;
 
     // PORT SAMPLES AND DRIVES
     bit sample_rst_n;
-    bit sample_alive [4];
+    bit sample_alive [5];
     bit sample_credit_valid [5];
     logic [2:0] sample_credit_vc [5];
     bit sample_valid [5];
@@ -30,7 +30,7 @@ package carnac_bench_pkg;
     logic [575:0] sample_data [5];
     bit sample_poison;
 
-    bit drive_alive [4];
+    bit drive_alive [5];
     bit drive_valid [5];
     bit drive_head [5];
     bit drive_tail [5];
@@ -45,21 +45,25 @@ package carnac_bench_pkg;
     longint last_activity;
     longint watchdog_cycles;
 
-    bit alive_next [4];
-    bit alive_cycle [4];
-    int router_alive_low [4];
-    int bench_alive_low [4];
+    bit alive_next [5];
+    bit alive_cycle [5];
+    int router_alive_low [5];
+    int bench_alive_low [5];
+    int late_sends [5];
+    rtr_packet late_packet [5];
+    bit last_uncertain [5];
     bit link_up [5];
-    change_queue link_history [4];
+    change_queue link_history [5];
     int link_down_events;
     logic [4:0] phase_down_ports;
 
     bit sync_stage1;
     bit sync_stage2;
+    bit reset_delay1;
+    bit reset_delay2;
+    bit reset_edge_now;
     bit reset_edge_prev;
     bit core_in_reset;
-    bit local_credit_allowed;
-    bit local_up;
 
     logic [4:0] cfg_enable;
     logic [3:0] cfg_live;
@@ -68,6 +72,7 @@ package carnac_bench_pkg;
     int cfg_ql_th;
     int cfg_wt_th;
     int cfg_t_out;
+    logic [3:0] cfg_down_links;
     bit cfg_write_busy;
     logic [10:0] cfg_table_index;
 
@@ -104,6 +109,7 @@ package carnac_bench_pkg;
     int ring_tokens;
     int ring_stuck [VC_COUNT];
     int ring_escape [VC_COUNT];
+    int_list heads_out [5][VC_COUNT];
     bit capture_on;
     word_queue captured [int];
 
@@ -116,6 +122,7 @@ package carnac_bench_pkg;
     int expected_count [5][5];
     int expected_sunk_low [5];
     int expected_sunk_high [5];
+    int expected_drops_extra [5];
     longint escape_from_adaptive;
     int total_delivered;
     int total_dropped;
@@ -185,10 +192,11 @@ package carnac_bench_pkg;
       phase_down_ports = '0;
       sync_stage1 = 1'b0;
       sync_stage2 = 1'b0;
+      reset_delay1 = 1'b0;
+      reset_delay2 = 1'b0;
+      reset_edge_now = 1'b1;
       reset_edge_prev = 1'b0;
       core_in_reset = 1'b1;
-      local_credit_allowed = 1'b0;
-      local_up = 1'b0;
       cfg_write_busy = 1'b0;
       cfg_table_index = '0;
       next_id = 1000;
@@ -212,8 +220,9 @@ package carnac_bench_pkg;
         force_queue[p] = new;
         gen_targets[p] = new;
         gen_vcs[p] = new;
-        if (p < 4) link_history[p] = new;
+        link_history[p] = new;
         for (int v = 0; v < VC_COUNT; v++) tx_queue[p][v] = new;
+        for (int v = 0; v < VC_COUNT; v++) heads_out[p][v] = new;
         link_up[p] = 1'b0;
         tx_rr[p] = 0;
         tx_load[p] = 100;
@@ -238,6 +247,7 @@ package carnac_bench_pkg;
         gen_length_max[p] = 4;
         expected_sunk_low[p] = 0;
         expected_sunk_high[p] = 0;
+        expected_drops_extra[p] = 0;
         for (int c = 0; c < 5; c++) expected_count[p][c] = 0;
         for (int v = 0; v < VC_COUNT; v++) begin
           tx_credit[p][v] = 0;
@@ -256,11 +266,14 @@ package carnac_bench_pkg;
           table_dirty[p][w] = 1'b0;
         end
       end
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 5; p++) begin
         alive_next[p] = 1'b1;
         alive_cycle[p] = 1'b0;
         router_alive_low[p] = 0;
         bench_alive_low[p] = 0;
+        late_sends[p] = 0;
+        late_packet[p] = null;
+        last_uncertain[p] = 1'b0;
       end
     endfunction
 
@@ -272,13 +285,13 @@ package carnac_bench_pkg;
       cfg_ql_th = DEPTH / 2;
       cfg_wt_th = 24;
       cfg_t_out = 128;
+      cfg_down_links = '0;
     endfunction
 
     // ROUTING VIEW
     function logic [4:0] outputs_up();
       logic [4:0] up;
-      for (int p = 0; p < 4; p++) up[p] = link_up[p];
-      up[4] = cfg_enable[4] || local_credit_allowed;
+      for (int p = 0; p < 5; p++) up[p] = link_up[p];
       return up;
     endfunction
 
@@ -306,7 +319,6 @@ package carnac_bench_pkg;
     // The route is computed a few cycles after the head arrives, so any up state in that window counts.
     function bit port_was_up(int port, longint arrival);
       bit up = 1'b0;
-      if (port == PORT_L) return cfg_enable[4] || local_credit_allowed;
       foreach (link_history[port].items[i]) begin
         link_change_t change = link_history[port].items[i];
         if (change.when > arrival + 8) break;
@@ -338,13 +350,59 @@ package carnac_bench_pkg;
         else if ((this_fault == FAULT_NONE) != (fault == FAULT_NONE)) pkt.ambiguous_route = 1'b1;
       end
       if (entries.size() == 0) begin
-        fault = route_fault(8'h80, port, pkt.in_vc, pkt.phase, to_self, header_bad, outputs_up());
+        logic [7:0] unused = table_entry(HOP_NONE, 1'b0, HOP_NONE, 1'b0);
+        fault = route_fault(unused, port, pkt.in_vc, pkt.phase, to_self, header_bad, outputs_up());
       end
       if (pkt.ambiguous_route) begin
         fail($sformatf("%s arrived while a table write changed its fault outcome", packet_name(pkt)));
       end
       pkt.fault = fault;
       if (fault != FAULT_NONE) expected_count[port][COUNTER_ROUTE_DROPS]++;
+      for (int q = 0; q < 5; q++) begin
+        if (changed_lately(q, 6)) begin
+          logic [4:0] other_view = outputs_up();
+          other_view[q] = !other_view[q];
+          if ((fault_with(pkt, other_view) == FAULT_NONE) != (fault == FAULT_NONE)) route_uncertain(pkt);
+        end
+      end
+    endfunction
+
+    // The route reads the output state a few cycles after the head arrives, through registers.
+    function bit changed_lately(int port, int window);
+      int last = link_history[port].items.size() - 1;
+      return last >= 0 && link_history[port].items[last].when >= cycle - window;
+    endfunction
+
+    function int fault_with(rtr_packet pkt, logic [4:0] view);
+      logic [7:0] entries [$];
+      bit header_bad = 1'b0;
+      bit to_self = (pkt.dest_x == pkt.node_x && pkt.dest_y == pkt.node_y);
+      if (pkt.source < 4) header_bad = link_code::decode_flit(pkt.link_flit(0)).header_bad;
+      possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
+      if (entries.size() == 0) entries.push_back(table_entry(HOP_NONE, 1'b0, HOP_NONE, 1'b0));
+      return route_fault(entries[0], pkt.source, pkt.in_vc, pkt.phase, to_self, header_bad, view);
+    endfunction
+
+    // The packet may be dropped or may leave, and the route drop counter may count it.
+    function void route_uncertain(rtr_packet pkt);
+      if (pkt.route_uncertain) return;
+      pkt.route_uncertain = 1'b1;
+      if (pkt.fault != FAULT_NONE) begin
+        expected_count[pkt.source][COUNTER_ROUTE_DROPS]--;
+        pkt.fault = FAULT_NONE;
+      end
+      expected_drops_extra[pkt.source]++;
+    endfunction
+
+    // Heads that arrived just before a link changed may have had their route computed either side of it.
+    function void rejudge_recent(int port, bit up);
+      logic [4:0] view = outputs_up();
+      view[port] = up;
+      foreach (phase_packets[i]) begin
+        rtr_packet pkt = phase_packets[i];
+        if (pkt.head_in_edge < 0 || pkt.head_in_edge < cycle - 8 || pkt.route_uncertain || pkt.accepted == 0) continue;
+        if ((fault_with(pkt, view) == FAULT_NONE) != (pkt.fault == FAULT_NONE)) route_uncertain(pkt);
+      end
     endfunction
 
     // RECEIVED FLIT CHECKS
@@ -360,7 +418,7 @@ package carnac_bench_pkg;
         foreach (entries[i]) begin
           if (escape_hop(entries[i], start_phase) == port) begin
             phase_known = 1'b1;
-            phase = escape_phase_out(entries[i], start_phase);
+            phase = escape_phase_out(entries[i], start_phase, cfg_down_links);
             return 1'b1;
           end
         end
@@ -368,117 +426,46 @@ package carnac_bench_pkg;
       end
       if (pkt.in_vc == ESCAPE_VC) return 1'b0;
       productive = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
-      return productive[port] && port_was_up(port, pkt.head_in_edge);
+      if (!productive[port] || !port_was_up(port, pkt.head_in_edge)) return 1'b0;
+      foreach (entries[i]) if (permitted_outputs(entries[i])[port]) return 1'b1;
+      return 1'b0;
     endfunction
 
-    function void receive_flit(int port, bit head, bit tail, int vc, logic [575:0] raw, bit local_poison);
-      logic [511:0] data;
-      bit poison;
-      rtr_packet pkt;
-      int index;
+    // The head then asks for the escape VC from the start.
+    function bit no_permitted_output(rtr_packet pkt);
+      logic [7:0] entries [$];
+      logic [4:0] productive = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
+      possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
+      foreach (entries[i]) if ((productive & permitted_outputs(entries[i])) == '0) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Splits a flit into data and poison, and checks the output coding of a mesh port.
+    function void split_flit(int port, int vc, logic [575:0] raw, bit local_poison, output logic [511:0] data,
+                             output bit poison);
+      if (port == PORT_L) begin
+        data = raw[511:0];
+        poison = local_poison;
+        return;
+      end
+      for (int w = 0; w < LINK_WORDS; w++) data[64*w +: 64] = raw[72*w +: 64];
+      poison = (raw[72+64 +: 8] == (link_code::check_bits(raw[72 +: 64]) ^ POISON_SYNDROME));
+      if (raw == link_code::encode_flit(data, poison)) return;
+      for (int w = 0; w < LINK_WORDS; w++) begin
+        if (raw[72*w +: 72] != link_code::encode_word(data[64*w +: 64], poison && w > 0)) begin
+          fail($sformatf("output %s vc %0d: word %0d check bits %h, expected %h (poison %0d)", port_name(port), vc, w,
+                         raw[72*w+64 +: 8], link_code::encode_word(data[64*w +: 64], poison && w > 0) >> 64, poison));
+          break;
+        end
+      end
+    endfunction
+
+    // Compares a flit with the one the packet should show at this index.
+    function void check_flit(rtr_packet pkt, int port, int index, bit head, bit tail, logic [511:0] data, bit poison);
       logic [511:0] expected_data;
       bit expected_poison;
       bit expected_head;
       bit expected_tail;
-      bit phase_known;
-      bit phase;
-      last_activity = cycle;
-      delivered_flits[port]++;
-      if (vc >= VC_COUNT) begin
-        fail($sformatf("output %s sent a flit on vc %0d", port_name(port), vc));
-        return;
-      end
-      if (rx_sender_credit[port][vc] <= 0) begin
-        fail($sformatf("output %s sent on vc %0d without a credit", port_name(port), vc));
-      end else begin
-        rx_sender_credit[port][vc]--;
-      end
-      rx_occupancy[port][vc]++;
-
-      // output coding
-      if (port < 4) begin
-        for (int w = 0; w < LINK_WORDS; w++) data[64*w +: 64] = raw[72*w +: 64];
-        poison = (raw[72+64 +: 8] == (link_code::check_bits(raw[72 +: 64]) ^ POISON_SYNDROME));
-        if (raw != link_code::encode_flit(data, poison)) begin
-          for (int w = 0; w < LINK_WORDS; w++) begin
-            if (raw[72*w +: 72] != link_code::encode_word(data[64*w +: 64], poison && w > 0)) begin
-              fail($sformatf("output %s vc %0d: word %0d check bits %h, expected %h (poison %0d)", port_name(port),
-                             vc, w, raw[72*w+64 +: 8], link_code::encode_word(data[64*w +: 64], poison && w > 0) >> 64,
-                             poison));
-              break;
-            end
-          end
-        end
-      end else begin
-        data = raw[511:0];
-        poison = local_poison;
-      end
-
-      // packet identity
-      pkt = rx_open[port][vc];
-      if (head) begin
-        int id = int'(data[63:32]);
-        if (pkt != null) fail($sformatf("output %s vc %0d: head of %0d inside %s", port_name(port), vc, id,
-                                        packet_name(pkt)));
-        if (!packets.exists(id)) begin
-          fail($sformatf("output %s vc %0d: head of unknown packet %0d", port_name(port), vc, id));
-          rx_open[port][vc] = null;
-          return;
-        end
-        pkt = packets[id];
-        if (pkt.fault != FAULT_NONE) fail($sformatf("%s left on %s although its route fault %0d drops it",
-                                                    packet_name(pkt), port_name(port), pkt.fault));
-        if (pkt.lost) fail($sformatf("%s left on %s after a core reset lost it", packet_name(pkt), port_name(port)));
-        if (pkt.cancelled || (pkt.accepted == 0 && pkt.uncertain_index != 0)) begin
-          fail($sformatf("%s left on %s but the router never took its head", packet_name(pkt), port_name(port)));
-        end
-        if (pkt.out_port != -1) fail($sformatf("%s left twice, on %s and %s", packet_name(pkt),
-                                               port_name(pkt.out_port), port_name(port)));
-        if (!legal_departure(pkt, port, vc, phase_known, phase)) begin
-          fail($sformatf("%s left on %s vc %0d, not a legal route", packet_name(pkt), port_name(port), vc));
-        end
-        if (last_sequence_out[pkt.source][pkt.in_vc][port] > pkt.serial) begin
-          fail($sformatf("%s overtook an older packet of its input vc on %s", packet_name(pkt), port_name(port)));
-        end
-        last_sequence_out[pkt.source][pkt.in_vc][port] = pkt.serial;
-        pkt.out_port = port;
-        pkt.out_vc = vc;
-        pkt.received = 0;
-        pkt.head_out_edge = cycle - 1;
-        pkt.escape_phase_known = phase_known;
-        pkt.escape_phase = phase;
-        rx_open[port][vc] = pkt;
-        if (vc == ESCAPE_VC) begin
-          escape_by_port[port]++;
-          if (pkt.in_vc != ESCAPE_VC) begin
-            int threshold = (cfg_wt_th < cfg_t_out) ? cfg_wt_th : cfg_t_out;
-            escape_from_adaptive++;
-            if (pkt.head_out_edge - pkt.head_in_edge <= threshold) begin
-              fail($sformatf("%s fell to the escape vc after %0d cycles, before any threshold (%0d)", packet_name(pkt),
-                             pkt.head_out_edge - pkt.head_in_edge, threshold));
-            end
-          end
-        end
-      end else if (pkt == null) begin
-        fail($sformatf("output %s vc %0d: flit outside any packet (word 0 %h)", port_name(port), vc, data[63:0]));
-        return;
-      end
-
-      // expected flit
-      index = pkt.received;
-      if (index == pkt.close_index && pkt.uncertain_index == index) begin
-        // The flit sent in the first cycle after the router's alive fell may have been taken or ignored,
-        // and the next flit shows which.
-        if (!(poison && tail && !head && data == '0)) begin
-          pkt.accepted++;
-          pkt.close_index = (index == pkt.length - 1) ? -1 : index + 1;
-        end
-        pkt.uncertain_index = -1;
-      end
-      if (index >= pkt.expected_length()) begin
-        fail($sformatf("%s: extra flit %0d on %s", packet_name(pkt), index, port_name(port)));
-        return;
-      end
       if (index == pkt.close_index) begin
         expected_data = '0;
         expected_poison = 1'b1;
@@ -514,6 +501,97 @@ package carnac_bench_pkg;
         fail($sformatf("%s flit %0d on %s: poison %0d, expected %0d", packet_name(pkt), index, port_name(port), poison,
                        expected_poison));
       end
+    endfunction
+
+    function void receive_flit(int port, bit head, bit tail, int vc, logic [575:0] raw, bit local_poison);
+      logic [511:0] data;
+      bit poison;
+      rtr_packet pkt;
+      int index;
+      bit phase_known;
+      bit phase;
+      last_activity = cycle;
+      delivered_flits[port]++;
+      if (vc >= VC_COUNT) begin
+        fail($sformatf("output %s sent a flit on vc %0d", port_name(port), vc));
+        return;
+      end
+      if (rx_sender_credit[port][vc] <= 0) begin
+        fail($sformatf("output %s sent on vc %0d without a credit", port_name(port), vc));
+      end else begin
+        rx_sender_credit[port][vc]--;
+      end
+      rx_occupancy[port][vc]++;
+      split_flit(port, vc, raw, local_poison, data, poison);
+
+      // packet identity
+      pkt = rx_open[port][vc];
+      if (head) begin
+        int id = int'(data[63:32]);
+        if (pkt != null) fail($sformatf("output %s vc %0d: head of %0d inside %s", port_name(port), vc, id,
+                                        packet_name(pkt)));
+        if (!packets.exists(id)) begin
+          fail($sformatf("output %s vc %0d: head of unknown packet %0d", port_name(port), vc, id));
+          rx_open[port][vc] = null;
+          return;
+        end
+        pkt = packets[id];
+        if (pkt.fault != FAULT_NONE) fail($sformatf("%s left on %s although its route fault %0d drops it",
+                                                    packet_name(pkt), port_name(port), pkt.fault));
+        if (pkt.lost) fail($sformatf("%s left on %s after a core reset lost it", packet_name(pkt), port_name(port)));
+        if (pkt.cancelled || (pkt.accepted == 0 && pkt.uncertain_index != 0)) begin
+          fail($sformatf("%s left on %s but the router never took its head", packet_name(pkt), port_name(port)));
+        end
+        if (pkt.out_port != -1) fail($sformatf("%s left twice, on %s and %s", packet_name(pkt),
+                                               port_name(pkt.out_port), port_name(port)));
+        if (!legal_departure(pkt, port, vc, phase_known, phase)) begin
+          fail($sformatf("%s left on %s vc %0d, not a legal route", packet_name(pkt), port_name(port), vc));
+        end
+        if (last_sequence_out[pkt.source][pkt.in_vc][port] > pkt.serial) begin
+          fail($sformatf("%s overtook an older packet of its input vc on %s", packet_name(pkt), port_name(port)));
+        end
+        last_sequence_out[pkt.source][pkt.in_vc][port] = pkt.serial;
+        pkt.out_port = port;
+        pkt.out_vc = vc;
+        pkt.received = 0;
+        pkt.head_out_edge = cycle - 1;
+        pkt.escape_phase_known = phase_known;
+        pkt.escape_phase = phase;
+        rx_open[port][vc] = pkt;
+        heads_out[pkt.source][pkt.in_vc].push(8 * port + vc);
+        if (vc == ESCAPE_VC) begin
+          escape_by_port[port]++;
+          if (pkt.in_vc != ESCAPE_VC) begin
+            int threshold = (cfg_wt_th < cfg_t_out) ? cfg_wt_th : cfg_t_out;
+            escape_from_adaptive++;
+            if (pkt.head_out_edge - pkt.head_in_edge <= threshold && !no_permitted_output(pkt)) begin
+              fail($sformatf("%s fell to the escape vc after %0d cycles, before any threshold (%0d)", packet_name(pkt),
+                             pkt.head_out_edge - pkt.head_in_edge, threshold));
+            end
+          end
+        end
+      end else if (pkt == null) begin
+        fail($sformatf("output %s vc %0d: flit outside any packet (word 0 %h)", port_name(port), vc, data[63:0]));
+        return;
+      end
+
+      // expected flit
+      index = pkt.received;
+      if (index == pkt.close_index && pkt.uncertain_index >= 0 && index >= pkt.uncertain_index &&
+          index < pkt.uncertain_index + pkt.uncertain_count) begin
+        // A flit sent just after an alive fell may have been taken or ignored, and the flit out here shows which.
+        if (!(poison && tail && !head && data == '0)) begin
+          pkt.accepted++;
+          pkt.close_index = (index == pkt.length - 1) ? -1 : index + 1;
+        end else begin
+          pkt.uncertain_index = -1;
+        end
+      end
+      if (index >= pkt.expected_length()) begin
+        fail($sformatf("%s: extra flit %0d on %s", packet_name(pkt), index, port_name(port)));
+        return;
+      end
+      check_flit(pkt, port, index, head, tail, data, poison);
       if (capture_on) begin
         if (!captured.exists(pkt.id)) captured[pkt.id] = new;
         captured[pkt.id].push(raw);
@@ -531,25 +609,45 @@ package carnac_bench_pkg;
       return router_alive_low[port] >= 4 || bench_alive_low[port] >= 4;
     endfunction
 
-    function void boundary_flit(int port, bit head, int vc, logic [575:0] raw);
+    function void boundary_flit(int port, bit head, bit tail, int vc, logic [575:0] raw, bit local_poison);
+      logic [511:0] data;
+      bit poison;
       rtr_packet pkt;
       last_activity = cycle;
       if (long_down(port)) begin
         fail($sformatf("output %s sent a flit on a link that is down", port_name(port)));
         return;
       end
-      if (vc >= VC_COUNT) return;
+      if (vc >= VC_COUNT) begin
+        fail($sformatf("output %s sent a flit on vc %0d", port_name(port), vc));
+        return;
+      end
+
+      // the flit is not taken, but it must still be a flit of the packet open on its VC
+      split_flit(port, vc, raw, local_poison, data, poison);
       if (head) begin
-        int id = int'(raw[63:32]);
-        if (!packets.exists(id)) return;
+        int id = int'(data[63:32]);
+        if (!packets.exists(id)) begin
+          fail($sformatf("output %s vc %0d: head of unknown packet %0d as the link went down", port_name(port), vc,
+                         id));
+          return;
+        end
         pkt = packets[id];
         pkt.out_port = port;
         pkt.out_vc = vc;
         pkt.received = 0;
         rx_open[port][vc] = pkt;
+        heads_out[pkt.source][pkt.in_vc].push(8 * port + vc);
       end
       pkt = rx_open[port][vc];
-      if (pkt == null) return;
+      if (pkt == null) begin
+        fail($sformatf("output %s vc %0d: flit outside any packet as the link went down (word 0 %h)", port_name(port),
+                       vc, data[63:0]));
+        return;
+      end
+      if (pkt.received + pkt.boundary_lost < pkt.expected_length()) begin
+        check_flit(pkt, port, pkt.received + pkt.boundary_lost, head, tail, data, poison);
+      end
       pkt.cut_at_output = 1'b1;
       pkt.boundary_lost++;
     endfunction
@@ -560,6 +658,7 @@ package carnac_bench_pkg;
       change.when = cycle;
       change.up = 1'b0;
       link_history[port].push(change);
+      rejudge_recent(port, 1'b0);
       link_down_events++;
       phase_down_ports[port] = 1'b1;
       for (int v = 0; v < VC_COUNT; v++) begin
@@ -589,6 +688,7 @@ package carnac_bench_pkg;
       change.when = cycle;
       change.up = 1'b1;
       link_history[port].push(change);
+      rejudge_recent(port, 1'b1);
       for (int v = 0; v < VC_COUNT; v++) begin
         rx_open[port][v] = null;
         rx_sender_credit[port][v] = 0;
@@ -596,7 +696,8 @@ package carnac_bench_pkg;
       end
     endfunction
 
-    // A core reset loses everything the core held, and the neighbours see their links go down.
+    // A core reset loses everything the core held. The neighbours and the network interface learn of it
+    // only when they see alive fall.
     function void core_reset_effects();
       foreach (packets[id]) begin
         rtr_packet pkt = packets[id];
@@ -604,10 +705,7 @@ package carnac_bench_pkg;
       end
       for (int p = 0; p < 5; p++) begin
         for (int v = 0; v < VC_COUNT; v++) begin
-          tx_credit[p][v] = 0;
           rx_open[p][v] = null;
-          rx_sender_credit[p][v] = 0;
-          rx_uncredited[p][v] = 0;
           if (tx_queue[p][v].size() != 0 && tx_queue[p][v].front().sent != 0) begin
             tx_queue[p][v].front().lost = 1'b1;
             tx_queue[p][v].drop_front();
@@ -615,50 +713,48 @@ package carnac_bench_pkg;
         end
         expected_sunk_low[p] = 0;
         expected_sunk_high[p] = 0;
+        expected_drops_extra[p] = 0;
         for (int c = 0; c < 5; c++) expected_count[p][c] = 0;
       end
-      local_credit_allowed = 1'b0;
-      local_up = 1'b0;
       reset_config_shadow();
     endfunction
 
     function void step();
       bit reset_edge;
       bit credit_ok;
-      bit went_down [4];
+      bit went_down [5];
       cycle++;
 
-      // core reset as the synchronizer releases it
-      reset_edge = !sample_rst_n || !sync_stage2;
-      if (!sample_rst_n) begin
-        sync_stage1 = 1'b0;
-        sync_stage2 = 1'b0;
-      end else begin
-        sync_stage2 = sync_stage1;
-        sync_stage1 = 1'b1;
-      end
+      // Core reset as rst_n gives it. The synchronizer clears asynchronously and releases in two edges, and two
+      // plain flops follow it, so assertion takes three edges and release four.
+      reset_edge = !reset_delay2;
+      reset_edge_now = reset_edge;
+      reset_delay2 = reset_delay1;
+      reset_delay1 = sample_rst_n && sync_stage2;
+      sync_stage2 = sample_rst_n && sync_stage1;
+      sync_stage1 = sample_rst_n;
       if (reset_edge_prev) begin
         for (int p = 0; p < 5; p++) begin
-          if (p < 4 && sample_alive[p]) fail($sformatf("alive of %s high in core reset", port_name(p)));
+          if (sample_alive[p]) fail($sformatf("alive of %s high in core reset", port_name(p)));
           if (sample_credit_valid[p]) fail($sformatf("credit from input %s in core reset", port_name(p)));
           if (sample_valid[p]) fail($sformatf("flit on output %s in core reset", port_name(p)));
         end
       end
 
       // link state in the cycle just ended
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 5; p++) begin
         bit up = sample_alive[p] && alive_cycle[p];
+        bit expected_alive = cfg_enable[p] && (p == PORT_L || cfg_live[p]);
         router_alive_low[p] = sample_alive[p] ? 0 : router_alive_low[p] + 1;
         bench_alive_low[p] = alive_cycle[p] ? 0 : bench_alive_low[p] + 1;
         if (up && !link_up[p]) link_came_up(p);
         went_down[p] = link_up[p] && !up;
         link_up[p] = up;
-        if (!core_in_reset && !cfg_write_busy && sample_alive[p] != (cfg_enable[p] && cfg_live[p])) begin
+        if (!core_in_reset && !cfg_write_busy && sample_alive[p] != expected_alive) begin
           fail($sformatf("alive of %s is %0d with PORT_ENABLE %b and LINK_LIVE %b", port_name(p), sample_alive[p],
                          cfg_enable, cfg_live));
         end
       end
-      link_up[4] = local_up && !core_in_reset;
 
       // flits sent in the cycle just ended
       for (int p = 0; p < 5; p++) begin
@@ -684,8 +780,15 @@ package carnac_bench_pkg;
 
           // the rest of a packet closed after an overflow arrives with no open packet on its VC
           if (pkt.close_index >= 0 && last_index[p] >= pkt.close_index) expected_count[p][COUNTER_OVERFLOW]++;
-        end else if (pkt != null && !last_forced[p] && p < 4 && router_alive_low[p] == 1 && alive_cycle[p]) begin
-          pkt.uncertain_index = last_index[p];
+        end else if (pkt != null && !last_forced[p] &&
+                     (last_uncertain[p] || (router_alive_low[p] == 1 && alive_cycle[p]))) begin
+          // sent just after one end's alive fell, so it may have been taken
+          if (pkt.uncertain_index >= 0 && pkt.uncertain_index + pkt.uncertain_count == last_index[p]) begin
+            pkt.uncertain_count++;
+          end else begin
+            pkt.uncertain_index = last_index[p];
+            pkt.uncertain_count = 1;
+          end
           if (last_index[p] == 0) begin
             pkt.head_in_edge = cycle;
             pkt.node_x = cfg_node_x;
@@ -693,16 +796,16 @@ package carnac_bench_pkg;
           end
         end
       end
-      for (int p = 0; p < 4; p++) if (went_down[p]) link_went_down(p);
+      for (int p = 0; p < 5; p++) if (went_down[p]) link_went_down(p);
 
       // credits from the router inputs
       for (int p = 0; p < 5; p++) begin
         if (!sample_credit_valid[p]) continue;
         last_activity = cycle;
         credits_seen[p]++;
-        credit_ok = (p < 4) ? link_up[p] : local_credit_allowed;
+        credit_ok = link_up[p];
         if (!credit_ok) begin
-          if (p == 4 || long_down(p)) begin
+          if (long_down(p)) begin
             fail($sformatf("input %s returned a credit while its link is down", port_name(p)));
           end
           continue;
@@ -722,9 +825,12 @@ package carnac_bench_pkg;
       // flits from the router outputs
       for (int p = 0; p < 5; p++) begin
         if (!sample_valid[p]) continue;
-        if (p == 4) receive_flit(p, sample_head[p], sample_tail[p], sample_vc[p], sample_data[4], sample_poison);
-        else if (link_up[p]) receive_flit(p, sample_head[p], sample_tail[p], sample_vc[p], sample_data[p], 1'b0);
-        else boundary_flit(p, sample_head[p], sample_vc[p], sample_data[p]);
+        if (link_up[p]) begin
+          receive_flit(p, sample_head[p], sample_tail[p], sample_vc[p], sample_data[p], (p == PORT_L) && sample_poison);
+        end else begin
+          boundary_flit(p, sample_head[p], sample_tail[p], sample_vc[p], sample_data[p],
+                        (p == PORT_L) && sample_poison);
+        end
       end
 
       if (reset_edge && !core_in_reset) core_reset_effects();
@@ -744,7 +850,7 @@ package carnac_bench_pkg;
     // RECEIVERS
     function void drive_receivers();
       for (int p = 0; p < 5; p++) begin
-        bit credit_ok = (p < 4) ? (alive_next[p] && sample_alive[p]) : (local_up && !core_in_reset);
+        bit credit_ok = alive_next[p] && sample_alive[p];
         bit sent = 1'b0;
 
         // drain
@@ -871,13 +977,38 @@ package carnac_bench_pkg;
 
     function void drive_senders();
       for (int p = 0; p < 5; p++) begin
-        bit send_ok = (p < 4) ? (alive_next[p] && link_up[p]) : link_up[4];
+        bit late = !alive_next[p] && late_sends[p] == 3;
+        bit send_ok = (alive_next[p] || late) && link_up[p];
         rtr_packet chosen = null;
         last_packet[p] = null;
         last_forced[p] = 1'b0;
-        if (p < 4) begin
-          drive_alive[p] = alive_next[p];
-          alive_cycle[p] = alive_next[p];
+        last_uncertain[p] = 1'b0;
+        drive_alive[p] = alive_next[p];
+        alive_cycle[p] = alive_next[p];
+
+        // The packet goes on for two more cycles after alive falls, and those flits may be taken. The
+        // third must be ignored, so it is not counted as sent.
+        if (!alive_next[p] && (late_sends[p] == 1 || late_sends[p] == 2)) begin
+          rtr_packet pkt = late_packet[p];
+          if (pkt != null && pkt.sent < pkt.length) begin
+            drive_valid[p] = 1'b1;
+            drive_head[p] = (pkt.sent == 0);
+            drive_tail[p] = (pkt.sent == pkt.length - 1);
+            drive_vc[p] = 3'(pkt.in_vc);
+            drive_data[p] = (p < 4) ? pkt.link_flit(pkt.sent) : {64'b0, pkt.plain_flit(pkt.sent)};
+            last_activity = cycle;
+            if (late_sends[p] == 2) begin
+              last_packet[p] = pkt;
+              last_index[p] = pkt.sent;
+              last_uncertain[p] = 1'b1;
+              pkt.sent++;
+            end else begin
+              last_forced[p] = 1'b1;
+            end
+            late_sends[p]--;
+            continue;
+          end
+          late_sends[p] = 0;
         end
         if (force_queue[p].size() != 0) begin
           raw_flit_t flit = force_queue[p].take();
@@ -891,7 +1022,19 @@ package carnac_bench_pkg;
           last_activity = cycle;
           continue;
         end
-        if (send_ok && !tx_hold[p] && $urandom_range(99) < tx_load[p]) begin
+        // after alive falls, a packet that has three flits still to send is preferred
+        if (late) begin
+          for (int v = 0; v < VC_COUNT; v++) begin
+            if (tx_queue[p][v].size() != 0 && tx_credit[p][v] > 0) begin
+              rtr_packet front;
+              front = tx_queue[p][v].front();
+              if (front.sent != 0 && front.length - front.sent >= 3) chosen = front;
+            end
+          end
+        end
+        if (late && chosen != null) begin
+          // the flit is sent whatever the load
+        end else if (send_ok && !tx_hold[p] && $urandom_range(99) < tx_load[p]) begin
           for (int i = 0; i < VC_COUNT; i++) begin
             int v = (tx_rr[p] + i) % VC_COUNT;
             if (tx_queue[p][v].size() != 0 && tx_credit[p][v] > 0 && !held(tx_queue[p][v].front())) begin
@@ -902,6 +1045,7 @@ package carnac_bench_pkg;
           end
         end
         if (chosen == null) begin
+          if (late) late_sends[p] = 0;
           drive_valid[p] = 1'b0;
           drive_head[p] = 1'b0;
           drive_tail[p] = 1'b0;
@@ -917,6 +1061,11 @@ package carnac_bench_pkg;
         if (chosen.sent == 0) tx_pending[p]--;
         last_packet[p] = chosen;
         last_index[p] = chosen.sent;
+        if (late) begin
+          late_sends[p] = 2;
+          late_packet[p] = chosen;
+          last_uncertain[p] = 1'b1;
+        end
         chosen.sent++;
         if (chosen.sent == chosen.length) tx_queue[p][chosen.in_vc].drop_front();
         last_activity = cycle;
@@ -926,7 +1075,6 @@ package carnac_bench_pkg;
     function void note_request(bit write, logic [11:0] address, logic [31:0] write_data);
       if (!write) return;
       if (address == ADDR_PORT_ENABLE || address == ADDR_LINK_LIVE) cfg_write_busy = 1'b1;
-      if (address == ADDR_PORT_ENABLE && write_data[4]) local_credit_allowed = 1'b1;
       if (address == ADDR_TABLE_DATA) begin
         table_write_t entry;
         int port = int'(cfg_table_index[10:8]);
@@ -947,13 +1095,6 @@ package carnac_bench_pkg;
       case (address)
         ADDR_PORT_ENABLE: begin
           cfg_enable = write_data[4:0];
-          if (write_data[4] && !local_up) begin
-            local_up = 1'b1;
-            for (int v = 0; v < VC_COUNT; v++) begin
-              rx_uncredited[4][v] = DEPTH - rx_occupancy[4][v];
-              rx_sender_credit[4][v] = 0;
-            end
-          end
           cfg_write_busy = 1'b0;
         end
         ADDR_LINK_LIVE: begin
@@ -967,6 +1108,7 @@ package carnac_bench_pkg;
         ADDR_QL_TH: cfg_ql_th = int'(write_data[5:0]);
         ADDR_WT_TH: cfg_wt_th = int'(write_data[15:0]);
         ADDR_T_OUT: cfg_t_out = int'(write_data[15:0]);
+        ADDR_DOWN_LINKS: cfg_down_links = write_data[3:0];
         ADDR_TABLE_INDEX: cfg_table_index = write_data[10:0];
         ADDR_TABLE_DATA: begin
           int port = int'(cfg_table_index[10:8]);
@@ -986,7 +1128,7 @@ package carnac_bench_pkg;
       for (int o = 4; o >= 0; o--) begin
         if (productive[o]) hop = o;
       end
-      return table_entry(hop, 1'b0, hop, 1'b1);
+      return table_entry(hop, 1'b1, hop, 1'b1);
     endfunction
 
     function void table_set(int port, int dest_x, int dest_y, logic [7:0] entry);
@@ -1047,13 +1189,23 @@ package carnac_bench_pkg;
           expected_sunk_low[pkt.out_port] += missing - pkt.boundary_lost;
           continue;
         end
+        if (pkt.out_port == -1 && pkt.route_uncertain) begin
+          int sunk_at = -1;
+          logic [4:0] routes = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
+          logic [7:0] entries [$];
+          possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
+          foreach (entries[k]) routes[escape_hop(entries[k], (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0)] = 1'b1;
+          for (int p = 0; p < 5; p++) if (phase_down_ports[p] && routes[p]) sunk_at = p;
+          if (sunk_at >= 0) expected_sunk_high[sunk_at] += pkt.expected_length();
+          continue;
+        end
         if (pkt.out_port == -1 && $countones(phase_down_ports) == 1) begin
           int down = 0;
           logic [7:0] entries [$];
           logic [4:0] routes = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
           possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
           foreach (entries[k]) routes[escape_hop(entries[k], (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0)] = 1'b1;
-          for (int p = 0; p < 4; p++) if (phase_down_ports[p]) down = p;
+          for (int p = 0; p < 5; p++) if (phase_down_ports[p]) down = p;
           if (routes[down]) begin
             expected_sunk_high[down] += pkt.expected_length();
             expected_sunk_low[down] += pkt.expected_length();
@@ -1173,6 +1325,24 @@ package carnac_bench_pkg;
       return pkt;
     endfunction
 
+    // TEST 13: ESCAPE PERMITS
+    function void tree_tables(int node_x, int node_y, int targets[$]);
+      foreach (targets[i]) begin
+        int dest_x = targets[i] & 31;
+        int dest_y = (targets[i] >> 5) & 31;
+        for (int p = 0; p < 5; p++) table_set(p, dest_x, dest_y, tree_entry(node_x, node_y, dest_x, dest_y));
+      end
+    endfunction
+
+    // The packet as it arrives at the next router on the VC it left on here.
+    function rtr_packet forward(rtr_packet first, int in_port);
+      rtr_packet pkt = new(first.id, in_port, first.out_vc, first.dest_x, first.dest_y, first.escape_phase,
+                           first.length);
+      for (int i = 0; i < first.length; i++) pkt.raw_flit[i] = captured[first.id].items[i];
+      register_packet(pkt);
+      return pkt;
+    endfunction
+
     // QUERIES FOR THE TEST SEQUENCES
     function bit all_resolved(rtr_packet list[$]);
       foreach (list[i]) if (!list[i].resolved()) return 1'b0;
@@ -1217,7 +1387,15 @@ package carnac_bench_pkg;
 
     // Returns 1 when the counter is not zero and must be cleared, so later checks count from zero.
     function bit check_counter(int port, int counter, logic [31:0] value);
-      if (counter != COUNTER_SUNK) begin
+      if (counter == COUNTER_ROUTE_DROPS) begin
+        int low = expected_count[port][counter];
+        int high = low + expected_drops_extra[port];
+        if (int'(value) < low || int'(value) > high) begin
+          fail($sformatf("route drop counter of %s reads %0d, expected %0d to %0d", port_name(port), value, low, high));
+        end
+        expected_count[port][counter] = 0;
+        expected_drops_extra[port] = 0;
+      end else if (counter != COUNTER_SUNK) begin
         if (value != 32'(expected_count[port][counter])) begin
           fail($sformatf("counter %0d of %s reads %0d, expected %0d", counter, port_name(port), value,
                          expected_count[port][counter]));

@@ -20,7 +20,6 @@ package carnac_ref_pkg;
   localparam int FAULT_NONE = 0;
   localparam int FAULT_HEADER = 1;
   localparam int FAULT_LOCAL_SELF = 2;
-  localparam int FAULT_INVALID = 3;
   localparam int FAULT_HOP_RANGE = 4;
   localparam int FAULT_UTURN = 5;
   localparam int FAULT_HOP_DOWN = 6;
@@ -33,6 +32,7 @@ package carnac_ref_pkg;
   localparam logic [11:0] ADDR_WT_TH = 12'h010;
   localparam logic [11:0] ADDR_T_OUT = 12'h014;
   localparam logic [11:0] ADDR_LINK_STATUS = 12'h018;
+  localparam logic [11:0] ADDR_DOWN_LINKS = 12'h01C;
   localparam logic [11:0] ADDR_TABLE_INDEX = 12'h020;
   localparam logic [11:0] ADDR_TABLE_DATA = 12'h024;
 
@@ -163,8 +163,15 @@ package carnac_ref_pkg;
     return {phase, 5'(dest_y), 5'(dest_x)};
   endfunction
 
-  function automatic logic [7:0] table_entry(int up_port, bit up_is_down, int down_port, bit valid);
-    return {valid, 3'(down_port), up_is_down, 3'(up_port)};
+  localparam int HOP_NONE = 7;
+
+  function automatic logic [7:0] table_entry(int up_port, bit x_ok, int down_port, bit y_ok);
+    return {y_ok, 3'(down_port), x_ok, 3'(up_port)};
+  endfunction
+
+  // L needs no permit.
+  function automatic logic [4:0] permitted_outputs(logic [7:0] entry);
+    return {1'b1, entry[3], entry[7], entry[3], entry[7]};
   endfunction
 
   function automatic int table_index(int dest_x, int dest_y);
@@ -189,8 +196,10 @@ package carnac_ref_pkg;
     return phase ? int'(entry[6:4]) : int'(entry[2:0]);
   endfunction
 
-  function automatic bit escape_phase_out(logic [7:0] entry, bit phase);
-    return phase ? 1'b1 : entry[3];
+  function automatic bit escape_phase_out(logic [7:0] entry, bit phase, logic [3:0] down_links);
+    int hop = escape_hop(entry, phase);
+    if (phase) return 1'b1;
+    return (hop < 4) ? down_links[hop] : 1'b0;
   endfunction
 
   function automatic int route_fault(logic [7:0] entry, int in_port, int in_vc, bit phase,
@@ -198,12 +207,60 @@ package carnac_ref_pkg;
     int hop;
     if (header_bad) return FAULT_HEADER;
     if (in_port == PORT_L && to_self) return FAULT_LOCAL_SELF;
-    if (!entry[7]) return FAULT_INVALID;
     hop = escape_hop(entry, (in_vc == ESCAPE_VC) ? phase : 1'b0);
     if (hop > 4) return FAULT_HOP_RANGE;
     if (hop == in_port) return FAULT_UTURN;
     if (!outputs_up[hop]) return FAULT_HOP_DOWN;
     return FAULT_NONE;
+  endfunction
+
+  // ESCAPE TREE: ROW 0 AND EVERY COLUMN, ROOT (0, 0)
+  function automatic bit tree_below(int node_x, int node_y, int dest_x, int dest_y);
+    if (node_y > 0) return dest_x == node_x && dest_y >= node_y;
+    return dest_x >= node_x;
+  endfunction
+
+  function automatic int tree_down_hop(int node_x, int node_y, int dest_x, int dest_y);
+    if (dest_x == node_x && dest_y == node_y) return PORT_L;
+    if (!tree_below(node_x, node_y, dest_x, dest_y)) return HOP_NONE;
+    return (dest_x == node_x) ? PORT_N : PORT_E;
+  endfunction
+
+  function automatic int tree_up_hop(int node_x, int node_y, int dest_x, int dest_y);
+    if (tree_below(node_x, node_y, dest_x, dest_y)) return tree_down_hop(node_x, node_y, dest_x, dest_y);
+    return (node_y > 0) ? PORT_S : PORT_W;
+  endfunction
+
+  function automatic logic [3:0] tree_down_links(int node_x, int node_y);
+    logic [3:0] down = '0;
+    down[PORT_N] = 1'b1;
+    if (node_y == 0) down[PORT_E] = 1'b1;
+    return down;
+  endfunction
+
+  function automatic int opposite_port(int port);
+    return (port + 2) % 4;
+  endfunction
+
+  // An adaptive hop is permitted only if the next router's up route, entered through that hop, is no U-turn.
+  function automatic bit tree_hop_permitted(int node_x, int node_y, int hop, int dest_x, int dest_y);
+    int next_x = node_x + ((hop == PORT_E) ? 1 : (hop == PORT_W) ? -1 : 0);
+    int next_y = node_y + ((hop == PORT_N) ? 1 : (hop == PORT_S) ? -1 : 0);
+    return tree_up_hop(next_x, next_y, dest_x, dest_y) != opposite_port(hop);
+  endfunction
+
+  // Every input gets the same entry, so an input that only a forbidden adaptive hop could feed is left with
+  // a U-turn.
+  function automatic logic [7:0] tree_entry(int node_x, int node_y, int dest_x, int dest_y);
+    int up_port = tree_up_hop(node_x, node_y, dest_x, dest_y);
+    int down_port = tree_down_hop(node_x, node_y, dest_x, dest_y);
+    bit x_ok = 1'b0;
+    bit y_ok = 1'b0;
+    if (dest_x > node_x) x_ok = tree_hop_permitted(node_x, node_y, PORT_E, dest_x, dest_y);
+    if (dest_x < node_x) x_ok = tree_hop_permitted(node_x, node_y, PORT_W, dest_x, dest_y);
+    if (dest_y > node_y) y_ok = tree_hop_permitted(node_x, node_y, PORT_N, dest_x, dest_y);
+    if (dest_y < node_y) y_ok = tree_hop_permitted(node_x, node_y, PORT_S, dest_x, dest_y);
+    return table_entry(up_port, x_ok, down_port, y_ok);
   endfunction
 
   // PAYLOAD
@@ -245,6 +302,7 @@ package carnac_ref_pkg;
     int accepted;
     int hold_from;      // flits from this index wait until the test releases them
     int uncertain_index;
+    int uncertain_count;
     longint head_in_edge;
     int node_x;
     int node_y;
@@ -253,6 +311,7 @@ package carnac_ref_pkg;
     bit lost;
     int fault;
     bit ambiguous_route;
+    bit route_uncertain;
 
     int out_port;
     int out_vc;
@@ -276,6 +335,7 @@ package carnac_ref_pkg;
       out_vc = -1;
       hold_from = -1;
       uncertain_index = -1;
+      uncertain_count = 0;
       close_index = -1;
       head_in_edge = -1;
       head_out_edge = -1;
@@ -299,7 +359,7 @@ package carnac_ref_pkg;
     endfunction
 
     function bit resolved();
-      return delivered || lost || cancelled || fault != FAULT_NONE;
+      return delivered || lost || cancelled || fault != FAULT_NONE || route_uncertain;
     endfunction
   endclass
 
@@ -360,6 +420,10 @@ package carnac_ref_pkg;
     int items [$];
     function void set(int values[$]);
       items = values;
+    endfunction
+
+    function void push(int value);
+      items.push_back(value);
     endfunction
 
     function int size();

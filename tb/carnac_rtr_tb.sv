@@ -25,7 +25,7 @@ module carnac_rtr_tb;
   logic [575:0] in_data [5];
   logic         in_credit_valid [5];
   logic [2:0]   in_credit_vc [5];
-  logic         in_alive [4];
+  logic         in_alive [5];
   logic         out_valid [5];
   logic         out_head [5];
   logic         out_tail [5];
@@ -35,7 +35,7 @@ module carnac_rtr_tb;
   logic         local_out_poison;
   logic         out_credit_valid [5];
   logic [2:0]   out_credit_vc [5];
-  logic         out_alive [4];
+  logic         out_alive [5];
 
   logic         reg_req;
   logic         reg_we;
@@ -46,8 +46,8 @@ module carnac_rtr_tb;
 
   logic         scan_en;
   logic         test_mode;
-  logic [21:0]  scan_in;
-  logic [21:0]  scan_out;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
 
   carnac_rtr dut (
     .clk                     (clk),
@@ -129,6 +129,7 @@ module carnac_rtr_tb;
     .local_in_data           (in_data[4][511:0]),
     .local_in_credit_valid   (in_credit_valid[4]),
     .local_in_credit_vc      (in_credit_vc[4]),
+    .local_in_alive          (in_alive[4]),
     .local_out_valid         (out_valid[4]),
     .local_out_head          (out_head[4]),
     .local_out_tail          (out_tail[4]),
@@ -137,6 +138,7 @@ module carnac_rtr_tb;
     .local_out_poison        (local_out_poison),
     .local_out_credit_valid  (out_credit_valid[4]),
     .local_out_credit_vc     (out_credit_vc[4]),
+    .local_out_alive         (out_alive[4]),
     .reg_req                 (reg_req),
     .reg_we                  (reg_we),
     .reg_addr                (reg_addr),
@@ -166,6 +168,9 @@ module carnac_rtr_tb;
   // NEIGHBOURS AND SCOREBOARD, ONE STEP PER EDGE
   always @(posedge clk) begin
     env.sample_rst_n = rst_n;
+`ifdef CARNAC_PROBES
+    probe_core_rst_n = dut.u_port_n.rst_n;
+`endif
     for (int p = 0; p < 5; p++) begin
       env.sample_credit_valid[p] = in_credit_valid[p];
       env.sample_credit_vc[p] = in_credit_vc[p];
@@ -174,13 +179,17 @@ module carnac_rtr_tb;
       env.sample_tail[p] = out_tail[p];
       env.sample_vc[p] = out_vc[p];
     end
-    for (int p = 0; p < 4; p++) begin
-      env.sample_alive[p] = out_alive[p];
-      env.sample_data[p] = out_data[p];
-    end
+    for (int p = 0; p < 5; p++) env.sample_alive[p] = out_alive[p];
+    for (int p = 0; p < 4; p++) env.sample_data[p] = out_data[p];
     env.sample_data[4] = {64'b0, local_out_data};
     env.sample_poison = local_out_poison;
     env.step();
+`ifdef CARNAC_PROBES
+    if (env.cycle > 4 && probe_core_rst_n == env.reset_edge_now) begin
+      env.fail($sformatf("core reset is %0d at this edge, expected %0d from rst_n", !probe_core_rst_n,
+                         env.reset_edge_now));
+    end
+`endif
     for (int p = 0; p < 5; p++) begin
       in_valid[p] <= env.drive_valid[p];
       in_head[p] <= env.drive_head[p];
@@ -190,7 +199,7 @@ module carnac_rtr_tb;
       out_credit_valid[p] <= env.drive_credit_valid[p];
       out_credit_vc[p] <= env.drive_credit_vc[p];
     end
-    for (int p = 0; p < 4; p++) in_alive[p] <= env.drive_alive[p];
+    for (int p = 0; p < 5; p++) in_alive[p] <= env.drive_alive[p];
   end
 
   // REGISTER PORT
@@ -275,12 +284,13 @@ module carnac_rtr_tb;
     end
   endtask
 
-  task automatic configure(logic [3:0] live, int ql_th, int wt_th, int t_out);
+  task automatic configure(logic [3:0] live, int ql_th, int wt_th, int t_out, logic [3:0] down_links = 4'h0);
     reg_write(ADDR_NODE_COORD, {19'd0, 5'(NODE_Y), 3'd0, 5'(NODE_X)});
     reg_write(ADDR_LINK_LIVE, {28'd0, live});
     if (ql_th != env.cfg_ql_th) reg_write(ADDR_QL_TH, ql_th);
     if (wt_th != env.cfg_wt_th) reg_write(ADDR_WT_TH, wt_th);
     if (t_out != env.cfg_t_out) reg_write(ADDR_T_OUT, t_out);
+    if (down_links != env.cfg_down_links) reg_write(ADDR_DOWN_LINKS, {28'd0, down_links});
     table_flush();
     reg_write(ADDR_PORT_ENABLE, 32'h1F);
     wait_links_up(live, 100);
@@ -299,6 +309,22 @@ module carnac_rtr_tb;
   // WAITING
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  // Drops the bench's alive in the middle of a packet with three flits still to send, and sends them on
+  // regardless: the first two may be taken, the third must be ignored.
+  task automatic drop_alive_mid_packet(int port, int limit);
+    int waited = 0;
+    rtr_packet pkt = env.last_packet[port];
+    while (!(pkt != null && pkt.sent >= 1 && pkt.length - pkt.sent >= 3 && env.tx_credit[port][pkt.in_vc] > 0) &&
+           waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      pkt = env.last_packet[port];
+    end
+    if (waited >= limit) env.fail($sformatf("no packet of input %s in mid-flight to cut", env.port_name(port)));
+    env.late_sends[port] = 3;
+    env.alive_next[port] = 1'b0;
   endtask
 
   task automatic wait_credits_full(int limit);
@@ -361,6 +387,206 @@ module carnac_rtr_tb;
     env.hold_output(output_port, 1'b0);
     wait_delivered(list, 400, "capacity check");
   endtask
+
+  // OUTPUT TIMING
+  // Every clk-domain output comes from a register, so it may move only at a clk edge, whatever the offset of
+  // rst_n from the clock.
+  real clk_rise_time;
+  logic [59:0] port_controls;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always_comb begin
+    for (int p = 0; p < 5; p++) begin
+      port_controls[12*p +: 12] = {out_valid[p], out_head[p], out_tail[p], out_vc[p], out_alive[p], in_credit_valid[p],
+                                   in_credit_vc[p]};
+    end
+  end
+
+  function automatic void output_moved(string what);
+    if ($realtime == 0.0 || env == null) return;
+    if ($realtime != clk_rise_time || !clk) begin
+      env.fail($sformatf("%s moved at %0.3f ns, off the clk edge at %0.3f ns", what, $realtime, clk_rise_time));
+    end
+  endfunction
+
+  initial clk_rise_time = 0.0;
+
+  always @(port_controls) output_moved("a valid, head, tail, vc, alive or credit output");
+  always @(out_data[0] or out_data[1] or out_data[2] or out_data[3] or local_out_data or local_out_poison) begin
+    output_moved("flit data");
+  end
+
+`ifdef CARNAC_PROBES
+  // PROBES
+  // These reach inside the design, which the sign-off bench must not do, so they are built only with
+  // -DCARNAC_PROBES.
+
+  // The partitions' rst_n pins carry the core's synchronous reset, which must move only at a clk edge and at the
+  // edge that rst_n gives.
+  logic probe_core_rst_n;
+  int reset_pin_changes;
+
+  function automatic void reset_pin_moved(string name, logic value);
+    if ($realtime == 0.0) return;
+    reset_pin_changes++;
+    if ($realtime != clk_rise_time || !clk) begin
+      env.fail($sformatf("%s moved to %b at %0.3f ns, off the clk edge at %0.3f ns", name, value, $realtime,
+                         clk_rise_time));
+    end
+  endfunction
+
+  initial reset_pin_changes = 0;
+
+  always @(dut.u_port_n.rst_n) if (env != null) reset_pin_moved("rst_n of u_port_n", dut.u_port_n.rst_n);
+  always @(dut.u_port_e.rst_n) if (env != null) reset_pin_moved("rst_n of u_port_e", dut.u_port_e.rst_n);
+  always @(dut.u_port_s.rst_n) if (env != null) reset_pin_moved("rst_n of u_port_s", dut.u_port_s.rst_n);
+  always @(dut.u_port_w.rst_n) if (env != null) reset_pin_moved("rst_n of u_port_w", dut.u_port_w.rst_n);
+
+  // QUEUED HEADS
+  // A head queued behind a packet of the same input VC may be given an escape VC only in a cycle where that
+  // packet has its tail at the front and its output VC holds a credit. Adaptive VCs may be given earlier. The check sees the four partitions'
+  // allocation ports, so it covers mesh inputs and judges the credit only for mesh outputs. It needs traffic
+  // without drops or down links, because it pairs the packets of an input VC by order.
+  typedef struct {
+    int port;
+    int vc;
+    int ahead;
+    bit front_ok;
+    longint cycle;
+    logic [3:0][VC_COUNT-1:0] credit;
+  } queued_grant_t;
+
+  logic [VC_COUNT-1:0] port_va_grant [4];
+  logic [VC_COUNT-1:0] port_sa_grant [4];
+  logic [VC_COUNT-1:0] port_front_valid [4];
+  logic [VC_COUNT-1:0] port_front_tail [4];
+  logic [VC_COUNT-1:0] port_credit_avail [4];
+
+  assign port_va_grant[0] = dut.u_port_n.va_grant;
+  assign port_va_grant[1] = dut.u_port_e.va_grant;
+  assign port_va_grant[2] = dut.u_port_s.va_grant;
+  assign port_va_grant[3] = dut.u_port_w.va_grant;
+  assign port_sa_grant[0] = dut.u_port_n.sa_grant;
+  assign port_sa_grant[1] = dut.u_port_e.sa_grant;
+  assign port_sa_grant[2] = dut.u_port_s.sa_grant;
+  assign port_sa_grant[3] = dut.u_port_w.sa_grant;
+  assign port_front_valid[0] = dut.u_port_n.sa_front_valid;
+  assign port_front_valid[1] = dut.u_port_e.sa_front_valid;
+  assign port_front_valid[2] = dut.u_port_s.sa_front_valid;
+  assign port_front_valid[3] = dut.u_port_w.sa_front_valid;
+  assign port_front_tail[0] = dut.u_port_n.sa_front_tail;
+  assign port_front_tail[1] = dut.u_port_e.sa_front_tail;
+  assign port_front_tail[2] = dut.u_port_s.sa_front_tail;
+  assign port_front_tail[3] = dut.u_port_w.sa_front_tail;
+  assign port_credit_avail[0] = dut.u_port_n.sa_credit_avail;
+  assign port_credit_avail[1] = dut.u_port_e.sa_credit_avail;
+  assign port_credit_avail[2] = dut.u_port_s.sa_credit_avail;
+  assign port_credit_avail[3] = dut.u_port_w.sa_credit_avail;
+
+  bit queue_check_on;
+  int queued_grants;
+  int queued_grants_judged;
+  int grant_count [4][VC_COUNT];
+  int tail_count [4][VC_COUNT];
+  bit tail_before [4][VC_COUNT];
+  logic [VC_COUNT-1:0] front_valid_before [4];
+  logic [VC_COUNT-1:0] front_tail_before [4];
+  logic [3:0][VC_COUNT-1:0] credit_before;
+  queued_grant_t pending_grants [$];
+
+  // va_grant shows an allocation made in the cycle before, so the front and credit of that cycle are kept.
+  always @(posedge clk) begin
+    if (queue_check_on) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int v = 0; v < VC_COUNT; v++) begin
+          if (port_va_grant[p][v] && grant_count[p][v] - tail_count[p][v] >= 1) begin
+            queued_grant_t grant;
+            queued_grants++;
+            if (grant_count[p][v] - tail_count[p][v] >= 2) begin
+              env.fail($sformatf("input %s vc %0d: a third packet allocated ahead of a tail", env.port_name(p), v));
+            end
+            grant.front_ok = front_valid_before[p][v] && front_tail_before[p][v];
+            grant.port = p;
+            grant.vc = v;
+            grant.ahead = tail_count[p][v];
+            grant.cycle = env.cycle;
+            grant.credit = credit_before;
+            pending_grants.push_back(grant);
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        for (int v = 0; v < VC_COUNT; v++) begin
+          grant_count[p][v] += int'(port_va_grant[p][v]);
+          tail_count[p][v] += int'(tail_before[p][v]);
+          tail_before[p][v] = port_sa_grant[p][v] && port_front_tail[p][v];
+        end
+        front_valid_before[p] = port_front_valid[p];
+        front_tail_before[p] = port_front_tail[p];
+        credit_before[p] = port_credit_avail[p];
+      end
+      judge_queued_grants();
+    end
+  end
+
+  // The output VC of the packet ahead is known once its head has left the router.
+  function automatic void judge_queued_grants();
+    queued_grant_t keep [$];
+    foreach (pending_grants[i]) begin
+      queued_grant_t grant = pending_grants[i];
+      int_list heads = env.heads_out[grant.port][grant.vc];
+      if (heads.size() > grant.ahead + 1) begin
+        int out_port = heads.items[grant.ahead] / 8;
+        int out_vc = heads.items[grant.ahead] % 8;
+        bit queued_escape = heads.items[grant.ahead + 1] % 8 == VC_COUNT - 1;
+        if (queued_escape && !grant.front_ok) begin
+          env.fail($sformatf("input %s vc %0d: queued head given an escape VC at cycle %0d while the packet %s",
+                             env.port_name(grant.port), grant.vc, grant.cycle, "ahead had no tail at the front"));
+        end
+        if (queued_escape && out_port < 4) begin
+          queued_grants_judged++;
+          if (!grant.credit[out_port][out_vc]) begin
+            env.fail($sformatf("input %s vc %0d: queued head allocated at cycle %0d while output %s vc %0d %s",
+                               env.port_name(grant.port), grant.vc, grant.cycle, env.port_name(out_port), out_vc,
+                               "of the packet ahead had no credit"));
+          end
+        end
+      end else begin
+        keep.push_back(grant);
+      end
+    end
+    pending_grants = keep;
+  endfunction
+
+  task automatic start_queue_check();
+    for (int p = 0; p < 4; p++) begin
+      for (int v = 0; v < VC_COUNT; v++) begin
+        grant_count[p][v] = 0;
+        tail_count[p][v] = 0;
+        tail_before[p][v] = 1'b0;
+        if (env.heads_out[p][v].size() != 0) env.fail("bench: queued-head check started after traffic");
+      end
+      front_valid_before[p] = '0;
+      front_tail_before[p] = '0;
+      credit_before[p] = '0;
+    end
+    queued_grants = 0;
+    queued_grants_judged = 0;
+    queue_check_on = 1'b1;
+  endtask
+
+  task automatic finish_queue_check(int least);
+    queue_check_on = 1'b0;
+    if (pending_grants.size() != 0) env.fail($sformatf("%0d queued allocations never matched a packet",
+                                                     pending_grants.size()));
+    $display("queued heads: %0d allocations seen, %0d judged against the credit of a mesh output", queued_grants,
+             queued_grants_judged);
+    if (queued_grants < least) env.fail($sformatf("only %0d queued allocations seen, expected at least %0d",
+                                                queued_grants, least));
+  endtask
+
+`endif
 
   // RESET
   task automatic apply_reset();
@@ -474,7 +700,7 @@ module carnac_rtr_tb;
       env.fail($sformatf("single-flit stream on one vc moves %0.3f flits per cycle", adaptive_rate));
     end
     measure_stream(ESCAPE_VC, 1000, escape_rate);
-    if (escape_rate < 0.49) env.fail($sformatf("escape stream moves %0.3f packets per cycle, below one per two cycles",
+    if (escape_rate < 0.99) env.fail($sformatf("escape stream moves %0.3f packets per cycle, below one a cycle",
                                            escape_rate));
     check_counters(5'h1F);
     figure("single_flit_rate", adaptive_rate);
@@ -482,17 +708,11 @@ module carnac_rtr_tb;
   endtask
 
   // TEST 4: ALL TO ALL
-  task automatic run_all_to_all();
+  task automatic measure_all_to_all(int window, output real grants);
     int vcs [$];
     longint start = 0;
     longint finish = 0;
-    int window = 3000;
-    real grants;
     env.all_adaptive(vcs);
-    for (int p = 0; p < 5; p++) begin
-      for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
-    end
-    configure(4'hF, DEPTH / 2, 24, 128);
     for (int p = 0; p < 5; p++) begin
       int targets [$];
       for (int k = 1; k < 5; k++) begin
@@ -505,11 +725,53 @@ module carnac_rtr_tb;
     wait_cycles(window);
     for (int p = 0; p < 5; p++) finish += env.delivered_flits[p];
     grants = real'(finish - start) / window;
-    if (grants < 4.95) env.fail($sformatf("all-to-all traffic moves %0.3f flits per cycle, expected 5", grants));
     env.stop_generators();
     drain(3000);
+  endtask
+
+  // Random single flits leave the switch allocator's pointers wherever the history takes them. With accept
+  // pointers that step the same way as grant pointers, most such states settle at four grants per cycle under
+  // all-to-all traffic, while from reset they reach five.
+  task automatic random_history(int seed, int cycles);
+    int vcs [$];
+    env.all_adaptive(vcs);
+    void'($urandom(seed));
+    for (int p = 0; p < 5; p++) begin
+      int targets [$];
+      for (int k = 1; k < 5; k++) begin
+        targets.push_back(env.target(env.neighbour_x((p + k) % 5), env.neighbour_y((p + k) % 5)));
+      end
+      env.start_generator(p, targets, vcs, 1, 1, 1'b1, 60);
+    end
+    wait_cycles(cycles);
+    env.stop_generators();
+    drain(2000);
+  endtask
+
+  task automatic run_all_to_all();
+    int seeds [2] = '{1, 2};
+    real grants;
+    real after_history = 5.0;
+    for (int p = 0; p < 5; p++) begin
+      for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
+    end
+    configure(4'hF, DEPTH / 2, 24, 128);
+    measure_all_to_all(3000, grants);
+    if (grants < 4.95) env.fail($sformatf("all-to-all traffic moves %0.3f flits per cycle, expected 5", grants));
+    foreach (seeds[i]) begin
+      real rate;
+      random_history(seeds[i], 200);
+      measure_all_to_all(3000, rate);
+      $display("all-to-all after random history %0d: %0.4f flits per cycle", seeds[i], rate);
+      if (rate < 4.95) begin
+        env.fail($sformatf("all-to-all traffic after random history %0d moves %0.3f flits per cycle, expected 5",
+                           seeds[i], rate));
+      end
+      if (rate < after_history) after_history = rate;
+    end
     check_counters(5'h1F);
     figure("all_to_all_grants_per_cycle", grants);
+    figure("all_to_all_grants_after_history", after_history);
   endtask
 
   // TEST 5: UNIFORM RANDOM LOAD
@@ -609,12 +871,13 @@ module carnac_rtr_tb;
     rst_n = 1'b0;
     wait_cycles(20);
 
-    // release so that a reg_clk edge falls in the first clk cycle after the core leaves reset
+    // Release so that a reg_clk edge falls in the first clk cycle after the core leaves reset, which is
+    // the fourth clk edge after rst_n rises.
     forever begin
       real edge_time;
       @(posedge clk);
       edge_time = next_reg_edge() - $realtime;
-      if (edge_time > 2.0 * period + 0.05 && edge_time < 3.0 * period - 0.05) break;
+      if (edge_time > 4.0 * period + 0.15 && edge_time < 5.0 * period - 0.05) break;
     end
     #0.1;
     rst_n = 1'b1;
@@ -631,7 +894,7 @@ module carnac_rtr_tb;
     reg_expect(ADDR_NODE_COORD, {19'd0, 5'(NODE_Y), 3'd0, 5'(NODE_X)}, 32'h1F1F,
                "NODE_COORD written in the first cycle after core reset");
     wait_cycles(20);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 5; p++) begin
       if (out_alive[p]) env.fail($sformatf("alive of %s high before PORT_ENABLE", env.port_name(p)));
     end
   endtask
@@ -678,18 +941,23 @@ module carnac_rtr_tb;
     reg_expect(ADDR_WT_TH, 24, 32'hFFFF, "WT_TH after reset");
     reg_expect(ADDR_T_OUT, 128, 32'hFFFF, "T_OUT after reset");
     reg_expect(ADDR_LINK_STATUS, 32'hF0, 32'hFF, "LINK_STATUS before enable");
-    reg_write(12'h01C, 32'hFFFF_FFFF);
-    reg_expect(12'h01C, 0, 32'hFFFF_FFFF, "unmapped address 0x01C");
+    reg_expect(ADDR_DOWN_LINKS, 0, 32'hFFFF_FFFF, "DOWN_LINKS after reset");
+    reg_write(ADDR_DOWN_LINKS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_DOWN_LINKS, 32'hF, 32'hFFFF_FFFF, "DOWN_LINKS written with all ones");
+    reg_write(12'h028, 32'hFFFF_FFFF);
+    reg_expect(12'h028, 0, 32'hFFFF_FFFF, "unmapped address 0x028");
     reg_expect(12'hFFC, 0, 32'hFFFF_FFFF, "unmapped address 0xFFC");
+    reg_write(ADDR_DOWN_LINKS, 32'h5);
 
     for (int p = 0; p < 5; p++) env.table_defaults(p, env.neighbour_y(env.permutation(p)));
-    configure(4'hF, 5, 24, 128);
+    configure(4'hF, 5, 24, 128, 4'h5);
     start_permutation(70);
     wait_cycles(400);
 
     // core reset with the acknowledge of a read high
     core_reset_during_read();
     reg_expect(ADDR_PORT_ENABLE, 0, 32'h1F, "PORT_ENABLE after core reset");
+    reg_expect(ADDR_DOWN_LINKS, 0, 32'hF, "DOWN_LINKS after core reset");
     reg_expect(ADDR_LINK_STATUS, 32'hF0, 32'hFF, "LINK_STATUS after core reset");
     check_counters(5'h1F);
     configure(4'hF, 5, 24, 128);
@@ -779,7 +1047,7 @@ module carnac_rtr_tb;
 
     // second hop, with the router playing its east neighbour and taking its own output back in at W
     reg_write(ADDR_NODE_COORD, {19'd0, 5'(NODE_Y), 3'd0, 5'(NODE_X + 1)});
-    env.table_set(PORT_W, NODE_X + 1, NODE_Y, table_entry(PORT_L, 1'b0, PORT_L, 1'b1));
+    env.table_set(PORT_W, NODE_X + 1, NODE_Y, table_entry(PORT_L, 1'b1, PORT_L, 1'b1));
     table_flush();
     hop = env.second_hop(body);
     hop.error_mask[2] = env.flip_check(4, 7);
@@ -816,19 +1084,23 @@ module carnac_rtr_tb;
     env.table_defaults(PORT_W, NODE_Y + 1);
     env.table_defaults(PORT_W, NODE_Y - 1);
     env.table_defaults(PORT_L, NODE_Y);
-    env.table_set(PORT_W, NODE_X - 1, NODE_Y + 1, table_entry(PORT_N, 1'b0, PORT_N, 1'b0));
-    env.table_set(PORT_W, NODE_X, NODE_Y + 1, table_entry(PORT_W, 1'b0, PORT_N, 1'b1));
-    env.table_set(PORT_W, NODE_X + 1, NODE_Y + 1, table_entry(6, 1'b0, PORT_N, 1'b1));
-    env.table_set(PORT_W, NODE_X + 2, NODE_Y + 1, table_entry(PORT_S, 1'b0, PORT_N, 1'b1));
-    env.table_set(PORT_W, NODE_X, NODE_Y - 1, table_entry(PORT_E, 1'b0, PORT_W, 1'b1));
+    env.table_set(PORT_W, NODE_X - 1, NODE_Y + 1, table_entry(HOP_NONE, 1'b1, HOP_NONE, 1'b1));
+    env.table_set(PORT_W, NODE_X, NODE_Y + 1, table_entry(PORT_W, 1'b1, PORT_N, 1'b1));
+    env.table_set(PORT_W, NODE_X + 1, NODE_Y + 1, table_entry(6, 1'b1, PORT_N, 1'b1));
+    env.table_set(PORT_W, NODE_X + 2, NODE_Y + 1, table_entry(PORT_S, 1'b1, PORT_N, 1'b1));
+    env.table_set(PORT_W, NODE_X, NODE_Y - 1, table_entry(PORT_E, 1'b1, PORT_W, 1'b1));
+    env.table_set(PORT_W, NODE_X + 2, NODE_Y - 1, table_entry(PORT_E, 1'b1, HOP_NONE, 1'b1));
     configure(4'b1011, DEPTH / 2, 24, 128);
 
-    fault_case(PORT_W, 0, NODE_X - 1, NODE_Y + 1, 1'b0, FAULT_INVALID, "invalid entry, adaptive vc");
-    fault_case(PORT_W, ESCAPE_VC, NODE_X - 1, NODE_Y + 1, 1'b0, FAULT_INVALID, "invalid entry, escape vc");
+    fault_case(PORT_W, 0, NODE_X - 1, NODE_Y + 1, 1'b0, FAULT_HOP_RANGE, "unused entry, adaptive vc");
+    fault_case(PORT_W, ESCAPE_VC, NODE_X - 1, NODE_Y + 1, 1'b0, FAULT_HOP_RANGE, "unused entry, escape vc");
     fault_case(PORT_W, ESCAPE_VC, NODE_X, NODE_Y + 1, 1'b0, FAULT_UTURN, "escape hop is a U-turn");
-    fault_case(PORT_W, ESCAPE_VC, NODE_X + 1, NODE_Y + 1, 1'b0, FAULT_HOP_RANGE, "escape hop above 4");
+    fault_case(PORT_W, ESCAPE_VC, NODE_X + 1, NODE_Y + 1, 1'b0, FAULT_HOP_RANGE, "escape hop 6");
     fault_case(PORT_W, ESCAPE_VC, NODE_X + 2, NODE_Y + 1, 1'b0, FAULT_HOP_DOWN, "escape hop to a down output");
     fault_case(PORT_W, ESCAPE_VC, NODE_X, NODE_Y - 1, 1'b1, FAULT_UTURN, "down-phase hop is a U-turn");
+    fault_case(PORT_W, ESCAPE_VC, NODE_X + 2, NODE_Y - 1, 1'b1, FAULT_HOP_RANGE, "down phase unused, up phase used");
+    fault_case(PORT_W, 0, NODE_X + 2, NODE_Y - 1, 1'b1, FAULT_NONE, "adaptive vc ignores the down-phase hop");
+    fault_case(PORT_W, ESCAPE_VC, NODE_X + 2, NODE_Y - 1, 1'b0, FAULT_NONE, "up phase of an entry with no down hop");
     fault_case(PORT_L, 0, NODE_X, NODE_Y, 1'b0, FAULT_LOCAL_SELF, "local packet to its own tile");
 
     // an escape route fault drains while two other VCs of the input stream
@@ -860,8 +1132,8 @@ module carnac_rtr_tb;
     int index = table_index(NODE_X + 1, NODE_Y + 1);
     env.table_defaults(PORT_W, NODE_Y + 1);
     env.table_defaults(PORT_N, NODE_Y);
-    env.table_set(PORT_W, NODE_X + 1, NODE_Y + 1, table_entry(PORT_N, 1'b0, PORT_N, 1'b1));
-    configure(4'hF, DEPTH / 2, 24, 128);
+    env.table_set(PORT_W, NODE_X + 1, NODE_Y + 1, table_entry(PORT_N, 1'b1, PORT_N, 1'b1));
+    configure(4'hF, DEPTH / 2, 24, 128, 4'b0010);
     reg_expect(ADDR_TABLE_INDEX, {21'd0, 3'(PORT_W), 8'(index >> 2)}, 32'h7FF, "TABLE_INDEX after table writes");
     reg_expect(ADDR_TABLE_DATA, env.table_word[PORT_W][index >> 2], 32'hFFFF_FFFF, "table word read back");
 
@@ -873,7 +1145,7 @@ module carnac_rtr_tb;
     for (int round = 0; round < 6; round++) begin
       int hop = (round % 2 == 0) ? PORT_E : PORT_N;
       int other_word = table_index(NODE_X, NODE_Y) >> 2;
-      env.table_set(PORT_W, NODE_X + 1, NODE_Y + 1, table_entry(hop, hop == PORT_E, PORT_N, 1'b1));
+      env.table_set(PORT_W, NODE_X + 1, NODE_Y + 1, table_entry(hop, 1'b1, PORT_N, 1'b1));
       table_flush();
       begin
         longint written = env.cycle;
@@ -921,10 +1193,10 @@ module carnac_rtr_tb;
     longint rescued;
     for (int p = 0; p < 5; p++) env.table_defaults(p, NODE_Y);
     env.table_set(PORT_W, NODE_X + 1, NODE_Y, table_entry(PORT_E, 1'b1, PORT_E, 1'b1));
-    env.table_set(PORT_W, NODE_X + 2, NODE_Y, table_entry(PORT_N, 1'b0, PORT_N, 1'b1));
+    env.table_set(PORT_W, NODE_X + 2, NODE_Y, table_entry(PORT_N, 1'b1, PORT_N, 1'b1));
     env.table_defaults(PORT_N, NODE_Y + 1);
     env.table_set(PORT_N, NODE_X + 1, NODE_Y + 1, table_entry(PORT_E, 1'b1, PORT_E, 1'b1));
-    configure(4'hF, DEPTH / 2, 24, t_out);
+    configure(4'hF, DEPTH / 2, 24, t_out, 4'b0010);
 
     // hold every adaptive VC of E with packets that cannot finish
     for (int v = 0; v < ADAPTIVE_VCS; v++) env.rx_stall[PORT_E][v] = 1'b1;
@@ -981,7 +1253,7 @@ module carnac_rtr_tb;
     int to_north [$];
     env.all_adaptive(vcs);
     env.table_defaults(PORT_W, NODE_Y);
-    env.table_set(PORT_W, NODE_X + 1, NODE_Y, table_entry(PORT_N, 1'b0, PORT_N, 1'b1));
+    env.table_set(PORT_W, NODE_X + 1, NODE_Y, table_entry(PORT_N, 1'b1, PORT_N, 1'b1));
     env.table_defaults(PORT_E, NODE_Y);
     env.table_defaults(PORT_N, NODE_Y - 1);
     env.table_defaults(PORT_S, NODE_Y + 1);
@@ -1015,7 +1287,7 @@ module carnac_rtr_tb;
     env.gen_remaining[PORT_S] = 0;
     env.cancel_unsent(PORT_S);
     env.gen_remaining[PORT_N] = 0;
-    env.alive_next[PORT_N] = 1'b0;
+    drop_alive_mid_packet(PORT_N, 200);
     wait_cycles(200);
     reg_expect(ADDR_LINK_STATUS, 32'hEE, 32'hFF, "LINK_STATUS with the north neighbour not alive");
     env.alive_next[PORT_N] = 1'b1;
@@ -1276,8 +1548,395 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 13: ESCAPE PERMITS
+  // Firmware follows the tree of row 0 and every column with root (0, 0). At (5, 10) a packet for (8, 20)
+  // may go E, but not N, because (5, 11) would send it back S on its escape route.
+  task automatic run_escape_permits();
+    rtr_packet fillers [$];
+    rtr_packet across [$];
+    rtr_packet onward [$];
+    rtr_packet list [$];
+    rtr_packet both;
+    int far [$];
+    int far_x = 8;
+    int far_y = 20;
+    far.push_back(env.target(far_x, far_y));
+    far.push_back(env.target(NODE_X + 1, NODE_Y));
+    far.push_back(env.target(far_x, 5));
+    env.tree_tables(NODE_X, NODE_Y, far);
+    if (tree_entry(NODE_X, NODE_Y, far_x, far_y) != table_entry(PORT_S, 1'b1, HOP_NONE, 1'b0)) begin
+      env.fail("bench: the tree entry of (5, 10) for (8, 20) should permit x only");
+    end
+    configure(4'hF, DEPTH, 500, 1000, tree_down_links(NODE_X, NODE_Y));
+
+    // E's adaptive VCs are held by packets that cannot finish, so N is the only free productive output
+    env.capture_on = 1'b1;
+    for (int v = 0; v < ADAPTIVE_VCS; v++) env.rx_stall[PORT_E][v] = 1'b1;
+    for (int v = 0; v < ADAPTIVE_VCS; v++) fillers.push_back(env.make_packet(PORT_N, v, NODE_X + 1, NODE_Y, 1'b0,
+                                                                           DEPTH + 4));
+    wait_cycles(80);
+    foreach (fillers[i]) begin
+      if (fillers[i].out_port != PORT_E) env.fail($sformatf("filler %s did not reach E", env.packet_name(fillers[i])));
+    end
+    for (int i = 0; i < 6; i++) begin
+      across.push_back(env.make_packet((i % 2 == 0) ? PORT_W : PORT_L, i % ADAPTIVE_VCS, far_x, far_y, 1'b0, 3));
+    end
+    both = env.make_packet(PORT_W, 1, far_x, 5, 1'b0, 3);
+    list.push_back(both);
+    wait_delivered(list, 150, "packet whose entry permits x and y while E is held");
+    if (both.delivered && both.out_port != PORT_S) begin
+      env.fail($sformatf("%s left on %s, expected S while E is held", env.packet_name(both),
+                         env.port_name(both.out_port)));
+    end
+    foreach (across[i]) begin
+      if (across[i].out_port != -1) env.fail($sformatf("%s left on %s vc %0d while E was held, y is not permitted",
+                                                       env.packet_name(across[i]), env.port_name(across[i].out_port),
+                                                       across[i].out_vc));
+    end
+    for (int v = 0; v < ADAPTIVE_VCS; v++) env.rx_stall[PORT_E][v] = 1'b0;
+    wait_delivered(fillers, 400, "fillers");
+    wait_delivered(across, 400, "packets for (8, 20)");
+    foreach (across[i]) begin
+      if (across[i].delivered && (across[i].out_port != PORT_E || across[i].out_vc == ESCAPE_VC)) begin
+        env.fail($sformatf("%s left on %s vc %0d, expected an adaptive vc of E", env.packet_name(across[i]),
+                           env.port_name(across[i].out_port), across[i].out_vc));
+      end
+    end
+    env.capture_on = 1'b0;
+    drain(1000);
+    check_counters(5'h1F);
+
+    // with no permit the head asks for the escape VC at once, long before T_OUT
+    env.table_set(PORT_W, far_x + 1, far_y + 1, table_entry(PORT_S, 1'b0, HOP_NONE, 1'b0));
+    env.table_set(PORT_L, far_x + 1, far_y + 1, table_entry(PORT_S, 1'b0, HOP_NONE, 1'b0));
+    table_flush();
+    for (int i = 0; i < 4; i++) begin
+      rtr_packet pkt = env.make_packet((i % 2 == 0) ? PORT_W : PORT_L, i % ADAPTIVE_VCS, far_x + 1, far_y + 1, 1'b0,
+                                       1 + i);
+      longint wait_time;
+      list.delete();
+      list.push_back(pkt);
+      wait_delivered(list, 200, "packet with no permitted output");
+      wait_time = pkt.head_out_edge - pkt.head_in_edge;
+      $display("no permit: %s left on %s vc %0d after %0d cycles", env.packet_name(pkt), env.port_name(pkt.out_port),
+               pkt.out_vc, wait_time);
+      if (pkt.delivered && (pkt.out_port != PORT_S || pkt.out_vc != ESCAPE_VC || wait_time > 10)) begin
+        env.fail($sformatf("%s left on %s vc %0d after %0d cycles, expected the escape vc of S within 10 (T_OUT %0d)",
+                           env.packet_name(pkt), env.port_name(pkt.out_port), pkt.out_vc, wait_time, env.cfg_t_out));
+      end
+    end
+    drain(1000);
+    check_counters(5'h1F);
+
+    // (6, 10) takes on its W input what left E here, and (5, 11) on its S input what left N
+    reg_write(ADDR_NODE_COORD, {19'd0, 5'(NODE_Y), 3'd0, 5'(NODE_X + 1)});
+    env.tree_tables(NODE_X + 1, NODE_Y, far);
+    table_flush();
+    foreach (across[i]) begin
+      if (across[i].delivered && across[i].out_port == PORT_E) onward.push_back(env.forward(across[i], PORT_W));
+    end
+    wait_delivered(onward, 400, "second hop at (6, 10)");
+    reg_write(ADDR_NODE_COORD, {19'd0, 5'(NODE_Y + 1), 3'd0, 5'(NODE_X)});
+    env.tree_tables(NODE_X, NODE_Y + 1, far);
+    table_flush();
+    foreach (across[i]) begin
+      if (across[i].delivered && across[i].out_port == PORT_N) onward.push_back(env.forward(across[i], PORT_S));
+    end
+    for (int v = 0; v < ADAPTIVE_VCS; v++) onward.push_back(env.make_packet(PORT_W, v, far_x, far_y, 1'b0, 2));
+    wait_delivered(onward, 400, "second hop at (5, 11)");
+    foreach (onward[i]) begin
+      if (onward[i].fault != FAULT_NONE) begin
+        env.fail($sformatf("%s arrived on an adaptive vc and was dropped for fault %0d", env.packet_name(onward[i]),
+                           onward[i].fault));
+      end
+    end
+    reg_write(ADDR_NODE_COORD, {19'd0, 5'(NODE_Y), 3'd0, 5'(NODE_X)});
+    drain(1000);
+    check_counters(5'h1F);
+  endtask
+
+  // TEST 14: QUEUED-HEAD ALLOCATION
+  // A on W's escape VC is stuck without credit towards E, and B behind it is for N. C from S wants N's
+  // escape VC, which B must not hold while A waits.
+  task automatic run_queued_alloc();
+    int targets [$];
+    int vcs [$];
+    for (int p = 0; p < 5; p++) begin
+      for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
+    end
+    configure(4'hF, DEPTH, 500, 1000);
+`ifdef CARNAC_PROBES
+    start_queue_check();
+`endif
+    for (int round = 0; round < 2; round++) begin
+      rtr_packet list [$];
+      rtr_packet ahead;
+      rtr_packet behind;
+      rtr_packet other;
+      int ahead_length = (round == 0) ? DEPTH + 3 : DEPTH + 1;
+      env.rx_stall[PORT_E][ESCAPE_VC] = 1'b1;
+      ahead = env.make_packet(PORT_W, ESCAPE_VC, NODE_X + 1, NODE_Y, 1'b0, ahead_length);
+      behind = env.make_packet(PORT_W, ESCAPE_VC, NODE_X, NODE_Y + 1, 1'b0, 2);
+      wait_received(ahead, DEPTH, 200);
+      wait_cycles(30);
+      other = env.make_packet(PORT_S, ESCAPE_VC, NODE_X, NODE_Y + 1, 1'b0, 2);
+      list.push_back(other);
+      wait_delivered(list, 60, $sformatf("escape packet past a queued head (%s at the front of A)",
+                                         (round == 0) ? "body" : "tail"));
+      if (ahead.delivered || behind.received != 0) env.fail("A or B moved while E's escape vc had no credit");
+      env.rx_stall[PORT_E][ESCAPE_VC] = 1'b0;
+      list.delete();
+      list.push_back(ahead);
+      list.push_back(behind);
+      wait_delivered(list, 300, "A and B after the credit returns");
+    end
+
+    // many queued heads under random credit returns, judged by the rule itself
+    targets.push_back(env.target(NODE_X + 1, NODE_Y));
+    targets.push_back(env.target(NODE_X, NODE_Y + 1));
+    for (int v = 0; v < VC_COUNT; v++) vcs.push_back(v);
+    env.rx_mode[PORT_E] = RX_RANDOM;
+    env.rx_mode[PORT_N] = RX_RANDOM;
+    env.rx_drain_pct[PORT_E] = 60;
+    env.rx_drain_pct[PORT_N] = 60;
+    env.start_generator(PORT_W, targets, vcs, 1, 3, 1'b1, 100);
+    env.start_generator(PORT_S, targets, vcs, 1, 3, 1'b1, 100);
+    wait_cycles(3000);
+    env.stop_generators();
+    drain(3000);
+    env.rx_mode[PORT_E] = RX_DRAIN;
+    env.rx_mode[PORT_N] = RX_DRAIN;
+`ifdef CARNAC_PROBES
+    finish_queue_check(100);
+`endif
+    check_counters(5'h1F);
+  endtask
+
+  // TEST 15: LOCAL PORT ACROSS A CORE RESET
+  task automatic run_local_reset();
+    for (int p = 0; p < 5; p++) env.table_defaults(p, env.neighbour_y(env.permutation(p)));
+    configure(4'hF, DEPTH / 2, 24, 128);
+    start_permutation(90);
+    wait_cycles(400);
+
+    // the core alone is reset, and the network interface sees only local_out_alive fall
+    @(negedge clk);
+    #0.31;
+    rst_n = 1'b0;
+    wait_cycles(8);
+    if (out_alive[PORT_L]) env.fail("local_out_alive high during core reset");
+    wait_cycles(30);
+    @(negedge clk);
+    #0.17;
+    rst_n = 1'b1;
+    wait_cycles(20);
+    if (out_alive[PORT_L]) env.fail("local_out_alive high before PORT_ENABLE");
+    if (!in_alive[PORT_L]) env.fail("bench: the network interface went down with the core");
+    configure(4'hF, DEPTH / 2, 24, 128);
+    if (!out_alive[PORT_L]) env.fail("local_out_alive low after PORT_ENABLE");
+    wait_cycles(600);
+    env.stop_generators();
+    drain(3000);
+    check_output_capacity(PORT_L, PORT_W, NODE_X, NODE_Y);
+    check_counters(5'h1F);
+
+    // the network interface goes down alone in mid-packet and sends for two cycles after
+    start_permutation(100);
+    wait_cycles(300);
+    drop_alive_mid_packet(PORT_L, 200);
+    wait_cycles(100);
+    if (!out_alive[PORT_L]) env.fail("local_out_alive fell when only the network interface went down");
+    env.alive_next[PORT_L] = 1'b1;
+    wait_cycles(400);
+    env.stop_generators();
+    drain(3000);
+    check_output_capacity(PORT_L, PORT_W, NODE_X, NODE_Y);
+    check_counters(5'h1F);
+  endtask
+
+  // TEST 16: LINK_LIVE TOGGLED
+  task automatic toggle_link_live(int port, string what);
+    logic [3:0] live = 4'hF & ~(4'b0001 << port);
+    reg_write(ADDR_LINK_LIVE, {28'd0, live});
+    wait_cycles(4);
+    if (out_alive[port]) env.fail($sformatf("%s: alive of %s high after LINK_LIVE cleared", what, env.port_name(port)));
+    reg_expect(ADDR_LINK_STATUS, {24'd0, 4'hF, live}, 32'hFF, $sformatf("%s: LINK_STATUS", what));
+    reg_write(ADDR_LINK_LIVE, 32'hF);
+    wait_cycles(4);
+    if (!out_alive[port]) env.fail($sformatf("%s: alive of %s low after LINK_LIVE set", what, env.port_name(port)));
+    wait_links_up(4'hF, 100);
+  endtask
+
+  task automatic run_link_live_toggle();
+    int vcs [$];
+    int to_east [$];
+    int to_west [$];
+    int to_south [$];
+    env.all_adaptive(vcs);
+    env.table_defaults(PORT_W, NODE_Y);
+    env.table_defaults(PORT_E, NODE_Y);
+    env.table_defaults(PORT_S, NODE_Y + 1);
+    env.table_defaults(PORT_N, NODE_Y - 1);
+    configure(4'hF, DEPTH / 2, 24, 128);
+
+    // idle links: the neighbour gets exactly DEPTH credits per VC again, and so does the router
+    toggle_link_live(PORT_E, "idle E");
+    wait_credits_full(200);
+    check_output_capacity(PORT_E, PORT_W, NODE_X + 1, NODE_Y);
+    drain(1000);
+    toggle_link_live(PORT_N, "idle N");
+    wait_credits_full(200);
+    check_output_capacity(PORT_N, PORT_S, NODE_X, NODE_Y + 1);
+    drain(1000);
+    check_counters(5'h1F);
+
+    // with traffic both ways through E and across the router
+    to_east.push_back(env.target(NODE_X + 1, NODE_Y));
+    to_west.push_back(env.target(NODE_X - 1, NODE_Y));
+    to_south.push_back(env.target(NODE_X, NODE_Y - 1));
+    env.start_generator(PORT_W, to_east, vcs, 8, 8, 1'b0, 100);
+    env.start_generator(PORT_E, to_west, vcs, 8, 8, 1'b0, 100);
+    env.start_generator(PORT_N, to_south, vcs, 3, 5, 1'b0, 90);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(150 + 37 * round);
+      toggle_link_live(PORT_E, $sformatf("E under traffic, round %0d", round));
+    end
+    wait_cycles(200);
+    env.stop_generators();
+    drain(3000);
+    check_output_capacity(PORT_E, PORT_W, NODE_X + 1, NODE_Y);
+    check_counters(5'h1F);
+  endtask
+
+  // TEST 17: BACK-TO-BACK ESCAPE PACKETS
+  task automatic measure_escape(int sources[$], int window, output real rate);
+    int targets [$];
+    int vcs [$];
+    longint start;
+    longint start_by_source [5];
+    targets.push_back(env.target(NODE_X + 1, NODE_Y));
+    vcs.push_back(ESCAPE_VC);
+    foreach (sources[i]) env.start_generator(sources[i], targets, vcs, 1, 1, 1'b0, 100);
+    wait_cycles(300);
+    start = env.delivered_flits[PORT_E];
+    foreach (sources[i]) start_by_source[sources[i]] = env.accepted_flits[sources[i]];
+    wait_cycles(window);
+    rate = real'(env.delivered_flits[PORT_E] - start) / window;
+    foreach (sources[i]) begin
+      real share = real'(env.accepted_flits[sources[i]] - start_by_source[sources[i]]) / window;
+      $display("escape stream: input %s took %0.4f flits per cycle", env.port_name(sources[i]), share);
+      if (sources.size() > 1 && share < 0.25) env.fail($sformatf("input %s got only %0.4f of a shared escape vc",
+                                                                env.port_name(sources[i]), share));
+    end
+    $display("escape stream from %0d inputs: %0.4f flits per cycle out of E", sources.size(), rate);
+    env.stop_generators();
+    drain(1000);
+  endtask
+
+  task automatic run_escape_stream();
+    int one [$];
+    int two [$];
+    real single_rate;
+    real shared_rate;
+    real lowest;
+    env.table_defaults(PORT_W, NODE_Y);
+    env.table_defaults(PORT_N, NODE_Y);
+    configure(4'hF, DEPTH / 2, 24, 128);
+`ifdef CARNAC_PROBES
+    start_queue_check();
+`endif
+    one.push_back(PORT_W);
+    measure_escape(one, 2000, single_rate);
+    two.push_back(PORT_W);
+    two.push_back(PORT_N);
+    measure_escape(two, 2000, shared_rate);
+`ifdef CARNAC_PROBES
+    finish_queue_check(100);
+`endif
+    lowest = (single_rate < shared_rate) ? single_rate : shared_rate;
+    if (lowest < 0.99) env.fail($sformatf("back-to-back escape packets move %0.4f flits per cycle", lowest));
+    check_counters(5'h1F);
+    figure("escape_stream_throughput", lowest);
+  endtask
+
+  // TEST 18: RESET ASSERTED OFF THE CLOCK EDGE
+  // Offsets are from a rising clk edge, negative ones before it.
+  task automatic set_rst_n_at(real offset, bit level);
+    @(posedge clk);
+    if (offset < 0.0) #(period_ns + offset);
+    else #(offset);
+    rst_n = level;
+  endtask
+
+  task automatic run_reset_edge();
+    real offsets [8] = '{-0.005, -0.002, -0.001, 0.001, 0.002, 0.005, 0.325, 0.650};
+    for (int p = 0; p < 5; p++) env.table_defaults(p, env.neighbour_y(env.permutation(p)));
+    configure(4'hF, DEPTH / 2, 24, 128);
+    for (int i = 0; i < 8; i++) begin
+`ifdef CARNAC_PROBES
+      int changes = reset_pin_changes;
+`endif
+      start_permutation(90);
+      wait_cycles(150 + 13 * i);
+      set_rst_n_at(offsets[i], 1'b0);
+      wait_cycles(12 + i);
+      set_rst_n_at(offsets[7 - i], 1'b1);
+      wait_cycles(10);
+`ifdef CARNAC_PROBES
+      if (reset_pin_changes - changes != 8) begin
+        env.fail($sformatf("core reset pins moved %0d times for one reset, expected 8", reset_pin_changes - changes));
+      end
+`endif
+      configure(4'hF, DEPTH / 2, 24, 128);
+      wait_cycles(100);
+    end
+    env.stop_generators();
+    drain(3000);
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "single_flit": run_single_flit();
+      "all_to_all": run_all_to_all();
+      "uniform": run_uniform();
+      "resets": run_resets();
+      "ecc": run_ecc();
+      "route_faults": run_route_faults();
+      "table_rewrite": run_table_rewrite();
+      "escape": run_escape();
+      "link_down": run_link_down();
+      "corner_cases": run_corner_cases();
+      "escape_permits": run_escape_permits();
+      "queued_alloc": run_queued_alloc();
+      "local_reset": run_local_reset();
+      "link_live_toggle": run_link_live_toggle();
+      "escape_stream": run_escape_stream();
+      "reset_edge": run_reset_edge();
+      default: env.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic void split_tests(string list, ref string names[$]);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  string tests [$];
+  int failed;
+  longint cycles;
+
   initial begin
+    failed = 0;
+    cycles = 0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
@@ -1296,9 +1955,9 @@ module carnac_rtr_tb;
       out_credit_valid[p] = 1'b0;
       out_credit_vc[p] = '0;
     end
-    for (int p = 0; p < 4; p++) in_alive[p] = 1'b0;
+    for (int p = 0; p < 5; p++) in_alive[p] = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    env = new(test_name);
+    split_tests(test_name, tests);
 
     // known answers of the link code
     $readmemh("tests/cases/secded_vectors.hex", secded_vectors);
@@ -1309,31 +1968,33 @@ module carnac_rtr_tb;
       end
     end
 
-    case (test_name)
-      "workload": env.watchdog_cycles = 40000;
-      "escape": env.watchdog_cycles = 25000;
-      default: env.watchdog_cycles = 30000;
-    endcase
-    apply_reset();
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "single_flit": run_single_flit();
-      "all_to_all": run_all_to_all();
-      "uniform": run_uniform();
-      "resets": run_resets();
-      "ecc": run_ecc();
-      "route_faults": run_route_faults();
-      "table_rewrite": run_table_rewrite();
-      "escape": run_escape();
-      "link_down": run_link_down();
-      "corner_cases": run_corner_cases();
-      default: env.fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("%0d packets delivered (%0d closed by a poisoned tail), %0d dropped for route faults, %0d lost or sunk",
-             env.total_delivered, env.total_closed, env.total_dropped, env.total_lost);
-    $display("FIGURE cycles %0d", env.cycle);
-    if (env.error_count != 0) $display("BENCH FAIL %s: %0d errors", test_name, env.error_count);
+    // A run may name several tests, separated by commas, and each starts from a reset of both domains.
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        wait_cycles(6);
+      end
+      env = new(tests[i]);
+      case (tests[i])
+        "workload": env.watchdog_cycles = 40000;
+        "escape": env.watchdog_cycles = 25000;
+        default: env.watchdog_cycles = 30000;
+      endcase
+      apply_reset();
+      run_test(tests[i]);
+      $display("%0d packets delivered (%0d closed by a poisoned tail), %0d dropped for route faults, %0d lost or sunk",
+               env.total_delivered, env.total_closed, env.total_dropped, env.total_lost);
+      if (env.error_count != 0) begin
+        $display("TEST %s FAIL: %0d errors", tests[i], env.error_count);
+        failed++;
+      end else begin
+        $display("TEST %s PASS", tests[i]);
+      end
+      cycles += env.cycle;
+    end
+    $display("FIGURE cycles %0d", cycles);
+    if (failed != 0) $display("BENCH FAIL %s: %0d of %0d tests failed", test_name, failed, tests.size());
     else $display("BENCH PASS");
     $finish;
   end
