@@ -51,8 +51,15 @@ set link_at_partition [expr {$link_outside + $link_top_wire}]
 # partition and before its timing repair, took 821 ps for its own part of the
 # grant side (from u_port_e's sa_credit_avail to u_port_w's sa_grant), which
 # leaves it 31 ps at 1,250 ps and 80 ps at 1,300 ps.
+#
+# The permit bits of the escape table and the queued-head rule added logic
+# to the grant's cone in the partition: at 260 ps its placement missed by
+# 17.5 ps, on the fill counter of the escape VC (the grant's OR with the
+# discard, then the count update), with the read-port select at its pins.
+# The grant side therefore takes 280 ps, and the top's part of the loop
+# keeps 881 ps at 1,300 ps and 831 ps at 1,250 ps.
 set share_sa_out 100
-set share_sa_in 260
+set share_sa_in 280
 set share_sa_out_grant 260
 
 # Buffer read data leaves the SRAM 218 ps x 1.1 = 240 ps after the edge and

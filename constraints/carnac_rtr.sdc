@@ -10,11 +10,12 @@ set_clock_uncertainty -setup $reg_clk_setup_uncertainty [get_clocks reg_clk]
 set_clock_uncertainty -hold $clk_hold_uncertainty [get_clocks reg_clk]
 
 # TEST CONTROLS
-# Sign-off holds both low in this mode. The flow leaves them free so that the
-# shift paths get hold repair.
+# test_mode is static in both modes, so the flow holds it low as well and
+# spends no repair on its reset and gate fan-out. Sign-off also holds scan_en
+# low here; the flow leaves it free so that the shift paths get hold repair.
+set_case_analysis 0 [get_ports test_mode] ;# functional mode, synchronizers and gates in use
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en] ;# functional mode, no shift
-  set_case_analysis 0 [get_ports test_mode] ;# functional mode, synchronizers and gates in use
 }
 
 # DRIVERS AND LOADS
@@ -43,6 +44,13 @@ set_input_delay {*}$outside -max $link_outside $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max $link_outside $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
+
+# The flow leaves scan_en free only for the hold repair of the shift paths.
+# Its setup is timed by the shift mode at 10 ns, so the flow gives it no
+# share of this cycle and spends no setup repair on its fan-out.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 
 # LOCAL PORT
 set local_inputs [get_ports -filter "direction == input" local_*]

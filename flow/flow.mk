@@ -43,6 +43,17 @@ flow_logs = $(FLOW_BUILD)/$(1)/logs
 %-clean:
 	rm -rf $(FLOW_BUILD)/$*
 
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: %-cts %-route %-final
+%-cts: %-place
+	$(call orfs,$*) cts
+
+%-route: %-cts
+	$(call orfs,$*) route
+
+%-final: %-route
+	$(call orfs,$*) finish
+
 # LAYOUT PICTURE
 # Placed cells by kind, drawn by klayout from a DEF. PICTURE names the PNG.
 .PHONY: %-picture
@@ -51,12 +62,18 @@ flow_logs = $(FLOW_BUILD)/$(1)/logs
 	  PICTURE=$(abspath $(or $(PICTURE),$(FLOW_BUILD)/$*/reports/$*_place.png)) run
 
 # PARTITION VIEWS
-# LEF and one Liberty per corner from the placed database, for the top.
-.PHONY: %-abstract
+# LEF and one Liberty per corner, for the top: from the placed database for
+# early top work, and from the routed one with its SPEF for the final views.
+.PHONY: %-abstract %-final-abstract
 %-abstract: %-place
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow run
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical run
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast run
+
+%-final-abstract: %-final
+	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_slow ABSTRACT_CORNER=slow ABSTRACT_STAGE=6_final run
+	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_typical ABSTRACT_CORNER=typical ABSTRACT_STAGE=6_final run
+	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_fast ABSTRACT_CORNER=fast ABSTRACT_STAGE=6_final run
 
 # CHECKS
 # ci-checks fails on any warning while the committed SDC is read (a name that

@@ -56,7 +56,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "sa_grant*"
 modes = ["func"]
-input_ns = [0, 1.001]
+input_ns = [0, 0.981]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

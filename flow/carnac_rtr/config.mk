@@ -42,26 +42,40 @@ export ABC_CLOCK_PERIOD_IN_PS = 1300
 # FLOORPLAN
 # outline.tcl derives the L-shaped die from the partition's size; the derivation is in
 # geometry.tcl. The platform sets MAKE_TRACKS unconditionally, hence the override.
-override export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+override export MAKE_TRACKS = $(CARNAC_ROOT)/flow/common/tracks.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(CARNAC_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(TOP_FLOW)/taps.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# link_buffers.tcl buffers the ports itself, to fence the link buffers in.
+# link_buffers.tcl buffers the ports itself, to fence the link buffers in. Cells cover about 4%
+# of the core, and with routability-driven placement their inflation grew without end twice
+# (half-perimeter wire length up fifteen-fold), so the placer is driven by timing alone.
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/link_buffers.tcl
+# Chains 0 to 15 run through the partitions; the top's own flops form 16 to 23.
+export POST_GLOBAL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 16
 export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/connect_supplies.tcl
 
 # REPAIR MARGINS
 # Setup is repaired to 4% of the period, the room the 1,250 ps revision needs.
 export SETUP_SLACK_MARGIN = 52
 export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export CARNAC_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
+export CTS_SRAMS_ON_REGISTER_TREE = 1

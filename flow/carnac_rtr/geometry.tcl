@@ -8,8 +8,6 @@ set port_height [expr {[$port_master getHeight] / double($dbu)}]
 set regfile_master [$db findMaster fakeregfile_64x64]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
-set table_master [$db findMaster fakeram7_256x32]
-set table_height [expr {[$table_master getHeight] / double($dbu)}]
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
     if {[$master getType] eq "CORE"} {
@@ -21,9 +19,10 @@ foreach lib [$db getLibs] {
 }
 
 # PARTITION PIN GROUPS
-# Link pins sit on the master's top edge and every other signal pin on its bottom edge, in R0 coordinates.
+# In R0 the link pins sit on the master's top edge and every other signal pin on its bottom
+# edge. The turn regions start at the link group's west end, and u_port_n centres its bottom
+# group on the die.
 set link_left $port_width
-set link_right 0.0
 set xbar_left $port_width
 set xbar_right 0.0
 foreach mterm [$port_master getMTerms] {
@@ -33,7 +32,6 @@ foreach mterm [$port_master getMTerms] {
   set right [expr {[$box xMax] / double($dbu)}]
   if {[string match link_* [$mterm getName]]} {
     set link_left [expr {min($link_left, $left)}]
-    set link_right [expr {max($link_right, $right)}]
   } else {
     set xbar_left [expr {min($xbar_left, $left)}]
     set xbar_right [expr {max($xbar_right, $right)}]
@@ -41,13 +39,13 @@ foreach mterm [$port_master getMTerms] {
 }
 
 # MARGINS
-set notch_ratio 0.4
-set corridor 30.0
-set link_margin 5.4
-set local_channel 12.0
-set sram_gap 3.6
-set sram_spacing 2.16
-set core_margin 0.54
+set notch_ratio 0.4     ;# notch side over die side
+set corridor 30.0       ;# under u_port_w and u_port_e
+set link_margin 5.4     ;# port buffer rows between u_port_n or u_port_s and the die edge
+set local_channel 12.0  ;# logic between the two SRAM columns of u_local
+set sram_gap 3.6        ;# between an SRAM column and the notch edge or u_port_s
+set sram_spacing 2.16   ;# between SRAMs in a column
+set core_margin 0.54    ;# between die and core
 
 # place_macro moves a block onto the tracks of its pins, by up to half the common period of the
 # M3 and M5 tracks, so blocks at the core's edge are asked for half a period inside it.

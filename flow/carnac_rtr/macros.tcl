@@ -44,10 +44,9 @@ foreach west [lrange $slices 0 3] east [lrange $slices 4 7] {
 place_macro -macro_name [lindex $tables 0] -location [list $local_right $y] -orientation R0
 
 # KEEP-OUTS
-# No cells in the corridor above the notch, whose tracks the crossbar wires of u_port_w need,
-# nor in the corners beside u_port_n, from where a net to a partition's far edge would have
-# to go round it.
-foreach name {corridor_w corner_nw corner_ne} {
+# No cells in the corners beside u_port_n, since a net from there to a partition's far edge
+# would have to go round the partition.
+foreach name {corner_nw corner_ne} {
   create_blockage -region $region($name)
 }
 

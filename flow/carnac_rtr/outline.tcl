@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 # by two rows, so that rows, taps and straps stop at the notch's inner edges and no rail
 # reaches past the die.
 set low $core_margin
-set high [expr {$die_side - $core_margin}]
+set high $core_top
 set inner [expr {$notch_side + $core_margin}]
 set ::env(DIE_AREA) [list $notch_side 0 $die_side 0 $die_side $die_side 0 $die_side \
   0 $notch_side $notch_side $notch_side]

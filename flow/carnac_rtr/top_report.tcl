@@ -90,7 +90,21 @@ puts "\nSETUP AT THE SLOW CORNER"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 puts "\nWORST ENDPOINTS"
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  puts [path_line $path_end]
+}
+
+# The flow's constraints leave test_mode and scan_en free, with the link budget, where sign-off
+# holds them constant in this mode; these two lists leave them out.
+puts "\nWORST ENDPOINTS FROM REGISTERS, SRAMS AND PARTITIONS"
+foreach path_end [find_timing_paths -path_delay max -from [all_registers] -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack] {
+  puts [path_line $path_end]
+}
+puts "\nWORST ENDPOINTS FROM DATA INPUTS"
+set data_inputs [get_ports -filter "direction == input" {link_* local_* reg_req reg_we reg_addr* reg_wdata*}]
+foreach path_end [find_timing_paths -path_delay max -from $data_inputs -group_path_count 5 -endpoint_path_count 1 \
+  -sort_by_slack] {
   puts [path_line $path_end]
 }
 

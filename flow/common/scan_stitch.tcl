@@ -15,8 +15,11 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 
-set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
-if {$chains == 0 || [llength $flops] == 0} {
+# At the top the first scan inputs belong to the partitions, so the chains of
+# its own flops start at SCAN_FIRST_CHAIN.
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set chains [expr {[llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]] - $first_chain}]
+if {$chains <= 0 || [llength $flops] == 0} {
   utl::error FLW 920 "scan stitch: [llength $flops] scan flops and $chains scan inputs"
 }
 
@@ -50,9 +53,10 @@ proc driver_of {net} {
 }
 
 set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * [llength $flops] / $chains}]
-  set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
+for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
+  set chain [expr {$first_chain + $stripe_index}]
+  set first [expr {$stripe_index * [llength $flops] / $chains}]
+  set last [expr {($stripe_index + 1) * [llength $flops] / $chains - 1}]
   set stripe [lrange $flops $first $last]
   set half [expr {[llength $stripe] / 2}]
   set order [concat \

@@ -13,9 +13,35 @@ read_db [file join $::env(RESULTS_DIR) $stage.odb]
 set ::timing_model 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [file join $::env(RESULTS_DIR) $stage.spef]
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
-write_timing_model -library_name ${name}_$corner -cell_name $name [file join $::env(RESULTS_DIR) ${name}_$corner.lib]
+set view [file join $::env(RESULTS_DIR) ${name}_$corner.lib]
+write_timing_model -library_name ${name}_$corner -cell_name $name $view
+
+# CLOCK PIN BEFORE THE TREE
+# Before the tree, clk is one unbuffered net: the model gives the pin over
+# 1 pF and a clock tree path of about 1.5 ns, which the top would add to
+# every path out of the block. Until the block has its tree, the pin takes a
+# root buffer's input (BUFx24, 2.3 fF) and no tree path.
+if {![file exists $spef] && $stage ne "4_cts"} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk") } $text]
+  set end [string first {pin(} $text [expr {$start + 10}]]
+  set clock_pin [string range $text $start [expr {$end - 1}]]
+  regsub {capacitance : [0-9.]+;} $clock_pin {capacitance : 2.2655;} clock_pin
+  regsub -all {values\("[0-9.]+"\)} $clock_pin {values("0.00000")} clock_pin
+  set text [string replace $text $start [expr {$end - 1}] $clock_pin]
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $::env(RESULTS_DIR) $name.lef]
 }

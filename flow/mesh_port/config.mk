@@ -35,6 +35,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1300
 # square (1,920 sites by 384 rows), with 1.08 um of margin for the pins.
 export DIE_AREA = 0 0 105.84 105.84
 export CORE_AREA = 1.08 1.08 104.76 104.76
+# The partition takes the top's tracks, whose M5 offset lets u_port_w land
+# on track mirrored. The platform sets MAKE_TRACKS unconditionally.
+override export MAKE_TRACKS = $(CARNAC_ROOT)/flow/common/tracks.tcl
 export FOOTPRINT_TCL = $(CARNAC_ROOT)/flow/mesh_port/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CARNAC_ROOT)/flow/mesh_port/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -54,3 +57,11 @@ export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/mesh_port/place_repair.tcl
 # between registers. The place stage repairs to 0 (place_repair.tcl).
 export SETUP_SLACK_MARGIN = 52
 export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# The SDC is read again after the tree, so that the port budgets follow it,
+# and timing is repaired there (cts_post.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export CARNAC_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl

@@ -58,7 +58,7 @@ proc edge_slots {from to} {
   # spacing. A slot keeps one track clear of the pair.
   set low [expr {$width / 2 + 0.048}]
   set high [expr {1.5 * $width + $spacing + 0.048}]
-  for {set x [expr {0.012 + 0.096 * ceil(($from - 0.012) / 0.096)}]} {$x <= $to} {set x [expr {$x + 0.096}]} {
+  for {set x [expr {0.009 + 0.096 * ceil(($from - 0.009) / 0.096)}]} {$x <= $to} {set x [expr {$x + 0.096}]} {
     set phase [expr {fmod($x - $core_xmin - $offset + $pitch, $pitch)}]
     if {$phase > $pitch - $low || $phase < $high} continue
     lappend slots [list [format %.3f $x] M5]

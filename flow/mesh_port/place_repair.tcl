@@ -96,13 +96,40 @@ foreach inst [$block getInsts] {
       lappend selects $gate
     }
     foreach input [$gate getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL" || [llength [[$input getNet] getITerms]] != 2} {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
         continue
       }
       set feeder [driver_of [$input getNet]]
-      if {$feeder ne "" && ![is_buffer [$feeder getInst]] && ![string match SDF* [[[$feeder getInst] getMaster] getName]]
-          && [lsearch -exact $selects [$feeder getInst]] < 0} {
+      if {$feeder eq "" || [is_buffer [$feeder getInst]] || [string match SDF* [[[$feeder getInst] getMaster] getName]]
+          || [lsearch -exact $selects [$feeder getInst]] >= 0} {
+        continue
+      }
+      if {[llength [[$input getNet] getITerms]] == 2} {
         lappend selects [$feeder getInst]
+      }
+    }
+  }
+}
+
+# The select's own feeders that a grant drives, such as an inverted copy of
+# the grant, go along as well, up to two levels behind the select.
+for {set level 0} {$level < 2} {incr level} {
+  foreach gate $selects {
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set feeder [driver_of [$input getNet]]
+      if {$feeder eq "" || [is_buffer [$feeder getInst]] || [string match SDF* [[[$feeder getInst] getMaster] getName]]
+          || [lsearch -exact $selects [$feeder getInst]] >= 0} {
+        continue
+      }
+      foreach feeder_input [[$feeder getInst] getITerms] {
+        if {[$feeder_input isInputSignal] && [$feeder_input getNet] ne "NULL"
+            && [port_net_behind [$feeder_input getNet] $port_nets] ne ""} {
+          lappend selects [$feeder getInst]
+          break
+        }
       }
     }
   }

@@ -1,0 +1,68 @@
+# DFT AND LAYOUT CHECKS
+# Scan shift, reset to known outputs, SLVT share and channel widths, on the
+# flow database of CHECK_STAGE. Netlists are written from that database to
+# CHECKS_BUILD. The top's netlist is simulated with the partition's.
+CHECKS_BUILD ?= $(CARNAC_ROOT)/build/checks
+check_netlist = $(CHECKS_BUILD)/$(1)_$(CHECK_STAGE).v
+scan_chains_mesh_port = 4
+scan_chains_carnac_rtr = 24
+check_netlists_mesh_port = $(call check_netlist,mesh_port)
+check_netlists_carnac_rtr = $(call check_netlist,carnac_rtr) $(call check_netlist,mesh_port)
+
+.PHONY: %-netlist %-scan-shift %-reset-check %-check-layout %-dft-layout
+.PHONY: test-scan-shift test-reset-check test-check-layout test-dft-layout
+
+%-netlist:
+	mkdir -p $(CHECKS_BUILD)
+	NETLIST_DB=$(call flow_results,$*)/$(CHECK_STAGE).odb NETLIST_FILE=$(call check_netlist,$*) \
+	  openroad -no_init -exit $(CARNAC_ROOT)/scripts/write_netlist.tcl > $(CHECKS_BUILD)/$*_netlist.log
+
+carnac_rtr-scan-shift carnac_rtr-reset-check: mesh_port-netlist
+
+%-scan-shift: %-netlist
+	SCAN_WORK=$(CHECKS_BUILD)/scan_shift_$* \
+	  $(CARNAC_ROOT)/scripts/scan_shift.sh $(scan_chains_$*) $(check_netlists_$*)
+
+%-reset-check: %-netlist
+	RESET_WORK=$(CHECKS_BUILD)/reset_check_$* $(CARNAC_ROOT)/scripts/reset_check.py $(check_netlists_$*)
+
+%-check-layout:
+	LAYOUT_DB=$(call flow_results,$*)/$(CHECK_STAGE).odb \
+	  openroad -no_init -threads 4 -exit $(CARNAC_ROOT)/scripts/check_layout.tcl
+
+%-dft-layout: %-scan-shift %-reset-check %-check-layout
+	@echo "$*: scan shift, reset check and layout check pass"
+
+# TESTS OF THE CHECKS
+# Each check must fail on a bad input, and name the miss.
+test-dft-layout: test-scan-shift test-reset-check test-check-layout
+
+# One chain link of the placed partition tied to scan_en
+test-scan-shift: mesh_port-netlist
+	awk '/\.SI\(/ && ++count == 2000 {sub(/\.SI\([^)]*\)/, ".SI(scan_en)")} 1' \
+	  $(call check_netlist,mesh_port) > $(CHECKS_BUILD)/mesh_port_broken_chain.v
+	SCAN_WORK=$(CHECKS_BUILD)/scan_shift_broken $(CARNAC_ROOT)/scripts/scan_shift.sh 4 \
+	  $(CHECKS_BUILD)/mesh_port_broken_chain.v > $(CHECKS_BUILD)/scan_shift_broken.log 2>&1; test $$? -eq 1
+	grep "FAIL, nothing came out" $(CHECKS_BUILD)/scan_shift_broken.log
+	grep "on chains [0-9]*, FAIL" $(CHECKS_BUILD)/scan_shift_broken.log
+
+# A control output from a flop without reset, and one left undriven
+test-reset-check:
+	mkdir -p $(CHECKS_BUILD)
+	RESET_WORK=$(CHECKS_BUILD)/reset_check_bad $(CARNAC_ROOT)/scripts/reset_check.py \
+	  $(CARNAC_ROOT)/tests/cases/checks_reset_x.v > $(CHECKS_BUILD)/reset_check_bad.log 2>&1; test $$? -eq 1
+	grep "link_out_valid: 0 of 32 samples unknown, PASS" $(CHECKS_BUILD)/reset_check_bad.log
+	grep "link_out_head: 32 of 32 samples unknown, FAIL" $(CHECKS_BUILD)/reset_check_bad.log
+	grep "link_out_alive: 32 of 32 samples unknown, FAIL" $(CHECKS_BUILD)/reset_check_bad.log
+
+# Four partitions, two SRAMs and three cells, with one wide channel and
+# two SLVT cells of three
+test-check-layout:
+	mkdir -p $(CHECKS_BUILD)
+	FLOW_HOME=$(FLOW_HOME) CASES=$(CARNAC_ROOT)/tests/cases LAYOUT_DB=$(CHECKS_BUILD)/checks_channels.odb \
+	  openroad -no_init -exit $(CARNAC_ROOT)/tests/cases/checks_channels.tcl > $(CHECKS_BUILD)/checks_channels.log 2>&1
+	LAYOUT_DB=$(CHECKS_BUILD)/checks_channels.odb openroad -no_init -exit $(CARNAC_ROOT)/scripts/check_layout.tcl \
+	  > $(CHECKS_BUILD)/check_layout_bad.log 2>&1; test $$? -eq 1
+	grep "MISS SLVT share 66.7% above 32%" $(CHECKS_BUILD)/check_layout_bad.log
+	grep "MISS channel u_port_w to u_port_n is 20.00 um" $(CHECKS_BUILD)/check_layout_bad.log
+	grep -c "^channel" $(CHECKS_BUILD)/check_layout_bad.log | grep -x 5
