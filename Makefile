@@ -13,6 +13,7 @@ help:
 	@echo "make ci          checks run by CI (bench, partition through placement, early sign-off, floorplan check)"
 	@echo "make bench       sign-off lock, design and bench on both levels"
 	@echo "make model       Murphi models (needs rumur)"
+	@echo "make signoff     both levels to GDS, own checks and sign-off (not yet through: see README)"
 	@echo "make unit        unit benches of the allocators, route compute, local link and reset synchronizer"
 	@echo "make mesh_port-place carnac_rtr-place   placement of each level"
 
@@ -49,11 +50,24 @@ ci:
 
 ci-levels: ci-flow
 	( $(SIGNOFF) run signoff/mesh_port.toml --early build/flow/mesh_port/results/3_place.odb --out build/signoff/early-mesh_port > build/ci/early-mesh_port.log 2>&1; echo $$? > build/ci/early-mesh_port.rc ) & \
+	( $(MAKE) --no-print-directory mesh_port-dft-layout test-dft-layout > build/ci/checks.log 2>&1; echo $$? > build/ci/checks.rc ) & \
 	( $(MAKE) --no-print-directory carnac_rtr-synth > build/ci/top.log 2>&1 && \
 	  $(SIGNOFF) run signoff/carnac_rtr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-carnac_rtr > build/ci/early-carnac_rtr.log 2>&1; echo $$? > build/ci/early-carnac_rtr.rc ) & \
 	wait
-	tail -n 3 build/ci/early-mesh_port.log build/ci/early-carnac_rtr.log
-	test "$$(cat build/ci/early-mesh_port.rc build/ci/early-carnac_rtr.rc | tr -d '\n')" = "00"
+	tail -n 3 build/ci/early-mesh_port.log build/ci/early-carnac_rtr.log build/ci/checks.log
+	test "$$(cat build/ci/early-mesh_port.rc build/ci/early-carnac_rtr.rc build/ci/checks.rc | tr -d '\n')" = "000"
+
+# FULL SIGN-OFF
+# Both levels to GDS from a clean build folder, the own checks on the final
+# databases and the sign-off command on each level, the partition first.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory mesh_port-final-abstract
+	$(MAKE) --no-print-directory mesh_port-dft-layout CHECK_STAGE=6_final
+	$(SIGNOFF) run signoff/mesh_port.toml --out build/signoff/mesh_port
+	$(MAKE) --no-print-directory carnac_rtr-final MESH_PORT_VIEWS_FROM=mesh_port-final-abstract
+	$(MAKE) --no-print-directory carnac_rtr-dft-layout CHECK_STAGE=6_final
+	$(SIGNOFF) run signoff/carnac_rtr.toml --out build/signoff/carnac_rtr
 
 model:
 	$(MAKE) -C model model

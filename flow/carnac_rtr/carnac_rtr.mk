@@ -4,8 +4,10 @@ endif
 
 TOP_RESULTS = $(call flow_results,carnac_rtr)
 
-# The top reads the partition's LEF, Liberty and link pin order.
-carnac_rtr-synth: mesh_port-abstract
+# The top reads the partition's LEF, Liberty and link pin order: the placed
+# partition's views for early work, the routed partition's for sign-off.
+MESH_PORT_VIEWS_FROM ?= mesh_port-abstract
+carnac_rtr-synth: $(MESH_PORT_VIEWS_FROM)
 
 # The floorplan hooks are no prerequisites of the ORFS steps, so a new floorplan needs the old
 # one removed first.
