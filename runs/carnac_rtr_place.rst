@@ -64,9 +64,79 @@ fenced into the turn regions) did not finish placement before the session's
 cut-off (one stopped in detailed placement, DPL-0036, on buffers outside the
 rows), so they are not recorded as results.
 
+Placement with the placed partition's views
+-------------------------------------------
+
+The second placement read the placed partition's LEF and per-corner Liberty
+(``make mesh_port-abstract``) in place of the stand-in, with the RTL of the
+first review (``a1dbbec``), ``test_mode`` held low in the flow's SDC, and the
+partition on the top's track offsets (the first attempt stopped in macro
+placement with MPL-0005, a partition pin off the M5 grid, because the
+partition had the platform's offsets). All register, SRAM and partition
+paths met (worst +172.6 ps); the worst endpoints were ``scan_en`` into the
+scan enables of the register port, at -46.5 ps, which the flow timed with
+the link budget although sign-off times them only in the shift mode. The
+flow now gives ``scan_en`` no setup share.
+
+That run also showed that the partition's placed views were wrong for the
+clock: with no tree yet, ``write_timing_model`` gave the ``clk`` pin 1.2 pF
+and a 1.56 ns clock tree path, which the top added to every path leaving a
+partition (a loop path started at -1,435 ps, so the loop looked 1.6 ns
+early). ``write_abstract.tcl`` now gives a pre-tree view's ``clk`` pin a root
+buffer's input and no tree path.
+
+Placement after the second review
+---------------------------------
+
+The third run is the design as committed in ``d570e54`` (RTL of R12 to R17,
+the read-back stage in the register block, eight top scan chains, grant
+share 280 ps), built from a clean folder with ``make
+carnac_rtr-top-report``::
+
+  SETUP AT THE SLOW CORNER
+  worst slack max 7.0
+  tns max 0.0
+     7.0 ps  10 levels  374.5 um  wire  87.1 of  581.3 ps  link_e_in_alive -> u_reg_core.read_data[5]
+    55.3 ps  16 levels  514.4 um  wire 153.7 of  855.4 ps  u_port_w/sa_credit_avail[0] -> u_port_w/sa_out_grant_vc[0]
+  SWITCH ALLOCATION LOOP, worst per partition input
+   211.5 ps  u_port_w/sa_credit_avail[0] -> u_port_n/sa_grant[1]           684.4 ps of top logic
+    55.3 ps  u_port_w/sa_credit_avail[0] -> u_port_w/sa_out_grant_vc[0]    855.4 ps of top logic
+
+=========================  ============  ==============  ===============
+run                        WNS (ps)      TNS (ns)        loop (ps)
+=========================  ============  ==============  ===============
+stand-in views, V = 4      -214.5        -35.77          +64.5
+placed views, old RTL      -46.5         -5.32           not read (views)
+placed views, R12-R17      +7.0          0               +55.3
+=========================  ============  ==============  ===============
+
+The register read multiplexer no longer appears; the worst path is now the
+``LINK_STATUS`` read of a link's ``in_alive`` pin (650 ps of link budget
+outside, 374 um to the register block). The top has 48,111 standard cells
+at placement (39,467 after synthesis), 6,999 flops in eight chains of 874
+and 875, SLVT 14.2% of cells, and four 3.62 um channels between ``u_port_s``
+and ``u_local``'s SRAMs (``scripts/check_layout.tcl``). Die side 414.45 um,
+notch 165.78 um.
+
+Global routing of that placement (the report's estimate, not a routing
+stage) found 665 overflows, 438 of them in ``corridor_w``, the 30 um band
+under ``u_port_w`` through which its crossbar and allocation wires reach the
+centre, and none in the turn regions; with global-route parasitics the worst
+setup slack is -138.9 ps (TNS -3.0 ns)::
+
+  M2   2662566   449459  16.88%  5 / 0 / 320
+  M3   3399947   778642  22.90%  0 / 7 / 68
+  M4   2602532   432488  16.62%  5 / 0 / 191
+  Total 14585526 2447312 16.78%  14 / 12 / 665
+  corridor_w 438, elsewhere 223, center 4
+
 Open
 ----
 
-The top misses the placed-WNS target (within about 65 ps): -214.5 ps. The
-loop is inside its budget; the misses are in the register block, one
-crossbar bit's placement, and the test-control paths, as listed above.
+- Global route overflows in ``corridor_w`` (438) and the setup slack with
+  global-route parasitics (-138.9 ps) are the next floorplan work: the
+  corridor is 29.5 um high for about 1,240 wires.
+- The loop's worst top path (``u_port_w`` to itself, 855 ps) keeps 55 ps at
+  1,300 ps, about 5 ps at 1,250 ps.
+- The top has no clock tree yet; its hold and the partitions' insertion
+  delay are not balanced.

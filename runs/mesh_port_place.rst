@@ -62,12 +62,47 @@ the table write data). The last run has four scan chains of 906 flops, a
 global-route estimate of 39.7% with no overflow, and took 11 minutes 34 s for
 ``make ci-flow`` from a clean folder; a second run repeated every figure.
 
+Second review changes and the grant cone
+----------------------------------------
+
+The escape-table permits, the queued-head rule and the local link state
+(review R12 to R17) changed the partition's input side. Its first placement
+at the old 260 ps share missed the grant side again::
+
+  worst slack max -61.78
+  tns max -961.25
+  u_input.g_buffer[6].u_buffer.u_macro/raddr_in[4] (fakeregfile_64x64) 1211.00 1272.78 -61.78 (VIOLATED)
+
+The path ran from ``sa_grant[1]`` through its port buffer, a 41.8 ps
+placement buffer, an inverted copy of the grant (INVx11), the AOI21 and AO221
+of the read-port select, and three buffers to the address pins. The place
+repair moved the AO221 and the AOI21 to the grant pins but not the inverter,
+which drives many other gates and was therefore not taken as part of the
+select, so the grant crossed the block to reach it and came back. The repair
+now takes along every gate behind the select that a grant drives directly,
+two levels deep (15 gates moved in place of 14). That left 17.5 ps on the
+escape VC's fill counter, where the grant's OR with the discard feeds the
+count update in eight levels, and the share of the grant side went from 260
+to 280 ps (``constraints/budgets.tcl``), which the top's loop can give.
+
+=======================================  ==================  ==================  ======
+run                                      WNS / TNS 1,300 ps  WNS 1,250 ps        util
+=======================================  ==================  ==================  ======
+new input side, share 260                -61.8 / -0.96 ns    not run             55%
+grant copies moved too, share 260        -17.5 / -0.04 ns    not run             55%
+grant copies moved too, share 280        -0.09 / -0.09 ps    -0.09 / -0.09 ps    55%
+=======================================  ==================  ==================  ======
+
+The last run has 27,025 standard cells (3,622.5 um2), 3,708 scan flops in
+four chains of 927, SLVT 13.6% of cells, and repeated its figures in a
+second run. It took 14 minutes from synthesis to the partition's views.
+
 Open
 ----
 
 - Only 0.6 ps of margin is left on the loop ends; the clock tree (SRAM read
   clocks against the mean register arrival) and routing will move it.
-- Utilization is 54.1% against the specification's 52%.
+- Utilization is 55% against the specification's 52%.
 - The 1,250 ps figures are the same database timed at the shorter period; the
   base needs the 4% margin on its worst paths, which the loop ends have only
   because the budget is fixed in picoseconds.
