@@ -22,7 +22,7 @@ help:
 # bench once, on the top; make bench runs it for both configurations.
 ci-bench: unit
 	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design --out build/signoff/ci-mesh_port
-	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench --out build/signoff/ci-carnac_rtr
+	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench,mutants --out build/signoff/ci-carnac_rtr
 
 # UNIT BENCHES
 UNIT_TESTS = vc_alloc route_compute route_permits local_link reset_sync

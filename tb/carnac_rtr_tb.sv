@@ -578,6 +578,9 @@ module carnac_rtr_tb;
 
   task automatic finish_queue_check(int least);
     queue_check_on = 1'b0;
+
+    // The scoreboard may record the last head after this edge's judgement, so judge once more.
+    judge_queued_grants();
     if (pending_grants.size() != 0) env.fail($sformatf("%0d queued allocations never matched a packet",
                                                      pending_grants.size()));
     $display("queued heads: %0d allocations seen, %0d judged against the credit of a mesh output", queued_grants,
@@ -702,6 +705,31 @@ module carnac_rtr_tb;
     measure_stream(ESCAPE_VC, 1000, escape_rate);
     if (escape_rate < 0.99) env.fail($sformatf("escape stream moves %0.3f packets per cycle, below one a cycle",
                                            escape_rate));
+
+    // N's entries permit no adaptive hop, so every packet on its VC 0 takes the escape VC of E, S or W
+    begin
+      int targets [$];
+      int vcs [$];
+      longint moved = 0;
+      real fallen_rate;
+      for (int o = PORT_E; o <= PORT_W; o++) begin
+        env.table_set(PORT_N, env.neighbour_x(o), env.neighbour_y(o), table_entry(o, 1'b0, o, 1'b0));
+        targets.push_back(env.target(env.neighbour_x(o), env.neighbour_y(o)));
+      end
+      table_flush();
+      vcs.push_back(0);
+      env.start_generator(PORT_N, targets, vcs, 1, 1, 1'b0, 100);
+      wait_cycles(300);
+      for (int o = PORT_E; o <= PORT_W; o++) moved -= env.delivered_flits[o];
+      wait_cycles(1000);
+      for (int o = PORT_E; o <= PORT_W; o++) moved += env.delivered_flits[o];
+      fallen_rate = real'(moved) / 1000;
+      env.stop_generators();
+      drain(1000);
+      if (fallen_rate < 0.99) begin
+        env.fail($sformatf("single-flit packets falling to escape VCs move %0.3f per cycle", fallen_rate));
+      end
+    end
     check_counters(5'h1F);
     figure("single_flit_rate", adaptive_rate);
     figure("escape_stream_rate", escape_rate);
@@ -972,6 +1000,21 @@ module carnac_rtr_tb;
     start_permutation(70);
     wait_cycles(300);
 
+    // Test mode hands rst_n to the core at once, so with rst_n high traffic and registers carry on.
+    begin
+      longint moved = 0;
+      int downs = env.link_down_events;
+      for (int p = 0; p < 5; p++) moved -= env.delivered_flits[p];
+      test_mode = 1'b1;
+      wait_cycles(300);
+      reg_expect(ADDR_PORT_ENABLE, 32'h1F, 32'h1F, "PORT_ENABLE in test mode");
+      test_mode = 1'b0;
+      for (int p = 0; p < 5; p++) moved += env.delivered_flits[p];
+      if (env.link_down_events != downs) env.fail("a link went down in test mode with rst_n high");
+      if (moved < 500) env.fail($sformatf("only %0d flits delivered in 300 cycles of test mode", moved));
+      wait_cycles(50);
+    end
+
     // register port reset alone
     reg_port_reset();
     env.stop_generators();
@@ -1061,6 +1104,34 @@ module carnac_rtr_tb;
     env.table_set(PORT_W, NODE_X + 1, NODE_Y, env.default_entry(PORT_W, NODE_X + 1, NODE_Y));
     table_flush();
     drain(1000);
+    check_counters(5'h1F);
+
+    // one flipped bit per word, every position of every word on every mesh input
+    for (int p = 0; p < 4; p++) begin
+      int output_port = (p + 2) % 4;
+      for (int part = 0; part < 4; part++) begin
+        rtr_packet pkt = env.make_packet(p, part % ADAPTIVE_VCS, env.neighbour_x(output_port),
+                                         env.neighbour_y(output_port), 1'b0, 18);
+        for (int f = 0; f < 18; f++) begin
+          logic [575:0] mask = '0;
+          for (int w = 0; w < 8; w++) mask = mask | env.flip(w, (18 * part + f + 9 * w) % 72);
+          pkt.error_mask[f] = mask;
+        end
+        list.push_back(pkt);
+      end
+      begin
+        rtr_packet poisoned = env.make_packet(p, 1, env.neighbour_x(output_port), env.neighbour_y(output_port),
+                                              1'b0, 3);
+        poisoned.error_mask[1] = env.flip(3, 2 * p + 1) | env.flip(3, 40 + p);
+        list.push_back(poisoned);
+      end
+    end
+    wait_delivered(list, 1500, "single errors at every position");
+    list.delete();
+    drain(1000);
+
+    // Every counter was just read and cleared by a write, so each must read 0 again.
+    check_counters(5'h1F);
     check_counters(5'h1F);
   endtask
 
@@ -1165,6 +1236,30 @@ module carnac_rtr_tb;
     env.stop_generators();
     drain(2000);
     check_counters(5'h1F);
+
+    // Escape heads in the down phase from N while firmware reads N's table, so lookups that lose the table are
+    // retried with the phase kept in the buffer.
+    begin
+      int down_targets [$];
+      int escape_vcs [$];
+      int word = table_index(NODE_X, NODE_Y - 1) >> 2;
+      longint escape_start = env.escape_by_port[PORT_S];
+      env.table_set(PORT_N, NODE_X, NODE_Y - 1, table_entry(PORT_E, 1'b1, PORT_S, 1'b1));
+      table_flush();
+      down_targets.push_back(env.target(NODE_X, NODE_Y - 1, 1'b1));
+      escape_vcs.push_back(ESCAPE_VC);
+      env.start_generator(PORT_N, down_targets, escape_vcs, 1, 1, 1'b0, 100);
+      reg_write(ADDR_TABLE_INDEX, {21'd0, 3'(PORT_N), 8'(word)});
+      for (int i = 0; i < 12; i++) begin
+        reg_expect(ADDR_TABLE_DATA, env.table_word[PORT_N][word], 32'hFFFF_FFFF, "north table read against heads");
+      end
+      env.stop_generators();
+      drain(2000);
+      if (env.escape_by_port[PORT_S] - escape_start < 200) begin
+        env.fail($sformatf("only %0d down-phase escape packets left on S", env.escape_by_port[PORT_S] - escape_start));
+      end
+      check_counters(5'h1F);
+    end
   endtask
 
   // TEST 10: ESCAPE FALLBACK AND DEADLOCK RECOVERY
@@ -1380,6 +1475,27 @@ module carnac_rtr_tb;
     list.delete();
     list.push_back(env.make_packet(PORT_W, ESCAPE_VC, NODE_X + 1, NODE_Y, 1'b0, 3));
     wait_delivered(list, 200, "escape packet after a sunk one");
+    drain(1000);
+
+    // the same towards N on each adaptive VC, so that every output VC of N has a packet open across a down period
+    env.table_defaults(PORT_S, NODE_Y + 1);
+    table_flush();
+    for (int round = 0; round < 2 * ADAPTIVE_VCS; round++) begin
+      rtr_packet held = env.make_packet(PORT_S, round % ADAPTIVE_VCS, NODE_X, NODE_Y + 1, 1'b0, 4);
+      held.hold_from = 1;
+      wait_received(held, 1, 100);
+      env.alive_next[PORT_N] = 1'b0;
+      wait_cycles(8);
+      env.alive_next[PORT_N] = 1'b1;
+      wait_links_up(4'hF, 100);
+      held.hold_from = -1;
+      wait_cycles(40);
+      if (held.received != 1) env.fail($sformatf("%s sent %0d flits after its link dropped", env.packet_name(held),
+                                                 held.received - 1));
+      list.delete();
+      list.push_back(env.make_packet(PORT_S, round % ADAPTIVE_VCS, NODE_X, NODE_Y + 1, 1'b0, 3));
+      wait_delivered(list, 200, "packet to N after a sunk one");
+    end
     drain(1000);
   endtask
 
@@ -1655,12 +1771,74 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // Single-flit packets with every output held queue many heads in one input VC, and more packets than the
+  // buffer holds wrap its head queue. Releasing the outputs then allocates the heads back to back.
+  task automatic head_stream(int source, int vc, int targets[$], int count, int load, string what);
+    rtr_packet list [$];
+    for (int o = 0; o < 5; o++) env.hold_output(o, 1'b1);
+    env.tx_load[source] = load;
+    for (int i = 0; i < count; i++) begin
+      int packed_target = targets[i % targets.size()];
+      list.push_back(env.make_packet(source, vc, packed_target & 31, (packed_target >> 5) & 31, 1'b0, 1));
+    end
+    wait_cycles(200);
+    for (int o = 0; o < 5; o++) env.hold_output(o, 1'b0);
+    wait_delivered(list, 300 + 4 * count, what);
+    env.tx_load[source] = 100;
+  endtask
+
+  // A from the source is stuck towards out_a, either with its tail at the front and no credit or, with single
+  // credits, with its tail further back. B behind it in the same VC wants the escape VC of out_b, which it must not
+  // take while A waits, so C from another input gets it first.
+  task automatic escape_behind(int source, int vc, int out_a, int out_b, int other, bit trickle);
+    rtr_packet list [$];
+    rtr_packet ahead;
+    rtr_packet behind;
+    rtr_packet other_packet;
+    string held_by = "its tail at the front";
+    string what;
+    if (trickle) held_by = "single credits";
+    what = $sformatf("input %s vc %0d, A to %s with %s, B to %s", env.port_name(source), vc, env.port_name(out_a),
+                     held_by, env.port_name(out_b));
+    if (vc != ESCAPE_VC) begin
+      env.table_set(source, env.neighbour_x(out_b), env.neighbour_y(out_b), table_entry(out_b, 1'b0, out_b, 1'b0));
+      table_flush();
+    end
+    env.hold_output(out_a, 1'b1);
+    ahead = env.make_packet(source, vc, env.neighbour_x(out_a), env.neighbour_y(out_a), 1'b0,
+                            trickle ? DEPTH + 6 : DEPTH + 1);
+    behind = env.make_packet(source, vc, env.neighbour_x(out_b), env.neighbour_y(out_b), 1'b0, 2);
+    wait_received(ahead, DEPTH, 200);
+    if (trickle) begin
+      for (int i = 0; i < 3; i++) begin
+        env.free_one_entry(out_a);
+        wait_cycles(12);
+      end
+    end
+    wait_cycles(30);
+    other_packet = env.make_packet(other, ESCAPE_VC, env.neighbour_x(out_b), env.neighbour_y(out_b), 1'b0, 2);
+    list.push_back(other_packet);
+    wait_delivered(list, 60, {"escape packet past a queued head, ", what});
+    if (ahead.delivered || behind.received != 0) env.fail({"A or B moved while A had no credit, ", what});
+    env.hold_output(out_a, 1'b0);
+    list.delete();
+    list.push_back(ahead);
+    list.push_back(behind);
+    wait_delivered(list, 300, {"A and B after the credit returns, ", what});
+    if (vc != ESCAPE_VC) begin
+      env.table_set(source, env.neighbour_x(out_b), env.neighbour_y(out_b),
+                    env.default_entry(source, env.neighbour_x(out_b), env.neighbour_y(out_b)));
+      table_flush();
+    end
+  endtask
+
   // TEST 14: QUEUED-HEAD ALLOCATION
   // A on W's escape VC is stuck without credit towards E, and B behind it is for N. C from S wants N's
   // escape VC, which B must not hold while A waits.
   task automatic run_queued_alloc();
     int targets [$];
     int vcs [$];
+    string front_names [3] = '{"body", "tail", "body with credits"};
     for (int p = 0; p < 5; p++) begin
       for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
     end
@@ -1668,27 +1846,140 @@ module carnac_rtr_tb;
 `ifdef CARNAC_PROBES
     start_queue_check();
 `endif
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       rtr_packet list [$];
       rtr_packet ahead;
       rtr_packet behind;
       rtr_packet other;
-      int ahead_length = (round == 0) ? DEPTH + 3 : DEPTH + 1;
+      int ahead_length = (round == 0) ? DEPTH + 3 : (round == 1) ? DEPTH + 1 : DEPTH + 6;
       env.rx_stall[PORT_E][ESCAPE_VC] = 1'b1;
       ahead = env.make_packet(PORT_W, ESCAPE_VC, NODE_X + 1, NODE_Y, 1'b0, ahead_length);
       behind = env.make_packet(PORT_W, ESCAPE_VC, NODE_X, NODE_Y + 1, 1'b0, 2);
       wait_received(ahead, DEPTH, 200);
+
+      // single credits move A on a flit at a time, with its tail still behind the front
+      if (round == 2) begin
+        for (int i = 0; i < 3; i++) begin
+          env.free_one_entry(PORT_E);
+          wait_cycles(12);
+        end
+        if (ahead.received != DEPTH + 3) env.fail($sformatf("A took %0d flits for %0d credits", ahead.received,
+                                                             DEPTH + 3));
+      end
       wait_cycles(30);
       other = env.make_packet(PORT_S, ESCAPE_VC, NODE_X, NODE_Y + 1, 1'b0, 2);
       list.push_back(other);
       wait_delivered(list, 60, $sformatf("escape packet past a queued head (%s at the front of A)",
-                                         (round == 0) ? "body" : "tail"));
+                                         front_names[round]));
       if (ahead.delivered || behind.received != 0) env.fail("A or B moved while E's escape vc had no credit");
       env.rx_stall[PORT_E][ESCAPE_VC] = 1'b0;
       list.delete();
       list.push_back(ahead);
       list.push_back(behind);
       wait_delivered(list, 300, "A and B after the credit returns");
+    end
+
+    // The same on an adaptive input VC: A from E is stuck towards W with its tail at the front, and B behind it
+    // may only take the escape VC to N, because its entry permits no adaptive hop.
+    begin
+      rtr_packet list [$];
+      rtr_packet ahead;
+      rtr_packet behind;
+      rtr_packet other;
+      env.table_set(PORT_E, NODE_X, NODE_Y + 1, table_entry(PORT_N, 1'b0, PORT_N, 1'b0));
+      table_flush();
+      env.hold_output(PORT_W, 1'b1);
+      ahead = env.make_packet(PORT_E, 0, NODE_X - 1, NODE_Y, 1'b0, DEPTH + 1);
+      behind = env.make_packet(PORT_E, 0, NODE_X, NODE_Y + 1, 1'b0, 2);
+      wait_received(ahead, DEPTH, 200);
+      wait_cycles(30);
+      other = env.make_packet(PORT_S, ESCAPE_VC, NODE_X, NODE_Y + 1, 1'b0, 2);
+      list.push_back(other);
+      wait_delivered(list, 60, "escape packet past a queued head of an adaptive vc");
+      if (ahead.delivered || behind.received != 0) env.fail("A or B moved while W had no credit");
+      env.hold_output(PORT_W, 1'b0);
+      list.delete();
+      list.push_back(ahead);
+      list.push_back(behind);
+      wait_delivered(list, 300, "A and B after W drains");
+      env.table_set(PORT_E, NODE_X, NODE_Y + 1, env.default_entry(PORT_E, NODE_X, NODE_Y + 1));
+      table_flush();
+    end
+
+    // every input VC, with A held at either end of the rule
+    for (int source = 0; source < 5; source++) begin
+      for (int vc = 0; vc < VC_COUNT; vc++) begin
+        int out_a = (source + 1 + vc) % 4;
+        int out_b;
+        int other;
+        if (out_a == source) out_a = (out_a + 1) % 4;
+        out_b = (out_a + 1) % 4;
+        if (out_b == source) out_b = (out_b + 1) % 4;
+        other = (out_b + 1) % 5;
+        if (other == source) other = (other + 1) % 5;
+        if (other == out_b) other = (other + 1) % 5;
+        escape_behind(source, vc, out_a, out_b, other, 1'b0);
+        escape_behind(source, vc, out_a, out_b, other, 1'b1);
+      end
+    end
+
+    // queued heads of the local input, of an adaptive VC that falls to escape, and of an escape VC
+    begin
+      int neighbours [$];
+      int from_north [$];
+      for (int o = 0; o < 4; o++) neighbours.push_back(env.target(env.neighbour_x(o), env.neighbour_y(o)));
+      for (int o = 1; o < 5; o++) from_north.push_back(env.target(env.neighbour_x(o), env.neighbour_y(o)));
+      head_stream(PORT_L, 0, neighbours, 250, 100, "head stream of local vc 0");
+      head_stream(PORT_N, ESCAPE_VC, from_north, 150, 100, "head stream of north escape vc");
+      head_stream(PORT_N, ESCAPE_VC, from_north, 100, 40, "sparse head stream of north escape vc");
+      for (int o = 1; o < 4; o++) begin
+        env.table_set(PORT_N, env.neighbour_x(o), env.neighbour_y(o), table_entry(o, 1'b0, o, 1'b0));
+      end
+      table_flush();
+      head_stream(PORT_N, 0, from_north, 150, 100, "head stream of north vc 0 without permits");
+      for (int o = 1; o < 4; o++) begin
+        env.table_set(PORT_N, env.neighbour_x(o), env.neighbour_y(o),
+                      env.default_entry(PORT_N, env.neighbour_x(o), env.neighbour_y(o)));
+      end
+      table_flush();
+    end
+
+    // the same from S, and from L with the two diagonal targets permitted in one dimension each
+    begin
+      int from_south [$];
+      int diagonals [$];
+      for (int o = 0; o < 5; o++) begin
+        if (o != PORT_S) from_south.push_back(env.target(env.neighbour_x(o), env.neighbour_y(o)));
+      end
+      head_stream(PORT_S, ESCAPE_VC, from_south, 150, 100, "head stream of south escape vc");
+      for (int o = 0; o < 4; o++) begin
+        if (o != PORT_S) begin
+          env.table_set(PORT_S, env.neighbour_x(o), env.neighbour_y(o), table_entry(o, 1'b0, o, 1'b0));
+        end
+      end
+      table_flush();
+      head_stream(PORT_S, 1, from_south, 150, 100, "head stream of south vc 1 without permits");
+      for (int o = 0; o < 4; o++) begin
+        if (o != PORT_S) begin
+          env.table_set(PORT_S, env.neighbour_x(o), env.neighbour_y(o),
+                        env.default_entry(PORT_S, env.neighbour_x(o), env.neighbour_y(o)));
+        end
+      end
+      env.table_set(PORT_L, NODE_X + 1, NODE_Y + 1, table_entry(PORT_E, 1'b1, PORT_E, 1'b0));
+      env.table_set(PORT_L, NODE_X - 1, NODE_Y + 1, table_entry(PORT_W, 1'b0, PORT_W, 1'b1));
+      env.table_set(PORT_L, NODE_X + 1, NODE_Y - 1, table_entry(PORT_S, 1'b0, PORT_S, 1'b1));
+      env.table_set(PORT_L, NODE_X - 1, NODE_Y - 1, table_entry(PORT_W, 1'b1, PORT_W, 1'b0));
+      table_flush();
+      diagonals.push_back(env.target(NODE_X + 1, NODE_Y + 1));
+      diagonals.push_back(env.target(NODE_X - 1, NODE_Y + 1));
+      diagonals.push_back(env.target(NODE_X + 1, NODE_Y - 1));
+      diagonals.push_back(env.target(NODE_X - 1, NODE_Y - 1));
+      head_stream(PORT_L, 0, diagonals, 250, 100, "head stream of local vc 0 to diagonal targets");
+      env.table_set(PORT_L, NODE_X + 1, NODE_Y + 1, env.default_entry(PORT_L, NODE_X + 1, NODE_Y + 1));
+      env.table_set(PORT_L, NODE_X - 1, NODE_Y + 1, env.default_entry(PORT_L, NODE_X - 1, NODE_Y + 1));
+      env.table_set(PORT_L, NODE_X + 1, NODE_Y - 1, env.default_entry(PORT_L, NODE_X + 1, NODE_Y - 1));
+      env.table_set(PORT_L, NODE_X - 1, NODE_Y - 1, env.default_entry(PORT_L, NODE_X - 1, NODE_Y - 1));
+      table_flush();
     end
 
     // many queued heads under random credit returns, judged by the rule itself

@@ -46,7 +46,7 @@ estimates.
 Closed: the specification and interface with the second review's cases
 R12 to R17 settled, the review table R1 to R17, two Murphi models, the full
 RTL at `VC_COUNT` 3, the testbench with 18 tests in 12 runs (all pass through
-`signoff`), unit benches of the allocators, route compute, local link and
+`signoff`, and its mutation check passes), unit benches of the allocators, route compute, local link and
 reset synchronizer, constraints by mode for both levels, both levels placed
 at 1,300 ps within about 5% of WNS, and the early sign-off of both levels.
 The own checks (scan shift through every chain, four-state reset check, SLVT
@@ -55,8 +55,9 @@ failing on a bad input.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- mutation check: 66.7% of 30 mutants caught over all modules against 85%
-  (control logic passes); mutants are not yet in CI;
+- mutation check: passes in CI (93.3% of 30 over all modules, 80% of 20 in
+  control logic); six survivors remain, four of them listed as bench
+  weaknesses in `runs/mutants.rst`;
 - the top's global route: 665 overflows, 438 in the corridor under
   `u_port_w`, and -138.9 ps with global-route parasitics;
 - the partition's clock tree: one level of the stock tree drives twelve
@@ -86,7 +87,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 
 | command | what it does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: unit benches; lock, design and bench on the top through `signoff`; the partition through placement with its CI checks, the floorplan check and the own DFT and layout checks (each also run on its bad input); the top's synthesis; `signoff run --early` on both levels |
+| `.ci/run` (`make ci`) | the test command: unit benches; lock, design, bench and mutants on the top through `signoff`; the partition through placement with its CI checks, the floorplan check and the own DFT and layout checks (each also run on its bad input); the top's synthesis; `signoff run --early` on both levels |
 | `make bench` | lock, design and bench on both levels |
 | `make unit` | the unit benches in `tests/unit` |
 | `make mesh_port-place`, `make carnac_rtr-place` | placement of each level, results in `build/flow/<level>/` |
