@@ -45,10 +45,11 @@ estimates.
 
 Closed: the specification and interface with the second review's cases
 R12 to R17 settled, the review table R1 to R17, two Murphi models, the full
-RTL at `VC_COUNT` 3, the testbench with 18 tests in 12 runs (all pass through
-`signoff`, and its mutation check passes), unit benches of the allocators, route compute, local link and
-reset synchronizer, constraints by mode for both levels, both levels placed
-at 1,300 ps within about 5% of WNS, and the early sign-off of both levels.
+RTL at `VC_COUNT` 3, the testbench with 18 tests in 12 runs (all pass
+through `signoff`, and so does its mutation check), unit benches of the
+allocators, route compute, local link and reset synchronizer, constraints by
+mode for both levels, both levels placed at 1,300 ps within about 5% of WNS,
+and the early sign-off of both levels.
 The own checks (scan shift through every chain, four-state reset check, SLVT
 share, channel widths) run in CI on the placed partition, and each is seen
 failing on a bad input.
@@ -69,6 +70,9 @@ Open, each with its figure in `signoff/pending` or its run record:
   drop, the full `signoff run` of both levels, coverage in CI and the RTL
   freeze (issue 4) are not done;
 - partition utilization 55% against 52%;
+- the top's worst placed path keeps 7 ps at 1,300 ps, short of the 4% that
+  the 1,250 ps revision needs (the partition's budgets are fixed in ps and
+  keep its -0.09 ps at both periods);
 - uniform random load reaches 0.670 flits per cycle per port against the
   0.985 of the plan review's model (R3); no target binds it;
 - about one in eight random switch-pointer histories settles at 4.2 grants
