@@ -331,6 +331,7 @@ corridor height   tracks      after the 25%
 ================  ==========  =================
 12 um             749         562
 30 um             1,872       1,404
+36 um             2,246       1,685
 38 um             2,371       1,778
 ================  ==========  =================
 
@@ -338,7 +339,10 @@ A partition sends its crossbar and allocation group, its configuration group
 and its eight scan pins through its corridor, 1,380 wires at V = 4 and 1,428
 at V = 6. A 12 um channel cannot carry them, 30 um is the least that carries
 them at V = 4, and the 38 um of the first cut carries them at V = 6 with 20%
-to spare. The crossbar region's perimeter takes about 5,200 wires.
+to spare. The top's placement at V = 3 with 30 um corridors left 438
+global-route overflows in the corridor under ``u_port_w``, mostly on M2,
+where the cell rails take tracks that the count above includes; at 36 um
+two were left. The corridors are therefore 36 um high. The crossbar region's perimeter takes about 5,200 wires.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~

@@ -130,13 +130,46 @@ setup slack is -138.9 ps (TNS -3.0 ns)::
   Total 14585526 2447312 16.78%  14 / 12 / 665
   corridor_w 438, elsewhere 223, center 4
 
+Corridors of 36 um
+------------------
+
+The overflow sat in the corridor under ``u_port_w``, 29.5 um high, which
+carries that partition's crossbar, allocation, configuration and scan wires
+for up to 130 um to the centre, mostly on M2, whose tracks the cell rails
+share. The fourth run raised both corridors to 36 um (die side 422.55 um,
+notch 169.02 um), with everything else as in the third::
+
+  SETUP AT THE SLOW CORNER
+  worst slack max -12.6
+  tns max -12.6
+   -12.6 ps  10 levels  382.4 um  wire 108.3 of  595.1 ps  link_e_in_alive -> u_reg_core.read_data[5]
+    55.7 ps  17 levels  535.7 um  wire 148.2 of  863.7 ps  u_port_w/sa_credit_avail[1] -> u_port_w/sa_out_grant_vc[1]
+  Total  ...  15.3% (M2) ... 0 / 0 / 11
+  corridor_w 2, elsewhere 9
+  SETUP WITH GLOBAL ROUTE PARASITICS
+  worst slack max -84.6
+  tns max -321.0
+
+=========================  ==========  ==========  ==========  ===========  ==============
+run                        D (um)      WNS (ps)    loop (ps)   GR overflow  WNS with GR
+=========================  ==========  ==========  ==========  ===========  ==============
+corridors 30 um            414.45      +7.0        +55.3       665          -138.9
+corridors 36 um            422.55      -12.6       +55.7       11           -84.6
+=========================  ==========  ==========  ==========  ===========  ==============
+
+The placed WNS moved by the one ``LINK_STATUS`` read path, which is 8 um
+longer; the loop is unchanged. The top has 48,411 standard cells at
+placement and SLVT 14.1%. The run took 51 minutes from the partition's views
+to the report, on four threads.
+
 Open
 ----
 
-- Global route overflows in ``corridor_w`` (438) and the setup slack with
-  global-route parasitics (-138.9 ps) are the next floorplan work: the
-  corridor is 29.5 um high for about 1,240 wires.
-- The loop's worst top path (``u_port_w`` to itself, 855 ps) keeps 55 ps at
-  1,300 ps, about 5 ps at 1,250 ps.
+- Setup with global-route parasitics is -84.6 ps (TNS -0.32 ns); the paths
+  are not yet read.
+- The worst placed path is the read-back of a link's ``in_alive`` pin into
+  ``LINK_STATUS`` (650 ps of link budget outside, 382 um inside).
+- The loop's worst top path (``u_port_w`` to itself, 864 ps) keeps 56 ps at
+  1,300 ps, about 6 ps at 1,250 ps.
 - The top has no clock tree yet; its hold and the partitions' insertion
   delay are not balanced.

@@ -24,6 +24,7 @@ grant copies moved, share 280  mesh_port    placement    3    -0.09       -0.000
 tree, buffer limit 40%         mesh_port    route        3    -30.7       -0.34     -56.4     6,342 (GRT)    35,545 cells; routing failed
 placed views, old RTL          carnac_rtr   placement    3    -46.5       -5.32     not read  not read       D 414.45 um, notch 165.78 um
 placed views, R12-R17 RTL      carnac_rtr   placement    3    +7.0        0         not read  665 (GR est.)  48,111 cells, D 414.45 um
+corridors 36 um                carnac_rtr   placement    3    -12.6       -0.01     not read  11 (GR est.)   48,411 cells, D 422.55 um
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Records: ``vc_count.rst``, ``mesh_port_place.rst``, ``mesh_port_cts.rst``,

@@ -17,9 +17,10 @@ routing do not close yet, and nothing is signed off.
 
 ## Targets and results
 
-The figures come from commit `d570e54` (RTL of `bae9c50`, bench of
-`e660b50`): the bench through `signoff`, the placements
-from a clean build of that commit (`make carnac_rtr-top-report`), the clock
+The partition's figures come from commit `d570e54` (RTL of `bae9c50`), the
+top's from the same design with the 36 um corridors of the commit that adds
+this sentence, each from a clean build (`make carnac_rtr-top-report`), the
+bench and mutation figures from CI on `31cf7ad`, the clock
 tree from the run recorded in `runs/mesh_port_cts.rst`. Placement figures are
 at the slow corner with 5% OCV, 10% on the SRAMs and 39 ps uncertainty,
 ideal clocks, and rest on the SRAMs' typical-only views, so they are
@@ -27,15 +28,15 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 1,300 ps | partition placed WNS -0.09 ps (one endpoint); top placed WNS +7.0 ps | [mesh_port](runs/mesh_port_place.rst), [carnac_rtr](runs/carnac_rtr_place.rst) |
+| core clock, base | 1,300 ps | partition placed WNS -0.09 ps (one endpoint); top placed WNS -12.6 ps | [mesh_port](runs/mesh_port_place.rst), [carnac_rtr](runs/carnac_rtr_place.rst) |
 | core clock, eco | 1,250 ps | partition placed WNS -0.09 ps (budgets fixed in ps) | [mesh_port](runs/mesh_port_place.rst) |
-| top placed timing | within about 5% of 1,300 ps | +7.0 ps, TNS 0; switch loop +55.3 ps (855 ps of top logic); with global-route parasitics -138.9 ps and 665 overflows, 438 in `corridor_w` | [carnac_rtr placement](runs/carnac_rtr_place.rst) |
+| top placed timing | within about 5% of 1,300 ps | -12.6 ps, TNS -0.01 ns; switch loop +55.7 ps (864 ps of top logic); global-route estimate 11 overflows, -84.6 ps with its parasitics | [carnac_rtr placement](runs/carnac_rtr_place.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset and after two random histories | bench `test=all_to_all` |
 | single-flit stream | 1 flit per cycle | 1.000 on an adaptive VC and 1.000 on the escape VC | bench `test=single_flit,escape_stream` |
 | partition utilization | 52% | 55% at placement | [mesh_port placement](runs/mesh_port_place.rst) |
-| SLVT share | at most 32% per level | 13.6% in the placed partition, 14.2% in the placed top (`scripts/check_layout.tcl`) | own check |
+| SLVT share | at most 32% per level | 13.6% in the placed partition, 14.1% in the placed top (`scripts/check_layout.tcl`) | own check |
 | channels | at most 12 um | four of 3.62 um between `u_port_s` and `u_local`'s SRAMs (`scripts/check_layout.tcl`) | own check |
 | cells (estimate) | partition about 20,000, top about 18,000 | 19,202 and 26,498 at `VC_COUNT` 3 (first synthesis) | [VC_COUNT sizing](runs/vc_count.rst) |
 | scan chains | at most about 1,000 flops | partition four of 927 (shift simulation passes); top eight of 874 and 875 (not yet simulated) | own check |
@@ -59,8 +60,8 @@ Open, each with its figure in `signoff/pending` or its run record:
 - mutation check: passes in CI (93.3% of 30 over all modules, 80% of 20 in
   control logic); six survivors remain, four of them listed as bench
   weaknesses in `runs/mutants.rst`;
-- the top's global route: 665 overflows, 438 in the corridor under
-  `u_port_w`, and -138.9 ps with global-route parasitics;
+- the top's setup with global-route parasitics, -84.6 ps (TNS -0.32 ns),
+  after the corridors went from 30 to 36 um (665 overflows to 11);
 - the partition's clock tree: one level of the stock tree drives twelve
   leaves unevenly, about 90 ps of skew at the registers; hold repair leaves
   -56.4 ps and grows the partition by 8,000 cells, which then fails global
@@ -70,8 +71,8 @@ Open, each with its figure in `signoff/pending` or its run record:
   drop, the full `signoff run` of both levels, coverage in CI and the RTL
   freeze (issue 4) are not done;
 - partition utilization 55% against 52%;
-- the top's worst placed path keeps 7 ps at 1,300 ps, short of the 4% that
-  the 1,250 ps revision needs (the partition's budgets are fixed in ps and
+- the top's worst placed path misses by 12.6 ps at 1,300 ps, short of the
+  4% that the 1,250 ps revision needs (the partition's budgets are fixed in ps and
   keep its -0.09 ps at both periods);
 - uniform random load reaches 0.670 flits per cycle per port against the
   0.985 of the plan review's model (R3); no target binds it;
