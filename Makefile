@@ -22,7 +22,7 @@ help:
 # bench once, on the top; make bench runs it for both configurations.
 ci-bench: unit
 	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design --out build/signoff/ci-mesh_port
-	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench,mutants --out build/signoff/ci-carnac_rtr
+	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-carnac_rtr
 
 # UNIT BENCHES
 UNIT_TESTS = vc_alloc route_compute route_permits local_link reset_sync
@@ -68,6 +68,18 @@ signoff:
 	$(MAKE) --no-print-directory carnac_rtr-final MESH_PORT_VIEWS_FROM=mesh_port-final-abstract
 	$(MAKE) --no-print-directory carnac_rtr-dft-layout CHECK_STAGE=6_final
 	$(SIGNOFF) run signoff/carnac_rtr.toml --out build/signoff/carnac_rtr
+	$(MAKE) --no-print-directory flat-timing
+
+# FLAT TIMING
+# Both levels' sign-off netlists and SPEFs linked flat, one corner a session.
+.PHONY: flat-timing
+flat-timing:
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_TOP=build/signoff/carnac_rtr FLAT_BLOCK=build/signoff/mesh_port \
+	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > build/signoff/flat_$$corner.log 2>&1; \
+	  grep -E "^FLAT" build/signoff/flat_$$corner.log; \
+	  grep -q "^FLAT DONE" build/signoff/flat_$$corner.log || exit 1; \
+	done
 
 model:
 	$(MAKE) -C model model

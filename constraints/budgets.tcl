@@ -62,6 +62,17 @@ set share_sa_out 100
 set share_sa_in 280
 set share_sa_out_grant 260
 
+# The grants drive the buffer SRAMs' read address and enable, whose hold
+# (50 ps) and setup (50 ps) leave a window that a minimum input delay of 0
+# could not meet together with the setup share: the routed partition missed
+# hold by 19 ps and setup by 16 ps on the same read enable
+# (runs/mesh_port_route.rst). The top's shortest path to a sa_grant pin is
+# 103 ps at the fast corner (a priority mask flop through three gates, on the
+# placed top of 18a2783), so the partition counts on 40 ps. The top's own
+# timing holds it to that: the partition's view carries the hold checks of
+# its grant pins.
+set grant_min 40
+
 # Buffer read data leaves the SRAM 218 ps x 1.1 = 240 ps after the edge and
 # runs up to 90 um to the bottom edge (about 100 ps buffered). The top adds a
 # 300 um route, the 4:1 crossbar multiplexer and the crossbar register's setup,

@@ -35,7 +35,7 @@ carnac_rtr-scan-shift carnac_rtr-reset-check: mesh_port-netlist
 
 # TESTS OF THE CHECKS
 # Each check must fail on a bad input, and name the miss.
-test-dft-layout: test-scan-shift test-reset-check test-check-layout
+test-dft-layout: test-scan-shift test-reset-check test-check-layout test-flat-timing
 
 # One chain link of the placed partition tied to scan_en
 test-scan-shift: mesh_port-netlist
@@ -66,3 +66,11 @@ test-check-layout:
 	grep "MISS SLVT share 66.7% above 32%" $(CHECKS_BUILD)/check_layout_bad.log
 	grep "MISS channel u_port_w to u_port_n is 20.00 um" $(CHECKS_BUILD)/check_layout_bad.log
 	grep -c "^channel" $(CHECKS_BUILD)/check_layout_bad.log | grep -x 5
+
+# The flat timing script must fail on a missing partition netlist and name it.
+.PHONY: test-flat-timing
+test-flat-timing:
+	mkdir -p $(CHECKS_BUILD)
+	FLAT_CORNER=slow FLAT_TOP=$(CARNAC_ROOT)/tests/cases/no_such_run FLAT_BLOCK=$(CARNAC_ROOT)/tests/cases/no_such_run \
+	  sta -no_init -no_splash -exit $(CARNAC_ROOT)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.log 2>&1; test $$? -eq 1
+	grep "FLAT FAIL: missing .*no_such_run/layout/final.v" $(CHECKS_BUILD)/flat_timing_bad.log

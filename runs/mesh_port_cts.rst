@@ -70,6 +70,56 @@ That database could not be routed. Repair had taken the partition from
 
 against 39.7% use and no overflow at placement.
 
+Clock trunk (this session)
+--------------------------
+
+Runs on the placed partition of the review RTL (27,480 cells after the
+tree), read after legalisation and before repair, with M5's wire values
+for the clock. Arrivals are the latest rising arrival at each register's
+clock pin, fast corner; the figures below come from the debug copies of
+``flow/common/clock_trunk.tcl`` and ``clock_balance.tcl`` that were
+committed.
+
+The registers are 1,572 ungated flops and four clock gates with 519 to 546
+flops each. ``clock_trunk.tcl`` splits the ungated flops by halving along
+the longer side into three groups of 524, about a gate's size, and gives
+the tree builder the three tap nets and the four gated nets
+(``-clk_nets``), so that each branch is built alone over a compact area.
+
+=====================================  ================  ============  ======================================
+trunk                                  register spread   hold before   what it showed
+                                       (fast, ps)        repair (ps)
+=====================================  ================  ============  ======================================
+taps on one trunk net from the port    137 to 331        -191.5        the trunk got wire buffers (53 and
+                                                                       46 ps) and 86 fF; branch means 143
+                                                                       to 320 ps
+hub, one branch buffer each            185 to 255        -220.7        SRAMs on one branch buffer: 17 clock
+                                                                       pins, 448 fF, 716 ps of slew
+SRAM branch built by the tree builder  175 to 255        -87.4         eight SRAM pins on one BUFx24, 200 fF
+one buffer an SRAM, on the hub         not read          -71.2         SRAMs 127 ps ahead of the reference
+                                                                       register at the slow corner: setup
+                                                                       -113.8 ps at the read enable
+SRAM buffers above leaves, balanced    p5 209, p95 240   -80.7         gates x4; branch means 183.7 to 188.0
+                                                                       ps after 10 delay buffers; hold misses
+                                                                       left are port inputs (576 link
+                                                                       inputs at -62.9) and scan links
+=====================================  ================  ============  ======================================
+
+The stock tree had spread the same registers over about 90 ps. In the flow
+(``make mesh_port-cts``) repair with the HB delay cells freed inserted 1,754
+hold buffers where the stock tree took 5,844 to 8,015, and left -20.2 ps of
+hold on an SRAM read address and -38.0 ps of setup on the grant paths.
+
+The SRAM read enable then showed why the grant's inputs could not close:
+after global routing the same enable missed hold by 19.1 ps at the fast
+corner and setup by 16.2 ps at the slow one. The SRAM needs 50 ps of setup
+and 50 ps of hold, the path took 75 ps fast and 195 ps slow, and 5% OCV on
+each side of a 300 ps tree eats the rest. The top's shortest path to a
+``sa_grant`` pin is 103 ps at the fast corner, so the partition now counts
+on a minimum input delay of 40 ps on the grants (``grant_min`` in
+``constraints/budgets.tcl``; the top's own timing holds its side, since the
+partition's view carries the hold checks of the grant pins).
+
 Open
 ----
 

@@ -56,14 +56,14 @@ load_ff = 5.0
 [[timing.port]]
 name = "sa_grant*"
 modes = ["func"]
-input_ns = [0, 0.981]
+input_ns = [0.04, 0.981]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "sa_out_grant*"
 modes = ["func"]
-input_ns = [0, 1.001]
+input_ns = [0.04, 1.001]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

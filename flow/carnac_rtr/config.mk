@@ -73,9 +73,25 @@ export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/connect_supplies.tcl
 export SETUP_SLACK_MARGIN = 52
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTING
+# The placed top's global-route estimate had 11 overflows with the 36 um
+# corridors (runs/carnac_rtr_place.rst); the detailed router is left to
+# clear such single tracks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export CARNAC_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
-export CTS_SRAMS_ON_REGISTER_TREE = 1
+# The trunk of the partition (clock_trunk.tcl): register groups, gates,
+# SRAMs and the four partitions are branches of one hub. The partitions'
+# branches count their own tree from the fast view, and the top's register
+# branches are delayed to meet them (clock_balance.tcl). Each SRAM gets a
+# clock buffer that joins the register tree above its leaves, as the local
+# port captures SRAM read data in flops.
+export CLOCK_TRUNK = 1
+export CLOCK_BLOCK_LIB = $(MESH_PORT_FAST_LIB)
+export CLOCK_TRUNK_REPAIR_NETS = 1
+export CLOCK_BALANCE_STEP_PS = 9
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

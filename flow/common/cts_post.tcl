@@ -76,6 +76,20 @@ set ::clock_tree_built 1
 read_sdc $::env(CARNAC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source $::env(CARNAC_ROOT)/flow/common/clock_balance.tcl
+  # The registers' mean arrival moved: the port budgets follow it.
+  read_sdc $::env(CARNAC_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+# Hold delay cells: the platform's *xp* pattern bars them, and plain
+# buffers took about four cells for each port input (runs/mesh_port_cts.rst).
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement

@@ -11,6 +11,9 @@ set_wire_rc -clock -layer M5
 # read data leaves by ports, and an early SRAM clock keeps the read address,
 # which comes late from the grant pins, clear of the SRAMs' hold time.
 set block [ord::get_db_block]
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source $::env(CARNAC_ROOT)/flow/common/clock_trunk.tcl
+}
 set ::sram_clock_pins {}
 foreach inst [expr {[info exists ::env(CTS_SRAMS_ON_REGISTER_TREE)] ? [$block getInsts] : {}}] {
   if {![string match fake* [[$inst getMaster] getName]]} {

@@ -11,7 +11,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db [file join $::env(RESULTS_DIR) $stage.odb]
 set ::timing_model 1
+# After the tree the clock is propagated, so that every arc from clk and
+# every check at an input carries the partition's own tree.
+set post_tree [expr {![string match {[123]_*} $stage]}]
+if {$post_tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {$post_tree} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef [file join $::env(RESULTS_DIR) $stage.spef]
 if {[file exists $spef]} {
@@ -28,7 +37,7 @@ write_timing_model -library_name ${name}_$corner -cell_name $name $view
 # 1 pF and a clock tree path of about 1.5 ns, which the top would add to
 # every path out of the block. Until the block has its tree, the pin takes a
 # root buffer's input (BUFx24, 2.3 fF) and no tree path.
-if {![file exists $spef] && $stage ne "4_cts"} {
+if {![file exists $spef] && !$post_tree} {
   set file [open $view]
   set text [read $file]
   close $file

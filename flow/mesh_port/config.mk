@@ -65,3 +65,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CARNAC_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
+# The partition's registers lie in an L round the SRAMs: the trunk splits
+# them into seven branches of about 530 registers, the tree builder builds
+# each, and the branches are balanced (clock_trunk.tcl, clock_balance.tcl).
+export CLOCK_TRUNK = 1
+# SRAM clocks one buffer ahead of the registers: their write data comes
+# straight from the decode registers, and at the registers' level each of
+# the 512 bits needed hold delay (runs/mesh_port_route.rst).
+export CLOCK_SRAM_LEVELS = 2
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -46,7 +46,13 @@ set band_bottom [expr {2.16 * round(($core_bottom + $core_top - $band_height) / 
 # Columns are set from the east edge inwards, each on the 0.054 um site grid.
 set x $east
 foreach column [lreverse $columns] {
-  set x [expr {0.054 * floor(($x - $macro_width) / 0.054)}]
+  # Each column's west edge, where the 0.024 um pins stand, sits at
+  # 0.216 um past a multiple of 0.432 um: 0.012 or 0.024 um past an M5
+  # track multiple. Columns at 0 or 0.042 um past one (69.93, 57.024 and
+  # 82.512 um) stopped the detailed router at their pins (DRT-0255); those
+  # at 0.012 and 0.024 (57.24, 82.62, 69.768 um) routed
+  # (runs/mesh_port_route.rst).
+  set x [expr {0.432 * floor(($x - $macro_width - 0.216) / 0.432) + 0.216}]
   set y $band_bottom
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact

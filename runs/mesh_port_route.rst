@@ -1,0 +1,93 @@
+mesh_port routing
+=================
+
+Four threads, the clock trunk of ``runs/mesh_port_cts.rst``, the flow's
+global route with its timing repair, then TritonRoute. Figures at global
+route use its parasitics; after detailed routing, the flow's extraction.
+
+Route 1: rows in the SRAM channels
+----------------------------------
+
+Placement and tree as in the clock-tree record (grant minimum input delay
+0). Global routing converged without overflow (45.1% of the derated
+resources, 372,215 um of wire). Its repair left setup at -44.0 ps on the
+grant paths (``u_output.g_credit[1].count[4]``) and hold at -34.2 ps on an
+SRAM read enable after 530 hold buffers::
+
+  final |  0 |  530 |  0 | +0.6% | -34.187 | -873.178 | u_input.g_buffer[6].u_buffer.u_macro/ren_in
+
+The detailed router stopped in its first pass, 10 minutes in, at SRAM pins::
+
+  Failed to find a path between pin u_input.g_buffer\[3\].u_buffer.u_macro/wdata_in[42] and source aps
+  [ERROR DRT-0255] Maze Route cannot find path of net u_input.decode_data\[234\] in worker of routeBox ( 67830 63840 ) ( 71820 67830 ).
+
+The SRAM columns stand 4.33 um apart (``flow/mesh_port/macros.tcl``) with
+every pin on the left edge, and the 1.08 um halo left 2.16 um of rows in
+each channel. 1,802 cells stood in the macro band, 413 of them hold
+buffers, most on the write data of the SRAMs: the write data comes
+straight from the decode registers and the SRAM clock sits with the
+registers, so each of the 512 write data bits needs delay for the SRAM's
+50 ps hold. The failing boxes are the channel left of ``g_buffer[3]``.
+
+Two changes for the next run: the grants' minimum input delay of 40 ps
+(``runs/mesh_port_cts.rst``), and no rows in the channels
+(``MACRO_ROWS_HALO_X`` 2.2 um), so that the channels carry wires only.
+
+Route 2: channels free of rows
+------------------------------
+
+The partition was placed again (26,878 cells at placement) and the tree
+built as before (9 delay buffers, branch means 180.6 to 186.7 ps at the
+fast corner). Global routing now ended with 189 overflows of one or two
+tracks after its 30 extra passes, 43 on M3 and 143 on M5, at the lower
+mouths of the channels (x 63.8 to 79.8 um, y 26 to 27 um) and at the link
+pins on the north edge, and 424,578 um of wire::
+
+  M3   307108  220747  71.88%  1 / 2 / 43
+  M5   251776  119673  47.53%  0 / 3 / 143
+  Total 1207624  613594  50.81%  3 / 5 / 189
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The hold buffers that stood in the channels now stand at their mouths.
+
+Left to the detailed router (``-allow_congestion``), global routing passed
+its 189 overflows on, and its timing repair then rerouted incrementally
+for over 20 minutes without ending; that run was stopped. With the repair
+skipped, the incremental reroute after power recovery, which the flow runs
+without ``-allow_congestion``, stopped on the same congestion (GRT-0116)
+after 15.5 minutes.
+
+A third variant kept the 1.08 um halo and put a hard placement blockage
+2.2 um wide west of each SRAM instead. Detailed placement failed its checks
+(DPL-0033): the rows' end caps stand inside the blockage.
+
+Route 3: channels free of rows, vertical layers derated less
+------------------------------------------------------------
+
+With M3 and M5 derated by 15% instead of 25% before global routing,
+global routing converged without overflow in 2 minutes (46.0% of the
+resources, 398,193 um). Its repair left -166.0 ps of setup on the SRAM read
+data ports (``xbar_rd_data[316]``: with no cells in the channels no buffer
+stands near the read data pins) and -58.2 ps of hold on an SRAM read
+address, after 944 hold buffers. The detailed router then stopped at the
+same three boxes as route 1, with no cell in the channel::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net net2674 in worker of routeBox ( 67830 55860 ) ( 71820 59850 ).
+
+``net2674`` runs from ``g_buffer[3]``'s ``rdata_out[38]`` pin (69.930 to
+69.954 um in x) to its output buffer. So the cells were not the cause. The
+pins are 0.024 um wide on each macro's west edge, and the columns stood on
+odd and even multiples of the 0.054 um site: at an odd multiple (69.93,
+95.31) the M3 tracks (0.036 um pitch, offset 0.009) fall at 69.921 and
+69.957 and none crosses a pin; at an even multiple (57.24, 82.62) one
+crosses each pin 0.009 um in. The failing boxes are all on the first odd
+column. ``macros.tcl`` now puts every column on an even multiple (0.108 um),
+and the halo went back to 1.08 um.
+
+In parallel, route 1's placement with the SRAM clock buffers one buffer
+higher in the tree (``CLOCK_SRAM_LEVELS`` 2, so that the write data from the
+decode registers needs no hold delay) reached global route without
+overflow (45.2%), 1,622 hold buffers at the tree (1,754 before) and 274 at
+global route, hold met (+10.0 ps with the flow's margin) and setup -60.5 ps
+on the grant paths (``sa_front_tail``). That run was stopped in the
+detailed router's first pass once route 3 had shown the cause.

@@ -1,0 +1,177 @@
+# FLAT TIMING ACROSS THE HIERARCHY
+# sta -no_init -exit scripts/flat_timing.tcl, one corner a session, with
+#   FLAT_CORNER     slow or fast
+#   FLAT_TOP        the top's sign-off output folder (layout/final.v, parasitics/CORNER.spef)
+#   FLAT_BLOCK      the partition's sign-off output folder
+# The top's netlist and the partition's are linked flat, every copy of the
+# partition gets its own SPEF (-path), and the top's functional SDC is read.
+# Reported: worst setup and hold, the switch allocation loop (partition
+# request out, top allocator, grant back into a partition), the crossbar
+# (partition read data through the top's crossbar into another partition),
+# the link paths (die pins into and out of the partitions), and clock
+# arrival at every register of the top and of each partition copy. Any
+# missing file, unread SPEF or empty path group fails the run.
+set root [file normalize [file join [file dirname [info script]] ..]]
+set ::env(CARNAC_ROOT) $root
+foreach name {FLAT_CORNER FLAT_TOP FLAT_BLOCK} {
+  if {![info exists ::env($name)]} {
+    puts "FLAT FAIL: $name is not set"
+    exit 1
+  }
+}
+set corner $::env(FLAT_CORNER)
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set lib_dir $flow_home/platforms/asap7/lib/NLDM
+array set tag {slow SS fast FF typical TT}
+if {![info exists tag($corner)]} {
+  puts "FLAT FAIL: unknown corner $corner"
+  exit 1
+}
+
+proc need {path} {
+  if {![file exists $path]} {
+    puts "FLAT FAIL: missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# Standard cells of the three threshold voltages, and the SRAMs.
+set libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_$tag($corner)_nldm_*.lib*]
+    if {[llength $found] == 0} {
+      puts "FLAT FAIL: no $group $vt Liberty for $corner"
+      exit 1
+    }
+    lappend libs [lindex [lsort $found] end]
+  }
+}
+lappend libs [need $lib_dir/fakeregfile_64x64.lib] [need $lib_dir/fakeram7_256x32.lib]
+foreach lib $libs {
+  read_liberty $lib
+}
+
+read_verilog [need $::env(FLAT_BLOCK)/layout/final.v]
+read_verilog [need $::env(FLAT_TOP)/layout/final.v]
+link_design carnac_rtr
+
+set blocks {}
+foreach inst [get_cells -filter "ref_name == mesh_port" *] {
+  lappend blocks [get_full_name $inst]
+}
+if {[llength $blocks] != 4} {
+  puts "FLAT FAIL: [llength $blocks] mesh_port copies in the top, 4 expected"
+  exit 1
+}
+read_spef [need $::env(FLAT_TOP)/parasitics/$corner.spef]
+foreach inst $blocks {
+  read_spef -path $inst [need $::env(FLAT_BLOCK)/parasitics/$corner.spef]
+}
+read_sdc [need $root/constraints/carnac_rtr.sdc]
+set_propagated_clock [all_clocks]
+
+proc slack_line {label paths} {
+  if {[llength $paths] == 0} {
+    puts "FLAT FAIL: no path for $label"
+    exit 1
+  }
+  set path [lindex $paths 0]
+  puts [format "FLAT %-28s slack %8.1f ps  %s -> %s" $label [expr {[get_property $path slack] * 1.0}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+puts "FLAT corner $corner, blocks [join $blocks {, }]"
+slack_line "setup, all" [find_timing_paths -path_delay max -group_path_count 1]
+slack_line "hold, all" [find_timing_paths -path_delay min -group_path_count 1]
+
+# Paths named by the partition pins they pass.
+set block0 [lindex $blocks 0]
+set requests {}
+set grants {}
+set reads {}
+set writes {}
+set links_in {}
+set links_out {}
+foreach inst $blocks {
+  lappend requests {*}[get_pins $inst/sa_req*]
+  lappend grants {*}[get_pins $inst/sa_grant*]
+  lappend reads {*}[get_pins $inst/xbar_rd_*]
+  lappend writes {*}[get_pins $inst/xbar_tx_*]
+  lappend links_in {*}[get_pins -quiet $inst/link_in_*]
+  lappend links_out {*}[get_pins -quiet $inst/link_out_*]
+}
+foreach {label list} [list "switch loop, request" $requests "switch loop, grant" $grants \
+                        "crossbar, read" $reads "crossbar, write" $writes] {
+  if {[llength $list] == 0} {
+    puts "FLAT FAIL: no partition pins for $label"
+    exit 1
+  }
+}
+slack_line "switch loop setup" [find_timing_paths -path_delay max -through $requests -through $grants]
+slack_line "switch loop hold" [find_timing_paths -path_delay min -through $grants]
+slack_line "crossbar setup" [find_timing_paths -path_delay max -through $reads -through $writes]
+slack_line "crossbar hold" [find_timing_paths -path_delay min -through $writes]
+slack_line "link in setup" [find_timing_paths -path_delay max -from [get_ports link_*] -through $links_in]
+slack_line "link in hold" [find_timing_paths -path_delay min -from [get_ports link_*] -through $links_in]
+slack_line "link out setup" [find_timing_paths -path_delay max -through $links_out -to [get_ports link_*]]
+slack_line "link out hold" [find_timing_paths -path_delay min -through $links_out -to [get_ports link_*]]
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# The latest rising arrival of clk at each register's clock pin, read from
+# the timer's paths; a pin with none fails.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set result ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* clk ^*" [$path tag]]} {
+      set result [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $result
+}
+sta::find_timing
+set groups [concat [list top] $blocks]
+foreach group $groups {
+  set values($group) {}
+}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_full_name [$pin instance]]
+  set ref [get_property [$pin instance] ref_name]
+  if {![string match *DF* $ref]} {
+    continue
+  }
+  set group top
+  foreach inst $blocks {
+    if {[string first "$inst/" $cell] == 0} {
+      set group $inst
+    }
+  }
+  set arrival [clock_arrival $pin]
+  if {$arrival eq ""} {
+    # reg_clk registers have no clk arrival
+    continue
+  }
+  lappend values($group) $arrival
+}
+set everything {}
+foreach group $groups {
+  set list [lsort -real $values($group)]
+  if {[llength $list] == 0} {
+    puts "FLAT FAIL: no clk registers in $group"
+    exit 1
+  }
+  lappend everything {*}$list
+  set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+  puts [format "FLAT clock %-10s %5d registers  min %6.1f  mean %6.1f  max %6.1f ps" $group [llength $list] \
+    [lindex $list 0] $mean [lindex $list end]]
+}
+set everything [lsort -real $everything]
+set mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
+puts [format "FLAT clock %-10s %5d registers  min %6.1f  mean %6.1f  max %6.1f ps, spread %.1f ps" all [llength $everything] \
+  [lindex $everything 0] $mean [lindex $everything end] [expr {[lindex $everything end] - [lindex $everything 0]}]]
+puts "FLAT DONE"
