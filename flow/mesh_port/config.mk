@@ -58,6 +58,9 @@ export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/mesh_port/place_repair.tcl
 export SETUP_SLACK_MARGIN = 52
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(CARNAC_ROOT)/flow/mesh_port/grt_layers.tcl
+
 # CLOCK TREE
 # The SDC is read again after the tree, so that the port budgets follow it,
 # and timing is repaired there (cts_post.tcl).
