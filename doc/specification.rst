@@ -467,6 +467,16 @@ adaptive VCs and 21 entries per VC. The top stays about 8,500 cells above its
 estimate, most of it in the local port, which carries a full input side with
 its own nine SRAMs.
 
+RTL freeze
+----------
+
+The RTL is frozen at its state in commit ``bae9c50`` (the second review's
+cases R12 to R17); the commit that adds this section declares it. The
+partition's clock tree, routing and the constraints' budgets may still
+change, the RTL only for a reason named in its commit: a report, a review
+case or a failing test. Coverage runs in CI from the freeze on.
+
+
 Model checking
 --------------
 

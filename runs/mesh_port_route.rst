@@ -81,8 +81,8 @@ odd and even multiples of the 0.054 um site: at an odd multiple (69.93,
 95.31) the M3 tracks (0.036 um pitch, offset 0.009) fall at 69.921 and
 69.957 and none crosses a pin; at an even multiple (57.24, 82.62) one
 crosses each pin 0.009 um in. The failing boxes are all on the first odd
-column. ``macros.tcl`` now puts every column on an even multiple (0.108 um),
-and the halo went back to 1.08 um.
+column. The next run put every column on an even multiple (0.108 um), with
+the halo back at 1.08 um (route 4 below).
 
 In parallel, route 1's placement with the SRAM clock buffers one buffer
 higher in the tree (``CLOCK_SRAM_LEVELS`` 2, so that the write data from the
@@ -91,3 +91,34 @@ overflow (45.2%), 1,622 hold buffers at the tree (1,754 before) and 274 at
 global route, hold met (+10.0 ps with the flow's margin) and setup -60.5 ps
 on the grant paths (``sa_front_tail``). That run was stopped in the
 detailed router's first pass once route 3 had shown the cause.
+
+Route 4: columns on even sites
+------------------------------
+
+Placed again with the columns at 57.024, 69.768, 82.512 and 95.256 um and
+the SRAM clocks one buffer up. Global routing at the stock 25% ended with
+two overflows on a vertical layer and stopped (GRT-0116). Global routing
+with M3 and M5 at 15% (``flow/mesh_port/grt_layers.tcl``, set before
+global routing only) passed, setup -69.7 ps and hold met after repair.
+The detailed router stopped again in its first pass, now at the 57.024 and
+82.512 um columns::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net net4830 in worker of routeBox ( 79800 63840 ) ( 83790 67830 ).
+
+(``g_buffer[5]``'s ``wdata_in[62]``), so the M3 reading was wrong. What
+separates the six column positions seen so far is their phase against the
+M5 tracks (0.048 um pitch): 57.24, 82.62 and 69.768 um (0.024, 0.012 and
+0.024 um past a multiple of 0.048) routed; 69.93, 57.024 and 82.512 um
+(0.042, 0 and 0) failed. ``macros.tcl`` now puts each column 0.216 um past
+a multiple of 0.432 um, which is on the site grid and 0.024 um past an M5
+multiple: 56.376, 69.336, 82.296 and 95.256 um, the table at 43.416 um.
+
+Route 5: columns on the M5 phase that routed
+--------------------------------------------
+
+Global route without overflow (38.7% of the resources with M3 and M5 at
+15%); repair at global route left setup at -49.5 ps on an SRAM read address
+(``g_buffer[1]`` ``raddr_in[4]``, from the grants) and met hold after 220
+hold buffers (1,350 at the tree). The detailed router passed its first
+pass without DRT-0255 (18,811 violations after it, 11,119 in the second
+pass at 80%).

@@ -4,8 +4,8 @@ Runs
 One row per run that reached a stage. Timing is setup at the slow corner
 (5% OCV, 10% on the SRAMs, 39 ps uncertainty) and hold at the fast corner,
 with ideal clocks and placement parasitics up to placement and with the
-built tree after it; the SRAM views are typical-only, so every figure is an
-estimate. Nothing has been routed to the end, so no DRC count exists yet.
+built tree after it; global-route figures use its parasitics. The SRAM
+views are typical-only, so every figure is an estimate.
 
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 run                            level        stage        V    WNS (ps)    TNS (ns)  hold      overflow       area
@@ -25,7 +25,17 @@ tree, buffer limit 40%         mesh_port    route        3    -30.7       -0.34 
 placed views, old RTL          carnac_rtr   placement    3    -46.5       -5.32     not read  not read       D 414.45 um, notch 165.78 um
 placed views, R12-R17 RTL      carnac_rtr   placement    3    +7.0        0         not read  665 (GR est.)  48,111 cells, D 414.45 um
 corridors 36 um                carnac_rtr   placement    3    -12.6       -0.01     not read  11 (GR est.)   48,411 cells, D 422.55 um
+tree, trunk (flow)             mesh_port    tree         3    -38.0       -0.61     -20.2     \-             1,754 hold buffers
+route 1, rows in channels      mesh_port    route        3    -44.0       -1.18     -34.2     0 (45.1%)      DRT-0255 at SRAM pins
+route 2, no rows in channels   mesh_port    global rte   3    not read    not read  not read  189            GRT-0116
+route 3, M3/M5 derated 15%     mesh_port    route        3    -166.0      -1.36     -58.2     0 (46.0%)      DRT-0255 at SRAM pins
+SRAM clock one buffer up       mesh_port    route        3    -60.5       -3.96     +10.0     0 (45.2%)      stopped in DRT pass 0
+columns on 0.108 um            mesh_port    route        3    -69.7       -3.36     +10.0     0 (43.8%)      DRT-0255, other columns
+columns on M5 phase            mesh_port    route        3    -49.5       -2.02     +10.0     0 (38.7%)      see mesh_port_route.rst
+top trial, partition GR views  carnac_rtr   route        3    -65.5       -0.09     +10.0     0 (16.1%)      stopped in DRT pass 0
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
-Records: ``vc_count.rst``, ``mesh_port_place.rst``, ``mesh_port_cts.rst``,
-``carnac_rtr_place.rst``.
+Hold at the tree and at global route is after repair, with the flow's
+10 ps margin counted as met. Records: ``vc_count.rst``,
+``mesh_port_place.rst``, ``mesh_port_cts.rst``, ``mesh_port_route.rst``,
+``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``.
