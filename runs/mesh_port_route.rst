@@ -116,6 +116,13 @@ multiple: 56.376, 69.336, 82.296 and 95.256 um, the table at 43.416 um.
 Route 5: columns on the M5 phase that routed
 --------------------------------------------
 
+.. image:: mesh_port_grt.png
+   :width: 320
+
+The partition after global route of route 5 (SRAMs blue, flops red,
+buffers and inverters green, other logic grey; drawn by
+``flow/common/place_picture.tcl`` with ``PICTURE_STAGE=5_1_grt``).
+
 Global route without overflow (38.7% of the resources with M3 and M5 at
 15%); repair at global route left setup at -49.5 ps on an SRAM read address
 (``g_buffer[1]`` ``raddr_in[4]``, from the grants) and met hold after 220
