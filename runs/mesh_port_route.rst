@@ -126,6 +126,9 @@ buffers and inverters green, other logic grey; drawn by
 Global route without overflow (38.7% of the resources with M3 and M5 at
 15%); repair at global route left setup at -49.5 ps on an SRAM read address
 (``g_buffer[1]`` ``raddr_in[4]``, from the grants) and met hold after 220
-hold buffers (1,350 at the tree). The detailed router passed its first
-pass without DRT-0255 (18,811 violations after it, 11,119 in the second
-pass at 80%).
+hold buffers (1,350 at the tree). The detailed router ran without
+DRT-0255. Its passes 0 to 5 ended at 15,723, 9,052, 8,714, 7,020, 6,915
+and 6,841 violations, 15 to 20 minutes a pass at four threads: barely
+converging, and still running at the end of the session, so no GDS. The
+partition probably needs more routing room round the SRAM columns or a
+lower utilization before it routes clean.
