@@ -35,6 +35,15 @@ if {[llength $slices] != 8 || [llength $tables] != 1} {
   utl::error FLW 2 "Expected 8 buffer slices and 1 table at the top, found [llength $slices] and [llength $tables]"
 }
 set slices [lsort -dictionary $slices]
+# Each column's pin edge (0.024 um pins) goes 0.216 um past a multiple of 0.432 um, between M5
+# tracks, as in the partition, where columns with an M5 track over their pins stopped the
+# detailed router (DRT-0255, runs/mesh_port_route.rst). The west column turns its pins east,
+# so its pin edge lies 0.024 um inside its right side. place_macro still moves each SRAM in y
+# onto the M4 tracks of its pins.
+set pin_width 0.024
+set pin_left [expr {0.432 * ceil(($local_left + $regfile_width - $pin_width - 0.216) / 0.432) + 0.216}]
+set local_left [expr {$pin_left - $regfile_width + $pin_width}]
+set local_right [expr {0.432 * floor(($local_right - 0.216) / 0.432) + 0.216}]
 set y $sram_spacing
 foreach west [lrange $slices 0 3] east [lrange $slices 4 7] {
   place_macro -macro_name $west -location [list $local_left $y] -orientation MY

@@ -57,7 +57,11 @@ foreach column [lreverse $columns] {
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    # The next SRAM starts on the next multiple of 2.16 um, so that its M4
+    # pins land on tracks too. Stacked flush, the upper one stood at 53.92
+    # um, 0.016 um off the M4 grid: route 5 ended with its 6,841 violations
+    # all at the upper SRAMs' pin edges (runs/mesh_port_route.rst).
+    set y [expr {2.16 * ceil(($y + [[$inst getMaster] getHeight] / double($dbu)) / 2.16 - 1e-9)}]
   }
   set x [expr {$x - $gap}]
 }
