@@ -132,3 +132,34 @@ and 6,841 violations, 15 to 20 minutes a pass at four threads: barely
 converging, and still running at the end of the session, so no GDS. The
 partition probably needs more routing room round the SRAM columns or a
 lower utilization before it routes clean.
+
+Route 6: upper SRAMs on the M4 tracks
+-------------------------------------
+
+Route 5's last report (``5_route_drc.rpt``, pass 5) held 6,841
+violations, all within 2 um of the four columns' pin edges (x = 56, 68,
+82 and 94 um) and all between y = 50 and 80 um: the upper SRAM of each
+column. None lay at the lower ones. By type: 3,825 Lef58EolKeepOut
+(M5 and M4), 879 Metal Spacing, 670 Rect Only (M4), 532 Short, 370
+Lef58CutSpacingTable and 270 Cut Short (V4). The upper SRAMs stood flush
+on the lower ones, at 25.92 + 28.0 = 53.92 um. Their M4 pins, 0.108 um
+above the macro's edge and 0.096 um apart, then sat 0.016 um off the M4
+tracks (0.012 um plus multiples of 0.048); at 25.92 um the lower ones are
+on them. ``macros.tcl`` now stacks each SRAM on the next multiple of
+2.16 um (54.0 um, 0.08 um above the lower one's top), where the pins land
+on tracks again.
+
+Route 6 (commit e22c984, 8 threads): at the tree, setup -43.8 ps and
+hold +9.7 ps with 1,237 hold buffers; at global route, setup -37.3 ps
+(TNS -1.58 ns), 270 hold buffers, 333,985 um of global wire. The detailed
+router's passes 0 to 7 ended at 12,425, 2,039, 1,736, 88, 12, 4, 4 and 0
+violations, in 33 minutes: 285,962 um of wire, 343,687 vias, no antenna
+violation. Fill and GDS followed, and the three views were written from
+``6_final`` with its SPEF, one corner a session.
+
+Setup misses after the tree (``estimate_parasitics -placement``, slow
+corner), by class: the grants into the SRAM read addresses (-37.6 ps, 32
+endpoints) and read enables (-25.3 ps), the grant into the fill counters
+(-30.0 ps), and the flop-to-pin outputs (``cfg_cnt`` -24.8 ps on 77 pins,
+``va_req_*`` -16 to -24 ps). The outputs leave their registers after the
+mean clock arrival that the budgets count from, by the tree's skew.

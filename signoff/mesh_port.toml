@@ -27,6 +27,11 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["va_req_eligible[2]"]
+reason = "VC 2 is the escape VC (vc_queue.sv, g_escape): a flit already on the escape channel is never eligible to move to it, so its bit is tied low; the port keeps the per-VC width the top's VC allocator reads"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

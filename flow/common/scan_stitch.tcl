@@ -52,6 +52,9 @@ proc driver_of {net} {
   return ""
 }
 
+set core [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
 set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
 for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
   set chain [expr {$first_chain + $stripe_index}]
@@ -96,6 +99,21 @@ for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
     odb::dbInst_destroy [$driver getInst]
   }
   odb::dbNet_destroy $tied
+
+  # The tie had no port buffer, so the chain's last flop would drive the pin
+  # itself. A buffer at the pin takes the port's load off the flop.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer_master getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   puts $report "chain $chain: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
   utl::info FLW 921 "scan chain $chain: [llength $order] flops"
