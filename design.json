@@ -70,7 +70,7 @@
       "+test=all_to_all",
       "+test=uniform",
       "+test=resets,local_reset,reset_edge",
-      "+test=ecc",
+      "+test=ecc,counters",
       "+test=route_faults",
       "+test=table_rewrite",
       "+test=escape,escape_permits",

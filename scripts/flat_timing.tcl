@@ -1,7 +1,7 @@
 # FLAT TIMING ACROSS THE HIERARCHY
 # sta -no_init -exit scripts/flat_timing.tcl, one corner a session, with
 #   FLAT_CORNER     slow or fast
-#   FLAT_TOP        the top's sign-off output folder (layout/final.v, parasitics/CORNER.spef)
+#   FLAT_TOP        the top's sign-off output folder (layout/final.v, parasitics/SS.spef or FF.spef)
 #   FLAT_BLOCK      the partition's sign-off output folder
 # The top's netlist and the partition's are linked flat, every copy of the
 # partition gets its own SPEF (-path), and the top's functional SDC is read.
@@ -65,10 +65,13 @@ if {[llength $blocks] != 4} {
   puts "FLAT FAIL: [llength $blocks] mesh_port copies in the top, 4 expected"
   exit 1
 }
-read_spef [need $::env(FLAT_TOP)/parasitics/$corner.spef]
+read_spef [need $::env(FLAT_TOP)/parasitics/$tag($corner).spef]
 foreach inst $blocks {
-  read_spef -path $inst [need $::env(FLAT_BLOCK)/parasitics/$corner.spef]
+  read_spef -path $inst [need $::env(FLAT_BLOCK)/parasitics/$tag($corner).spef]
 }
+
+# Functional mode as sign-off reads it: scan_en held low.
+set ::env(SIGNOFF_MODE) func
 read_sdc [need $root/constraints/carnac_rtr.sdc]
 set_propagated_clock [all_clocks]
 

@@ -100,6 +100,7 @@ package carnac_bench_pkg;
     int rx_rr [5];
     rtr_packet rx_open [5][VC_COUNT];
     int rx_extra_credit [5];
+    int rx_surplus_credits [5];
     longint delivered_flits [5];
     longint credits_seen [5];
     int ring_source;
@@ -236,6 +237,7 @@ package carnac_bench_pkg;
         rx_drain_pct[p] = 100;
         rx_rr[p] = 0;
         rx_extra_credit[p] = -1;
+        rx_surplus_credits[p] = 0;
         delivered_flits[p] = 0;
         credits_seen[p] = 0;
         escape_by_port[p] = 0;
@@ -725,6 +727,18 @@ package carnac_bench_pkg;
       bit went_down [5];
       cycle++;
 
+      // Power-up: the synchronizer clears at once, but the two plain flops behind it keep their
+      // power-up value for two edges, and the registers take the reset at the third. Until then the
+      // outputs show the power-up state (random in a two-state gate-level simulation, unknown in a
+      // four-state one), so the first three samples are taken as idle, not judged.
+      if (cycle <= 3) begin
+        for (int p = 0; p < 5; p++) begin
+          sample_alive[p] = 1'b0;
+          sample_valid[p] = 1'b0;
+          sample_credit_valid[p] = 1'b0;
+        end
+      end
+
       // Core reset as rst_n gives it. The synchronizer clears asynchronously and releases in two edges, and two
       // plain flops follow it, so assertion takes three edges and release four.
       reset_edge = !reset_delay2;
@@ -912,6 +926,13 @@ package carnac_bench_pkg;
           drive_credit_valid[p] = 1'b1;
           drive_credit_vc[p] = 3'(rx_extra_credit[p]);
           rx_extra_credit[p] = -1;
+          sent = 1'b1;
+        end else if (credit_ok && rx_surplus_credits[p] > 0) begin
+          // surplus on a full counter, one a cycle
+          drive_credit_valid[p] = 1'b1;
+          drive_credit_vc[p] = 3'(rx_surplus_credits[p] % VC_COUNT);
+          rx_surplus_credits[p]--;
+          expected_count[p][COUNTER_CREDIT_ERRORS]++;
           sent = 1'b1;
         end else if (credit_ok) begin
           for (int i = 0; i < VC_COUNT; i++) begin
@@ -1385,6 +1406,10 @@ package carnac_bench_pkg;
       return 1'b1;
     endfunction
 
+    function int saturated(int count);
+      return (count > 16'hFFFF) ? 16'hFFFF : count;
+    endfunction
+
     // Returns 1 when the counter is not zero and must be cleared, so later checks count from zero.
     function bit check_counter(int port, int counter, logic [31:0] value);
       if (counter == COUNTER_ROUTE_DROPS) begin
@@ -1396,9 +1421,9 @@ package carnac_bench_pkg;
         expected_count[port][counter] = 0;
         expected_drops_extra[port] = 0;
       end else if (counter != COUNTER_SUNK) begin
-        if (value != 32'(expected_count[port][counter])) begin
+        if (value != 32'(saturated(expected_count[port][counter]))) begin
           fail($sformatf("counter %0d of %s reads %0d, expected %0d", counter, port_name(port), value,
-                         expected_count[port][counter]));
+                         saturated(expected_count[port][counter])));
         end
         expected_count[port][counter] = 0;
       end else begin

@@ -380,6 +380,9 @@ module carnac_rtr_tb;
   // Holds every VC of the output and checks that exactly DEPTH flits arrive on each adaptive VC in use.
   task automatic check_output_capacity(int output_port, int source, int dest_x, int dest_y);
     rtr_packet list [$];
+    if (!env.receivers_settled()) begin
+      env.fail($sformatf("capacity check on %s started with flits held downstream", env.port_name(output_port)));
+    end
     env.hold_output(output_port, 1'b1);
     for (int v = 0; v < ADAPTIVE_VCS; v++) list.push_back(env.make_packet(source, v, dest_x, dest_y, 1'b0, 2 * DEPTH));
     wait_cycles(60 + 6 * DEPTH);
@@ -668,6 +671,33 @@ module carnac_rtr_tb;
           if (latency < lowest) lowest = latency;
           wait_cycles(4);
         end
+      end
+    end
+
+    // Back-to-back single-flit packets on one input VC leave one a cycle, each head as fast as the first.
+    for (int source = 0; source < 5; source++) begin
+      for (int vc = 0; vc < VC_COUNT; vc++) begin
+        int output_port = (source + 1 + vc) % 5;
+        rtr_packet burst [$];
+        for (int i = 0; i < 3; i++) begin
+          burst.push_back(env.make_packet(source, vc, env.neighbour_x(output_port), env.neighbour_y(output_port),
+                                          1'b0, 1));
+        end
+        wait_delivered(burst, 100, "back-to-back latency");
+        foreach (burst[i]) begin
+          longint first = burst[0].head_out_edge - burst[0].head_in_edge;
+          longint latency = burst[i].head_out_edge - burst[i].head_in_edge;
+          if (!burst[i].delivered) continue;
+          if (burst[i].head_in_edge - burst[0].head_in_edge != i) begin
+            env.fail($sformatf("bench: %s was not sent back-to-back", env.packet_name(burst[i])));
+          end
+          if (latency != first) begin
+            env.fail($sformatf("%s behind %0d packets took %0d cycles, the first %0d", env.packet_name(burst[i]), i,
+                               latency, first));
+          end
+          if (latency > highest) highest = latency;
+        end
+        wait_cycles(4);
       end
     end
     $display("head latency %0d to %0d cycles", lowest, highest);
@@ -1022,6 +1052,11 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  function automatic bit shares_factor(int a, int b);
+    for (int d = 2; d <= a && d <= b; d++) if (a % d == 0 && b % d == 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic run_ecc();
     rtr_packet list [$];
     rtr_packet body;
@@ -1087,6 +1122,34 @@ module carnac_rtr_tb;
     wait_delivered(list, 300, "uncorrectable header");
     if (bad_header.fault != FAULT_HEADER) env.fail("bench: header with a double error was not judged a fault");
     list.delete();
+
+    // The same drop where the table holds a valid route, in every buffer entry of every mesh input. The
+    // double error sits in the payload bits of word 0, so the route fields arrive intact. Each bad head is
+    // followed by a good packet, and a round length prime to DEPTH takes the bad heads through every entry.
+    begin
+      rtr_packet bad_headers [$];
+      int round = 2;
+      while (shares_factor(round, DEPTH)) round++;
+      for (int p = 0; p < 4; p++) begin
+        int output_port = (p + 2) % 4;
+        int dest_x = env.neighbour_x(output_port);
+        int dest_y = env.neighbour_y(output_port);
+        for (int v = 0; v < VC_COUNT; v++) begin
+          for (int slot = 0; slot < DEPTH; slot++) begin
+            rtr_packet bad = env.make_packet(p, v, dest_x, dest_y, 1'b0, 1);
+            bad.error_mask[0] = env.flip(0, 16) | env.flip_check(0, 4);
+            bad_headers.push_back(bad);
+            list.push_back(bad);
+            list.push_back(env.make_packet(p, v, dest_x, dest_y, 1'b0, round - 1));
+          end
+        end
+      end
+      wait_delivered(list, 2000, "uncorrectable header with a valid route");
+      foreach (bad_headers[i]) begin
+        if (bad_headers[i].fault != FAULT_HEADER) env.fail("bench: payload double error in word 0 not judged a fault");
+      end
+      list.delete();
+    end
 
     // second hop, with the router playing its east neighbour and taking its own output back in at W
     reg_write(ADDR_NODE_COORD, {19'd0, 5'(NODE_Y), 3'd0, 5'(NODE_X + 1)});
@@ -1237,26 +1300,31 @@ module carnac_rtr_tb;
     drain(2000);
     check_counters(5'h1F);
 
-    // Escape heads in the down phase from N while firmware reads N's table, so lookups that lose the table are
-    // retried with the phase kept in the buffer.
+    // Escape heads from N alternate between the down phase (to S) and the up phase (to E) while firmware reads
+    // N's table, so lookups that lose the table are retried with each head's own phase kept in the buffer. The
+    // reads start at random cycles, so the retried heads fall in entries all round the VC.
     begin
-      int down_targets [$];
+      int phase_targets [$];
       int escape_vcs [$];
       int word = table_index(NODE_X, NODE_Y - 1) >> 2;
-      longint escape_start = env.escape_by_port[PORT_S];
+      longint down_start = env.escape_by_port[PORT_S];
+      longint up_start = env.escape_by_port[PORT_E];
       env.table_set(PORT_N, NODE_X, NODE_Y - 1, table_entry(PORT_E, 1'b1, PORT_S, 1'b1));
       table_flush();
-      down_targets.push_back(env.target(NODE_X, NODE_Y - 1, 1'b1));
+      phase_targets.push_back(env.target(NODE_X, NODE_Y - 1, 1'b1));
+      phase_targets.push_back(env.target(NODE_X, NODE_Y - 1, 1'b0));
       escape_vcs.push_back(ESCAPE_VC);
-      env.start_generator(PORT_N, down_targets, escape_vcs, 1, 1, 1'b0, 100);
+      env.start_generator(PORT_N, phase_targets, escape_vcs, 1, 1, 1'b0, 100);
       reg_write(ADDR_TABLE_INDEX, {21'd0, 3'(PORT_N), 8'(word)});
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 2 * DEPTH; i++) begin
+        wait_cycles($urandom_range(DEPTH - 1));
         reg_expect(ADDR_TABLE_DATA, env.table_word[PORT_N][word], 32'hFFFF_FFFF, "north table read against heads");
       end
       env.stop_generators();
       drain(2000);
-      if (env.escape_by_port[PORT_S] - escape_start < 200) begin
-        env.fail($sformatf("only %0d down-phase escape packets left on S", env.escape_by_port[PORT_S] - escape_start));
+      if (env.escape_by_port[PORT_S] - down_start < 200 || env.escape_by_port[PORT_E] - up_start < 200) begin
+        env.fail($sformatf("only %0d down-phase and %0d up-phase escape packets left on S and E",
+                           env.escape_by_port[PORT_S] - down_start, env.escape_by_port[PORT_E] - up_start));
       end
       check_counters(5'h1F);
     end
@@ -1611,6 +1679,7 @@ module carnac_rtr_tb;
     env.stop_generators();
     drain(3000);
     env.rx_mode[PORT_E] = RX_DRAIN;
+    wait_receivers_settled();
     check_output_capacity(PORT_E, PORT_W, NODE_X + 1, NODE_Y);
 
     // a credit above DEPTH is ignored and counted
@@ -2186,6 +2255,55 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 19: COUNTER RANGE
+  // Each output takes one credit above DEPTH a cycle and each input one flit on a VC it does not have, so the
+  // credit-error and overflow counters of every port run through all 16 bits and then saturate.
+  function automatic bit flood_done();
+    for (int p = 0; p < 5; p++) if (env.rx_surplus_credits[p] != 0 || env.force_queue[p].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic flood_counters(int events);
+    int waited = 0;
+    for (int p = 0; p < 5; p++) begin
+      raw_flit_t flit = env.raw_flit(p, 1'b1, 1'b1, VC_COUNT + p % (8 - VC_COUNT), 0, 0, 1'b0);
+      env.rx_surplus_credits[p] = events;
+      for (int i = 0; i < events; i++) env.force_queue[p].push(flit);
+      env.expected_count[p][COUNTER_OVERFLOW] += events;
+    end
+    while (!flood_done()) begin
+      wait_cycles(64);
+      waited += 64;
+      if (waited > 2 * events) begin
+        env.fail("counter flood did not finish");
+        break;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic expect_counters(int counters[$], string what);
+    for (int p = 0; p < 5; p++) begin
+      foreach (counters[i]) begin
+        reg_expect(counter_address(p, counters[i]), env.saturated(env.expected_count[p][counters[i]]), 32'hFFFF_FFFF,
+                   $sformatf("counter %0d of %s %s", counters[i], env.port_name(p), what));
+      end
+    end
+  endtask
+
+  task automatic run_counters();
+    int flooded [$] = '{COUNTER_OVERFLOW, COUNTER_CREDIT_ERRORS};
+    configure(4'hF, DEPTH / 2, 24, 128);
+
+    // Two floods of 2^15 + 3 events: the first ends just above 2^15, the second above 0xFFFF.
+    flood_counters(32'h8000 + 3);
+    expect_counters(flooded, "above 2^15");
+    flood_counters(32'h8000 + 3);
+    expect_counters(flooded, "above 0xFFFF");
+    check_counters(5'h1F);
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2207,6 +2325,7 @@ module carnac_rtr_tb;
       "link_live_toggle": run_link_live_toggle();
       "escape_stream": run_escape_stream();
       "reset_edge": run_reset_edge();
+      "counters": run_counters();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2270,6 +2389,7 @@ module carnac_rtr_tb;
       case (tests[i])
         "workload": env.watchdog_cycles = 40000;
         "escape": env.watchdog_cycles = 25000;
+        "counters": env.watchdog_cycles = 80000;
         default: env.watchdog_cycles = 30000;
       endcase
       apply_reset();
