@@ -63,3 +63,46 @@ black-box test can see:
   stored permit and escape hop of one slot): tests that killed the same
   change on the whole condition do not reach the one slot that sign-off
   mutates; they need a better test.
+
+Partition, first full sign-off run
+----------------------------------
+
+The partition's own draw (``signoff/mesh_port.toml``, commit ``8bba0d3``'s
+bench) caught 24 of 30 (80%, at least 85) and 17 of 20 in control logic.
+Its survivors: a counter bit stuck at 0 (``port_counters.sv:34``), the
+clock of VC 2's side registers inverted (``clock_gate.sv:9``), the bad-header
+term of one buffer entry's route and fault bits (``vc_queue.sv:115``, twice),
+two bits of the escape VC's request masks (``vc_queue.sv:343`` and ``:196``),
+the slot match of the route store (``vc_queue.sv:177``), one entry's escape
+phase (``vc_queue.sv:213``), and the decode gate's enable with reset stuck
+(``port_input.sv:216``).
+
+Four checks were sharpened from the specification (commit ``7cb15f2``):
+
+- ``latency``: three single-flit packets on consecutive cycles on every
+  input VC must each leave at the first one's head latency (back-to-back
+  packets on one VC move at one flit a cycle);
+- ``ecc``: a header with an uncorrectable word 0 in every buffer entry of
+  every VC of every mesh input, each followed by a good packet; the double
+  error lies in payload bits, so only the bad header explains the drop;
+- ``table_rewrite``: escape heads of both phases from N while 42 table reads
+  start at random cycles; every head must leave by its own phase's hop;
+- ``counters`` (new, run with ``ecc``): surplus credits and overflowing VC
+  numbers, 2^15 + 3 events twice; the counters must read 32,771 and then
+  saturate at 0xFFFF, and a write must clear them.
+
+With them (``--only mutants``, 4 jobs): partition 27 of 30 (90%) and 19 of
+20 in control logic; top 28 of 30 as before, and 18 of 20 in control logic
+(was 16). Still standing:
+
+- ``clock_gate.sv:9`` on VC 2's side registers: they load half a cycle
+  early with the same enable and data, and every reader is masked by the
+  registered fill or takes the written value directly; the only trace is
+  which of four cycles drops a faulted head, which the interface leaves
+  open.
+- ``vc_queue.sv:343`` and ``:196`` on the escape VC's masks: the top's VC
+  allocator reads only the escape hop for that VC, so the bits reach no top
+  port. A partition-level bench, or tying these outputs off as
+  ``va_req_eligible[2]`` is, would settle them.
+- ``port_input.sv:216`` (control draw): the decode register also loads in
+  idle cycles, and every reader is qualified by ``decode_valid``.
