@@ -163,3 +163,38 @@ endpoints) and read enables (-25.3 ps), the grant into the fill counters
 (-30.0 ps), and the flop-to-pin outputs (``cfg_cnt`` -24.8 ps on 77 pins,
 ``va_req_*`` -16 to -24 ps). The outputs leave their registers after the
 mean clock arrival that the budgets count from, by the tree's skew.
+
+Route 7 (trial): SRAM straps and scan_out buffers
+-------------------------------------------------
+
+A copy of route 6's flow with the two fixes that sign-off run 1 called for
+(``mesh_port_signoff.rst``): a port buffer at each ``scan_out`` pin
+(``scan_stitch.tcl``, commit ``8bba0d3``) and M5 straps of the SRAM grid at
+2.16 um over each SRAM, dropped onto the M6 straps (``pdn.tcl``). Over the
+east column's upper SRAM, the straps per net went from one to four on M5
+and stayed at five on M6. Four threads, so the router's passes differ from
+route 6's; the top does not use this partition.
+
+==========================  ===============  ===============
+figure                      route 6          route 7 (trial)
+==========================  ===============  ===============
+setup at the tree           -43.8 ps         -51.4 ps
+setup at global route       -37.3 ps         -57.3 ps
+M5 at global route          40.8% used       42.8% used
+router passes to 0          7 (33 min, 8t)   6 (60 min, 4t)
+setup, sign-off (slow)      -40.8 ps (108)   -68.5 ps (125)
+hold, sign-off              +0.8 ps          -3.6 ps (3, shift, fast)
+slew                        met              6 pins at 340 ps (limit 320)
+scan_out port buffers       fail             pass
+IR drop VDD / VSS           1.57% / 1.60%    0.72% / 0.99%
+==========================  ===============  ===============
+
+``signoff run --only ir,electrical,slack`` on the trial's GDS. The drop now
+peaks at a cell by the band's upper west corner on VSS (6.25 mV, 0.99%)
+rather than at the SRAMs. Every setup miss still starts at a grant input;
+the trial lost 20 to 28 ps on them, and the slew misses are on two gates of
+the same cone (``_32587_``, ``_33786_``). The SRAM straps took 2% of M5 at
+global route, so part of the loss may be the straps and part the different
+placement; it was not separated. The grid change is in the flow from the
+commit that adds this record; the grant paths stay open
+(``signoff/pending``).

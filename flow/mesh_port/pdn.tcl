@@ -21,8 +21,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAM supply pins are M4 bars across the whole macro; the M5 straps above
-# drop onto them.
+# The SRAM supply pins are M4 bars across the whole macro. Each buffer SRAM
+# draws about 10 mA, and with only the core's M5 straps (one per net over an
+# SRAM) the drop at the SRAMs was 1.6%, so the SRAM grid adds its own M5
+# straps at 2.16 um (four per net) and drops them onto the M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MX MY R180} \
   -halo {1.08 1.08 1.08 1.08} -cells {fakeregfile_64x64 fakeram7_256x32}
+add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
