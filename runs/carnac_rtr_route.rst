@@ -62,3 +62,42 @@ What it showed
   the die (the locked link and local budgets) and by the local port's SRAM
   write data; the latter is the partition's case, which
   ``CLOCK_SRAM_LEVELS`` 2 solved there and which the top does not yet use.
+
+Run on the routed partition's views
+-----------------------------------
+
+The top's flow of commit ``e22c984`` (its SRAM columns on the partition's
+M5 phase) with the views of the routed partition (route 6: LEF, and slow,
+typical and fast Liberty written from ``6_final`` with its SPEF, one corner
+a session). Eight threads.
+
+=============================  ==========================  ==========================
+stage                          trial (GR views, above)     this run (final views)
+=============================  ==========================  ==========================
+placed cells                   48,127                      48,461 (SLVT 14.1%)
+branch means (fast)            364.7 to 372.1 ps           316.7 to 324.6 ps
+delay buffers at the hub       239                         168
+hold buffers, tree             5,156                       485
+setup / hold after the tree    not read                    +50.1 ps / -3.1 ps
+hold buffers, global route     880                         257
+setup at global route          -65.5 ps                    +52.2 ps
+global wire, overflow          1,549,583 um, 0             1,569,095 um, 0
+=============================  ==========================  ==========================
+
+The views of the routed partition carry its real clock-to-output and
+input checks with its own tree, so the top's tree is 45 ps shorter and the
+hold repair needs a tenth of the buffers. At global route the grant pins
+of the partitions have +52.2 ps of setup and +102.6 ps of hold, the
+crossbar write pins +61.9 and +21.2 ps, the link inputs +135.2 and +36.1
+ps and the scan inputs +35.1 and +70.1 ps (``estimate_parasitics
+-global_routing``, slow and fast).
+
+The first detailed route was killed by the kernel's out-of-memory handler
+36 minutes in (pass 1, 30.4 GB peak at eight threads), while the
+partition's sign-off run and the route 7 trial ran beside it. It was
+started again alone, with a violation report after every pass. Pass 0
+ended at 33,018 violations (30 minutes) and pass 1 at 9,835 (27 minutes).
+After pass 1 they lie at the centre of the die, where the allocators and
+the crossbar sit (x 180 to 260 um, y 160 to 220 um): 4,248 M2
+end-of-line keep-outs, 977 M2 end-of-line spacings, 942 M3 spacings, 814
+M2 shorts.

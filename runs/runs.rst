@@ -33,9 +33,13 @@ SRAM clock one buffer up       mesh_port    route        3    -60.5       -3.96 
 columns on 0.108 um            mesh_port    route        3    -69.7       -3.36     +10.0     0 (43.8%)      DRT-0255, other columns
 columns on M5 phase            mesh_port    route        3    -49.5       -2.02     +10.0     0 (38.7%)      see mesh_port_route.rst
 top trial, partition GR views  carnac_rtr   route        3    -65.5       -0.09     +10.0     0 (16.1%)      stopped in DRT pass 0
+route 6, SRAMs on M4 tracks    mesh_port    route        3    -37.3       -1.58     met       0 (40.8% M5)   0 DRC after 7 passes, GDS
+sign-off run 1 (route 6)       mesh_port    sign-off     3    -40.8       -2.151    +0.8      0 violations   58.1%, DRC 0, IR 1.60%
+route 7 trial, SRAM straps     mesh_port    sign-off     3    -68.5       -2.965    -3.6      0 violations   IR 0.99%, 6 slew misses
+top, routed partition views    carnac_rtr   global rte   3    +52.2       0         met       0 (21.9% M3)   48,461 cells placed, 31%
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
 10 ps margin counted as met. Records: ``vc_count.rst``,
 ``mesh_port_place.rst``, ``mesh_port_cts.rst``, ``mesh_port_route.rst``,
-``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``.
+``mesh_port_signoff.rst``, ``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``.
