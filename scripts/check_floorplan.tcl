@@ -137,7 +137,8 @@ if {[llength [dict get $target utilization]]} {
 }
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in port through SI and QN to scan_out.
+# Each chain is traced from its scan_in port through SI and QN to scan_out, and through
+# the port buffer in front of it.
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
@@ -162,6 +163,17 @@ foreach bterm [$block getBTerms] {
       }
     }
     if {$next eq "NULL"} {
+      # Through the port buffer, where there is one
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+          set buffered [[$inst findITerm Y] getNet]
+          if {$buffered ne "NULL" && [llength [$buffered getBTerms]] > 0} {
+            set net $buffered
+            break
+          }
+        }
+      }
       set end [join [lmap port [$net getBTerms] {$port getName}]]
     }
     set net $next
