@@ -92,6 +92,15 @@ crossbar write pins +61.9 and +21.2 ps, the link inputs +135.2 and +36.1
 ps and the scan inputs +35.1 and +70.1 ps (``estimate_parasitics
 -global_routing``, slow and fast).
 
+.. image:: carnac_rtr_grt.png
+   :width: 320
+
+The top at global route (partitions grey, SRAMs blue, flops red, buffers
+and inverters green, other cells grey; ``place_picture.tcl`` with
+``PICTURE_STAGE=5_1_grt``). The top's logic sits in one block between
+``u_local`` and the partitions, packed to the placement density of 0.55,
+while the die as a whole is at 31%.
+
 The first detailed route was killed by the kernel's out-of-memory handler
 36 minutes in (pass 1, 30.4 GB peak at eight threads), while the
 partition's sign-off run and the route 7 trial ran beside it. It was
@@ -101,3 +110,12 @@ After pass 1 they lie at the centre of the die, where the allocators and
 the crossbar sit (x 180 to 260 um, y 160 to 220 um): 4,248 M2
 end-of-line keep-outs, 977 M2 end-of-line spacings, 942 M3 spacings, 814
 M2 shorts.
+
+Pass 2 ended at 8,629 (3,948 M2 end-of-line keep-outs, 916 M2 end-of-line
+spacings, 805 M3 spacings, 670 M2 shorts), again in the block's upper west
+part. Its cells are no denser than the partition's, which routed clean:
+the fullest 10 um bins hold 55 to 61% cell area and up to 2,519 pins,
+against 65 to 73% and 2,747 in the partition. The block, however, lies
+under the crossbar's buses, and we take that as the cause until a trial
+shows otherwise: a lower placement density at the top (the die has the
+room) is the next step.
