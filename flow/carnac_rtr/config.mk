@@ -24,7 +24,10 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakera
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(MESH_PORT_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(MESH_PORT_SLOW_LIB)
-export GDS_ALLOW_EMPTY = fake.* mesh_port
+# The partitions' layout is merged into the top's GDS; the SRAMs stay empty,
+# as in the partition.
+export ADDITIONAL_GDS = $(MESH_PORT_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 export CORNER = WC
@@ -95,3 +98,6 @@ export CLOCK_BLOCK_LIB = $(MESH_PORT_FAST_LIB)
 export CLOCK_TRUNK_REPAIR_NETS = 1
 export CLOCK_BALANCE_STEP_PS = 9
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
