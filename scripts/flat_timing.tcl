@@ -6,8 +6,9 @@
 # The top's netlist and the partition's are linked flat, every copy of the
 # partition gets its own SPEF (-path), and the top's functional SDC is read.
 # Reported: worst setup and hold, the switch allocation loop (partition
-# request out, top allocator, grant back into a partition), the crossbar
-# (partition read data through the top's crossbar into another partition),
+# request out at sa_front_valid, top allocator, grant back into a partition), the crossbar
+# (partition read data into the top's crossbar register, and from it into
+# another partition),
 # the link paths (die pins into and out of the partitions), and clock
 # arrival at every register of the top and of each partition copy. Any
 # missing file, unread SPEF or empty path group fails the run.
@@ -86,8 +87,8 @@ proc slack_line {label paths} {
 }
 
 puts "FLAT corner $corner, blocks [join $blocks {, }]"
-slack_line "setup, all" [find_timing_paths -path_delay max -group_path_count 1]
-slack_line "hold, all" [find_timing_paths -path_delay min -group_path_count 1]
+slack_line "setup, all" [find_timing_paths -path_delay max -sort_by_slack]
+slack_line "hold, all" [find_timing_paths -path_delay min -sort_by_slack]
 
 # Paths named by the partition pins they pass.
 set block0 [lindex $blocks 0]
@@ -98,7 +99,7 @@ set writes {}
 set links_in {}
 set links_out {}
 foreach inst $blocks {
-  lappend requests {*}[get_pins $inst/sa_req*]
+  lappend requests {*}[get_pins $inst/sa_front_valid*]
   lappend grants {*}[get_pins $inst/sa_grant*]
   lappend reads {*}[get_pins $inst/xbar_rd_*]
   lappend writes {*}[get_pins $inst/xbar_tx_*]
@@ -114,8 +115,10 @@ foreach {label list} [list "switch loop, request" $requests "switch loop, grant"
 }
 slack_line "switch loop setup" [find_timing_paths -path_delay max -through $requests -through $grants]
 slack_line "switch loop hold" [find_timing_paths -path_delay min -through $grants]
-slack_line "crossbar setup" [find_timing_paths -path_delay max -through $reads -through $writes]
-slack_line "crossbar hold" [find_timing_paths -path_delay min -through $writes]
+slack_line "crossbar read setup" [find_timing_paths -path_delay max -through $reads]
+slack_line "crossbar read hold" [find_timing_paths -path_delay min -through $reads]
+slack_line "crossbar write setup" [find_timing_paths -path_delay max -through $writes]
+slack_line "crossbar write hold" [find_timing_paths -path_delay min -through $writes]
 slack_line "link in setup" [find_timing_paths -path_delay max -from [get_ports link_*] -through $links_in]
 slack_line "link in hold" [find_timing_paths -path_delay min -from [get_ports link_*] -through $links_in]
 slack_line "link out setup" [find_timing_paths -path_delay max -through $links_out -to [get_ports link_*]]
