@@ -119,3 +119,14 @@ against 65 to 73% and 2,747 in the partition. The block, however, lies
 under the crossbar's buses, and we take that as the cause until a trial
 shows otherwise: a lower placement density at the top (the die has the
 room) is the next step.
+
+The run went on to converge: passes 3 to 9 ended at 929, 101, 24, 7, 7, 2
+and 0 violations, 1 h 44 min in all (31.5 GB peak), with 1,437,964 um of
+wire and 777,290 vias. The final stage then stopped twice. The L-shaped
+die carries system obstructions over the notch, which the final report's
+``deleteRoutingObstructions`` cannot delete (ODB-1111); a
+``PRE_FINAL_REPORT_TCL`` hook (``final_report_pre.tcl``) keeps them. The GDS
+merge took ``GDS_ALLOW_EMPTY = fake.* mesh_port`` as one pattern and stopped
+on the empty ``mesh_port`` cell; the partition's GDS is now merged
+(``ADDITIONAL_GDS``). The flow's report after extraction read setup +15.0
+ps (+52.2 ps at global route). Sign-off: ``carnac_rtr_signoff.rst``.

@@ -1,0 +1,92 @@
+Top sign-off, run 1
+===================
+
+We ran ``signoff run signoff/carnac_rtr.toml --record`` on the top's first
+GDS: the run of ``runs/carnac_rtr_route.rst`` on the routed partition's
+views (flow of commit ``e22c984``, final stage of ``54d410d``), with the
+partition's GDS of route 6 merged in. The detailed router ended at 0
+violations after ten passes (33,018, 9,835, 8,629, 929, 101, 24, 7, 7, 2,
+0) in 1 h 44 min at eight threads, with 1,437,964 um of wire and 777,290
+vias. The flow's own report after extraction read setup +15.0 ps.
+
+Results
+-------
+
+=============  ======  =====================================================================
+check          result  figure or first miss
+=============  ======  =====================================================================
+lock, design   pass
+bench          pass    16 of 16 runs on the RTL
+gatesim        pass    24 of 24 runs on the top's netlists
+equiv          pass    14 of 30,077 compare points rest on 20,000 random cycles
+coverage       pass
+mutants        pass    93.3% (all), 90% (control)
+rtl, size      pass
+placement      pass
+grid           pass
+parasitics     pass
+corners        pass
+macros         pass
+power          pass    each mesh_port counted with its own run's 63.86 mW
+lvs            pass    metal traced to pins (no ASAP7 LVS deck)
+structure      fail    ``local_out_vc[2]`` constant; ``reg_addr[0]``, ``reg_addr[1]`` unread;
+                       ``wire22430.A`` undriven
+crossings      fail    81 crossings in func mode with no ``[[crossing]]`` entry (reset
+                       synchronizers of both clocks, the register port's handshake)
+electrical     fail    slew: 728 pins over 320 ps at the slow corner (worst 859 ps), 146 at
+                       the fast; ``reg_clk`` reaches logic with no port buffer
+slack          fail    setup met at every corner; hold -8.2 ps at the fast corner (9
+                       endpoints, ``u_va.route_vc`` into crossbar scan inputs); removal -93 ps
+                       in shift mode on the reset synchronizers' first stages
+ir             fail    15.0% VDD (94.7 mV) and 27.2% VSS (171 mV) at ``u_local``'s SRAMs,
+                       limit 2%
+=============  ======  =====================================================================
+
+What the misses point at
+------------------------
+
+- IR drop: the worst points are the buffer SRAMs of ``u_local``, both
+  columns. The top grid reaches them through its own SRAM grid, which the
+  partition's trial (route 7) showed needs straps over each SRAM; a drop of
+  27% on VSS also suggests that the mirrored west column's ground is barely
+  connected. Not yet examined in the layout.
+- Slew: 728 pins at the slow corner after routing, up to 859 ps. The top's
+  repair ran at global route; the detailed router's detours in the congested
+  block were not repaired again.
+- ``wire22430.A`` undriven: a repeater with a floating input in the routed
+  netlist, left by the flow's repair; a real defect until explained.
+- Crossings: the reset synchronizers and the register port's handshake
+  have entries that do not match the routed netlist's names, or none.
+- ``reg_clk`` port buffer: the stock buffer_ports leaves clock inputs alone.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``, commit ``6134213``)
+linked the top's netlist with four copies of the partition's, each with its
+own SPEF, under the top's SDC in functional mode:
+
+=======================  ==============  ==============
+path                     slow            fast
+=======================  ==============  ==============
+switch loop setup        -26.0 ps        +351.6 ps
+switch loop hold         +214.8 ps       +70.8 ps
+crossbar read setup      +428.4 ps       +579.8 ps
+crossbar read hold       +167.0 ps       +75.6 ps
+crossbar write setup     -131.5 ps       +467.1 ps
+crossbar write hold      +1.5 ps         +6.0 ps
+clock, all registers     475 to 615 ps   316 to 407 ps
+=======================  ==============  ==============
+
+The switch loop misses by 26 ps at 1,300 ps, from ``u_port_w``'s
+``sa_front_valid`` through the top's allocators back into its own SRAM read
+address. The crossbar write misses by 131.5 ps, from the top's crossbar
+register into ``u_port_w``'s output register. The partitions' registers
+arrive at 526 to 597 ps (means, slow), 71 ps apart, though the top
+balanced their clock pins at the fast corner within 8 ps; the slow corner
+spreads them. The flat run's port paths (die pins into and out of the
+partitions: link in hold -429.3 ps, link out setup -262.8 ps, scan out
+setup -494.7 ps) count from a reference register that the flat netlist
+chooses among all 21,747 registers, not among the top's port registers as
+the hierarchical run does, so they are not comparable with it; we have not
+yet settled which reference is right for them.

@@ -9,15 +9,15 @@ port serve the tile. It is built as two hardened levels: the partition
 the VC and switch allocators, the local port and the register block. The
 specification is in `doc/` (start with `doc/index.rst`).
 
-<img src="runs/carnac_rtr_place.png" width="260" alt="carnac_rtr placement: four mesh_port instances around the crossbar, u_local's SRAMs against the southwest notch">
+<img src="runs/carnac_rtr_grt.png" width="260" alt="carnac_rtr at global route: four mesh_port instances around the top's logic, u_local's SRAMs against the southwest notch">
 
 This revision is at the first physical pass. The RTL is frozen (below).
-The partition has been taken to GDS and through one full `signoff run`,
-which fails on three checks (IR drop, setup on the grant inputs, scan
-output buffers). The top has been placed, clock-tree built and globally
-routed on the routed partition's views, with setup and hold met at global
-route; its detailed routing was still running when this revision landed,
-so the top has no GDS and no `signoff run` yet. Nothing is signed off.
+Both levels have been taken to GDS and through one full `signoff run`
+each, and flat timing has run across the hierarchy. Neither level passes:
+the partition fails three checks (IR drop, setup on the grant inputs,
+scan output buffers), the top six (IR drop, slew, hold and removal,
+crossings, structure, a clock port buffer), and flat timing misses setup
+on the switch loop and the crossbar write. Nothing is signed off.
 
 ## RTL freeze
 
@@ -34,70 +34,68 @@ Each figure names its run; the run records are in `runs/` and the table of
 runs in `runs/runs.rst`. The partition figures come from route 6 (flow of
 commit `e22c984`) and its sign-off run 1 (bench of `7cb15f2`, recorded in
 `runs/signoff.csv`); the top figures from its first run on the routed
-partition's views (flow of `e22c984`). Sign-off timing is extracted, at
-the slow corner for setup and the fast for hold, with 5% OCV (10% on the
-typical-only SRAM views); the top's figures are the flow's, at global
-route.
+partition's views (flow of `e22c984`, final stage of `54d410d`) and its
+sign-off run 1; flat timing from `6134213`'s script on both sign-off runs.
+Sign-off timing is extracted, at the slow corner for setup and the fast for
+hold, with 5% OCV (10% on the typical-only SRAM views).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | sign-off: setup -40.8 ps (108 endpoints, all from the grant inputs), hold +0.8 ps | [partition sign-off](runs/mesh_port_signoff.rst) |
-| core clock, top | 1,300 ps | global route: setup +52.2 ps, hold met after 257 hold buffers; no sign-off yet | [carnac_rtr route](runs/carnac_rtr_route.rst) |
+| core clock, top | 1,300 ps | sign-off: setup met at every corner, hold -8.2 ps (9 endpoints, fast), removal -93 ps in shift mode; flat: switch loop -26.0 ps, crossbar write -131.5 ps (slow) | [top sign-off](runs/carnac_rtr_signoff.rst) |
 | core clock, eco | 1,250 ps with 52 ps of margin | not run on a routed database | — |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | sign-off: skew 34.3 ps, port skew 20.0 ps, latency 268.6 ps (slow) | [partition sign-off](runs/mesh_port_signoff.rst) |
 | clock tree, top | balanced against the partitions' trees | branch means 316.7 to 324.6 ps (fast) with the partitions' own trees counted; 168 delay buffers, 485 hold buffers | [carnac_rtr route](runs/carnac_rtr_route.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | partition: 0 overflow, 0 router violations, GDS; top: 0 overflow at global route, detailed routing running (9,835 violations after pass 1) | [mesh_port route](runs/mesh_port_route.rst), [carnac_rtr route](runs/carnac_rtr_route.rst) |
-| DRC, LVS | no class beyond a stock block's | partition: 0 and 0 (sign-off; ASAP7 has no LVS deck, so metal is traced to pins); top: no GDS | [partition sign-off](runs/mesh_port_signoff.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | partition 1.57% VDD, 1.60% VSS at the SRAMs; 0.72% and 0.99% in the route 7 trial with SRAM straps (now in the flow) | [partition sign-off](runs/mesh_port_signoff.rst), [route 7](runs/mesh_port_route.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | both levels: 0 overflow and 0 router violations, GDS (top: ten passes, 1 h 44 min) | [mesh_port route](runs/mesh_port_route.rst), [carnac_rtr route](runs/carnac_rtr_route.rst) |
+| DRC, LVS | no class beyond a stock block's | partition: 0 and 0; top: LVS passes, DRC see the record (ASAP7 has no LVS deck, so metal is traced to pins) | [partition sign-off](runs/mesh_port_signoff.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | partition 1.57% VDD, 1.60% VSS at the SRAMs (0.72% and 0.99% in the route 7 trial with SRAM straps, now in the flow); top 15.0% VDD, 27.2% VSS at `u_local`'s SRAMs | [partition sign-off](runs/mesh_port_signoff.rst), [route 7](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | power | reported | partition 63.9 mW on the workload at SS, of which the SRAMs 53.8 mW | [partition sign-off](runs/mesh_port_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset and after two random histories | bench `test=all_to_all` |
 | single-flit stream | 1 flit per cycle | 1.000 on an adaptive VC and 1.000 on the escape VC | bench `test=single_flit,escape_stream` |
 | partition utilization | 52% | 58.1% routed, with the SRAMs | [partition sign-off](runs/mesh_port_signoff.rst) |
-| SLVT share | at most 32% per level | 14.8% of the routed partition's cells, 14.1% of the placed top's | `check_layout.tcl`, `cell_counts.tcl` |
-| channels | at most 12 um | four of 3.62 um between `u_port_s` and `u_local`'s SRAMs | `check_layout.tcl` |
+| SLVT share | at most 32% per level | 14.8% of the routed partition's cells, 12.9% of the routed top's (partitions included) | `check_layout.tcl` |
+| channels | at most 12 um | four of 3.66 um between `u_port_s` and `u_local`'s SRAMs (routed top) | `check_layout.tcl` |
 | cells (estimate) | partition about 20,000, top about 18,000 | 24,765 and 26,498 synthesized at `VC_COUNT` 3 | sign-off run 1, [VC_COUNT sizing](runs/vc_count.rst) |
-| scan chains | at most about 1,000 flops | partition four of 927, each shifting 991 bits in the routed netlist; top eight of 874 and 875 | `make mesh_port-dft-layout CHECK_STAGE=6_final` |
+| scan chains | at most about 1,000 flops | partition four of 927; top 16 through the partitions (927) and eight of 874 and 875; all 24 shift in the routed netlists | `make <level>-dft-layout CHECK_STAGE=6_final` |
 | mutants | 85% (all), 70% (control) | partition 90% and 95%, top 93.3% and 90% | [mutation record](runs/mutants.rst) |
 
 ## Closed and open
 
 Closed: the specification and interface with the review cases R1 to R17,
 two Murphi models, the full RTL at `VC_COUNT` 3 (frozen), the testbench
-with 19 tests in 12 runs (all pass through `signoff` on the RTL and on the
-partition's synthesized and routed netlists), unit benches, constraints by
-mode for both levels, the partition's clock trunk and branch balance, the
-partition routed to GDS with no router violation and through one full
-`signoff run` (24 checks pass, among them DRC, LVS, equivalence,
-gate-level simulation, mutants, coverage and power), the top placed, clock
-tree built and globally routed on that partition's views, and the own
-checks (scan shift through every chain, four-state reset check, SLVT share,
-channel widths, flat-timing file check), each seen failing on a bad input
-in CI.
+with 19 tests in 12 runs (all pass through `signoff` on the RTL and on both
+levels' synthesized and routed netlists), unit benches, constraints by mode
+for both levels, the clock trunks with branch balance at both levels, both
+levels routed to GDS with no router violation and taken through one full
+`signoff run` each (the partition passes 24 checks, among them DRC, LVS,
+equivalence, gate-level simulation, mutants, coverage and power; the top
+passes LVS, equivalence, gate-level simulation, mutants, coverage and
+power), the first flat timing run, and the own checks (scan shift through
+every chain, four-state reset check, SLVT share, channel widths), each seen
+failing on a bad input in CI and passing on both routed levels.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- the top's detailed routing, fill and GDS, and its full `signoff run`;
-  flat timing across the hierarchy (`make flat-timing`) needs both levels'
-  sign-off outputs and has not run; `make signoff` has not been run
-  through from a clean checkout;
-- the partition's grant inputs miss setup by 40.8 ps at sign-off, while the
-  top's side of the same paths has 52.2 ps at global route: the split of
-  the switch loop between the levels, set with ideal clocks, needs to
-  follow the trees;
-- the partition's IR drop (1.6% against 1%) and its scan output buffers,
-  both fixed in the flow and passing in the route 7 trial, are not yet in
-  the partition that the top uses; the trial's slew (six pins at 340 ps)
-  and grant setup (-68.5 ps) are open;
-- partition utilization 58.1% against 52%;
-- the top's ECO margin for the 1,250 ps revision (52 ps) has no routed
-  figure;
+- the switch loop (-26.0 ps) and the crossbar write (-131.5 ps) in flat
+  timing at the slow corner, and the partition's grant-side budget (-40.8
+  ps at sign-off while the top's side had +52.2 ps at global route);
+- IR drop at both levels: the partition's fix (SRAM straps) passed in a
+  trial and is in the flow; the top's 15% and 27% at `u_local`'s SRAMs are
+  not yet examined;
+- the top's slew after routing (728 pins), hold (-8.2 ps) and shift-mode
+  removal, crossings entries, `[[allow]]` entries and an undriven repeater
+  input, and the `reg_clk` port buffer;
+- the partition's scan output buffers, fixed in the flow and not yet in the
+  partition that the top uses; partition utilization 58.1% against 52%;
+- the 1,250 ps revision has no routed figure;
 - uniform random load reaches 0.670 flits per cycle per port against the
   0.985 of the plan review's model (R3); no target binds it;
 - about one in eight random switch-pointer histories settles at 4.2 grants
   per cycle under all-to-all traffic instead of 5;
 - three partition mutants and one control mutant survive (`runs/mutants.rst`);
+- `make signoff` has not been run through from a clean checkout;
 - the locked `cells` limits are twice the requirements' estimates.
 
 Nothing here is signed off: only a `SIGNOFF PASS` of the full run at every
