@@ -35,7 +35,8 @@ crossings      fail    81 crossings in func mode with no ``[[crossing]]`` entry 
                        synchronizers of both clocks, the register port's handshake)
 electrical     fail    slew: 728 pins over 320 ps at the slow corner (worst 859 ps), 146 at
                        the fast; ``reg_clk`` reaches logic with no port buffer
-slack          fail    setup met at every corner; hold -8.2 ps at the fast corner (9
+slack          fail    setup +15.0 ps at the slow corner (``u_local``'s ``queue_head`` into
+                       ``va_req_mask``); hold -8.2 ps at the fast corner (9
                        endpoints, ``u_va.route_vc`` into crossbar scan inputs); removal -93 ps
                        in shift mode on the reset synchronizers' first stages
 ir             fail    15.0% VDD (94.7 mV) and 27.2% VSS (171 mV) at ``u_local``'s SRAMs,

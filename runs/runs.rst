@@ -38,7 +38,7 @@ sign-off run 1 (route 6)       mesh_port    sign-off     3    -40.8       -2.151
 route 7 trial, SRAM straps     mesh_port    sign-off     3    -68.5       -2.965    -3.6      0 violations   IR 0.99%, 6 slew misses
 top, routed partition views    carnac_rtr   global rte   3    +52.2       0         met       0 (21.9% M3)   48,461 cells placed, 31%
 top, routed (same run)         carnac_rtr   route        3    +15.0       0         not read  0 violations   1,437,964 um, ten passes
-top sign-off run 1             carnac_rtr   sign-off     3    met         0         -8.2      0 violations   IR 27.2%, 728 slew misses
+top sign-off run 1             carnac_rtr   sign-off     3    +15.0       0         -8.2      0 violations   IR 27.2%, 728 slew misses
 flat timing 1 (both GDS)       both         sign-off     3    -131.5      not read  -429.3    \-             loop -26.0 ps, see record
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 

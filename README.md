@@ -42,7 +42,7 @@ hold, with 5% OCV (10% on the typical-only SRAM views).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | sign-off: setup -40.8 ps (108 endpoints, all from the grant inputs), hold +0.8 ps | [partition sign-off](runs/mesh_port_signoff.rst) |
-| core clock, top | 1,300 ps | sign-off: setup met at every corner, hold -8.2 ps (9 endpoints, fast), removal -93 ps in shift mode; flat: switch loop -26.0 ps, crossbar write -131.5 ps (slow) | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| core clock, top | 1,300 ps | sign-off: setup +15.0 ps (slow), hold -8.2 ps (9 endpoints, fast), removal -93 ps in shift mode; flat: switch loop -26.0 ps, crossbar write -131.5 ps (slow) | [top sign-off](runs/carnac_rtr_signoff.rst) |
 | core clock, eco | 1,250 ps with 52 ps of margin | not run on a routed database | — |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | sign-off: skew 34.3 ps, port skew 20.0 ps, latency 268.6 ps (slow) | [partition sign-off](runs/mesh_port_signoff.rst) |
 | clock tree, top | balanced against the partitions' trees | branch means 316.7 to 324.6 ps (fast) with the partitions' own trees counted; 168 delay buffers, 485 hold buffers | [carnac_rtr route](runs/carnac_rtr_route.rst) |
