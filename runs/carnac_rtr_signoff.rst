@@ -1,7 +1,8 @@
 Top sign-off, run 1
 ===================
 
-We ran ``signoff run signoff/carnac_rtr.toml --record`` on the top's first
+We ran ``signoff run signoff/carnac_rtr.toml --record`` (43 minutes, most
+of it DRC) on the top's first
 GDS: the run of ``runs/carnac_rtr_route.rst`` on the routed partition's
 views (flow of commit ``e22c984``, final stage of ``54d410d``), with the
 partition's GDS of route 6 merged in. The detailed router ended at 0
@@ -11,6 +12,9 @@ vias. The flow's own report after extraction read setup +15.0 ps.
 
 Results
 -------
+
+The verdict is FAIL: 22 checks pass, seven fail, four do not apply. The
+figures are in ``runs/signoff.csv``.
 
 =============  ======  =====================================================================
 check          result  figure or first miss
@@ -29,6 +33,8 @@ corners        pass
 macros         pass
 power          pass    each mesh_port counted with its own run's 63.86 mW
 lvs            pass    metal traced to pins (no ASAP7 LVS deck)
+drc            pass    0 violations on the 370 of 1,849 windows the deck ran on
+goals          pass
 structure      fail    ``local_out_vc[2]`` constant; ``reg_addr[0]``, ``reg_addr[1]`` unread;
                        ``wire22430.A`` undriven
 crossings      fail    81 crossings in func mode with no ``[[crossing]]`` entry (reset
@@ -41,6 +47,9 @@ slack          fail    setup +15.0 ps at the slow corner (``u_local``'s ``queue_
                        in shift mode on the reset synchronizers' first stages
 ir             fail    15.0% VDD (94.7 mV) and 27.2% VSS (171 mV) at ``u_local``'s SRAMs,
                        limit 2%
+clocks         fail    ``reg_clk`` drives 84 registers with no tree; clock slew 301 ps at the
+                       typical corner (limit 60) on 622 of 6,999 clock pins
+levels         fail    the partition's own run says FAIL
 =============  ======  =====================================================================
 
 What the misses point at

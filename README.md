@@ -15,9 +15,10 @@ This revision is at the first physical pass. The RTL is frozen (below).
 Both levels have been taken to GDS and through one full `signoff run`
 each, and flat timing has run across the hierarchy. Neither level passes:
 the partition fails three checks (IR drop, setup on the grant inputs,
-scan output buffers), the top six (IR drop, slew, hold and removal,
-crossings, structure, a clock port buffer), and flat timing misses setup
-on the switch loop and the crossbar write. Nothing is signed off.
+scan output buffers), the top seven (IR drop, slew, hold and removal,
+crossings, structure, the `reg_clk` tree and clock slew, and levels, since
+the partition fails), and flat timing misses setup on the switch loop and
+the crossbar write. Nothing is signed off.
 
 ## RTL freeze
 
@@ -47,7 +48,7 @@ hold, with 5% OCV (10% on the typical-only SRAM views).
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | sign-off: skew 34.3 ps, port skew 20.0 ps, latency 268.6 ps (slow) | [partition sign-off](runs/mesh_port_signoff.rst) |
 | clock tree, top | balanced against the partitions' trees | branch means 316.7 to 324.6 ps (fast) with the partitions' own trees counted; 168 delay buffers, 485 hold buffers | [carnac_rtr route](runs/carnac_rtr_route.rst) |
 | routing | partition M1-M6, top M1-M7, no overflow | both levels: 0 overflow and 0 router violations, GDS (top: ten passes, 1 h 44 min) | [mesh_port route](runs/mesh_port_route.rst), [carnac_rtr route](runs/carnac_rtr_route.rst) |
-| DRC, LVS | no class beyond a stock block's | partition: 0 and 0; top: LVS passes, DRC see the record (ASAP7 has no LVS deck, so metal is traced to pins) | [partition sign-off](runs/mesh_port_signoff.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| DRC, LVS | no class beyond a stock block's | partition: 0 and 0; top: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins) | [partition sign-off](runs/mesh_port_signoff.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | IR drop | 1.0% partition, 2.0% top (locked) | partition 1.57% VDD, 1.60% VSS at the SRAMs (0.72% and 0.99% in the route 7 trial with SRAM straps, now in the flow); top 15.0% VDD, 27.2% VSS at `u_local`'s SRAMs | [partition sign-off](runs/mesh_port_signoff.rst), [route 7](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | power | reported | partition 63.9 mW on the workload at SS, of which the SRAMs 53.8 mW | [partition sign-off](runs/mesh_port_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
@@ -71,8 +72,8 @@ for both levels, the clock trunks with branch balance at both levels, both
 levels routed to GDS with no router violation and taken through one full
 `signoff run` each (the partition passes 24 checks, among them DRC, LVS,
 equivalence, gate-level simulation, mutants, coverage and power; the top
-passes LVS, equivalence, gate-level simulation, mutants, coverage and
-power), the first flat timing run, and the own checks (scan shift through
+passes 22, among them DRC, LVS, equivalence, gate-level simulation,
+mutants, coverage and power), the first flat timing run, and the own checks (scan shift through
 every chain, four-state reset check, SLVT share, channel widths), each seen
 failing on a bad input in CI and passing on both routed levels.
 
@@ -86,7 +87,8 @@ Open, each with its figure in `signoff/pending` or its run record:
   not yet examined;
 - the top's slew after routing (728 pins), hold (-8.2 ps) and shift-mode
   removal, crossings entries, `[[allow]]` entries and an undriven repeater
-  input, and the `reg_clk` port buffer;
+  input, and the `reg_clk` port buffer and tree (84 registers, clock slew
+  301 ps);
 - the partition's scan output buffers, fixed in the flow and not yet in the
   partition that the top uses; partition utilization 58.1% against 52%;
 - the 1,250 ps revision has no routed figure;
