@@ -56,10 +56,14 @@ set link_at_partition [expr {$link_outside + $link_top_wire}]
 # to the grant's cone in the partition: at 260 ps its placement missed by
 # 17.5 ps, on the fill counter of the escape VC (the grant's OR with the
 # discard, then the count update), with the read-port select at its pins.
-# The grant side therefore takes 280 ps, and the top's part of the loop
-# keeps 881 ps at 1,300 ps and 831 ps at 1,250 ps.
+# The grant side therefore took 280 ps. The routed partition then missed it
+# by 40.8 ps (sign-off run 1), because its SRAMs are clocked one buffer ahead
+# of the registers, 50 to 70 ps before the mean arrival that the budget counts
+# from, while the top's side of the same paths had 52 ps to spare through the
+# routed view. The grant side now takes 320 ps, and the top's part of the loop
+# keeps 841 ps at 1,300 ps and 791 ps at 1,250 ps.
 set share_sa_out 100
-set share_sa_in 280
+set share_sa_in 320
 set share_sa_out_grant 260
 
 # The grants drive the buffer SRAMs' read address and enable, whose hold

@@ -12,6 +12,8 @@ set_clock_uncertainty -hold $clk_hold_uncertainty [get_clocks reg_clk]
 # TEST CONTROLS
 set_case_analysis 1 [get_ports scan_en] ;# scan shift: chains load and unload
 set_case_analysis 1 [get_ports test_mode] ;# test: clock gates open, resets from the pins
+set_case_analysis 1 [get_ports rst_n] ;# the tester holds the core reset off while the chains shift
+set_case_analysis 1 [get_ports reg_rst_n] ;# and the register port reset as well
 
 # DRIVERS AND LOADS
 if {![info exists ::timing_model]} {
@@ -29,14 +31,13 @@ foreach macro {fakeregfile_64x64 fakeram7_256x32} {
 
 # PORTS
 # In shift only the chains carry data. Every port keeps half of the tester
-# cycle each way, and a hold check from zero. Test mode hands both resets
-# straight to the logic, so they are clocked inputs here.
+# cycle each way, and a hold check from zero.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set reg_side [at_mean_arrival reg_clk]
-set core_inputs [get_ports -filter "direction == input" {link_* local_* scan_in* rst_n scan_en test_mode}]
+set core_inputs [get_ports -filter "direction == input" {link_* local_* scan_in* scan_en test_mode}]
 set core_outputs [get_ports -filter "direction == output" {link_* local_* scan_out*}]
-set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* reg_rst_n}]
+set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$outside -max [expr {0.5 * $shift_period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs

@@ -39,6 +39,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan; the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["local_out_vc[2]"]
+reason = "the VC number is three bits wide for up to six VCs; with VC_COUNT = 3 the numbers are 0 to 2 and bit 2 is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its two low bits are ignored (interface table)"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.done", "u_reg_fe.core_request"]
+reason = "register port handshake levels, each into a sync_2ff (u_reg_core.u_request_sync, u_reg_fe.u_done_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_rst_reg.stage1", "u_rst_reg.stage2"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+to = ["u_reg_fe.reg_rdata"]
+reason = "read data holds while done is high and is captured once the done synchronizer has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_fe.core_write", "u_reg_fe.core_write_data", "u_reg_fe.core_address"]
+to = ["u_reg_core.tbl_we", "u_reg_core.tbl_wdata", "u_reg_core.address_q"]
+reason = "access fields hold while the request is high and are sampled once the request synchronizer has risen"
+
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Scan ports take the link budget in func, and every port keeps half of the
 # tester cycle each way in shift.

@@ -61,7 +61,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "sa_grant*"
 modes = ["func"]
-input_ns = [0.04, 0.981]
+input_ns = [0.04, 0.941]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

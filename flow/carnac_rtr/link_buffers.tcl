@@ -29,6 +29,25 @@ dict for {port insts} [port_insts] {
   }
 }
 
+# INPUTS UNDER CASE ANALYSIS
+# buffer_ports passes over an input that the SDC holds constant (test_mode),
+# and repair_design leaves a net that a port drives, so its pin would drive
+# all four partitions over the die with no repeater.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {$name in {clk reg_clk} || [dict exists $buffers $name]} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+    -buffer_name ${name}_port_buffer
+  $net setDoNotTouch 1
+  dict lappend buffers $name [$block findInst ${name}_port_buffer]
+  puts "Port buffer for $name"
+}
+
 # LINK FENCES
 # The buffers of each link stand between its die pins and its partition pins, and nothing else
 # does: above u_port_n, below u_port_s and in the turn regions over u_port_e and u_port_w.

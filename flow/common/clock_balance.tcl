@@ -120,11 +120,46 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
+# The long-wire repair may have put repeaters on the hub's net. Once the SRAM
+# buffers have moved they drive nothing, and would be left with a floating
+# input when the hub goes, so they go first.
+proc drop_idle_repeaters {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set below [$output getNet]
+    incr count [drop_idle_repeaters $below]
+    if {[llength [$below getITerms]] == 1 && [llength [$below getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      incr count
+    }
+  }
+  return $count
+}
 set sram_hub [$block findInst clk_sram_buf]
 if {$moved > 0 && $sram_hub ne "NULL"} {
   set net [[$sram_hub findITerm Y] getNet]
+  set dropped [drop_idle_repeaters $net]
+  set remaining {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend remaining [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $remaining] > 0} {
+    utl::error FLW 964 "clock balance: the SRAM hub still drives $remaining"
+  }
   odb::dbInst_destroy $sram_hub
   odb::dbNet_destroy $net
+  utl::info FLW 965 "clock balance: SRAM hub removed with $dropped idle repeaters"
 }
 estimate_parasitics -placement
 utl::info FLW 963 "clock balance: $moved SRAM clock buffers moved above the leaves of the nearest tap"

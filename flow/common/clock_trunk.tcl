@@ -270,6 +270,15 @@ set cts_args [list -sink_clustering_enable]
 if {[info exists ::env(CTS_TRUNK_ARGS)]} {
   set cts_args [concat $cts_args $::env(CTS_TRUNK_ARGS)]
 }
+# OTHER CLOCK PORTS
+# With -clk_nets the builder leaves every unlisted net alone, so the register
+# port's clock gets its tree only when its net is named here.
+foreach name {reg_clk} {
+  set other [$block findBTerm $name]
+  if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+    lappend clk_nets [[$other getNet] getName]
+  }
+}
 lappend cts_args -clk_nets [join $clk_nets " "]
 set ::env(CTS_ARGS) $cts_args
 utl::info FLW 954 "clock trunk: CTS_ARGS $cts_args"

@@ -55,8 +55,12 @@ export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/mesh_port/place_repair.tcl
 # REPAIR MARGINS
 # Setup is repaired to 4% of the period, the room the 1,250 ps revision needs
 # between registers. The place stage repairs to 0 (place_repair.tcl).
+# Hold inside the partition reads a few ps worse in flat timing than alone,
+# and the route 7 trial had pins 20 ps over the slew limit after routing.
 export SETUP_SLACK_MARGIN = 52
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CARNAC_ROOT)/flow/mesh_port/grt_layers.tcl
