@@ -46,9 +46,12 @@ flow_logs = $(FLOW_BUILD)/$(1)/logs
 	rm -rf $(FLOW_BUILD)/$*
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: %-cts %-route %-final
+.PHONY: %-cts %-grt %-route %-final
 %-cts: %-place
 	$(call orfs,$*) cts
+
+%-grt: %-cts
+	$(call orfs,$*) $(call flow_results,$*)/5_1_grt.odb
 
 %-route: %-cts
 	$(call orfs,$*) route
