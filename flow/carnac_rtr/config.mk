@@ -94,15 +94,12 @@ export PRE_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
 # The trunk of the partition (clock_trunk.tcl): register groups, gates,
 # SRAMs and the four partitions are branches of one hub. The partitions'
-# branches count their own tree from the views, and the top's register
-# branches are delayed to meet them on the mean of the fast and slow
-# corners (clock_balance.tcl). Each SRAM gets a
+# branches count their own tree from the fast view, and the top's register
+# branches are delayed to meet them (clock_balance.tcl). Each SRAM gets a
 # clock buffer that joins the register tree above its leaves, as the local
 # port captures SRAM read data in flops.
 export CLOCK_TRUNK = 1
 export CLOCK_BLOCK_LIB = $(MESH_PORT_FAST_LIB)
-export CLOCK_BLOCK_LIB_SLOW = $(MESH_PORT_SLOW_LIB)
-export CLOCK_BALANCE_CORNERS = fast slow
 export CLOCK_TRUNK_REPAIR_NETS = 1
 export CLOCK_BALANCE_STEP_PS = 9
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -3,8 +3,8 @@
 # read and clocks propagated. Each branch below the hub (the tap nets and the
 # gates' trees) is built alone, so their mean arrivals at the registers
 # differ. The earliest branches get delay buffers between the hub and their
-# branch buffer, one at a time, until each branch's mean arrival over the
-# balance corners is within CLOCK_BALANCE_PS of the latest's.
+# branch buffer, one at a time, until each branch's mean arrival at the fast
+# corner is within CLOCK_BALANCE_PS of the latest's.
 #
 # The SRAM clock buffers then move from the hub's SRAM branch to the net
 # above the leaves of the nearest ungated tap, so that an SRAM is clocked
@@ -51,13 +51,13 @@ proc balance_sinks {net} {
   return $pins
 }
 
-proc balance_mean {names corner} {
+proc balance_mean {names} {
   # Arrivals are read from the timer's paths: bring them up to date.
   sta::find_timing
   set sum 0.0
   set count 0
   foreach name $names {
-    set arrival [balance_arrival [get_pins $name] $corner]
+    set arrival [balance_arrival [get_pins $name] fast]
     if {$arrival ne ""} {
       set sum [expr {$sum + $arrival}]
       incr count
@@ -155,11 +155,11 @@ if {$moved > 0 && $sram_hub ne "NULL"} {
     }
   }
   if {[llength $remaining] > 0} {
-    utl::error FLW 966 "clock balance: the SRAM hub still drives $remaining"
+    utl::error FLW 964 "clock balance: the SRAM hub still drives $remaining"
   }
   odb::dbInst_destroy $sram_hub
   odb::dbNet_destroy $net
-  utl::info FLW 967 "clock balance: SRAM hub removed with $dropped idle repeaters"
+  utl::info FLW 965 "clock balance: SRAM hub removed with $dropped idle repeaters"
 }
 estimate_parasitics -placement
 utl::info FLW 963 "clock balance: $moved SRAM clock buffers moved above the leaves of the nearest tap"
@@ -170,13 +170,12 @@ if {$hub_net eq "NULL"} {
 }
 # A hardened block's branch counts its clock pin's arrival plus the block's
 # mean tree delay, the mid-point of the min and max clock tree paths of its
-# view at that corner (CLOCK_BLOCK_LIB fast, CLOCK_BLOCK_LIB_SLOW slow).
-proc balance_block_insertion {corner} {
-  set variable [expr {$corner eq "fast" ? "CLOCK_BLOCK_LIB" : "CLOCK_BLOCK_LIB_[string toupper $corner]"}]
-  if {![info exists ::env($variable)]} {
-    utl::error FLW 964 "clock balance: a block branch needs $variable"
+# fast-corner view (CLOCK_BLOCK_LIB).
+proc balance_block_insertion {} {
+  if {![info exists ::env(CLOCK_BLOCK_LIB)]} {
+    utl::error FLW 964 "clock balance: a block branch needs CLOCK_BLOCK_LIB"
   }
-  set file [open $::env($variable)]
+  set file [open $::env(CLOCK_BLOCK_LIB)]
   set text [read $file]
   close $file
   set scale 1000.0
@@ -188,38 +187,17 @@ proc balance_block_insertion {corner} {
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     set at [string first "timing_type : $kind" $text $start]
     if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
-      utl::error FLW 965 "clock balance: no $kind on clk in $::env($variable)"
+      utl::error FLW 965 "clock balance: no $kind on clk in $::env(CLOCK_BLOCK_LIB)"
     }
     lappend values [expr {$value * $scale}]
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
-
-# BALANCE CORNERS
-# Branches balanced at the fast corner alone drifted apart at the slow one:
-# the flat run had the partitions' registers 71 ps apart there, because the
-# branches mix wire and cell delay in different shares. With several corners
-# in CLOCK_BALANCE_CORNERS, each branch is judged by its mean over them.
-set corners [expr {[info exists ::env(CLOCK_BALANCE_CORNERS)] ? $::env(CLOCK_BALANCE_CORNERS) : "fast"}]
-proc balance_branch_mean {branch corners} {
-  set total 0.0
-  set means {}
-  foreach corner $corners {
-    set mean [expr {[balance_mean [lindex $branch 1] $corner] + [dict get [lindex $branch 2] $corner]}]
-    lappend means $mean
-    set total [expr {$total + $mean}]
-  }
-  return [list [expr {$total / [llength $corners]}] $means]
-}
 set branches {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set none {}
-  foreach corner $corners {
-    dict set none $corner 0
-  }
   if {[regexp {^clk_(tap|gate)_buf_[0-9]+$} $name]} {
-    lappend branches [list $inst [balance_sinks [[$inst findITerm Y] getNet]] $none]
+    lappend branches [list $inst [balance_sinks [[$inst findITerm Y] getNet]] 0]
   } elseif {[regexp {^clk_block_buf_[0-9]+$} $name]} {
     set pins {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -227,21 +205,14 @@ foreach inst [$block getInsts] {
         lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
-    set insertion {}
-    foreach corner $corners {
-      dict set insertion $corner [balance_block_insertion $corner]
-    }
-    lappend branches [list $inst $pins $insertion]
+    lappend branches [list $inst $pins [balance_block_insertion]]
   }
 }
 set added 0
 for {set round 0} {$round < 40} {incr round} {
   set means {}
-  set corner_means {}
   foreach branch $branches {
-    lassign [balance_branch_mean $branch $corners] mean by_corner
-    lappend means $mean
-    lappend corner_means $by_corner
+    lappend means [expr {[balance_mean [lindex $branch 1]] + [lindex $branch 2]}]
   }
   set latest [tcl::mathfunc::max {*}$means]
   # One delay buffer in front of each branch buffer that is still early.
@@ -279,11 +250,7 @@ for {set round 0} {$round < 40} {incr round} {
   }
   estimate_parasitics -placement
 }
-foreach branch $branches mean $means by_corner $corner_means {
-  set text {}
-  foreach corner $corners value $by_corner {
-    lappend text [format "%.1f ps (%s)" $value $corner]
-  }
-  utl::info FLW 961 [format "clock balance: %s mean arrival %s, %d sinks" [[lindex $branch 0] getName] [join $text ", "] [llength [lindex $branch 1]]]
+foreach branch $branches mean $means {
+  utl::info FLW 961 [format "clock balance: %s mean arrival %.1f ps (fast), %d sinks" [[lindex $branch 0] getName] $mean [llength [lindex $branch 1]]]
 }
 utl::info FLW 962 "clock balance: $added delay buffers, latest branch mean [format %.1f $latest] ps"
