@@ -155,11 +155,11 @@ if {$moved > 0 && $sram_hub ne "NULL"} {
     }
   }
   if {[llength $remaining] > 0} {
-    utl::error FLW 964 "clock balance: the SRAM hub still drives $remaining"
+    utl::error FLW 966 "clock balance: the SRAM hub still drives $remaining"
   }
   odb::dbInst_destroy $sram_hub
   odb::dbNet_destroy $net
-  utl::info FLW 965 "clock balance: SRAM hub removed with $dropped idle repeaters"
+  utl::info FLW 967 "clock balance: SRAM hub removed with $dropped idle repeaters"
 }
 estimate_parasitics -placement
 utl::info FLW 963 "clock balance: $moved SRAM clock buffers moved above the leaves of the nearest tap"
