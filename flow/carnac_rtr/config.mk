@@ -73,11 +73,13 @@ export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/connect_supplies.tcl
 
 # REPAIR MARGINS
 # Setup is repaired to 4% of the period, the room the 1,250 ps revision needs.
-# Sign-off run 1 found hold 8 ps short at the fast corner where the flow saw
-# 10 ps to spare, and slews up to 40% above the placement estimate once
-# routed (runs/carnac_rtr_signoff.rst), so hold and slew get wider margins.
+# Sign-off run 1 found hold 8 ps short at the fast corner on nine scan
+# inputs where the flow saw 10 ps to spare, and slews up to 40% above the
+# placement estimate once routed (runs/carnac_rtr_signoff.rst). A hold
+# margin of 25 ps took 5,021 hold buffers, which no longer fitted (DPL-0036),
+# so hold gets 15 ps and the last misses are left to the ECO.
 export SETUP_SLACK_MARGIN = 52
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
 
