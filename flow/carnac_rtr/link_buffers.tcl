@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  if {$name in {clk reg_clk} || [dict exists $buffers $name]} continue
+  if {$name in {clk reg_clk} || [dict exists $buffers $name] || [llength [$net getITerms]] == 0} continue
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
