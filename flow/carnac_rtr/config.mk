@@ -75,11 +75,12 @@ export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/connect_supplies.tcl
 # Setup is repaired to 4% of the period, the room the 1,250 ps revision needs.
 # Sign-off run 1 found hold 8 ps short at the fast corner on nine scan
 # inputs where the flow saw 10 ps to spare, and slews up to 40% above the
-# placement estimate once routed (runs/carnac_rtr_signoff.rst). A hold
-# margin of 25 ps took 5,021 hold buffers, which no longer fitted (DPL-0036),
-# so hold gets 15 ps and the last misses are left to the ECO.
+# placement estimate once routed (runs/carnac_rtr_signoff.rst). Thousands of
+# scan inputs lie between 10 and 25 ps of hold slack: a margin of 25 took
+# 5,021 hold buffers at the tree, which no longer fitted (DPL-0036), and 15
+# took 6,270. Hold keeps 10 ps, and the last misses are left to the ECO.
 export SETUP_SLACK_MARGIN = 52
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 10
 
@@ -103,7 +104,7 @@ export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
 export CLOCK_TRUNK = 1
 export CLOCK_BLOCK_LIB = $(MESH_PORT_FAST_LIB)
 export CLOCK_TRUNK_REPAIR_NETS = 1
-export CLOCK_BALANCE_STEP_PS = 9
+export CLOCK_BALANCE_STEP_PS = 12
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # FINAL REPORT

@@ -215,19 +215,22 @@ for {set round 0} {$round < 40} {incr round} {
     lappend means [expr {[balance_mean [lindex $branch 1]] + [lindex $branch 2]}]
   }
   set latest [tcl::mathfunc::max {*}$means]
-  # One delay buffer in front of each branch buffer that is still early.
+  if {$round == 0} {
+    utl::info FLW 968 [format "clock balance: branch means %.1f to %.1f ps before" [tcl::mathfunc::min {*}$means] $latest]
+  }
+  # Delay buffers go in front of each branch buffer that is still early, as
+  # many whole CLOCK_BALANCE_STEP_PS as its gap holds. Rounding up let a
+  # branch overtake the latest, and the latest mean then climbed round after
+  # round (369 ps where 325 had served, with 246 delay buffers).
+  set step [expr {[info exists ::env(CLOCK_BALANCE_STEP_PS)] ? $::env(CLOCK_BALANCE_STEP_PS) : 2 * $tolerance}]
   set early 0
   foreach branch $branches mean $means {
-    if {$latest - $mean <= $tolerance} {
+    set gap [expr {$latest - $mean}]
+    set count [expr {int($gap / $step)}]
+    if {$gap <= $tolerance || $count < 1} {
       continue
     }
     incr early
-    # With CLOCK_BALANCE_STEP_PS set, as many buffers as that delay each
-    # fits in the gap go in at once; else one a round.
-    set count 1
-    if {[info exists ::env(CLOCK_BALANCE_STEP_PS)]} {
-      set count [expr {max(1, int(($latest - $mean - $tolerance / 2.0) / $::env(CLOCK_BALANCE_STEP_PS)))}]
-    }
     set inst [lindex $branch 0]
     for {set i 0} {$i < $count} {incr i} {
       set input [$inst findITerm A]
