@@ -59,16 +59,23 @@ ci-levels: ci-flow
 
 # FULL SIGN-OFF
 # Both levels to GDS from a clean build folder, the own checks on the final
-# databases and the sign-off command on each level, the partition first.
+# databases and the sign-off command on each level, the partition first. A
+# failed check or verdict is noted and the run goes on to the top, so that
+# one run gives every level's verdict; a build step that fails stops it.
+SIGNOFF_MISSES = build/signoff/misses.txt
 .PHONY: signoff
 signoff:
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory mesh_port-final-abstract
-	$(MAKE) --no-print-directory mesh_port-dft-layout CHECK_STAGE=6_final
-	$(SIGNOFF) run signoff/mesh_port.toml --out build/signoff/mesh_port
+	$(MAKE) --no-print-directory mesh_port-dft-layout CHECK_STAGE=6_final || echo "mesh_port own layout checks" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/mesh_port.toml --out build/signoff/mesh_port || echo "mesh_port sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory carnac_rtr-final MESH_PORT_VIEWS_FROM=mesh_port-final-abstract
-	$(MAKE) --no-print-directory carnac_rtr-dft-layout CHECK_STAGE=6_final
-	$(SIGNOFF) run signoff/carnac_rtr.toml --out build/signoff/carnac_rtr
-	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory carnac_rtr-dft-layout CHECK_STAGE=6_final || echo "carnac_rtr own layout checks" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/carnac_rtr.toml --out build/signoff/carnac_rtr || echo "carnac_rtr sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory flat-timing || echo "flat timing" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "make signoff: every level and script passed"
 
 # FLAT TIMING
 # Both levels' sign-off netlists and SPEFs linked flat, one corner a session.
@@ -80,6 +87,7 @@ flat-timing:
 	  grep -E "^FLAT" build/signoff/flat_$$corner.log; \
 	  grep -q "^FLAT DONE" build/signoff/flat_$$corner.log || exit 1; \
 	done
+	! grep -h -E "^FLAT .* slack +-" build/signoff/flat_slow.log build/signoff/flat_fast.log
 
 model:
 	$(MAKE) -C model model
