@@ -198,3 +198,40 @@ global route, so part of the loss may be the straps and part the different
 placement; it was not separated. The grid change is in the flow from the
 commit that adds this record; the grant paths stay open
 (``signoff/pending``).
+
+Route 8: make signoff from a clean checkout
+-------------------------------------------
+
+``make signoff`` in a fresh clone of commit ``f275bb0`` with an empty
+``HOME`` and build folder, at eight threads. The partition was built with
+the SRAM straps and the ``scan_out`` buffers of route 7. The router ended at
+0 violations after seven passes (12,258, 2,233, 1,677, 89, 2, 2, 0) in 32
+min 46 s. The sign-off command then said FAIL, and the Makefile stopped
+there, before the top. That was mended in ``0c0d60e``: ``make signoff``
+now notes a failed verdict or own check in ``build/signoff/misses.txt``,
+goes on to the next level, and fails at the end. The fix was cherry-picked
+onto ``f275bb0`` in the same clone and ``make signoff`` started again; it
+rebuilt nothing of the partition.
+
+==========================  ===============  =====================
+figure                      route 7 (trial)  route 8 (make signoff)
+==========================  ===============  =====================
+setup at the tree           -51.4 ps         -51.4 ps
+setup at global route       -57.3 ps         -44.5 ps
+hold buffers (tree, GR)     not read         1,474 and 412
+router passes to 0          6 (60 min, 4t)   7 (33 min, 8t)
+setup, sign-off (slow)      -68.5 ps (125)   -68.5 ps (125)
+hold, sign-off              -3.6 ps (3)      -3.6 ps (3, shift, fast)
+slew                        6 pins, 340 ps   6 pins, 340 ps
+scan_out port buffers       pass             pass
+IR drop VDD / VSS           0.72% / 0.99%    0.72% / 0.99%
+cells, utilization          not read         29,703, 58.6%
+power (SS, workload)        not read         64.2 mW
+==========================  ===============  =====================
+
+The sign-off figures equal the trial's, which ran at four threads: the
+worst paths are fixed by the placement and the tree, and both routes
+leave them alone. Sign-off passes 24 checks (DRC, LVS, IR, equivalence,
+gate-level simulation, mutants 90% and 95%, coverage 100% of lines and
+99.3% of branches among them) and fails slack, electrical and record
+(setup and wire length differ from run 1's recorded figures).

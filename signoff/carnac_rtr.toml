@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 variant = "base"
+flow = "build/flow"          # -D flow=FOLDER signs off a trial build
 
 [files]
-synth = "build/flow/carnac_rtr/results/1_2_yosys.v"
-odb = "build/flow/carnac_rtr/results/6_final.odb"
-gds = "build/flow/carnac_rtr/results/6_final.gds"
+synth = "$flow/carnac_rtr/results/1_2_yosys.v"
+odb = "$flow/carnac_rtr/results/6_final.odb"
+gds = "$flow/carnac_rtr/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,9 +30,9 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "mesh_port"
-lef = "build/flow/mesh_port/results/mesh_port.lef"
-gds = "build/flow/mesh_port/results/6_final.gds"
-lib = { slow = "build/flow/mesh_port/results/mesh_port_slow.lib", typical = "build/flow/mesh_port/results/mesh_port_typical.lib", fast = "build/flow/mesh_port/results/mesh_port_fast.lib" }
+lef = "$flow/mesh_port/results/mesh_port.lef"
+gds = "$flow/mesh_port/results/6_final.gds"
+lib = { slow = "$flow/mesh_port/results/mesh_port_slow.lib", typical = "$flow/mesh_port/results/mesh_port_typical.lib", fast = "$flow/mesh_port/results/mesh_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,11 +5,12 @@ patience = 2
 
 [vars]
 variant = "base"
+flow = "build/flow"          # -D flow=FOLDER signs off a trial build
 
 [files]
-synth = "build/flow/mesh_port/results/1_2_yosys.v"
-odb = "build/flow/mesh_port/results/6_final.odb"
-gds = "build/flow/mesh_port/results/6_final.gds"
+synth = "$flow/mesh_port/results/1_2_yosys.v"
+odb = "$flow/mesh_port/results/6_final.odb"
+gds = "$flow/mesh_port/results/6_final.gds"
 
 [[mode]]
 name = "func"
