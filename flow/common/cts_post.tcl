@@ -91,7 +91,13 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   }
 }
 repair_timing_helper -max_buffer_percent 40
-detailed_placement
+
+# A failed legalization leaves no database, so it is saved for the picture
+# and the cells' places before the error goes on.
+if {[catch {detailed_placement} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_cts_unplaced.odb
+  error $message
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
