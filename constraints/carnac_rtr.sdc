@@ -10,11 +10,12 @@ set_clock_uncertainty -setup $reg_clk_setup_uncertainty [get_clocks reg_clk]
 set_clock_uncertainty -hold $clk_hold_uncertainty [get_clocks reg_clk]
 
 # TEST CONTROLS
-# test_mode is static in both modes, so the flow holds it low as well and
-# spends no repair on its reset and gate fan-out. Sign-off also holds scan_en
-# low here; the flow leaves it free so that the shift paths get hold repair.
-set_case_analysis 0 [get_ports test_mode] ;# functional mode, synchronizers and gates in use
+# Sign-off holds both controls low here. The flow leaves them free: scan_en
+# so that the shift paths get hold repair, and test_mode so that its net to
+# the four partitions gets repeaters, which repair_design skips on a net held
+# constant (its pin read 653 ps of slew at global route).
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports test_mode] ;# functional mode, synchronizers and gates in use
   set_case_analysis 0 [get_ports scan_en] ;# functional mode, no shift
 }
 
