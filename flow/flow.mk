@@ -59,6 +59,9 @@ flow_logs = $(FLOW_BUILD)/$(1)/logs
 %-final: %-route
 	$(call orfs,$*) finish
 
+# ECO on the routed database (eco.mk): make B-eco, then B-final.
+include $(CARNAC_ROOT)/flow/eco.mk
+
 # LAYOUT PICTURE
 # Placed cells by kind, drawn by klayout from a DEF. PICTURE names the PNG.
 .PHONY: %-picture

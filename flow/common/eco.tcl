@@ -1,0 +1,229 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+set start [clock seconds]
+set results $::env(RESULTS_DIR)
+
+proc log_figure {name args} {
+  puts "ECO $name [join $args]"
+}
+
+# DESIGN AND CONSTRAINTS
+# The SDC is read afresh rather than the stage copy, so that the port budgets
+# follow the routed tree and CLK_PERIOD_PS takes effect, as in cts_post.tcl.
+# Only one SDC may be read: its port delays carry reference pins, which
+# OpenSTA can't replace.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $results/5_2_route_pre_eco.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(CARNAC_SDC)] ? $::env(CARNAC_SDC) : $::env(SDC_FILE)}]
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source [expr {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE] ? $::env(LAYER_PARASITICS_FILE) : $::env(SET_RC_TCL)}]
+set_propagated_clock [all_clocks]
+
+# ROUTED PARASITICS
+# The kit's OpenRCX rules hold one process corner, so the same SPEF is read
+# into every timing corner. RCX leaves a .totCap file in the working
+# directory, which is the ORFS tree here.
+define_process_corner -ext_model_index 0 X
+
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc count_violators {args} {
+  tee -quiet -variable text "report_check_types -violators $args"
+  return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+
+proc report_figures {when} {
+  foreach corner $::env(CORNERS) {
+    foreach {check side} {setup max hold min} {
+      log_figure "$when ${check}_wns_ps" $corner [format %.1f [sta::worst_slack -corner $corner -$side]]
+      log_figure "$when ${check}_tns_ps" $corner [format %.1f [sta::total_negative_slack -corner $corner -$side]]
+      log_figure "$when ${check}_violators" $corner [count_violators -${side}_delay -scenes $corner -format end]
+    }
+  }
+  foreach check {max_slew max_capacitance max_fanout} {
+    log_figure "$when ${check}_violators" [count_violators -$check]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 5 -format end
+}
+
+# A net's signature changes when a pin joins or leaves it, or when a cell on
+# it is resized or moved. Power and ground nets are left out.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+extract_routed $results/5_2_route_pre_eco.spef
+report_figures before
+
+# CLOCK NETWORK
+# The tree builder, clock_trunk.tcl and clock_balance.tcl type every net of
+# the tree CLOCK. These nets and their drivers are marked dont_touch. The
+# sinks are scan flops, clock gates and SRAMs, which the repair can't resize
+# (SDF* and ICG* are dont_use), and marking them would stop hold buffers at
+# their data pins (RSZ-3009).
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  dict set clock_nets [$net getName] $net
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+log_figure "repair clock_nets_frozen" [dict size $clock_nets]
+
+# REPAIR
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source_step_tcl PRE GLOBAL_ROUTE
+set signatures [net_signatures $block]
+set masters [cell_masters $block]
+global_route -start_incremental
+
+# On global-route parasitics, repair_design builds every net's tree from the
+# database's guides and stops on the first that misses a pin (RSZ-0074). It
+# runs on placement trees instead. The nets it leaves alone keep their
+# extracted parasitics. repair_timing switches back to routed parasitics.
+est::set_parasitics_src placement
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Cells that kept their master are locked, so that detailed placement moves
+# only the cells the repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set added 0
+set resized 0
+set after [cell_masters $block]
+dict for {name master} $after {
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne $master} {
+    incr resized
+  }
+}
+log_figure "repair cells_added" $added
+log_figure "repair cells_resized" $resized
+log_figure "repair cells_removed" [expr {[dict size $masters] + $added - [dict size $after]}]
+
+# ROUTING
+# Global routing gives the changed nets new guides and leaves the others
+# alone.
+set changed 0
+dict for {name signature} [net_signatures $block] {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
+    incr changed
+    if {[dict exists $clock_nets $name]} {
+      utl::error FLW 970 "the repair changed the clock net $name"
+    }
+  }
+}
+log_figure "route nets_changed" $changed
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every wire is deleted and the whole design routed again from its guides.
+# With the wires of untouched nets kept, the detailed router still worked
+# over the whole die, stopped on their pins (DRT-1231, no access point, one
+# or two an attempt), and once those nets were cleared it broke untouched
+# nets (pin not visited) and crashed.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+log_figure "route nets_rerouted" $rerouted
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
+log_figure "route drc_violations" [drt::detailed_route_num_drvs]
+log_figure "route design_is_routed" [design_is_routed -verbose]
+
+# AFTER
+extract_routed $results/5_2_route_eco.spef
+report_figures after
+
+write_db $results/5_2_route_eco.odb
+
+set status [open /proc/self/status]
+regexp -line {^VmHWM:\s+(\d+)} [read $status] -> peak
+close $status
+log_figure "run peak_memory_mb" [expr {$peak / 1024}]
+log_figure "run time_s" [expr {[clock seconds] - $start}]

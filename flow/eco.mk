@@ -1,0 +1,25 @@
+# ECO ON THE ROUTED DATABASE
+# The ECO repairs timing and slew on 5_2_route.odb and writes its result as
+# 5_2_route_eco.odb, which is then copied over 5_2_route.odb, so that the
+# stock fill cell step and finish run on the repaired design. Every run
+# starts from the router's own database, kept as 5_2_route_pre_eco.odb, which
+# is taken again only after global routing has run again.
+ECO_SCRIPT = $(CARNAC_ROOT)/flow/common/eco.tcl
+
+.PHONY: %-eco
+%-eco: %-cts
+	$(call orfs,$*) $(call flow_results,$*)/5_2_route.odb
+	$(FLOW_MAKE) $(call flow_results,$*)/5_2_route_eco.odb
+
+# Make would delete the copy as an intermediate file. Nor may it be taken
+# from a 5_2_route.odb that already holds an ECO.
+.PRECIOUS: $(FLOW_BUILD)/%/results/5_2_route_pre_eco.odb
+$(FLOW_BUILD)/%/results/5_2_route_pre_eco.odb: $(FLOW_BUILD)/%/results/5_1_grt.odb
+	@if [ -e $(@D)/5_2_route_eco.odb ] && [ ! $(@D)/5_2_route.odb -nt $(@D)/5_2_route_eco.odb ]; then \
+	  echo "$(@D)/5_2_route.odb holds an ECO: route again first"; exit 1; fi
+	cp -p $(@D)/5_2_route.odb $@
+
+$(FLOW_BUILD)/%/results/5_2_route_eco.odb: $(FLOW_BUILD)/%/results/5_2_route_pre_eco.odb \
+  $(ECO_SCRIPT) $(CARNAC_ROOT)/flow/%/config.mk
+	$(call orfs,$*) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco run
+	cp -p $@ $(@D)/5_2_route.odb
