@@ -17,6 +17,8 @@ set_clock_uncertainty -hold $clk_hold_uncertainty [get_clocks reg_clk]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode] ;# functional mode, synchronizers and gates in use
   set_case_analysis 0 [get_ports scan_en] ;# functional mode, no shift
+} else {
+  set_false_path -from [get_ports test_mode] ;# static in every mode, so the flow repairs only its slew
 }
 
 # DRIVERS AND LOADS

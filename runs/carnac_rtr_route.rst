@@ -130,3 +130,64 @@ merge took ``GDS_ALLOW_EMPTY = fake.* mesh_port`` as one pattern and stopped
 on the empty ``mesh_port`` cell; the partition's GDS is now merged
 (``ADDITIONAL_GDS``). The flow's report after extraction read setup +15.0
 ps (+52.2 ps at global route). Sign-off: ``carnac_rtr_signoff.rst``.
+
+After sign-off run 1
+--------------------
+
+Fixes that need no new layout were checked on run 1's database with
+``signoff run --only crossings,structure,slack``: the seven crossing groups
+of the register port and the resets, now listed with their schemes, pass
+(7 of 7); the two structure entries for ``local_out_vc[2]`` and
+``reg_addr[1:0]`` are accepted; and holding both resets off in shift mode
+(``carnac_rtr.shift.sdc``) clears the -93 ps removal on the reset
+synchronizers. Left in that database: ``wire22430.A`` undriven, and hold
+-8.2 ps on nine scan inputs at the fast corner.
+
+``wire22430`` was a long-wire repeater that ``repair_clock_nets`` had put
+on the SRAM hub's net. When the SRAM clock buffers moved to the register
+tree and the hub was removed, it was left with a floating input.
+``clock_balance.tcl`` now removes such idle repeaters with the hub
+(``FLW-0967``, one in each later top run). ``reg_clk`` was left without a
+tree because the builder only builds the nets in ``-clk_nets``;
+``clock_trunk.tcl`` now names it (``CTS-0010 Clock net "reg_clk" has 84
+sinks``).
+
+The trials on the tree and global route, all at four threads with route
+6's partition views unless noted:
+
+=================================  =========  ===========  ===========  ==================
+trial                              delay      hold buffers branch means notes
+                                   buffers    (tree)       (fast)
+=================================  =========  ===========  ===========  ==================
+run 1 (flow ``e22c984``)           168        485          317-325 ps   GR +52.2 ps
+top3, balance on fast+slow mean    502        not read     499-529 ps   slow 828-864 ps
+top2, hold margin 25 ps            \-         5,021        \-           DPL-0036, stopped
+top2, hold margin 15 ps            246        6,270        361-369 ps   latest mean climbed
+top2, hold 10, no overshoot        137        4,643        300-309 ps   GR +55.3 ps, 0 ovfl
+make signoff, route 8 views        272        (stopped)    372-382 ps   DPL-0036, stopped
+=================================  =========  ===========  ===========  ==================
+
+Two faults of the balance showed here. A delay buffer rounded up let an
+early branch overtake the latest one, so the latest mean climbed round
+after round (369 ps at the tree where 325 had served). Branches now take
+only as many whole 12 ps steps as their gap holds. Balancing on the mean of
+both corners added 502 delay buffers and was withdrawn. With the hold margin
+back at 10 ps, hold repair at the tree still took 4,643 buffers where run 1
+took 485 for about as many failing endpoints (4,317 and 4,622): the
+``test_mode`` port buffer, the slew margin of 30% and the ``reg_clk`` tree
+changed between them, and the cause was not separated.
+
+``make signoff`` from the clean checkout of ``f275bb0`` built the top on
+route 8's views and stopped in the tree stage: detailed placement could not
+place 164 cells (``DPL-0034``). A rerun of that stage with a hook that saves
+the unplaced database (``topA``) put them in the 4.3 um band above
+``u_port_n``, between x 260 and 290 um: chains of two and three
+``HB4xp67`` hold cells in front of ``u_port_n``'s ``link_in_data`` pins,
+where the ``link_n`` fence keeps the row for the link buffers alone. Route
+6's views had not asked for that hold.
+
+The top2 trial with hold margin 10 reached global route with setup +55.3
+ps, hold -0.1 ps, no overflow and 1,563,906 um of wire. Nine pins were over
+the slew limit, three of them on ``test_mode`` (653 to 698 ps): the port
+buffer was there, but ``repair_design`` leaves a net that the SDC holds
+constant. The flow now leaves ``test_mode`` free and sign-off holds it.

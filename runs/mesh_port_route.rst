@@ -235,3 +235,47 @@ leave them alone. Sign-off passes 24 checks (DRC, LVS, IR, equivalence,
 gate-level simulation, mutants 90% and 95%, coverage 100% of lines and
 99.3% of branches among them) and fails slack, electrical and record
 (setup and wire length differ from run 1's recorded figures).
+
+Route 9: the grant share at 320 ps
+----------------------------------
+
+The partition on the flow of ``26fa687`` (``mp2``, four threads, built in a
+scratch folder and signed off there with ``-D flow=FOLDER``): the grant
+share rose from 280 to 320 ps, slew repair keeps a margin of 20% and hold
+repair one of 15 ps. Route 8's worst path shows why the share had to move:
+
+::
+
+   clkbuf_leaf_27_u_input.decode_clk/Y   292.4  (port register, gated branch)
+   input external delay                  941.0  1237.8
+   ...
+   sa_front_tail/D                              1503.0   data arrival
+   clkbuf_leaf_28_clk_tap_0/Y           1536.9  (capture, ungated branch)
+   slack                                        -24.5    (global route)
+
+The budget counts from the mean clock of the port registers, which sit on
+the clock-gated input branch. At the slow corner that branch arrives 58 ps
+after the ungated taps that capture the grant paths, although the trunk
+balances them within 6 ps at the fast corner, where it is judged.
+
+==========================  =====================  ===============
+figure                      route 8 (make signoff)  route 9
+==========================  =====================  ===============
+setup at global route       -44.5 ps               -23.9 ps
+hold buffers (tree, GR)     1,474 and 412          1,745 and 496
+router passes to 0          7 (33 min, 8t)         8 (71 min, 4t)
+setup, sign-off (slow)      -68.5 ps (125)         -34.8 ps (67)
+hold, sign-off              -3.6 ps (3)            -7.4 ps (1, shift, fast)
+slew                        6 pins, 340 ps         met
+IR drop VDD / VSS           0.72% / 0.99%          0.85% / 0.86%
+cells, utilization          29,703, 58.6%          29,876, 58.8%
+==========================  =====================  ===============
+
+Sign-off passes 27 checks and fails only slack. Every setup miss starts at
+``sa_grant`` or ``sa_out_grant`` (the credit counters now share the worst
+figure with the front-tail flops), and the one hold miss is
+``sa_grant[0]`` into ``g_buffer[4]``'s read enable in shift mode. The
+trunk's balance was also tried on the mean of both corners (``mpbal``,
+``mpbal3``): the flow's placement estimate puts the gated branches only 10
+to 20 ps behind at the slow corner, so it cannot see the 58 ps that routing
+brings, and that change was withdrawn.

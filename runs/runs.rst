@@ -40,6 +40,11 @@ top, routed partition views    carnac_rtr   global rte   3    +52.2       0     
 top, routed (same run)         carnac_rtr   route        3    +15.0       0         not read  0 violations   1,437,964 um, ten passes
 top sign-off run 1             carnac_rtr   sign-off     3    +15.0       0         -8.2      0 violations   IR 27.2%, 728 slew misses
 flat timing 1 (both GDS)       both         sign-off     3    -131.5      not read  -429.3    \-             loop -26.0 ps, see record
+route 8 (make signoff)         mesh_port    sign-off     3    -68.5       -2.965    -3.6      0 violations   58.6%, DRC 0, IR 0.99%
+make signoff, top              carnac_rtr   tree         3    \-          \-        \-        \-             DPL-0036, 164 hold cells
+top3, fast+slow balance        carnac_rtr   tree         3    not read    not read  not read  \-             502 delay buffers
+top2, hold 10, no overshoot    carnac_rtr   global rte   3    +55.3       0         -0.1      0 (21.6% M3)   4,643 hold buffers at tree
+route 9, grant share 320       mesh_port    sign-off     3    -34.8       -0.579    -7.4      0 violations   58.8%, DRC 0, IR 0.86%
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

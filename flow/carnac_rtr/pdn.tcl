@@ -31,8 +31,8 @@ proc band_index {position origin offset pitch} {
   return [expr {max(0, int(floor(($position - $origin - $offset) / $pitch)))}]
 }
 
-# M6 at a quarter pitch across the south arm, below the notch's top edge. A single wider pair
-# instead read 13 mV more at the SRAMs.
+# M6 at a quarter pitch across the south arm, below the notch's top edge. One 0.544 um pair per
+# pitch instead read 13 mV more at the SRAMs.
 set first [band_index 0 $core_margin $m6_offset $m6_pitch]
 set last [band_index $notch_side $core_margin $m6_offset $m6_pitch]
 foreach fraction {0.25 0.5 0.75} {
@@ -41,15 +41,16 @@ foreach fraction {0.25 0.5 0.75} {
 }
 
 # M7 at a quarter pitch over u_port_w's column and from u_port_s's centre eastwards, where the
-# top routes almost nothing on M7. A partition's current reaches its pins at their centres, so
-# those are covered too. One extra pair over u_port_n's centre and over the SRAM strip, where
-# the crossbar uses M7.
+# top routes almost nothing on M7. The IR analysis feeds a partition's current into the middle
+# of each of its M6 pins, so u_port_s's centre is inside the band. One extra pair in the bump
+# column over u_port_n's centre and over the SRAM strip, where the crossbar uses M7.
 set south_centre [expr {[lindex $port_site(u_port_s) 0] + $port_width / 2}]
 set north_centre [expr {[lindex $port_site(u_port_n) 0] + $port_width / 2}]
+set pad_half 8.0  ;# half a bump pad
 set bands [list \
   0 [expr {[lindex $port_site(u_port_w) 0] + $port_width}] {0.25 0.5 0.75} \
   $south_centre $die_side {0.25 0.5 0.75} \
-  [expr {$north_centre - 8.0}] [expr {$north_centre + 8.0}] 0.5 \
+  [expr {$north_centre - $pad_half}] [expr {$north_centre + $pad_half}] 0.5 \
   $notch_side [expr {[lindex $port_site(u_port_s) 0] - $m7_pitch / 2}] 0.5]
 foreach {left right fractions} $bands {
   set first [band_index $left $core_margin $m7_offset $m7_pitch]
@@ -67,8 +68,8 @@ define_pdn_grid -macro -cells mesh_port -name partitions -voltage_domains CORE -
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAMS
-# The supply pins are M4 bars across the macro, and each bar's current enters at its centre, so
-# wide M5 straps cover the middle of the macro and step up to the core's M6.
+# The supply pins are M4 bars across the macro, fed at their centres in the IR analysis, so a
+# pair of wide M5 straps sits on the macro's centre line and steps up to the core's M6.
 define_pdn_grid -macro -cells {fakeregfile_64x64 fakeram7_256x32} -name srams -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid srams -layer M5 -width 0.6 -spacing 0.168 -pitch 2.16 -offset 1.336
