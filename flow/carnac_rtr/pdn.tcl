@@ -24,15 +24,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # DENSER BANDS
-# pdngen has no strap regions, so a band is a run of extra pairs (-number_of_straps) set between
-# the pairs above. A band still runs the whole length of the core, so each one is placed where
-# the top's own wiring on that layer is light.
+# pdngen has no strap regions, so a band is a run of extra pairs between the
+# pairs above, over the whole length of the core, where the top's own wiring
+# on that layer is light.
 proc band_index {position origin offset pitch} {
   return [expr {max(0, int(floor(($position - $origin - $offset) / $pitch)))}]
 }
 
-# M6 at a quarter pitch across the south arm, below the notch's top edge. One 0.544 um pair per
-# pitch instead read 13 mV more at the SRAMs.
+# M6 across the south arm
 set first [band_index 0 $core_margin $m6_offset $m6_pitch]
 set last [band_index $notch_side $core_margin $m6_offset $m6_pitch]
 foreach fraction {0.25 0.5 0.75} {
@@ -40,10 +39,9 @@ foreach fraction {0.25 0.5 0.75} {
     -offset [expr {$m6_offset + ($first + $fraction) * $m6_pitch}] -number_of_straps [expr {$last - $first + 1}]
 }
 
-# M7 at a quarter pitch over u_port_w's column and from u_port_s's centre eastwards, where the
-# top routes almost nothing on M7. The IR analysis feeds a partition's current into the middle
-# of each of its M6 pins, so u_port_s's centre is inside the band. One extra pair in the bump
-# column over u_port_n's centre and over the SRAM strip, where the crossbar uses M7.
+# M7 over the partitions and the SRAM strip
+# The drop analysis feeds a partition's current in at the middle of each of
+# its M6 pins, so the bands cover the partitions' centre lines.
 set south_centre [expr {[lindex $port_site(u_port_s) 0] + $port_width / 2}]
 set north_centre [expr {[lindex $port_site(u_port_n) 0] + $port_width / 2}]
 set pad_half 8.0  ;# half a bump pad
@@ -62,14 +60,15 @@ foreach {left right fractions} $bands {
 }
 
 # PARTITIONS
-# Each mesh_port brings its grid up to M6 supply pins; the top's M7 straps cross them. The halo
-# is half a row-halo: at 1.08, the rail of the row next to a partition got no M2-M5 stack.
+# Each mesh_port brings its grid up to M6 supply pins, which the top's M7
+# straps cross. With a halo of 1.08 um the row beside a partition lost its
+# rail's M2-M5 stack.
 define_pdn_grid -macro -cells mesh_port -name partitions -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAMS
-# The supply pins are M4 bars across the macro, fed at their centres in the IR analysis, so a
-# pair of wide M5 straps sits on the macro's centre line and steps up to the core's M6.
+# The supply pins are M4 bars across the macro, fed at their centres in the
+# drop analysis, so wide M5 straps sit on the centre line.
 define_pdn_grid -macro -cells {fakeregfile_64x64 fakeram7_256x32} -name srams -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid srams -layer M5 -width 0.6 -spacing 0.168 -pitch 2.16 -offset 1.336
