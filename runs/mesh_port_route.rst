@@ -279,3 +279,8 @@ trunk's balance was also tried on the mean of both corners (``mpbal``,
 ``mpbal3``): the flow's placement estimate puts the gated branches only 10
 to 20 ps behind at the slow corner, so it cannot see the 58 ps that routing
 brings, and that change was withdrawn.
+
+The own checks on route 9's database (``make mesh_port-dft-layout
+CHECK_STAGE=6_final FLOW_BUILD=...``) pass: four chains of 927 flops shift
+through, the reset check passes 17 of 17, and SLVT cells are 14.5% of the
+count (12.4% of the area).
