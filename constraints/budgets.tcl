@@ -25,6 +25,12 @@ set reg_outside 4000
 set link_top_wire 150
 set link_at_partition [expr {$link_outside + $link_top_wire}]
 
+# The link inputs carry their own hold delay inside the partition. The top's
+# hold repair put up to three delay cells in front of u_port_n's link_in_data
+# pins, in the 4.3 um band that the link buffers fill, and could not place
+# them (DPL-0036, runs/carnac_rtr_route.rst).
+set link_hold_margin 40
+
 # PARTITION SHARES
 # Each share is the part of one cycle that a path spends inside mesh_port, in
 # ps, from the partition's register clock to its pin or from its pin to the

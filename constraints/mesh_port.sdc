@@ -38,7 +38,7 @@ set outside [at_mean_arrival clk]
 set link_inputs [get_ports -filter "direction == input" {link_* scan_in*}]
 set link_outputs [get_ports -filter "direction == output" {link_* scan_out*}]
 set_input_delay {*}$outside -max $link_at_partition $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min [expr {-$link_hold_margin}] $link_inputs
 set_output_delay {*}$outside -max $link_at_partition $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

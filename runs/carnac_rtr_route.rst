@@ -165,6 +165,7 @@ top2, hold margin 25 ps            \-         5,021        \-           DPL-0036
 top2, hold margin 15 ps            246        6,270        361-369 ps   latest mean climbed
 top2, hold 10, no overshoot        137        4,643        300-309 ps   GR +55.3 ps, 0 ovfl
 make signoff, route 8 views        272        (stopped)    372-382 ps   DPL-0036, stopped
+topB, present flow, route 8 views  138        4,991        (stopped)    DPL-0036, stopped
 =================================  =========  ===========  ===========  ==================
 
 Two faults of the balance showed here. A delay buffer rounded up let an
@@ -191,3 +192,20 @@ ps, hold -0.1 ps, no overflow and 1,563,906 um of wire. Nine pins were over
 the slew limit, three of them on ``test_mode`` (653 to 698 ps): the port
 buffer was there, but ``repair_design`` leaves a net that the SDC holds
 constant. The flow now leaves ``test_mode`` free and sign-off holds it.
+
+The present flow (``79fb32f``, ``topB``) on route 8's views stopped in the
+same place: 4,991 hold cells at the tree, nine of them unplaceable in the
+``link_n`` band between x 279 and 282 um, again in front of ``u_port_n``'s
+``link_in_data`` pins. The views of the routed partition ask the top for
+about 40 ps of hold there, and the band has no room for it.
+
+
+The partition now keeps 40 ps of hold delay on its own link inputs (its
+SDC's minimum input delay there is -40 ps, ``link_hold_margin`` in
+``budgets.tcl``). A partition built with it to the tree (``mpL``, 2,232
+hold cells against route 9's 1,745 at the tree) gave views from its tree
+stage, and the top on them (``topL``) placed all of its 4,097 hold cells
+and left the tree stage with setup +39.5 ps and hold +2.7 ps; no
+``u_port_n`` link input is among the repaired endpoints. Views from a tree
+stage carry about 40 ps more clock latency than a routed partition's, so
+this is to be confirmed on routed views.
