@@ -284,3 +284,32 @@ The own checks on route 9's database (``make mesh_port-dft-layout
 CHECK_STAGE=6_final FLOW_BUILD=...``) pass: four chains of 927 flops shift
 through, the reset check passes 17 of 17, and SLVT cells are 14.5% of the
 count (12.4% of the area).
+
+ECO stage on route 9
+--------------------
+
+``flow/common/eco.tcl`` (``make mesh_port-eco``) on route 9's routed
+database, then the stock fill, finish and GDS steps, then sign-off with
+``-D flow=FOLDER`` (``mp2e``, four threads). The script's own figures
+(OpenRCX, func SDC):
+
+=======================  ===============  ===============
+figure                   before           after
+=======================  ===============  ===============
+setup, slow              -25.6 ps (30)    -34.3 ps (37)
+hold, fast               -0.8 ps (1)      +12.0 ps
+slew violators           0                3
+cells added, resized     \-               345, 23
+router violations        \-               0 (its report)
+peak memory, 4 threads   \-               22.2 GB
+=======================  ===============  ===============
+
+Sign-off of the result fails seven checks where route 9 failed one: 12,235
+router markers (``Min_Area`` on M2 to M5 and ``Corner_Spacing``), 11,146
+DRC markers (``V1.M2.EN.2``, ``M3.S.6``), 259 clock cells whose supply
+pins are on no net (so ``ir`` cannot count them), two M2 shapes missing
+from the GDS, three slew pins, and setup -42.3 ps with hold -8.2 ps (the
+shift-mode path, which the script does not time). The stage routes every
+wire again, and that route is not clean by the sign-off rules although its
+own count read 0. The stage stays out of ``make signoff`` until it gives a
+clean database.

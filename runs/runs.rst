@@ -45,6 +45,9 @@ make signoff, top              carnac_rtr   tree         3    \-          \-    
 top3, fast+slow balance        carnac_rtr   tree         3    not read    not read  not read  \-             502 delay buffers
 top2, hold 10, no overshoot    carnac_rtr   global rte   3    +55.3       0         -0.1      0 (21.6% M3)   4,643 hold buffers at tree
 route 9, grant share 320       mesh_port    sign-off     3    -34.8       -0.579    -7.4      0 violations   58.8%, DRC 0, IR 0.86%
+route 9 with the ECO stage     mesh_port    sign-off     3    -42.3       -0.734    -8.2      12,235 viol.   DRC 11,146, grid fail
+topB, route 8 views            carnac_rtr   tree         3    \-          \-        \-        \-             DPL-0036, 9 hold cells
+topL, tree-stage views (mpL)   carnac_rtr   tree         3    +39.5       0         +2.7      \-             4,097 hold cells placed
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

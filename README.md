@@ -78,7 +78,7 @@ levels routed to GDS with no router violation and taken through one full
 IR drop, slew, DRC, LVS, equivalence, gate-level simulation, mutants,
 coverage and power; the top's run 1 passes 22), the top's crossings and
 structure entries (7 of 7 crossing groups pass on run 1's database), the
-first flat timing run, an ECO stage on the routed database, and the own
+first flat timing run, and the own
 checks (scan shift through every chain, four-state reset check, SLVT
 share, channel widths), each seen failing on a bad input in CI and passing
 on both routed levels.
@@ -99,11 +99,15 @@ Open, each with its figure in `signoff/pending` or its run record:
   undriven repeater input and the `reg_clk` tree, port buffer and clock
   slew: fixed in the flow and seen at global route in trials, not yet in a
   routed top;
-- with route 8's views the top's hold repair needs room in front of
+- with route 8's views the top's hold repair needed room in front of
   `u_port_n`'s link inputs, inside the 4.3 um `link_n` fence band, and
-  there is none (`make signoff` stopped there);
-- `make signoff` has not run through on the present flow, and the ECO
-  stage (`make <level>-eco`) is not yet part of it;
+  there was none (`make signoff` stopped there). The partition now keeps
+  40 ps of hold delay on its link inputs; a top on tree-stage views passed
+  the tree stage, and routed views are still to come;
+- `make signoff` has not run through on the present flow;
+- the ECO stage (`make <level>-eco`) gave a route 9 database with 12,235
+  router and 11,146 DRC markers and worse setup (-42.3 ps), so it stays out
+  of `make signoff`;
 - partition utilization 58.8% against 52%;
 - the 1,250 ps revision has no routed figure;
 - uniform random load reaches 0.670 flits per cycle per port against the
@@ -133,7 +137,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make mesh_port-abstract` | the partition's LEF and slow, typical and fast Liberty for the top |
 | `make <level>-dft-layout` | scan shift, reset check and layout check on a level's database (`CHECK_STAGE`, default `3_place`) |
 | `make signoff` | both levels to GDS, own checks, `signoff run` on each and the flat timing; a failed check or verdict is listed in `build/signoff/misses.txt` and the run goes on to the next level, then fails |
-| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database (slew, setup and hold repair with routed parasitics, then routing again) |
+| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database (slew, setup and hold repair with routed parasitics, then routing again); its result does not yet pass sign-off (see above) |
 | `signoff run signoff/<level>.toml -D flow=FOLDER` | sign-off of a trial build whose flow folder is FOLDER |
 | `make flat-timing` | flat timing of both levels from their sign-off outputs, one corner a session |
 | `make model` | the Murphi models (outside CI) |
