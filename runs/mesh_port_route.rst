@@ -280,6 +280,13 @@ trunk's balance was also tried on the mean of both corners (``mpbal``,
 to 20 ps behind at the slow corner, so it cannot see the 58 ps that routing
 brings, and that change was withdrawn.
 
+.. image:: mesh_port_route9.png
+   :width: 320
+
+Route 9's final layout (SRAMs blue, flops red, buffers and inverters
+green, other cells grey; ``place_picture.tcl`` with
+``PICTURE_STAGE=6_final``).
+
 The own checks on route 9's database (``make mesh_port-dft-layout
 CHECK_STAGE=6_final FLOW_BUILD=...``) pass: four chains of 927 flops shift
 through, the reset check passes 17 of 17, and SLVT cells are 14.5% of the

@@ -42,7 +42,7 @@ stage of `54d410d`) and its sign-off run 1, and from the global-route
 trials of this pass; flat timing from `6134213`'s script on both run 1
 layouts. Sign-off timing is extracted, at the slow corner for setup and the
 fast for hold, with 5% OCV (10% on the typical-only SRAM views). The
-records and this table were written at commit `COMMIT_PLACEHOLDER`.
+records and this table were written at commit `2aaaaaf`.
 
 | target | specification | measured | run |
 |---|---|---|---|
