@@ -17,8 +17,8 @@ each, and flat timing has run across the hierarchy. The partition's latest
 layout (route 9) passes every sign-off check but slack (grant-side setup
 -34.8 ps, one hold path -7.4 ps). The top's only routed layout is run 1,
 which fails IR drop, slew, hold, structure, the `reg_clk` tree and clock
-slew, and levels; fixes for all but IR drop are in the flow and have been
-taken to global route, not yet to a routed top. `make signoff` from a
+slew, and levels; fixes for all but IR drop are in the flow, most of them
+seen at global route in a trial, none yet in a routed top. `make signoff` from a
 clean checkout built and signed off the partition and then stopped in the
 top's tree stage. Nothing is signed off.
 
