@@ -156,6 +156,10 @@ foreach inst $locked {
 }
 check_placement
 
+# New cells get no supply connection of their own, and sign-off counts an
+# unconnected supply pin as a grid fault.
+global_connect
+
 set added 0
 set resized 0
 set after [cell_masters $block]
@@ -217,10 +221,11 @@ log_figure "route drc_violations" [drt::detailed_route_num_drvs]
 log_figure "route design_is_routed" [design_is_routed -verbose]
 
 # AFTER
+# The database is written before extraction, which drops the router's
+# minimum-area patches.
+write_db $results/5_2_route_eco.odb
 extract_routed $results/5_2_route_eco.spef
 report_figures after
-
-write_db $results/5_2_route_eco.odb
 
 set status [open /proc/self/status]
 regexp -line {^VmHWM:\s+(\d+)} [read $status] -> peak
