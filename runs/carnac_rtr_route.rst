@@ -209,3 +209,24 @@ and left the tree stage with setup +39.5 ps and hold +2.7 ps; no
 ``u_port_n`` link input is among the repaired endpoints. Views from a tree
 stage carry about 40 ps more clock latency than a routed partition's, so
 this is to be confirmed on routed views.
+
+The same top (``topM``, the flow of ``d2ff1d9``, six threads) was taken on
+from the tree stage to global route, with the denser M6 and M7 bands of the
+present grid. Global routing needed 21 extra rounds and 13.5 minutes to
+reach zero overflow, and the step took 38.5 minutes in all.
+
+=========================  ===============  ===============
+figure at global route     top2 (old grid)  topM (bands)
+=========================  ===============  ===============
+overflow                   0                0
+most used layer            21.6% M3         22.3% M3
+M7 usage                   not read         7.7%
+wire length                1,563,906 um     1,586,685 um
+setup (slow)               +55.3 ps         +32.3 ps
+hold                       -0.1 ps          met
+slew repair at this step   not read         1,571 nets, 1,179 buffers
+slew misses left           9                2
+=========================  ===============  ===============
+
+The bands leave room for routing, so the grid of ``dadad88`` stays. The
+views here are still from the partition's tree stage.

@@ -48,6 +48,7 @@ route 9, grant share 320       mesh_port    sign-off     3    -34.8       -0.579
 route 9 with the ECO stage     mesh_port    sign-off     3    -42.3       -0.734    -8.2      12,235 viol.   DRC 11,146, grid fail
 topB, route 8 views            carnac_rtr   tree         3    \-          \-        \-        \-             DPL-0036, 9 hold cells
 topL, tree-stage views (mpL)   carnac_rtr   tree         3    +39.5       0         +2.7      \-             4,097 hold cells placed
+topM, topL to global route     carnac_rtr   global rte   3    +32.3       0         met       0 (22.3% M3)   M6/M7 bands, 1,586,685 um
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
