@@ -156,10 +156,6 @@ foreach inst $locked {
 }
 check_placement
 
-# New cells get no supply connection of their own, and sign-off counts an
-# unconnected supply pin as a grid fault.
-global_connect
-
 set added 0
 set resized 0
 set after [cell_masters $block]
@@ -219,6 +215,20 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
 log_figure "route drc_violations" [drt::detailed_route_num_drvs]
 log_figure "route design_is_routed" [design_is_routed -verbose]
+
+# SUPPLY PINS
+# global_connect skips dont_touch cells, and the mark is kept in the
+# database, so the clock drivers are released first. The flow's final report
+# step connects every other cell, but it would skip these too.
+foreach name [dict keys $clock_nets] {
+  unset_dont_touch [get_nets $name]
+  foreach iterm [[dict get $clock_nets $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      unset_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+global_connect
 
 # AFTER
 # The database is written before extraction, which drops the router's
