@@ -320,3 +320,34 @@ shift-mode path, which the script does not time). The stage routes every
 wire again, and that route is not clean by the sign-off rules although its
 own count read 0. The stage stays out of ``make signoff`` until it gives a
 clean database.
+
+Two causes were found in the script. It extracted parasitics before writing
+the database, and extraction drops the router's minimum-area patches, which
+explains the ``Min_Area`` markers. It also marked the clock drivers
+dont_touch, a mark that the database keeps, and ``global_connect`` skips
+such cells (``ODB-0383``), so the final report step could not connect their
+supply pins. The stage now writes the database first (``339a284``) and
+releases the mark before ``global_connect`` (``7e222cb``).
+
+The same ECO was run again on route 9 with the first fix (``mp2f``, four
+threads, 67 min, 22.1 GB). Its own figures equal the first run's. The
+second fix was checked by releasing the mark in ``mp2f``'s final database
+and connecting it (``mp2g``), then running ``grid`` and ``ir`` alone.
+
+==================  ================  ================  ================
+sign-off check      route 9           ECO, first run    ECO, ``mp2f``
+==================  ================  ================  ================
+routing             pass              12,235 markers    pass (0)
+drc                 pass              11,146 markers    pass
+grid                pass              259 cells         259 cells (pass
+                                                        in ``mp2g``)
+ir                  0.85% / 0.86%     fail              0.86% (``mp2g``)
+electrical          pass              3 slew pins       3 slew pins
+setup (slow)        -34.8 ps          -42.3 ps          -42.3 ps
+==================  ================  ================  ================
+
+The database is now clean, but the repair itself still makes setup worse
+than the route it starts from. ``mp2f`` was signed off with the present
+SDC, whose link inputs keep 40 ps of hold margin that route 9 was not built
+for, so its hold figure (-17.7 ps on 390 link inputs at the fast corner)
+is not compared here. The stage stays out of ``make signoff``.
