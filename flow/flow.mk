@@ -8,10 +8,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(CARNAC_ROOT)/flow/flow.mk
 # $(FLOW_BUILD)/B/{results,logs,reports,objects}. The platform sets
 # DONT_USE_CELLS unconditionally, so the list goes on the command line.
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN. A fixed thread
-# count (FLOW_THREADS, 8) keeps runs repeatable: the detailed router's result
-# depends on it.
+# count a level keeps runs repeatable, since the detailed router's result
+# depends on it: FLOW_THREADS (8) for the partition, FLOW_THREADS_carnac_rtr
+# (14) for the top, whose detailed route took 1 h 44 min at eight threads and
+# about 31 GB, most of it routing data built up in the first pass.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 FLOW_THREADS ?= 8
+FLOW_THREADS_carnac_rtr ?= 14
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CARNAC_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
@@ -19,7 +22,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
   REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
   OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
-  NUM_CORES=$(FLOW_THREADS) \
+  NUM_CORES=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 flow_results = $(FLOW_BUILD)/$(1)/results
 flow_logs = $(FLOW_BUILD)/$(1)/logs

@@ -143,4 +143,4 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make model` | the Murphi models (outside CI) |
 | `scripts/vc_count.sh V` | the cell counts behind the `VC_COUNT` choice |
 
-`build/` holds every result and is never committed. The flow runs at eight threads (`FLOW_THREADS`), since the detailed router's result depends on the thread count; the top's detailed routing needs about 30 GB at eight threads.
+`build/` holds every result and is never committed. The flow runs at a fixed thread count a level, since the detailed router's result depends on it: eight for the partition (`FLOW_THREADS`) and 14 for the top (`FLOW_THREADS_carnac_rtr`). The top's detailed routing needed about 31 GB at eight threads.
