@@ -155,18 +155,18 @@ sinks``).
 The trials on the tree and global route, all at four threads with route
 6's partition views unless noted:
 
-=================================  =========  ===========  ===========  ==================
-trial                              delay      hold buffers branch means notes
-                                   buffers    (tree)       (fast)
-=================================  =========  ===========  ===========  ==================
-run 1 (flow ``e22c984``)           168        485          317-325 ps   GR +52.2 ps
-top3, balance on fast+slow mean    502        not read     499-529 ps   slow 828-864 ps
-top2, hold margin 25 ps            \-         5,021        \-           DPL-0036, stopped
-top2, hold margin 15 ps            246        6,270        361-369 ps   latest mean climbed
-top2, hold 10, no overshoot        137        4,643        300-309 ps   GR +55.3 ps, 0 ovfl
-make signoff, route 8 views        272        (stopped)    372-382 ps   DPL-0036, stopped
-topB, present flow, route 8 views  138        4,991        (stopped)    DPL-0036, stopped
-=================================  =========  ===========  ===========  ==================
+=================================  =========  ==============  ============  ===================
+trial                              delay      hold            branch means  notes
+                                   buffers    buffers (tree)  (fast)
+=================================  =========  ==============  ============  ===================
+run 1 (flow ``e22c984``)           168        485             317-325 ps    GR +52.2 ps
+top3, balance on fast+slow mean    502        not read        499-529 ps    slow 828-864 ps
+top2, hold margin 25 ps            \-         5,021           \-            DPL-0036, stopped
+top2, hold margin 15 ps            246        6,270           361-369 ps    latest mean climbed
+top2, hold 10, no overshoot        137        4,643           300-309 ps    GR +55.3 ps, 0 ovfl
+make signoff, route 8 views        272        (stopped)       372-382 ps    DPL-0036, stopped
+topB, present flow, route 8 views  138        4,991           (stopped)     DPL-0036, stopped
+=================================  =========  ==============  ============  ===================
 
 Two faults of the balance showed here. A delay buffer rounded up let an
 early branch overtake the latest one, so the latest mean climbed round

@@ -258,18 +258,18 @@ the clock-gated input branch. At the slow corner that branch arrives 58 ps
 after the ungated taps that capture the grant paths, although the trunk
 balances them within 6 ps at the fast corner, where it is judged.
 
-==========================  =====================  ===============
+==========================  ======================  ===============
 figure                      route 8 (make signoff)  route 9
-==========================  =====================  ===============
-setup at global route       -44.5 ps               -23.9 ps
-hold buffers (tree, GR)     1,474 and 412          1,745 and 496
-router passes to 0          7 (33 min, 8t)         8 (71 min, 4t)
-setup, sign-off (slow)      -68.5 ps (125)         -34.8 ps (67)
-hold, sign-off              -3.6 ps (3)            -7.4 ps (1, shift, fast)
-slew                        6 pins, 340 ps         met
-IR drop VDD / VSS           0.72% / 0.99%          0.85% / 0.86%
-cells, utilization          29,703, 58.6%          29,876, 58.8%
-==========================  =====================  ===============
+==========================  ======================  ===============
+setup at global route       -44.5 ps                -23.9 ps
+hold buffers (tree, GR)     1,474 and 412           1,745 and 496
+router passes to 0          7 (33 min, 8t)          8 (71 min, 4t)
+setup, sign-off (slow)      -68.5 ps (125)          -34.8 ps (67)
+hold, sign-off              -3.6 ps (3)             -7.4 ps (1, shift, fast)
+slew                        6 pins, 340 ps          met
+IR drop VDD / VSS           0.72% / 0.99%           0.85% / 0.86%
+cells, utilization          29,703, 58.6%           29,876, 58.8%
+==========================  ======================  ===============
 
 Sign-off passes 27 checks and fails only slack. Every setup miss starts at
 ``sa_grant`` or ``sa_out_grant`` (the credit counters now share the worst
@@ -351,3 +351,64 @@ than the route it starts from. ``mp2f`` was signed off with the present
 SDC, whose link inputs keep 40 ps of hold margin that route 9 was not built
 for, so its hold figure (-17.7 ps on 390 link inputs at the fast corner)
 is not compared here. The stage stays out of ``make signoff``.
+
+Route 10: make signoff of this pass
+-----------------------------------
+
+``make signoff`` in a fresh clone of ``d2ff1d9`` (empty ``HOME`` and build
+folder, eight threads), with the link inputs' 40 ps of hold margin of
+``54a2656``. It stopped in the partition's global route, after timing
+repair::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 12%
+   [ERROR GRT-0232] Routing congestion too high.
+
+The six overflows (four horizontal, one vertical gcell) lay between x 92
+and 97 um and y 98 and 104 um, under the ``link_in_data`` pins (x 75 to 105
+um on the north edge). At the tree, 220 of the 450 cells in that corner
+were hold buffers, and the tree stage placed 2,232 hold buffers where route
+9 placed 1,745. M4 and M6, a third used or less, now keep 85% of their
+tracks in global routing like M3 and M5 (``af620cb``). That commit was
+pulled into the same clone and ``make signoff`` started again. It rebuilt
+the partition from global routing, which then ended with no overflow in 7.6
+minutes.
+
+========================  ===============  ===========================
+figure                    route 9          route 10 (make signoff)
+========================  ===============  ===========================
+setup at global route     -23.9 ps         -63.4 ps
+hold buffers (tree, GR)   1,745 and 496    2,232 and 374
+router passes to 0        8 (71 min, 4t)   32 (66 min, 8t), two or
+                                           three left from pass 16
+setup, sign-off (slow)    -34.8 ps (67)    -63.9 ps (33)
+worst grant path          -34.8 ps         -23.4 ps
+hold, sign-off            -7.4 ps (shift)  -0.8 ps (1, shift, fast)
+slew                      met              met
+IR drop                   0.86%            0.84%
+cells, utilization        29,876, 58.8%    30,225, 59.1%
+power (SS, workload)      64.0 mW          64.1 mW
+========================  ===============  ===========================
+
+Sign-off passes 25 checks and fails slack and record (cell area and wire
+length against run 1's recorded figures). The worst setup path is a single
+link input, where the hold repair put an ``HB4xp67`` in front of the port
+buffer and legalisation moved it away from the crowded corner::
+
+   link_in_data[379] (in)                         8.4   1095.5
+   hold6266/Y (HB4xp67_ASAP7_75t_R)   slew 237.0  211.7  1307.1
+   input938/Y (BUFx2_ASAP7_75t_L)                69.4   1392.8
+   hold6267/Y (HB4xp67_ASAP7_75t_R)             131.7   1527.5
+   slack                                                -63.4  (global route)
+
+At global route, that was the only failing link input. The grant paths
+improved to -23.4 ps. The capturing taps' clock at the slow corner
+(global-route estimate) still trails the gated branches: the taps' means
+are 270.6 to 291.0 ps, the gated branches' 283.5 to 307.0 ps, and the
+mean over every register is 289.6 ps. The own checks pass (scan shift 5
+of 5, reset check 17 of 17, SLVT 14.0% of the count and 12.1% of the area).
+
+.. image:: mesh_port_route10.png
+   :width: 320
+
+Route 10's final layout (SRAMs blue, flops red, buffers and inverters
+green, other cells grey).

@@ -49,10 +49,14 @@ route 9 with the ECO stage     mesh_port    sign-off     3    -42.3       -0.734
 topB, route 8 views            carnac_rtr   tree         3    \-          \-        \-        \-             DPL-0036, 9 hold cells
 topL, tree-stage views (mpL)   carnac_rtr   tree         3    +39.5       0         +2.7      \-             4,097 hold cells placed
 topM, topL to global route     carnac_rtr   global rte   3    +32.3       0         met       0 (22.3% M3)   M6/M7 bands, 1,586,685 um
+make signoff, partition GR     mesh_port    global rte   3    \-          \-        \-        6 overflows    GRT-0232 under link_in pins
+route 10 (make signoff)        mesh_port    sign-off     3    -63.9       -0.288    -0.8      0 violations   59.1%, DRC 0, IR 0.84%
+route 9 ECO, patches kept      mesh_port    sign-off     3    -42.3       -0.734    -17.7     0 violations   DRC 0, grid pass after fix
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
-10 ps margin counted as met. Records: ``vc_count.rst``,
+10 ps margin counted as met. The ECO row's hold is read with the present
+SDC, whose link inputs keep 40 ps of margin that route 9 was not built for. Records: ``vc_count.rst``,
 ``mesh_port_place.rst``, ``mesh_port_cts.rst``, ``mesh_port_route.rst``,
 ``mesh_port_signoff.rst``, ``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``,
 ``carnac_rtr_signoff.rst``.
