@@ -230,3 +230,41 @@ slew misses left           9                2
 
 The bands leave room for routing, so the grid of ``dadad88`` stays. The
 views here are still from the partition's tree stage.
+
+Run 2: make signoff
+-------------------
+
+``make signoff`` built the top on route 10's views, in the clone of
+``d2ff1d9`` with ``af620cb`` and ``7068f83`` pulled in before the top
+began. The second sets the top's flow to 14 threads. Detailed placement in
+the tree stage placed all of its 3,987 hold buffers, so the link inputs'
+hold margin in the partition served where route 8's views had stopped the
+run (``DPL-0036``).
+
+=========================  ==================  ==========================
+figure                     run 1               run 2 (make signoff)
+=========================  ==================  ==========================
+partition views            route 6             route 10
+hold buffers at the tree   485                 3,987
+setup at global route      +52.2 ps            +1.8 ps
+hold at global route       not read            +9.7 ps
+slew misses at global rt.  not read            23 (worst 754 ps)
+overflow                   0                   0 (M3 22.3%)
+router passes to 0         10 (104 min, 8t)    7 (81 min, 14t)
+router peak memory         31.5 GB             35.3 GB
+wire, vias                 1,437,964 um,       1,451,789 um, 797,828
+                           777,290
+flow's final setup, hold   +15.0 ps, not read  -6.4 ps, -17.7 ps
+flow's final slew misses   not read            36
+=========================  ==================  ==========================
+
+The router's passes read 35,227, 10,654, 9,092, 807, 94, 11 and 0. The own
+checks on the final database pass: 25 chains shift through, the reset check
+passes 36 of 36, SLVT cells are 12.8% of the count (11.8% of the area), and
+the four channels between ``u_port_s`` and the SRAMs are 3.66 um wide.
+
+.. image:: carnac_rtr_run2.png
+   :width: 320
+
+Run 2's final layout drawn from its DEF (SRAMs blue, the partitions and
+filler grey, flops red, buffers green).
