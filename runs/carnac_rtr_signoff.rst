@@ -100,3 +100,54 @@ setup -494.7 ps) count from a reference register that the flat netlist
 chooses among all 21,747 registers, not among the top's port registers as
 the hierarchical run does, so they are not comparable with it; we have not
 yet settled which reference is right for them.
+
+Top sign-off, run 2 (make signoff)
+==================================
+
+``make signoff`` signed off run 2 (``runs/carnac_rtr_route.rst``) on route
+10's views, then ran flat timing. The whole run took 5 h 27 min from the
+partition's global route on. The verdict is FAIL: 22 checks pass, two fail
+and five are open on the pending list.
+
+=============  ======  =====================================================================
+check          result  figure or first miss
+=============  ======  =====================================================================
+structure      fail    only the stale pending row (the undriven repeater input is gone)
+crossings      pass    7 of 7
+routing, drc   pass    0 router markers, 0 DRC violations
+lvs            pass
+grid           pass
+slack          open    setup -2.7 ps at the slow corner on two endpoints (``scan_in[5]`` into
+                       ``u_port_e``'s ``scan_in[1]``); hold met at every corner
+electrical     open    36 slew pins at the slow corner (worst 723 ps); ``scan_in[16]`` has
+                       no port buffer
+clocks         open    clock slew 281 ps at the typical corner (limit 60) on 534 of 6,999
+                       pins, worst at the crossbar's output registers
+ir             open    4.78% VDD and 10.52% VSS at ``u_local``'s SRAMs, limit 2%
+levels         open    the partition's own run says FAIL
+power          pass    84.8 mW; the partitions were counted at 0 W (run 1: 63.86 mW each)
+record         fail    against run 1's recorded figures
+=============  ======  =====================================================================
+
+The IR figures leave out the partitions' power, which run 1 counted. Why
+the partitions' own run was not taken this time was not examined. The
+clock tree's insertion delay is 464 ps with 131 ps of skew, and port skew
+is 21.8 ps.
+
+Flat timing of the same layouts:
+
+=======================  ==============  ==============
+path                     slow            fast
+=======================  ==============  ==============
+switch loop setup        -23.2 ps        +351.0 ps
+switch loop hold         +224.4 ps       +79.9 ps
+crossbar read setup      +435.3 ps       +622.4 ps
+crossbar read hold       +185.9 ps       +88.9 ps
+crossbar write setup     -56.6 ps        +493.6 ps
+crossbar write hold      +7.8 ps         +2.0 ps
+clock, all registers     420 to 588 ps   285 to 387 ps
+=======================  ==============  ==============
+
+The partitions' registers now arrive with slow-corner means of 476.0 to
+555.5 ps (``u_port_w`` earliest, ``u_port_n`` latest). The die-port paths
+are left as in run 1, since their reference is not settled.

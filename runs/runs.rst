@@ -52,6 +52,9 @@ topM, topL to global route     carnac_rtr   global rte   3    +32.3       0     
 make signoff, partition GR     mesh_port    global rte   3    \-          \-        \-        6 overflows    GRT-0232 under link_in pins
 route 10 (make signoff)        mesh_port    sign-off     3    -63.9       -0.288    -0.8      0 violations   59.1%, DRC 0, IR 0.84%
 route 9 ECO, patches kept      mesh_port    sign-off     3    -42.3       -0.734    -17.7     0 violations   DRC 0, grid pass after fix
+top run 2 (make signoff)       carnac_rtr   route        3    +1.8 (GR)   0         +9.7      0 violations   1,451,789 um, 7 passes, 14t
+top sign-off run 2             carnac_rtr   sign-off     3    -2.7        -0.005    met       0 violations   IR 10.52%, 36 slew pins
+flat timing 2 (make signoff)   both         sign-off     3    -56.6       not read  -331.7    \-             loop -23.2 ps, see record
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
