@@ -42,7 +42,7 @@ threads) before the top began. Route 9 is the partition on the flow of
 the top's first routed run (flow of `e22c984`). Sign-off timing is
 extracted, at the slow corner for setup and the fast for hold, with 5% OCV
 (10% on the typical-only SRAM views). The records and this table were
-written at commit `MARK`.
+written at commit `da391e8`.
 
 | target | specification | measured | run |
 |---|---|---|---|
