@@ -29,12 +29,12 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1300
 
 # FLOORPLAN
-# First synthesis: 3,097 um2 of standard cells with 3,695 flops, which the
-# scan swap grows by 3,695 x 0.073 = 270 um2, and 2,224 um2 of SRAM. At 52%
-# that asks for (3,367 + 2,224) / 0.52 = 10,750 um2, a core of 103.68 um
-# square (1,920 sites by 384 rows), with 1.08 um of margin for the pins.
-export DIE_AREA = 0 0 105.84 105.84
-export CORE_AREA = 1.08 1.08 104.76 104.76
+# outline.tcl sizes the square core for 52% once routed. Route 10 held
+# 4,129 um2 of cells and taps, routed from 3,197 um2 synthesized (1.29), with
+# 2,224 um2 of SRAM, at 59.1% of a 103.68 um core (runs/mesh_port_route.rst).
+export PRE_FLOORPLAN_TCL = $(CARNAC_ROOT)/flow/mesh_port/outline.tcl
+export PARTITION_UTILIZATION = 0.52
+export PARTITION_GROWTH = 1.29
 # The partition takes the top's tracks, whose M5 offset lets u_port_w land
 # on track mirrored. The platform sets MAKE_TRACKS unconditionally.
 override export MAKE_TRACKS = $(CARNAC_ROOT)/flow/common/tracks.tcl
