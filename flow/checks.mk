@@ -55,8 +55,8 @@ test-reset-check:
 	grep "link_out_head: 32 of 32 samples unknown, FAIL" $(CHECKS_BUILD)/reset_check_bad.log
 	grep "link_out_alive: 32 of 32 samples unknown, FAIL" $(CHECKS_BUILD)/reset_check_bad.log
 
-# Four partitions, two SRAMs and three cells, with one wide channel and
-# two SLVT cells of three
+# Four partitions, two SRAMs and three cells on a rectangular die, with one
+# wide channel and two SLVT cells of three; then a nearly empty partition
 test-check-layout:
 	mkdir -p $(CHECKS_BUILD)
 	FLOW_HOME=$(FLOW_HOME) CASES=$(CARNAC_ROOT)/tests/cases LAYOUT_DB=$(CHECKS_BUILD)/checks_channels.odb \
@@ -66,6 +66,13 @@ test-check-layout:
 	grep "MISS SLVT share 66.7% above 32%" $(CHECKS_BUILD)/check_layout_bad.log
 	grep "MISS channel u_port_w to u_port_n is 20.00 um" $(CHECKS_BUILD)/check_layout_bad.log
 	grep -c "^channel" $(CHECKS_BUILD)/check_layout_bad.log | grep -x 5
+	grep "MISS outline is not a 340.00 um square less a 136.00 um southwest notch" $(CHECKS_BUILD)/check_layout_bad.log
+	grep "MISS u_port_e bottom at 100.00 um outside 166.00 to 163.00 um" $(CHECKS_BUILD)/check_layout_bad.log
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DB=$(CHECKS_BUILD)/checks_utilization.odb \
+	  openroad -no_init -exit $(CARNAC_ROOT)/tests/cases/checks_utilization.tcl > $(CHECKS_BUILD)/checks_utilization.log 2>&1
+	LAYOUT_DB=$(CHECKS_BUILD)/checks_utilization.odb openroad -no_init -exit $(CARNAC_ROOT)/scripts/check_layout.tcl \
+	  > $(CHECKS_BUILD)/check_utilization_bad.log 2>&1; test $$? -eq 1
+	grep "MISS utilization 0.1% outside 50.5% to 53.5%" $(CHECKS_BUILD)/check_utilization_bad.log
 
 # The flat timing script must fail on a missing partition netlist and name it.
 .PHONY: test-flat-timing

@@ -1,5 +1,8 @@
 set slvt_limit 32.0     ;# percent of standard cells at each level
 set channel_limit 12.0  ;# um across a channel that a partition faces at the top
+set utilization_target 52.0  ;# percent of the partition's core
+set utilization_tolerance 1.5
+set notch_ratio 0.4     ;# notch side over die side at the top
 set misses {}
 
 read_db $::env(LAYOUT_DB)
@@ -32,6 +35,28 @@ puts [format "SLVT %d of %d standard cells, %.1f%% by count, %.1f%% by area (%.1
   $slvt $cells $count_share $area_share $slvt_area $area]
 if {$count_share > $slvt_limit} {
   lappend misses [format "SLVT share %.1f%% above %.0f%%" $count_share $slvt_limit]
+}
+
+# PARTITION UTILIZATION
+# Cells, taps and SRAMs over the core. Fill and decaps are CORE SPACER and
+# stay out.
+if {[$block getName] eq "mesh_port"} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization [expr {100.0 * $used / $core_area}]
+  puts [format "utilization %.1f%% (%.1f of %.1f um2 of core)" $utilization $used $core_area]
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    lappend misses [format "utilization %.1f%% outside %.1f%% to %.1f%%" $utilization \
+      [expr {$utilization_target - $utilization_tolerance}] [expr {$utilization_target + $utilization_tolerance}]]
+  }
 }
 
 # CHANNELS
@@ -108,6 +133,45 @@ foreach first $partitions {
   }
 }
 puts "[llength $partitions] partitions, [llength $macros] macros, $channels channels"
+
+# OUTLINE AND TURN REGIONS
+# A square of side D less a notch of 0.4 D at the southwest corner. The
+# bottoms of u_port_e and u_port_w lie between 0.4 D + 30 um, for the
+# corridors below them, and D - 177 um, for the link turn regions above them.
+if {[llength $partitions] > 0} {
+  set die [$block getDieArea]
+  set side [expr {[$die dx] / double($dbu)}]
+  set notch [expr {$notch_ratio * $side}]
+  if {[$die dx] != [$die dy]} {
+    lappend misses [format "die %.2f x %.2f um is not square" $side [expr {[$die dy] / double($dbu)}]]
+  }
+  set corners {}
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend corners [format "%.2f %.2f" [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]]
+  }
+  set expected {}
+  foreach {x y} [list $notch 0 $side 0 $side $side 0 $side 0 $notch $notch $notch] {
+    lappend expected [format "%.2f %.2f" $x $y]
+  }
+  puts "outline [join $corners {, }]"
+  if {[lsort -unique $corners] ne [lsort $expected]} {
+    lappend misses [format "outline is not a %.2f um square less a %.2f um southwest notch" $side $notch]
+  }
+  foreach name {u_port_e u_port_w} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend misses "no $name"
+      continue
+    }
+    set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    puts [format "%s bottom at %.2f um, bounds %.2f to %.2f um" $name $bottom [expr {$notch + 30}] [expr {$side - 177}]]
+    if {$bottom < $notch + 30 || $bottom > $side - 177} {
+      lappend misses [format "%s bottom at %.2f um outside %.2f to %.2f um" $name $bottom [expr {$notch + 30}] [expr {$side - 177}]]
+    }
+  }
+}
 
 puts "check_layout [$block getName]: [llength $misses] misses"
 foreach miss $misses {
