@@ -2,10 +2,12 @@ Carnac-RTR design review
 ========================
 
 The findings R1 to R11 come from the review of the architecture that
-preceded design work, and R12 to R17 from a second reading of the plan
-against the requirements. Each finding is a concrete case worked through
-the plan. Every
-finding below is dealt with in *Carnac-RTR specification* and *Carnac-RTR
+preceded design work, R12 to R17 from a second reading of the plan
+against the requirements, and R18 to R21 from a reading of the closure
+changes after the first routed pass (the top's clock balance at the slow
+corner, the outlines at RTL freeze and the supply from the tile's M8 grid),
+worked by arithmetic on the routed figures. Each finding is a concrete case
+worked through the plan. Every finding below is dealt with in *Carnac-RTR specification* and *Carnac-RTR
 interface*, and each is covered by a bench run (named by its plusarg) or by
 a run of the flow, sign-off or a model.
 
@@ -199,6 +201,64 @@ a run of the flow, sign-off or a model.
      - Two more plain ``clk`` flops follow the synchronizer, and only their
        output feeds synchronous resets and gate enables.
      - ``test=reset_edge``, unit test of ``reset_sync``
+   * - R18
+     - The partitions' branches track across corners when built alike, but
+       the top's own registers do not if they are brought to the
+       partitions' slow-corner mean (about 556 ps) by about 100 ps of extra
+       cell delay. At the fast corner that delay halves, the top's registers
+       clock 40 to 50 ps before the partitions', and the crossbar register
+       into each partition's output register (512 bits, no logic, about
+       30 ps of path) misses hold by about 20 ps on 2,048 paths, or needs
+       about 2,000 hold buffers.
+     - high
+     - The top's registers hang on a branch built like the partition
+       branches (the same repeaters over the same length) down to a point
+       near the crossbar, with a root and a hub buffer of the partition
+       tree's kind above their taps. The branches are balanced at the slow
+       corner, a partition counting the mean arrival at its own registers.
+       The five register means must agree within 15 ps at both corners.
+     - flat timing (register means at SS and FF), crossbar write hold at FF
+       in flat timing and in the top's sign-off
+   * - R19
+     - The top's sign-off counts die-port budgets from the top's own
+       registers. If those run about 40 ps ahead of the partitions' link
+       registers at FF, the north link input (one buffer, about 15 ps, to
+       ``u_port_n``'s register) misses hold by about 36 ps on each of
+       about 580 inputs, south alike, although the link between two
+       identical routers has margin.
+     - medium
+     - The tracking of R18. Flat timing counts die-port budgets from the
+       mean arrival of every register of the router and reports the gap at
+       FF between the top's registers and the partitions' link registers.
+       Where tracking cannot be had, link input hold is met inside the
+       partition (its link inputs keep a 40 ps hold margin).
+     - top sign-off hold on ``link_*`` inputs at FF, flat timing's
+       reference gap
+   * - R20
+     - Area goals alone do not hold the outline. A 110.9 um partition meets
+       a 12,300 um2 floor at 53.7%, a 114.0 um partition meets the ceiling
+       but makes the die side 449.8 um, a 118.0 x 107.6 um partition makes
+       it 463 um, and a top without its notch meets a bounding-box area.
+     - medium
+     - Width and height are bounded too: the partition 111.5 to 114.0 um a
+       side, the top at most 450 um a side. The floorplan check holds the
+       notch at 0.4 D and the partition at 52% utilization within 1.5
+       points.
+     - ``signoff`` outline goals on both levels, ``check_layout.tcl``
+       (outline, turn-region bounds, utilization), seen failing on a
+       rectangular die and on a nearly empty partition
+   * - R21
+     - The larger outline (D from 422.55 um to about 445 um) lengthens the
+       switch loop's top wires by about 16 um each way (13 to 22 ps) on a
+       loop that already misses by 23 ps in flat timing. The turn-region
+       bound D - 160 um leaves 47 um of edge for a region that needs about
+       64 um with the larger partition.
+     - medium
+     - The corridors shrink from 36 um to 33 um, which takes D to 441.45 um
+       (the south arm's width needs only 437.3 um). The bound on the
+       bottoms of ``u_port_e`` and ``u_port_w`` becomes D - 177 um.
+     - top placement and global route at the new outline (loop slack,
+       corridor overflow), ``check_layout.tcl`` turn-region bounds
 
 The review also checked and found sound the seven-cycle head path, a credit
 round trip of at least 8 cycles against 10 entries per VC at
@@ -207,5 +267,9 @@ address, deadlock freedom of up*/down* with the phase bit and per-input
 tables, partition and SRAM area, scan shift time, the SLVT limit, and the 5%
 ECO limit given a 4% margin in the base. It did not confirm the split of the
 IR-drop limit, which depends on strap pitches that are fixed with the power
-grid. Because the kit's Verilog model of the 64x64 register file has one
+grid. The third reading found the supply model sound: at a 20 um M8 pitch the
+top's M7 between feeds drops about 3.2 mV of its 12.6 mV budget, and the
+budget is reached only near a 40 um pitch. The partition's own M6 between
+the top's M7 straps (about 0.9 mV) is counted in the partition's own
+analysis, which is fed where the top's M7 straps cross its M6 pins. Because the kit's Verilog model of the 64x64 register file has one
 port and ORs its writes, the project has its own behavioural model.
