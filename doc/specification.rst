@@ -251,8 +251,14 @@ total                                                              4,823.8
 core at 52% utilization         4,823.8 / 0.52                     9,276
 ==============================  =================================  ==========
 
-The square root of 9,276 um2 is 96.3 um, so the partition is 96 x 96 um. It
-is derived again from the first synthesis counts.
+The square root of 9,276 um2 is 96.3 um, so the partition was planned at
+96 x 96 um. At RTL freeze the flow sizes it from its synthesized content
+(``flow/mesh_port/outline.tcl``): 3,197 um2 of cells, grown by 1.29 to the
+routed cell and tap area (the ratio that route 10 showed, 4,129 um2 routed
+from the same synthesis), plus 2,224 um2 of SRAM, at 52%. That gives a
+core of 110.70 um and a die of 112.86 um square, within the locked 111.5
+to 114.0 um, and the routed partition must hold 52% within 1.5 points
+(``scripts/check_layout.tcl``).
 
 Pin groups
 ~~~~~~~~~~
@@ -317,6 +323,25 @@ allows the bottoms of E and W between 182 and 220 um. We place them at
 is 380 x 380 - 152 x 152 = 121,296 um2, of which the partitions take
 36,864 um2. The top is therefore sparse, and its own area does not limit D.
 
+At RTL freeze the partition is 112.86 um square (Partition area), and the
+top's outline follows from it (``flow/carnac_rtr/geometry.tcl``). Two sums
+set D, each divided by 0.6 because the notch takes 0.4D:
+
+- across the south arm, ``u_local`` (two SRAM columns of 8.36 um, a 12 um
+  logic channel and two 3.6 um gaps, 35.9 um), ``u_port_s``, ``u_port_e``
+  and 0.8 um of track snap and margin, 262.4 um, so D >= 437.3 um;
+- up the east or west column, a corridor, two partitions and 5.4 um of
+  port buffer rows above ``u_port_n``, 264.1 um with 33 um corridors, so
+  D >= 440.2 um.
+
+D is rounded up to five rows, 441.45 um, and the notch is 176.58 um. The
+bound on the bottoms of E and W becomes D - 112.9 - 64.4 = D - 177 um
+(264.45 um), and they sit at 0.4D + 33 = 209.58 um. ``check_layout.tcl``
+holds the notch at 0.4D and these bounds on the routed top. The up-column
+sum decides, so the corridor is the term to shrink: with 36 um corridors D
+would be 445.5 um, and the switch loop's wires through the corridors grow
+with D.
+
 Corridors
 ~~~~~~~~~
 
@@ -342,7 +367,11 @@ them at V = 4, and the 38 um of the first cut carries them at V = 6 with 20%
 to spare. The top's placement at V = 3 with 30 um corridors left 438
 global-route overflows in the corridor under ``u_port_w``, mostly on M2,
 where the cell rails take tracks that the count above includes; at 36 um
-two were left. The corridors are therefore 36 um high. The crossbar region's perimeter takes about 5,200 wires.
+two were left, and the top's global route at 36 um had none (sign-off run 2).
+The corridors are 33 um high at RTL freeze (2,059 tracks, 1,544 after the
+25%), to keep the switch loop's wires short on the larger outline; the
+top's global route at the new outline is the test. The crossbar region's
+perimeter takes about 5,200 wires.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -466,6 +495,13 @@ comes nearest the estimates (20,000 per partition, 18,000 in the top, about
 adaptive VCs and 21 entries per VC. The top stays about 8,500 cells above its
 estimate, most of it in the local port, which carries a full input side with
 its own nine SRAMs.
+
+Even at V = 3 both levels stay above their estimates once mapped by the
+flow's own synthesis (24,765 cells in the partition and 26,498 in the top,
+``make <level>-synth``). The planned size is therefore corrected to about
+25,000 cells per partition and 26,500 in the top, about 126,500 for the
+router with its four partitions. The locked cell limits (40,000 and 36,000)
+are ceilings at twice the first estimates and still hold both levels.
 
 RTL freeze
 ----------
