@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=latency",
       "+test=single_flit,escape_stream",
-      "+test=all_to_all",
+      "+test=all_to_all,all_to_all_histories",
       "+test=uniform",
       "+test=resets,local_reset,reset_edge",
       "+test=ecc,counters",

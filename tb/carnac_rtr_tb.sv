@@ -832,6 +832,37 @@ module carnac_rtr_tb;
     figure("all_to_all_grants_after_history", after_history);
   endtask
 
+  // TEST 4A: ALL TO ALL AFTER MANY HISTORIES
+  // A lock is rare in this traffic, so one history seldom shows it. The first of these histories settled at
+  // 4.21 flits per cycle with grant pointers stepping up and accept pointers stepping down.
+  task automatic run_all_to_all_histories();
+    int histories = 32;
+    int below = 0;
+    real lowest = 5.0;
+    env.watchdog_cycles = 1500 * histories;
+    for (int p = 0; p < 5; p++) begin
+      for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
+    end
+    configure(4'hF, DEPTH / 2, 24, 128);
+    for (int seed = 101; seed < 101 + histories; seed++) begin
+      real rate;
+      random_history(seed, 100);
+      measure_all_to_all(400, rate);
+      if (rate < 4.95) begin
+        below++;
+        $display("all-to-all after random history %0d: %0.4f flits per cycle", seed, rate);
+      end
+      if (rate < lowest) lowest = rate;
+    end
+    if (below != 0) begin
+      env.fail($sformatf("all-to-all traffic stays below 5 flits per cycle after %0d of %0d random histories",
+                         below, histories));
+    end
+    check_counters(5'h1F);
+    figure("all_to_all_histories_below_five", real'(below));
+    figure("all_to_all_lowest_after_histories", lowest);
+  endtask
+
   // TEST 5: UNIFORM RANDOM LOAD
   task automatic run_uniform();
     int vcs [$];
@@ -2311,6 +2342,7 @@ module carnac_rtr_tb;
       "latency": run_latency();
       "single_flit": run_single_flit();
       "all_to_all": run_all_to_all();
+      "all_to_all_histories": run_all_to_all_histories();
       "uniform": run_uniform();
       "resets": run_resets();
       "ecc": run_ecc();
