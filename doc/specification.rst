@@ -103,6 +103,94 @@ Two loops set the clock.
   registered ``va_grant`` and the partition moves its candidates one edge
   later.
 
+Switch allocation and throughput
+--------------------------------
+
+Switch allocation makes one pass of request-grant-accept per cycle. Each
+output grants one requesting input round-robin and each input accepts one
+granting output round-robin. A grant pointer moves to one past the granted
+input when its grant is accepted, and an accept pointer moves to one past the
+accepted output. Grant pointers step up and accept pointers step down, and
+an input never requests its own port's output.
+
+All-to-all traffic
+~~~~~~~~~~~~~~~~~~
+
+With every input requesting all four other outputs, five grants a cycle need
+the grants to form a permutation in every cycle. From reset the grant
+pointers rotate together, each output granting the input a fixed number of
+ports on, and all five grants are accepted. The rule can also settle into a
+five-cycle pattern in which two outputs grant one input and another input
+gets no grant, so four grants are made per cycle. The refused output keeps
+its pointer and the pattern repeats.
+
+``model/switch_pointers.py`` (``make -C model pointers``) enumerates the
+pointer states reachable from reset under any requests and follows each under
+all-to-all requests until it repeats. Only the pointers of matched pairs move,
+so single requests reach every reachable state.
+
+=======================================  ==========  =================  ===========
+pointer rule                             reachable   settle at 4.0      from reset
+=======================================  ==========  =================  ===========
+grant up, accept down (present)          732,344     34,625 (4.73%)     5.0
+grant up, accept up                      732,344     726,520 (99.20%)   4.0
+=======================================  ==========  =================  ===========
+
+We looked for a rule that changes only the pointer update, off the
+request-to-grant path, and gives five grants from every state. None of the
+rules tried does: the four directions, a refused grant pointer that steps by
+one, two or three, an idle accept pointer that steps, an accept pointer that
+steps by one or moves only when two outputs grant it, and 527 variants in
+which single outputs or inputs step differently. The RTL is therefore
+unchanged. The runs are in ``runs/switch_pointers.rst``.
+
+The bench's all-to-all traffic differs from the model's: each input sends
+4-flit packets on its two adaptive VCs, so it requests at most two outputs at
+once. ``test=all_to_all`` measures 5.000 grants per cycle from reset and
+after two random histories. ``test=all_to_all_histories`` repeats the
+measurement after 32 histories of 100 cycles and fails, because history 101
+settles at 4.21 grants per cycle. Over 540 histories of 20 to 1,000 cycles
+only that one settled below five.
+
+Uniform random load
+~~~~~~~~~~~~~~~~~~~
+
+Under uniform random load ``test=uniform`` gives 0.670 flits per cycle per
+port. Each input offers 99% load in 4-flit packets to the four other outputs
+at random, alternating between its two adaptive VCs, and the receivers return
+every credit at once. This figure is expected for the design, and the 0.985
+of the plan review's model is not.
+
+Each input VC is a FIFO, so a packet waits behind the packet ahead of it on
+its VC whatever the state of its own output (head-of-line blocking). An input
+with two busy VCs offers at most two outputs, and the single pass of the
+allocator does not always find a maximal match. A FIFO input-queued switch
+under uniform traffic saturates near 0.65 for four or five outputs (0.586 for
+many outputs), and a second VC raises this by about a tenth. The credit
+round trip of 10 cycles is covered by the 21 entries of each VC, so credits
+do not limit the rate. A figure near the offered load needs a queue per output
+at each input, as in the review's model.
+
+``model/uniform_load.py`` measures saturated inputs with random destinations
+(20,000 cycles, three seeds). VC allocation is a random pick among waiting
+heads and has no cycle of its own.
+
+======================================================  ========================
+case                                                    flits per cycle per port
+======================================================  ========================
+one FIFO, 1-flit packets, maximal match                 0.659
+one FIFO, 4-flit packets, maximal match                 0.608
+two FIFOs, 4-flit packets, two output VCs, maximal      0.742
+two FIFOs, 4-flit packets, two output VCs, one pass     0.717
+two FIFOs, 4-flit packets, no VC limit, one pass        0.666
+a queue per output, 4-flit packets, one pass            1.000
+======================================================  ========================
+
+The bench's 0.670 lies between the model's cases with two FIFOs. The model
+leaves out the VC allocation cycle of each head and the sender's fixed VC
+for each packet, both of which lower the bench's figure. No limit applies to
+the uniform throughput.
+
 Memories
 --------
 
