@@ -1,0 +1,103 @@
+Switch pointers under all-to-all traffic
+========================================
+
+The switch allocator's grant pointers step up and its accept pointers step
+down, both moving only on accept. From reset, all-to-all traffic gives five
+grants a cycle. The open question was how many other pointer states lock at
+fewer, and whether a change to the pointer update alone removes the lock.
+
+Model
+-----
+
+``make -C model pointers`` runs ``model/switch_pointers.py``. It finds the
+states reachable from reset under any requests (only matched pairs move
+their pointers, so single requests reach them all), then follows each state
+under full requests, no U-turns, until it repeats, and takes the grants per
+cycle of the cycle it falls into. Rules whose unmatched pointers also move
+are judged over all 1,048,576 states. The target exits 1 on the present rule::
+
+  rule                                              states  below 5   share  lowest  reset
+  present: grant up, accept down                    732344    34625   4.73%   4.000  5.000
+  grant up, accept up                               732344   726520  99.20%   4.000  4.000
+  refused grant pointer steps 1                    1048576  1044480  99.61%   2.000  2.000
+  idle accept pointer steps back 1                 1048576    52320   4.99%   4.000  5.000
+  accept pointer steps 1, idle steps back 1        1048576     7500   0.72%   4.000  5.000
+  FAIL present rule: 34625 reachable states settle below 5 grants per cycle
+
+==========================================  ==========  ===========  ==========
+rule                                        states      below 5      from reset
+==========================================  ==========  ===========  ==========
+grant up, accept down (present)             732,344     34,625       5.0
+grant down, accept up                       732,344     34,625       5.0
+grant up, accept up                         732,344     726,520      4.0
+grant down, accept down                     732,344     726,520      4.0
+refused grant pointer steps 1               1,048,576   1,044,480    2.0
+refused grant pointer steps 2               1,048,576   1,031,440    4.0
+refused grant pointer steps back 1          1,048,576   983,040      3.5
+idle accept pointer steps 1                 1,048,576   211,920      5.0
+idle accept pointer steps 2                 1,048,576   212,080      5.0
+idle accept pointer steps back 1            1,048,576   52,320       5.0
+accept pointer steps 1 on accept            1,048,576   127,580      5.0
+accept pointer moves on contention only     1,048,576   102,150      5.0
+accept pointer steps 1, idle steps back 1   1,048,576   7,500        5.0
+==========================================  ==========  ===========  ==========
+
+Every state of the present rule settles at 4.0 or 5.0. The 34,625 locked
+states fall into two cycles of five states each, in which two outputs grant
+one input, another input gets no grant and the refused output keeps its
+pointer. Every other state reaches the one five-grant cycle, four states in
+which every output grants the input one, two, three and then four ports on.
+
+Moving the refused grant pointer breaks the rotation from reset, as
+round-robin matching without iSLIP's rule does. Moving idle or contended
+accept pointers leaves the rotation alone, but every such rule keeps locked
+states. We also tried, in a prototype of the same model, 527 rules in which
+single outputs step a refused pointer or single inputs step an idle accept
+pointer by their own amounts. None gave five grants from every state, the
+best leaving 52,320 states locked, so the RTL is unchanged and the lock stays
+a listed miss. ``--search`` runs all 192 combinations of direction, refused
+step, idle step and accept update. It was stopped after 37 of them, all with
+both pointers stepping up and none free of locks.
+
+Bench
+-----
+
+The bench's all-to-all traffic sends 4-flit packets on two adaptive VCs per
+input, so an input requests at most two outputs at once and the model's
+figures do not carry over. ``test=all_to_all_histories`` measures all-to-all
+traffic for 400 cycles after each of 32 random single-flit histories of 100
+cycles (seeds 101 to 132) and needs five grants a cycle after every one. It
+fails on the present RTL::
+
+  all-to-all after random history 101: 4.2125 flits per cycle
+  ERROR cycle 35775: all-to-all traffic stays below 5 flits per cycle after 1 of 32 random histories
+  FIGURE all_to_all_histories_below_five 1.0000
+  FIGURE all_to_all_lowest_after_histories 4.2125
+
+The same history locks whichever tests ran before it in the run, because each
+history reseeds the random generator. With accept pointers turned to step up
+like the grant pointers, an earlier form of the test (20 histories of 200
+cycles) found two histories at 4.0, and ``test=all_to_all`` failed after its
+first history.
+
+======================================  =========  =========  ================
+bench sweep, present RTL                histories  locked     figure
+======================================  =========  =========  ================
+histories of 20 cycles                  100        0          5.000
+histories of 50 cycles                  60         0          5.000
+histories of 100 cycles                 100        1          4.21 (seed 101)
+histories of 200 cycles                 120        0          5.000
+histories of 500 cycles                 100        0          5.000
+histories of 1,000 cycles               60         0          5.000
+======================================  =========  =========  ================
+
+The sweep ran bench variants with the history count and length as plusargs,
+which the committed test does not take. About one history in 540 locks, not
+the one in eight that was listed before, and that figure was not reproduced.
+
+The test runs in the ``test=table_rewrite`` entry, because ``design.json``
+already holds the twelve runs that the bench allows, and a failing run drops
+its figures: in the ``test=all_to_all`` entry it hid
+``all_to_all_grants_per_cycle``. The bench check therefore fails on that one
+run until the lock is removed, and the mutation check, which needs every run
+to pass, cannot run meanwhile.

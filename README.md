@@ -105,10 +105,10 @@ Open, each with its figure in `signoff/pending` or its run record:
   `make signoff`;
 - partition utilization 59.1% against 52%;
 - the 1,250 ps revision has no routed figure;
-- uniform random load reaches 0.670 flits per cycle per port against the
-  0.985 of the plan review's model (R3); no target binds it;
-- about one in eight random switch-pointer histories settles at 4.2 grants
-  per cycle under all-to-all traffic instead of 5;
+- all-to-all traffic settles at 4.21 grants per cycle instead of 5 after one
+  of the 32 random histories of `test=all_to_all_histories`, which fails; no
+  change to the pointer update alone removes the lock in the model
+  (`runs/switch_pointers.rst`);
 - three partition mutants and one control mutant survive (`runs/mutants.rst`);
 - the locked `cells` limits are twice the requirements' estimates.
 
