@@ -240,7 +240,12 @@ route is computed. The drop starts when the head reaches the front of its
 VC. While a drop is pending on any VC of an input, that input requests no
 switch in one cycle of every four, and in that cycle discards the front flit
 of the dropping VC and returns its credit, up to and including the tail.
-Each dropped packet counts once.
+Each dropped packet counts once. The drop cycles come every fourth cycle
+whatever the traffic. A fault takes effect at the edge after the one that
+stores it, so with no other drop pending the first drop cycle of a faulted
+head at the front of its VC starts one to four edges after its fault is
+stored. A route fault is stored with the route (edge 3 in the head latency
+table below), an uncorrectable header with the buffer write (edge 2).
 
 Escape eligibility. A head at the front of an adaptive VC waits from the
 cycle it reaches the front until it is sent. It becomes escape-eligible, one
