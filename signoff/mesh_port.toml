@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan; the RTL ties scan_out low"
 
+# PARTITION BENCH
+# The top's bench cannot see the VC allocation ports, so the partition is also driven on its own.
+[[extra_bench]]
+top = "mesh_port_tb"
+files = ["rtl/carnac_pkg.sv", "tb/carnac_ref_pkg.sv", "tb/mesh_port_tb.sv"]
+plusargs = ["+test=candidates", "+test=drops"]
+
 # PARTITION PORT BUDGETS
 # Derived from the top's budgets in constraints/budgets.tcl at 1,300 ps; a
 # budget is the external part of the cycle, counted from the mean clock
