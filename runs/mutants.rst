@@ -106,3 +106,117 @@ With them (``--only mutants``, 4 jobs): partition 27 of 30 (90%) and 19 of
   ``va_req_eligible[2]`` is, would settle them.
 - ``port_input.sv:216`` (control draw): the decode register also loads in
   idle cycles, and every reader is qualified by ``decode_valid``.
+
+Partition bench
+---------------
+
+The top's bench cannot see the partition's VC allocation ports, and it does
+not check in which cycle a faulted head is dropped. We added ``tb/mesh_port_tb.sv``, a bench of ``mesh_port`` on its own, as an
+``[[extra_bench]]`` of ``signoff/mesh_port.toml`` with two runs. The bench
+plays the top and the neighbour. It sends packets on ``link_in_*`` against
+the credits it is given, allocates candidates with ``va_grant`` and grants
+the switch at random, and checks in every cycle:
+
+- ``va_req_*`` and ``va_next_*`` of every VC against the two oldest heads not
+  yet allocated, valid from edge 3 after the head enters the input port
+  register, with the productive outputs (only those permitted on an adaptive
+  VC) and the escape hop for the phase;
+- ``va_req_eligible`` low, with ``WT_TH`` and ``T_OUT`` at 0xFFFF;
+- ``sa_front_valid`` and ``sa_front_tail`` against the buffer contents, and
+  ``xbar_rd_*`` of every granted flit, ``esc_down`` on heads;
+- credits never above DEPTH, the table acknowledge two edges after a
+  request, table read-back, and the counters.
+
+``test=candidates`` runs ten rounds of queued and streaming packets on each
+port index 0 to 3. ``test=drops`` parks a head at the front of VC 0, whose
+``sa_front_valid`` then falls only in drop cycles, and sends faulted escape
+packets nine cycles apart (unused hop, U-turn, hop to a down output,
+uncorrectable header, and packets of two to five flits). The interface left
+open which of four cycles drops a faulted head, so ``doc/interface.rst`` now
+states the rule the RTL has (c7b7ef4): drop cycles come every fourth cycle,
+and the first one starts one to four edges after the fault is stored. The
+bench checks that window, one flit per drop cycle, and the counters.
+
+Each new check was seen failing on a scratch copy of ``rtl/`` outside the
+repository with the mutant applied by hand:
+
+=======================  ==========  ==============================================================
+mutant                   run         first failure
+=======================  ==========  ==============================================================
+``clock_gate.sv:9``      drops       packet entering at edge 120 (fault stored at 123) dropped from
+                                     edge 123 (10 errors)
+``vc_queue.sv:343``      candidates  VC 2 candidate 0 to (7, 6): mask 10010 escape hop 4, expected
+                                     00010 and 4
+``vc_queue.sv:196``      candidates  VC 2 candidate 1 to (7, 0): mask 00100 escape hop 4, expected
+                                     00110 and 4
+``port_input.sv:216``    both        BENCH PASS
+=======================  ==========  ==============================================================
+
+The mutants were the CLK pin of VC 2's side gate inverted, bit 4 of VC 2's
+``va_req_mask`` stuck at 1, bit 1 of candidate 2's mask stuck at 0 on VC 2,
+and the decode gate held open.
+
+A scratch wrapper that spoils one partition output at a time showed the
+other checks failing as well (``esc_down``, table acknowledge and read-back,
+eligibility, ``scan_out``, link up, counters, credits, drop count, step,
+window and spacing, drain and watchdog). Not seen failing: an acknowledge
+one edge early, a credit for VC 3 or above, and an unknown test name. Each
+run takes under 0.02 s of processor time.
+
+Sign-off run on this branch, with the bench of ``4ba775e``::
+
+  signoff run signoff/mesh_port.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+  PASS  mutants      2 of 2 items passed, 230 s
+          note: all: 90.0% by the design's own bench alone, which is what binds at a release
+          note: control: 95.0% by the design's own bench alone, which is what binds at a release
+          note: survivor 102 (control): rtl/port_input.sv:216: u_input.g_vc[0].u_queue.rst_n stuck at 0 in '!rst_n', in the logic of u_input.u_decode_gate.enable
+
+Its report gives the two items::
+
+  all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+  control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The design and bench checks passed, and lock was N/A (no lock file outside
+the main checkout). The bench check runs the top's bench alone, so the new
+bench is run by the mutants check (each run must pass with no mutant on)
+and counted by coverage, which passed with it (``--only coverage``: lines
+100%, branches 147 of 148).
+
+============  ===================  ===================
+draw          before (27f7fb6)     after (4ba775e)
+============  ===================  ===================
+all           27 of 30, 90%        30 of 30, 100%
+control       19 of 20, 95%        19 of 20, 95%
+============  ===================  ===================
+
+``mesh_port_tb`` caught mutants 8 (``test=drops``), 13 and 17
+(``test=candidates``). Run alone on the check's build, it catches 20 of the
+30 and 11 of the 20. It leaves the output side idle (no ``xbar_tx_*`` or
+``sa_out_grant_*`` traffic), never takes the link down and never delays a
+route lookup; those are left to the top's bench.
+
+The one survivor, ``port_input.sv:216``, is equivalent. With ``rst_n`` stuck
+in the decode gate's enable the gate is always open, so the decode register
+(``decode_vc``, ``decode_head``, ``decode_tail``, ``decode_poison``,
+``decode_header_bad``, ``decode_data``) also loads in cycles with no flit in
+the input port register and no close. ``decode_valid`` has its own ungated
+flop, and its next value (``accept`` or ``close_go``) is 1 only in cycles in
+which the original register loads too, so whenever ``decode_valid`` is high
+both hold the same contents. While it is low, every reader is qualified by
+it:
+
+- ``claim`` and ``write_valid`` AND it with ``decode_vc``;
+- each VC takes ``write_head``, ``write_tail``, ``write_poison``,
+  ``write_fault``, the destination and the phase only under ``write_valid``
+  (side bits and head queue), and the switch request reads ``write_tail``
+  only with the VC empty (``stay_tail``) or holding one flit (``move_tail``),
+  where its valid term needs ``write_valid``;
+- the table lookup takes the header only under ``use_arrival``, which needs
+  ``decode_valid``.
+
+What is left are the write address and data pins of the eight buffer SRAMs,
+whose write enable is ``decode_valid``, so nothing is written. No partition
+output can differ in any cycle, valid or not. The check does not prove it
+because its analysis counts the pins of ``fakeregfile_64x64`` as outputs
+(the macro does not have the pin names of a kit RAM).
