@@ -19,9 +19,11 @@ help:
 
 # BENCH AND DESIGN CHECKS
 # The partition is tested where it stands, by the top's bench, so CI runs that
-# bench once, on the top; make bench runs it for both configurations.
+# bench once, on the top; make bench runs it for both configurations. The
+# partition's own bench (tb/mesh_port_tb.sv) runs under its coverage and
+# mutants checks.
 ci-bench: unit
-	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design --out build/signoff/ci-mesh_port
+	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design,coverage,mutants --out build/signoff/ci-mesh_port
 	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-carnac_rtr
 
 # UNIT BENCHES
