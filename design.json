@@ -70,9 +70,9 @@
       "+test=all_to_all",
       "+test=uniform",
       "+test=resets,local_reset,reset_edge",
-      "+test=ecc,counters",
-      "+test=route_faults",
-      "+test=table_rewrite,all_to_all_histories",
+      "+test=ecc,counters,route_faults",
+      "+test=table_rewrite",
+      "+test=all_to_all_histories",
       "+test=escape,escape_permits",
       "+test=link_down,link_live_toggle",
       "+test=corner_cases,queued_alloc"
