@@ -254,9 +254,11 @@ a run of the flow, sign-off or a model.
        bound D - 160 um leaves 47 um of edge for a region that needs about
        64 um with the larger partition.
      - medium
-     - The corridors shrink from 36 um to 33 um, which takes D to 441.45 um
-       (the south arm's width needs only 437.3 um). The bound on the
-       bottoms of ``u_port_e`` and ``u_port_w`` becomes D - 177 um.
+     - The column sum sets D (the south arm needs only 437.3 um), so only
+       the corridors can shrink it. At 33 um (D = 441.45 um) the top's
+       global route ended with 56 overflows, so they stay at 36 um and D is
+       445.5 um. The bound on the bottoms of ``u_port_e`` and ``u_port_w``
+       becomes D - 177 um.
      - top placement and global route at the new outline (loop slack,
        corridor overflow), ``check_layout.tcl`` turn-region bounds
 

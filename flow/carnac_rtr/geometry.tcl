@@ -40,7 +40,7 @@ foreach mterm [$port_master getMTerms] {
 
 # MARGINS
 set notch_ratio 0.4     ;# notch side over die side
-set corridor 33.0       ;# under u_port_w and u_port_e; 30 overflowed 438 times under u_port_w, 36 routed
+set corridor 36.0       ;# under u_port_w and u_port_e; 30 and 33 overflowed in global routing, 36 routed
 set link_margin 5.4     ;# port buffer rows between u_port_n or u_port_s and the die edge
 set local_channel 12.0  ;# logic between the two SRAM columns of u_local
 set sram_gap 3.6        ;# between an SRAM column and the notch edge or u_port_s
