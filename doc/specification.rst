@@ -295,6 +295,44 @@ Resets. In short:
   ``reg_ack`` low. The core and its traffic are not disturbed, and a request
   in flight may or may not have been done.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its tree on a trunk of its own (``clock_trunk.tcl``). In
+the partition the ``clk`` pin drives a root buffer, a hub buffer at the
+centre of its register groups, and one branch buffer for each group of
+about 520 ungated registers and for each clock gate. The tree builder builds
+each branch alone, and the branches are balanced at the slow corner by
+delay buffers ahead of the early ones (``clock_balance.tcl``). Their SRAMs
+hang one buffer above the leaves of the nearest group.
+
+The top balances its own registers against the four partitions' registers
+at the slow corner, with each partition's own tree counted as the mean
+arrival at its registers, which its flow writes beside its timing views.
+Cell delay roughly halves from the slow corner to the fast while wire delay
+does not, so branches that are balanced by cell delay alone at one corner
+drift apart at the other. The five branches are therefore built alike:
+
+- a clock hub sits at the centre of the four partitions' clock pins;
+- each partition's branch is a branch buffer and two repeaters over three
+  equal legs, all of the length of the farthest pin's path, the nearer pins
+  being reached by a detour past the pin;
+- the top's registers hang on a fifth branch of the same buffers and length,
+  a loop back to the clock hub, followed by a root and a hub buffer of the
+  partition's kind above their own group and gate branches;
+- each top clock gate stands at its registers' median and drives one buffer
+  beside it, below which its tree is built, because a gate that drives a
+  long wire is slow, and the tree builder with obstruction awareness put the
+  crossbar's output trees 100 um from their registers.
+
+The register branch and each partition branch are then trimmed with delay
+buffers at both corners, each partition branch taking buffers as long as
+the larger of its two gaps falls. The five means must agree within 15 ps at
+the slow and at the fast corner in flat timing. Die-port budgets at the top
+count from the mean arrival at the top's registers in the top's sign-off,
+and from the mean of every register of the router in flat timing, which
+also reports the gap between the two at the fast corner.
+
 Power
 -----
 
@@ -419,16 +457,18 @@ set D, each divided by 0.6 because the notch takes 0.4D:
   logic channel and two 3.6 um gaps, 35.9 um), ``u_port_s``, ``u_port_e``
   and 0.8 um of track snap and margin, 262.4 um, so D >= 437.3 um;
 - up the east or west column, a corridor, two partitions and 5.4 um of
-  port buffer rows above ``u_port_n``, 264.1 um with 33 um corridors, so
-  D >= 440.2 um.
+  port buffer rows above ``u_port_n``, 267.1 um with 36 um corridors, so
+  D >= 445.2 um.
 
-D is rounded up to five rows, 441.45 um, and the notch is 176.58 um. The
+D is rounded up to five rows, 445.5 um, and the notch is 178.2 um. The
 bound on the bottoms of E and W becomes D - 112.9 - 64.4 = D - 177 um
-(264.45 um), and they sit at 0.4D + 33 = 209.58 um. ``check_layout.tcl``
+(268.5 um), and they sit at 0.4D + 36 = 214.2 um. ``check_layout.tcl``
 holds the notch at 0.4D and these bounds on the routed top. The up-column
-sum decides, so the corridor is the term to shrink: with 36 um corridors D
-would be 445.5 um, and the switch loop's wires through the corridors grow
-with D.
+sum decides, so only a lower corridor would shrink D: 33 um corridors give
+D = 441.45 um, but the top's global route then ended with 56 overflows at
+the east end of the corridor under ``u_port_w`` (``runs/carnac_rtr_route.rst``),
+so the corridors stay at 36 um. ``u_local`` is not the limit, since the
+south arm already has 8 um to spare.
 
 Corridors
 ~~~~~~~~~
@@ -456,10 +496,9 @@ to spare. The top's placement at V = 3 with 30 um corridors left 438
 global-route overflows in the corridor under ``u_port_w``, mostly on M2,
 where the cell rails take tracks that the count above includes; at 36 um
 two were left, and the top's global route at 36 um had none (sign-off run 2).
-The corridors are 33 um high at RTL freeze (2,059 tracks, 1,544 after the
-25%), to keep the switch loop's wires short on the larger outline; the
-top's global route at the new outline is the test. The crossbar region's
-perimeter takes about 5,200 wires.
+At 33 um on the outline of RTL freeze, 56 were left. The corridors are
+therefore 36 um high. The crossbar region's perimeter takes about 5,200
+wires.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~

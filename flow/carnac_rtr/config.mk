@@ -69,6 +69,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/link_buffers.tcl
 # Chains 0 to 15 run through the partitions; the top's own flops form 16 to 23.
 export POST_GLOBAL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 16
+export SCAN_PORT_BUFFERS = 1
 export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/connect_supplies.tcl
 
 # REPAIR MARGINS
@@ -95,16 +96,29 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CARNAC_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
-# The trunk of the partition (clock_trunk.tcl): register groups, gates,
-# SRAMs and the four partitions are branches of one hub. The partitions'
-# branches count their own tree from the fast view, and the top's register
-# branches are delayed to meet them (clock_balance.tcl). Each SRAM gets a
-# clock buffer that joins the register tree above its leaves, as the local
-# port captures SRAM read data in flops.
+# The trunk of the partition (clock_trunk.tcl): register groups, gates and
+# SRAMs are branches of one register hub. The four partitions and the
+# register hub hang on five alike branches from a clock hub at the centre of
+# the partitions' clock pins, each CLOCK_SEGMENTS legs of repeaters over the
+# same length, so that they track from the slow corner to the fast. The
+# branches are balanced at the slow corner, a partition's counting the mean
+# arrival at its own registers (clock_balance.tcl). Each SRAM gets a clock buffer
+# that joins the register tree above its leaves, as the local port captures
+# SRAM read data in flops.
 export CLOCK_TRUNK = 1
-export CLOCK_BLOCK_LIB = $(MESH_PORT_FAST_LIB)
+export CLOCK_SEGMENTS = 3
+export CLOCK_BALANCE_CORNER = slow
+export CLOCK_BLOCK_MEAN_SLOW = $(MESH_PORT_VIEWS)/mesh_port_slow_clock.txt
+export CLOCK_BLOCK_MEAN_FAST = $(MESH_PORT_VIEWS)/mesh_port_fast_clock.txt
 export CLOCK_TRUNK_REPAIR_NETS = 1
-export CLOCK_BALANCE_STEP_PS = 12
+export CLOCK_BALANCE_STEP_PS = 16
+# Each gate stands at its registers' median and drives one buffer, below
+# which the tree is built.
+export CLOCK_GATE_BUFFER = 1
+# With obstruction awareness the builder put every buffer of the crossbar's
+# output trees on the line of the east and west partitions' bottom edges,
+# 100 um from their registers (158 ps of slew at the leaves).
+export CTS_TRUNK_ARGS = -no_obstruction_aware
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # FINAL REPORT

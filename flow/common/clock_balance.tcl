@@ -3,8 +3,10 @@
 # read and clocks propagated. Each branch below the hub (the tap nets and the
 # gates' trees) is built alone, so their mean arrivals at the registers
 # differ. The earliest branches get delay buffers between the hub and their
-# branch buffer, one at a time, until each branch's mean arrival at the fast
-# corner is within CLOCK_BALANCE_PS of the latest's.
+# branch buffer, one at a time, until each branch's mean arrival at the
+# corner CLOCK_BALANCE_CORNER (fast unless set) is within CLOCK_BALANCE_PS of
+# the latest's. At the top the partitions' branches and the branch of the
+# top's registers are then balanced the same way.
 #
 # The SRAM clock buffers then move from the hub's SRAM branch to the net
 # above the leaves of the nearest ungated tap, so that an SRAM is clocked
@@ -14,6 +16,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set tolerance [expr {[info exists ::env(CLOCK_BALANCE_PS)] ? $::env(CLOCK_BALANCE_PS) : 8}]
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set ::balance_block $block
+set ::balance_delay_master $delay_master
+set ::balance_tolerance $tolerance
+set ::balance_corner [expr {[info exists ::env(CLOCK_BALANCE_CORNER)] ? $::env(CLOCK_BALANCE_CORNER) : "fast"}]
 
 # Latest arrival of a rising clock at a pin, in ps, at one corner.
 proc balance_arrival {pin corner} {
@@ -51,13 +57,16 @@ proc balance_sinks {net} {
   return $pins
 }
 
-proc balance_mean {names} {
+proc balance_mean {names {corner ""}} {
+  if {$corner eq ""} {
+    set corner $::balance_corner
+  }
   # Arrivals are read from the timer's paths: bring them up to date.
   sta::find_timing
   set sum 0.0
   set count 0
   foreach name $names {
-    set arrival [balance_arrival [get_pins $name] fast]
+    set arrival [balance_arrival [get_pins $name] $corner]
     if {$arrival ne ""} {
       set sum [expr {$sum + $arrival}]
       incr count
@@ -168,76 +177,134 @@ set hub_net [$block findNet clk_hub]
 if {$hub_net eq "NULL"} {
   utl::error FLW 960 "clock balance: no clk_hub net (CLOCK_TRUNK off?)"
 }
-# A hardened block's branch counts its clock pin's arrival plus the block's
-# mean tree delay, the mid-point of the min and max clock tree paths of its
-# fast-corner view (CLOCK_BLOCK_LIB).
-proc balance_block_insertion {} {
-  if {![info exists ::env(CLOCK_BLOCK_LIB)]} {
-    utl::error FLW 964 "clock balance: a block branch needs CLOCK_BLOCK_LIB"
+# A hardened block's branch counts its clock pin's arrival plus the mean
+# arrival at the block's own registers behind that pin, which the block's
+# flow writes beside its views (CLOCK_BLOCK_MEAN_SLOW, CLOCK_BLOCK_MEAN_FAST).
+# The views' clock tree paths would not serve: their minimum is the SRAMs'.
+proc balance_block_insertion {corner} {
+  set key CLOCK_BLOCK_MEAN_[string toupper $corner]
+  if {![info exists ::env($key)] || ![file exists $::env($key)]} {
+    utl::error FLW 964 "clock balance: a block branch needs $key, the block's mean register arrival after its tree"
   }
-  set file [open $::env(CLOCK_BLOCK_LIB)]
-  set text [read $file]
+  set file [open $::env($key)]
+  set value [string trim [read $file]]
   close $file
-  set scale 1000.0
-  if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
-    set scale 1.0
+  if {![string is double -strict $value]} {
+    utl::error FLW 965 "clock balance: no arrival in $::env($key)"
   }
-  set start [string first {pin("clk")} $text]
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $start]
-    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
-      utl::error FLW 965 "clock balance: no $kind on clk in $::env(CLOCK_BLOCK_LIB)"
-    }
-    lappend values [expr {$value * $scale}]
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  return $value
 }
-set branches {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^clk_(tap|gate)_buf_[0-9]+$} $name]} {
-    lappend branches [list $inst [balance_sinks [[$inst findITerm Y] getNet]] 0]
-  } elseif {[regexp {^clk_block_buf_[0-9]+$} $name]} {
-    set pins {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    lappend branches [list $inst $pins [balance_block_insertion]]
-  }
-}
-set added 0
-for {set round 0} {$round < 40} {incr round} {
-  set means {}
-  foreach branch $branches {
-    lappend means [expr {[balance_mean [lindex $branch 1]] + [lindex $branch 2]}]
-  }
-  set latest [tcl::mathfunc::max {*}$means]
-  if {$round == 0} {
-    utl::info FLW 968 [format "clock balance: branch means %.1f to %.1f ps before" [tcl::mathfunc::min {*}$means] $latest]
-  }
-  # Delay buffers go in front of each branch buffer that is still early, as
-  # many whole CLOCK_BALANCE_STEP_PS as its gap holds. Rounding up let a
-  # branch overtake the latest, and the latest mean then climbed round after
-  # round (369 ps where 325 had served, with 246 delay buffers).
-  set step [expr {[info exists ::env(CLOCK_BALANCE_STEP_PS)] ? $::env(CLOCK_BALANCE_STEP_PS) : 2 * $tolerance}]
-  set early 0
-  foreach branch $branches mean $means {
-    set gap [expr {$latest - $mean}]
-    set count [expr {int($gap / $step)}]
-    if {$gap <= $tolerance || $count < 1} {
+
+# Block clock pins below a net, through the chain's repeaters.
+proc block_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    incr early
+    set inst [$iterm getInst]
+    if {[$inst isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[string match *BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[block_pins [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+# Delay buffers go in front of each branch buffer that is still early, as
+# many whole CLOCK_BALANCE_STEP_PS as its gap holds. Rounding up let a
+# branch overtake the latest, and the latest mean then climbed round after
+# round (369 ps where 325 had served, with 246 delay buffers).
+proc balance_branches {label branches} {
+  upvar added added
+  set block $::balance_block
+  set delay_master $::balance_delay_master
+  set tolerance $::balance_tolerance
+  set step [expr {[info exists ::env(CLOCK_BALANCE_STEP_PS)] ? $::env(CLOCK_BALANCE_STEP_PS) : 2 * $tolerance}]
+  for {set round 0} {$round < 40} {incr round} {
+    set means {}
+    foreach branch $branches {
+      lappend means [expr {[balance_mean [lindex $branch 1]] + [lindex $branch 2]}]
+    }
+    set latest [tcl::mathfunc::max {*}$means]
+    if {$round == 0} {
+      utl::info FLW 968 [format "clock balance: %s branch means %.1f to %.1f ps (%s) before" \
+        $label [tcl::mathfunc::min {*}$means] $latest $::balance_corner]
+      foreach branch $branches mean $means {
+        utl::info FLW 970 [format "clock balance: %s %.1f ps before" [[lindex $branch 0] getName] $mean]
+      }
+    }
+    set early 0
+    foreach branch $branches mean $means {
+      set gap [expr {$latest - $mean}]
+      set count [expr {int($gap / $step)}]
+      if {$gap <= $tolerance || $count < 1} {
+        continue
+      }
+      incr early
+      set inst [lindex $branch 0]
+      for {set i 0} {$i < $count} {incr i} {
+        set input [$inst findITerm A]
+        set upstream [$input getNet]
+        set net [odb::dbNet_create $block "clk_delay_$added"]
+        $net setSigType CLOCK
+        set delay [odb::dbInst_create $block $delay_master "clk_delay_buf_$added"]
+        lassign [$inst getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        $input disconnect
+        [$delay findITerm A] connect $upstream
+        [$delay findITerm Y] connect $net
+        $input connect $net
+        incr added
+      }
+    }
+    if {$early == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach branch $branches mean $means {
+    utl::info FLW 961 [format "clock balance: %s mean arrival %.1f ps (%s), %d sinks" \
+      [[lindex $branch 0] getName] $mean $::balance_corner [llength [lindex $branch 1]]]
+  }
+  utl::info FLW 962 "clock balance: $label: $added delay buffers so far, latest branch mean [format %.1f $latest] ps"
+}
+
+# The partitions against the register branch at both corners. A delay
+# buffer adds about 17 ps at the slow corner and 10 ps at the fast, while the
+# register branch's lead shrinks less than that from slow to fast, so each
+# partition branch takes buffers one at a time for as long as the larger of
+# its two gaps keeps falling.
+proc corner_gaps {reference branch} {
+  set gaps {}
+  foreach corner {slow fast} {
+    set lead [balance_mean [lindex $reference 1] $corner]
+    set mean [expr {[balance_mean [lindex $branch 1] $corner] + [balance_block_insertion $corner]}]
+    lappend gaps [expr {$lead - $mean}]
+  }
+  return $gaps
+}
+
+proc two_corner_balance {branches} {
+  upvar added added
+  set block $::balance_block
+  set reference [lindex $branches 0]
+  # A buffer of about half the delay serves for the last step.
+  set fine [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  foreach branch [lrange $branches 1 end] {
     set inst [lindex $branch 0]
-    for {set i 0} {$i < $count} {incr i} {
+    lassign [corner_gaps $reference $branch] slow fast
+    utl::info FLW 971 [format "clock balance: %s gaps %.1f ps (slow) and %.1f ps (fast) before" [$inst getName] $slow $fast]
+    set master $::balance_delay_master
+    while {$slow > 0 || $fast > 0} {
+      set worst [expr {max(abs($slow), abs($fast))}]
       set input [$inst findITerm A]
       set upstream [$input getNet]
       set net [odb::dbNet_create $block "clk_delay_$added"]
       $net setSigType CLOCK
-      set delay [odb::dbInst_create $block $delay_master "clk_delay_buf_$added"]
+      set delay [odb::dbInst_create $block $master "clk_delay_buf_$added"]
       lassign [$inst getLocation] x y
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
@@ -245,15 +312,62 @@ for {set round 0} {$round < 40} {incr round} {
       [$delay findITerm A] connect $upstream
       [$delay findITerm Y] connect $net
       $input connect $net
+      estimate_parasitics -placement
+      lassign [corner_gaps $reference $branch] next_slow next_fast
+      if {max(abs($next_slow), abs($next_fast)) >= $worst} {
+        $input disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        estimate_parasitics -placement
+        if {$master eq $fine || $fine eq "NULL"} {
+          break
+        }
+        set master $fine
+        continue
+      }
       incr added
+      set slow $next_slow
+      set fast $next_fast
     }
+    utl::info FLW 972 [format "clock balance: %s gaps %.1f ps (slow) and %.1f ps (fast)" [$inst getName] $slow $fast]
   }
-  if {$early == 0} {
-    break
+}
+
+# REGISTER BRANCHES
+set added 0
+set branches {}
+set outer {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_(tap|gate)_buf_[0-9]+$} $name]} {
+    lappend branches [list $inst [balance_sinks [[$inst findITerm Y] getNet]] 0]
+  } elseif {[regexp {^clk_block_buf_[0-9]+$} $name]} {
+    lappend outer [list $inst [block_pins [[$inst findITerm Y] getNet]] block]
   }
-  estimate_parasitics -placement
 }
-foreach branch $branches mean $means {
-  utl::info FLW 961 [format "clock balance: %s mean arrival %.1f ps (fast), %d sinks" [[lindex $branch 0] getName] $mean [llength [lindex $branch 1]]]
+balance_branches registers $branches
+
+# PARTITIONS AGAINST THE TOP'S REGISTERS
+# The register branch counts every register below it; a block branch the
+# arrival at the block's pin, which the chain's repeaters reach, plus the
+# block's own tree.
+set registers_buf [$block findInst clk_registers_buf]
+if {[llength $outer] > 0 && $registers_buf ne "NULL"} {
+  set insertion [balance_block_insertion $::balance_corner]
+  set top_level [list [list $registers_buf [balance_sinks [[$registers_buf findITerm Y] getNet]] 0]]
+  foreach branch $outer {
+    lassign $branch inst pins
+    lappend top_level [list $inst $pins $insertion]
+  }
+  two_corner_balance $top_level
+  foreach corner {slow fast} {
+    set insertion [balance_block_insertion $corner]
+    set line {}
+    foreach branch $top_level {
+      set offset [expr {[lindex $branch 2] == 0 ? 0 : $insertion}]
+      lappend line [format "%s %.1f" [[lindex $branch 0] getName] [expr {[balance_mean [lindex $branch 1] $corner] + $offset}]]
+    }
+    utl::info FLW 969 "clock balance: register means at $corner: [join $line {, }]"
+  }
 }
-utl::info FLW 962 "clock balance: $added delay buffers, latest branch mean [format %.1f $latest] ps"

@@ -121,14 +121,13 @@ foreach group [trunk_split $flops $groups] {
   incr index
 }
 # The gates drive a tree each: the RTL's ICGx1 took 48 ps at the slow
-# corner, so each is swapped for the x4 of the same threshold voltage.
+# corner, and an RVT ICGx4 134 ps with a tree root 50 um away at the top, so
+# each is swapped for the LVT x4, the clock buffers' threshold voltage.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$lvt_tag]
 foreach iterm $gates {
   set inst [$iterm getInst]
-  set name [[$inst getMaster] getName]
-  regsub {^ICGx[0-9]+_} $name {ICGx4_} strong
-  set master [$db findMaster $strong]
-  if {$master ne "NULL" && $strong ne $name} {
-    $inst swapMaster $master
+  if {$gate_master ne "NULL" && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
   }
 }
 set index 0
@@ -139,8 +138,89 @@ foreach iterm $gates {
       lappend gated_pins $sink
     }
   }
-  lappend branches [list gate $index $iterm [trunk_median $gated_pins]]
+  lappend branches [list gate $index [list $iterm] [trunk_median $gated_pins]]
+  # A gate is weak, and the tree builder roots a gate's tree away from the
+  # gate: at the top an ICGx4 then drove 100 um of wire (110 to 134 ps at the
+  # slow corner, against 44 ps beside its tree's root), and the tree's leaves
+  # another 100 um (158 ps of slew). CLOCK_GATE_BUFFER puts each gate at its
+  # registers' median with a buffer beside it, and the tree is built below
+  # the buffer, which the builder moves and roots like a tap's.
+  if {[info exists ::env(CLOCK_GATE_BUFFER)] && $::env(CLOCK_GATE_BUFFER)} {
+    set gate [$iterm getInst]
+    lassign [trunk_median $gated_pins] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set net [odb::dbNet_create $block "[$gated_net getName]_buffered"]
+    $net setSigType CLOCK
+    foreach sink $gated_pins {
+      $sink disconnect
+      $sink connect $net
+    }
+    set buffer [odb::dbInst_create $block $tap_master "[$gate getName]_buffer"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   incr index
+}
+
+# GATE SPLIT
+# A gate whose registers spread far (the crossbar's output registers reach
+# from the crossbar to the partitions' pins) gets a copy for each group of
+# about CLOCK_GATE_SPLIT registers, placed among them, with the same enables.
+# The tree is then built to the copies' clock pins, and each copy drives its
+# group directly, so that a gated register sees one gate delay more than an
+# ungated one and no long wire behind the gate.
+set split_gates {}
+if {[info exists ::env(CLOCK_GATE_SPLIT)]} {
+  set split_branches {}
+  foreach branch $branches {
+    lassign $branch kind index items centre
+    if {$kind ne "gate"} {
+      lappend split_branches $branch
+      continue
+    }
+    set inst [[lindex $items 0] getInst]
+    set out_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach sink [$out_net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend sinks $sink
+      }
+    }
+    set count [expr {max(1, int(round(double([llength $sinks]) / $::env(CLOCK_GATE_SPLIT))))}]
+    set groups [trunk_split $sinks $count]
+    set clock_pins {}
+    set copy 0
+    foreach group $groups {
+      lassign [trunk_median $group] x y
+      if {$copy == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$copy"]
+        foreach pin {ENA SE CLK} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$out_net getName]_split_$copy"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $net
+        }
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      lappend clock_pins [$gate findITerm CLK]
+      incr copy
+    }
+    lappend split_gates $index
+    lappend split_branches [list gate $index $clock_pins $centre]
+    utl::info FLW 958 "clock trunk: gate [$inst getName] split in $count for [llength $sinks] registers"
+  }
+  set branches $split_branches
 }
 
 # Hardened blocks: a branch each, to the block's clock pin. Their registers
@@ -151,19 +231,24 @@ foreach iterm $blocks {
   incr index
 }
 
-# The hub sits at the mean of the branch centres. The clock port drives a
-# root buffer beside it, the root buffer the hub buffer, and the hub buffer
-# one branch buffer a branch, all at the hub, so that every branch is one
-# point-to-point wire from the hub.
+# The hub sits at the mean of the register branches' centres. The clock
+# port drives a root buffer beside it, the root buffer the hub buffer, and the
+# hub buffer one branch buffer a branch, all at the hub, so that every branch
+# is one point-to-point wire from the hub.
 set sx 0
 set sy 0
+set count 0
 foreach branch $branches {
+  if {[lindex $branch 0] eq "block"} {
+    continue
+  }
   lassign [lindex $branch 3] x y
   incr sx $x
   incr sy $y
+  incr count
 }
-set hx [expr {$sx / [llength $branches]}]
-set hy [expr {$sy / [llength $branches]}]
+set hx [expr {$sx / max($count, 1)}]
+set hy [expr {$sy / max($count, 1)}]
 utl::info FLW 955 "clock trunk: hub at ([expr {$hx / 1000.0}], [expr {$hy / 1000.0}])"
 
 proc trunk_buffer {block master name input output x y} {
@@ -180,6 +265,35 @@ proc trunk_net {block name} {
   return $net
 }
 
+# Repeaters at equal steps along a path of Manhattan legs; returns the net
+# at the far end.
+proc trunk_chain {block master name net points segments} {
+  set legs {}
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    incr length $leg
+  }
+  for {set step 1} {$step < $segments} {incr step} {
+    set distance [expr {$length * $step / $segments}]
+    foreach leg $legs {
+      lassign $leg from to span
+      if {$distance <= $span} {
+        set fraction [expr {$span > 0 ? double($distance) / $span : 0}]
+        set x [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
+        set y [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
+        break
+      }
+      set distance [expr {$distance - $span}]
+    }
+    set next [trunk_net $block ${name}_$step]
+    trunk_buffer $block $master ${name}_rep_$step $net $next $x $y
+    set net $next
+  }
+  return $net
+}
+
 set port_box [$port getBBox]
 set core [$block getCoreArea]
 set rx [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
@@ -187,7 +301,77 @@ set ry [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), 
 set trunk_net [trunk_net $block clk_trunk]
 set hub_net [trunk_net $block clk_hub]
 trunk_buffer $block $root_master clk_trunk_root $port_net $trunk_net $rx $ry
-trunk_buffer $block $root_master clk_hub_buf $trunk_net $hub_net $hx $hy
+
+# TOP: PARTITION BRANCHES AND THE REGISTER BRANCH
+# A partition's registers sit below its own tree (root, hub and tap buffers
+# above the builder's levels), and cell delay roughly halves from the slow
+# corner to the fast while wire delay does not. Each partition therefore
+# gets the same branch from a clock hub at the centre of the partitions'
+# clock pins: CLOCK_SEGMENTS equal legs of repeaters over the path of the
+# farthest pin, the nearer pins reached by a detour past the pin. The top's
+# registers hang on a fifth branch built the same way, a loop back to the
+# clock hub, and below it a root and a hub buffer of the partition's kind
+# above their taps, so that all five track from corner to corner.
+set block_branches {}
+foreach branch $branches {
+  if {[lindex $branch 0] eq "block"} {
+    lappend block_branches $branch
+  }
+}
+if {[llength $block_branches] > 0 && [info exists ::env(CLOCK_SEGMENTS)]} {
+  set segments $::env(CLOCK_SEGMENTS)
+  set pins {}
+  set cx 0
+  set cy 0
+  foreach branch $block_branches {
+    set box [[lindex $branch 2] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins [list $px $py]
+    incr cx $px
+    incr cy $py
+  }
+  set cx [expr {$cx / [llength $pins]}]
+  set cy [expr {$cy / [llength $pins]}]
+  set reach 0
+  foreach pin $pins {
+    set reach [expr {max($reach, abs([lindex $pin 0] - $cx) + abs([lindex $pin 1] - $cy))}]
+  }
+  utl::info FLW 957 [format "clock trunk: clock hub at (%.3f, %.3f), branch paths %.1f um in %d legs" \
+    [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [expr {$reach / 1000.0}] $segments]
+
+  set clock_hub_net [trunk_net $block clk_clock_hub]
+  set root_far [trunk_chain $block $tap_master clk_trunk $trunk_net \
+    [list [list $rx $ry] [list $cx $ry] [list $cx $cy]] $segments]
+  trunk_buffer $block $root_master clk_clock_hub_buf $root_far $clock_hub_net $cx $cy
+
+  foreach branch $block_branches pin $pins {
+    lassign $branch kind index iterm
+    lassign $pin px py
+    set detour [expr {($reach - abs($px - $cx) - abs($py - $cy)) / 2}]
+    set side [expr {$px >= $cx ? 1 : -1}]
+    set turn [expr {$px + $side * $detour}]
+    set net [trunk_net $block clk_block_$index]
+    trunk_buffer $block $tap_master clk_block_buf_$index $clock_hub_net $net $cx $cy
+    set far [trunk_chain $block $tap_master clk_block_$index $net \
+      [list [list $cx $cy] [list $turn $cy] [list $turn $py] [list $px $py]] $segments]
+    $iterm disconnect
+    $iterm connect $far
+  }
+
+  set side [expr {$reach / 4}]
+  set net [trunk_net $block clk_registers]
+  trunk_buffer $block $tap_master clk_registers_buf $clock_hub_net $net $cx $cy
+  set far [trunk_chain $block $tap_master clk_registers $net \
+    [list [list $cx $cy] [list [expr {$cx + $side}] $cy] [list [expr {$cx + $side}] [expr {$cy + $side}]] \
+       [list $cx [expr {$cy + $side}]] [list $cx $cy]] $segments]
+  set root_net [trunk_net $block clk_registers_root]
+  trunk_buffer $block $root_master clk_registers_root $far $root_net $cx $cy
+  trunk_buffer $block $root_master clk_hub_buf $root_net $hub_net $hx $hy
+  set branches [lsearch -all -inline -not -index 0 $branches block]
+} else {
+  trunk_buffer $block $root_master clk_hub_buf $trunk_net $hub_net $hx $hy
+}
 
 set tap_nets {}
 set taps {}
@@ -211,8 +395,13 @@ foreach branch $branches {
   } else {
     set net [trunk_net $block clk_gate_$index]
     trunk_buffer $block $tap_master clk_gate_buf_$index $hub_net $net $hx $hy
-    $items disconnect
-    $items connect $net
+    foreach iterm $items {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {$index in $split_gates} {
+      lappend tap_nets clk_gate_$index
+    }
   }
 }
 
@@ -263,8 +452,16 @@ if {$tap_mode eq "tap"} {
 
 # The tree builder builds the taps and the gates' branches.
 set clk_nets $tap_nets
+set index 0
 foreach iterm $gates {
-  lappend clk_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+  if {[info exists ::env(CLOCK_GATE_BUFFER)] && $::env(CLOCK_GATE_BUFFER)} {
+    set gated_net [$block findNet "[$gated_net getName]_buffered"]
+  }
+  if {$index ni $split_gates} {
+    lappend clk_nets [$gated_net getName]
+  }
+  incr index
 }
 set cts_args [list -sink_clustering_enable]
 if {[info exists ::env(CTS_TRUNK_ARGS)]} {

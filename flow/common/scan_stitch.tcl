@@ -66,8 +66,23 @@ for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
     [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
 
-  # Chain order: scan_in, flops, scan_out
+  # Chain order: scan_in, flops, scan_out. With SCAN_PORT_BUFFERS, a scan
+  # input with no load in the RTL, which the port buffers missed, gets one at
+  # its pin.
   set previous [port_net $block "scan_in\[$chain\]"]
+  if {[info exists ::env(SCAN_PORT_BUFFERS)] && [llength [$previous getITerms]] == 0} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+    set chain_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $chain_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer_master getHeight], [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $chain_net
+  }
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous

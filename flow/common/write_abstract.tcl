@@ -29,6 +29,15 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# CLOCK ARRIVAL FOR THE TOP
+# The top balances its branches against the mean arrival at this block's
+# registers, which the view's clock tree paths (SRAMs included) do not give.
+if {$post_tree} {
+  set file [open [file join $::env(RESULTS_DIR) ${name}_${corner}_clock.txt] w]
+  puts $file [format "%.2f" [mean_clock_arrival clk]]
+  close $file
+}
+
 set view [file join $::env(RESULTS_DIR) ${name}_$corner.lib]
 write_timing_model -library_name ${name}_$corner -cell_name $name $view
 

@@ -76,6 +76,9 @@ export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
 # them into seven branches of about 530 registers, the tree builder builds
 # each, and the branches are balanced (clock_trunk.tcl, clock_balance.tcl).
 export CLOCK_TRUNK = 1
+# Balanced at the slow corner, where the switch loop and the link paths
+# bind: balanced at the fast corner, the branches spread 35 ps at the slow.
+export CLOCK_BALANCE_CORNER = slow
 # SRAM clocks one buffer ahead of the registers: their write data comes
 # straight from the decode registers, and at the registers' level each of
 # the 512 bits needed hold delay (runs/mesh_port_route.rst).
