@@ -9,9 +9,11 @@
 # request out at sa_front_valid, top allocator, grant back into a partition), the crossbar
 # (partition read data into the top's crossbar register, and from it into
 # another partition),
-# the link paths (die pins into and out of the partitions), and clock
-# arrival at every register of the top and of each partition copy. Any
-# missing file, unread SPEF or empty path group fails the run.
+# the link paths (die pins into and out of the partitions), clock arrival at
+# every register of the top and of each partition copy, the spread of the
+# five means (15 ps at most), and the gap between the top's registers and
+# the partitions' link registers. Any missing file, unread SPEF or empty path
+# group fails the run.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set ::env(CARNAC_ROOT) $root
 foreach name {FLAT_CORNER FLAT_TOP FLAT_BLOCK} {
@@ -71,10 +73,16 @@ foreach inst $blocks {
   read_spef -path $inst [need $::env(FLAT_BLOCK)/parasitics/$tag($corner).spef]
 }
 
-# Functional mode as sign-off reads it: scan_en held low.
+# Functional mode as sign-off reads it: scan_en held low. Linked flat, the
+# SDC's port reference is the register nearest the mean arrival of every
+# register of the router, the top's and the four partitions', as a neighbour
+# router launches from the same mean.
 set ::env(SIGNOFF_MODE) func
 read_sdc [need $root/constraints/carnac_rtr.sdc]
 set_propagated_clock [all_clocks]
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  puts "FLAT port reference [lindex [split $key ,] 1]"
+}
 
 proc slack_line {label paths} {
   if {[llength $paths] == 0} {
@@ -180,4 +188,49 @@ set everything [lsort -real $everything]
 set mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
 puts [format "FLAT clock %-10s %5d registers  min %6.1f  mean %6.1f  max %6.1f ps, spread %.1f ps" all [llength $everything] \
   [lindex $everything 0] $mean [lindex $everything end] [expr {[lindex $everything end] - [lindex $everything 0]}]]
+
+# The five register means must agree within 15 ps at each corner.
+set means {}
+foreach group $groups {
+  lappend means [expr {[tcl::mathop::+ {*}$values($group)] / [llength $values($group)]}]
+}
+set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+puts [format "FLAT %-28s slack %8.1f ps  spread %.1f ps of 15 ps" "register means" [expr {15.0 - $spread}] $spread]
+
+# REFERENCE GAP
+# The top's own sign-off counts die-port budgets from its own registers. The
+# partitions' link registers (first behind link_in_*, last ahead of
+# link_out_*) then see the gap between the two means.
+set link_registers {}
+foreach inst $blocks {
+  foreach pin [get_pins -quiet $inst/link_in_*] {
+    foreach end [all_fanout -from $pin -endpoints_only -flat] {
+      if {[get_property $end direction] eq "input" && [string match *DF* [get_property [$end instance] ref_name]]} {
+        lappend link_registers [get_full_name [$end instance]]
+      }
+    }
+  }
+  foreach pin [get_pins -quiet $inst/link_out_*] {
+    foreach start [all_fanin -to $pin -startpoints_only -flat] {
+      if {[string match *DF* [get_property [$start instance] ref_name]]} {
+        lappend link_registers [get_full_name [$start instance]]
+      }
+    }
+  }
+}
+set link_arrivals {}
+foreach name [lsort -unique $link_registers] {
+  set arrival [clock_arrival [get_pins $name/CLK]]
+  if {$arrival ne ""} {
+    lappend link_arrivals $arrival
+  }
+}
+if {[llength $link_arrivals] == 0} {
+  puts "FLAT FAIL: no link registers found in the partitions"
+  exit 1
+}
+set top_mean [lindex $means 0]
+set link_mean [expr {[tcl::mathop::+ {*}$link_arrivals] / [llength $link_arrivals]}]
+puts [format "FLAT reference gap %.1f ps: top registers' mean %.1f ps, %d partition link registers' mean %.1f ps" \
+  [expr {$link_mean - $top_mean}] $top_mean [llength $link_arrivals] $link_mean]
 puts "FLAT DONE"
