@@ -54,7 +54,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_TAPCELL_TCL = $(TOP_FLOW)/taps.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
