@@ -1,4 +1,4 @@
-include = "signoff/mesh_port.limits.toml"
+include = ["signoff/mesh_port.limits.toml", "signoff/mesh_port.sources.toml"]
 name = "mesh_port-$variant"
 design = "designs/mesh_port.json"
 patience = 2
