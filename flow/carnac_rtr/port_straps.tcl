@@ -4,7 +4,7 @@
 # at the same places in its own frame as the R0 and MX copies do.
 set port_m7_width 0.544
 set port_m7_spacing 0.544
-set port_m7_pitch 10.8
+set port_m7_pitch 5.4    ;# at 10.8 the partition read 1.29% at its SRAMs, fed at the crossings
 set port_m7_edge 1.08  ;# clear of the partition's core margin
 
 # Strap centres as {net x} in the partition's frame, west to east.

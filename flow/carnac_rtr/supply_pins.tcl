@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_links.tcl]
+
 # TILE STRAPS
 # The tile's M8 pairs run east-west across the router, one pair every tile_pitch from the
 # die's lower edge, with VDD centred a quarter pitch up and VSS three quarters up. Each M8
