@@ -35,18 +35,19 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 set adder(fakeregfile_64x64) 0.0020
 set adder(fakeram7_256x32) 0.0012
 set scene [sta::cmd_scene]
+# The solver adds each instance's Liberty power to the power it is given, so a macro is
+# given only what its charge adds to its Liberty power.
 set fh [open $out/macro_power.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {$master ne "mesh_port" && ![info exists adder($master)]} continue
+  set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
   if {$master eq "mesh_port"} {
     set power 0.064
-  } elseif {[info exists adder($master)]} {
-    set cell [sta::find_instance [$inst getName]]
-    set power [expr {[lindex [sta::instance_power $cell $scene] 3] + $adder($master)}]
   } else {
-    continue
+    set power [expr {$liberty + $adder($master)}]
   }
-  set_pdnsim_inst_power -inst [$inst getName] -power $power
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power - $liberty}]
   puts $fh [format "%s %s %.5f" [$inst getName] $master $power]
 }
 close $fh
