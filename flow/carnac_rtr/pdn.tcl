@@ -7,17 +7,44 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
+set m7_pitch 10.8
+set m7_offset 2.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Stock V6 arrays put cuts 34 nm apart, where the rule deck wants 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# SRAM STRIP
+# u_local's SRAMs stand in the south arm between the notch and u_port_s and draw about 10 mA
+# each, so three extra M7 pairs run between each two of the core's over the strip. pdngen has
+# no strap regions: the pairs run the whole height of the core, and north of the strip they
+# end at u_port_n's grid or run up the corridor.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set die [$block getDieArea]
+set outline [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$outline size]} {incr index} {
+  set point [$outline get $index]
+  if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] && [$point getY] > [$die yMin]
+      && [$point getY] < [$die yMax]} {
+    set notch_x [expr {[$point getX] / double($dbu)}]
+  }
+}
+set strip_right [expr {[[[$block findInst u_port_s] getBBox] xMin] / double($dbu)}]
+set first [expr {int(floor(($notch_x - $core_left - $m7_offset) / $m7_pitch))}]
+set last [expr {int(ceil(($strip_right - $core_left - $m7_offset) / $m7_pitch))}]
+foreach fraction {0.25 0.5 0.75} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch \
+    -offset [expr {$m7_offset + ($first + $fraction) * $m7_pitch}] -number_of_straps [expr {$last - $first}]
+}
 
 # PARTITIONS
 # Each mesh_port brings its grid up to M6 supply pins. The M7 straps over it come from
