@@ -10,7 +10,7 @@ check_netlists_mesh_port = $(call check_netlist,mesh_port)
 check_netlists_carnac_rtr = $(call check_netlist,carnac_rtr) $(call check_netlist,mesh_port)
 
 .PHONY: %-netlist %-scan-shift %-reset-check %-check-layout %-dft-layout
-.PHONY: test-scan-shift test-reset-check test-check-layout test-dft-layout
+.PHONY: test-scan-shift test-reset-check test-check-layout test-check-feed test-dft-layout
 
 %-netlist:
 	mkdir -p $(CHECKS_BUILD)
@@ -33,9 +33,18 @@ carnac_rtr-scan-shift carnac_rtr-reset-check: mesh_port-netlist
 %-dft-layout: %-scan-shift %-reset-check %-check-layout
 	@echo "$*: scan shift, reset check and layout check pass"
 
+# The top's M7 straps must cross every partition copy's M6 pins exactly at the partition's
+# drop sources.
+.PHONY: carnac_rtr-check-feed
+carnac_rtr-check-feed:
+	ODB=$(call flow_results,carnac_rtr)/$(CHECK_STAGE).odb SOURCES=$(CARNAC_ROOT)/signoff/mesh_port.sources.toml \
+	  openroad -no_init -exit $(CARNAC_ROOT)/scripts/check_port_feed.tcl
+
+carnac_rtr-dft-layout: carnac_rtr-check-feed
+
 # TESTS OF THE CHECKS
 # Each check must fail on a bad input, and name the miss.
-test-dft-layout: test-scan-shift test-reset-check test-check-layout test-flat-timing
+test-dft-layout: test-scan-shift test-reset-check test-check-layout test-check-feed test-flat-timing
 
 # One chain link of the placed partition tied to scan_en
 test-scan-shift: mesh_port-netlist
@@ -66,6 +75,16 @@ test-check-layout:
 	grep "MISS SLVT share 66.7% above 32%" $(CHECKS_BUILD)/check_layout_bad.log
 	grep "MISS channel u_port_w to u_port_n is 20.00 um" $(CHECKS_BUILD)/check_layout_bad.log
 	grep -c "^channel" $(CHECKS_BUILD)/check_layout_bad.log | grep -x 5
+
+# Two copies of a small block, the mirrored one with a VDD strap 0.5 um off its place
+test-check-feed:
+	mkdir -p $(CHECKS_BUILD)
+	FLOW_HOME=$(FLOW_HOME) CASES=$(CARNAC_ROOT)/tests/cases FEED_DB=$(CHECKS_BUILD)/checks_feed.odb \
+	  openroad -no_init -exit $(CARNAC_ROOT)/tests/cases/checks_feed.tcl > $(CHECKS_BUILD)/checks_feed.log 2>&1
+	ODB=$(CHECKS_BUILD)/checks_feed.odb SOURCES=$(CARNAC_ROOT)/tests/cases/checks_feed.sources.toml \
+	  openroad -no_init -exit $(CARNAC_ROOT)/scripts/check_port_feed.tcl > $(CHECKS_BUILD)/check_feed_bad.log 2>&1; test $$? -eq 1
+	grep "PASS u_port_n VDD: 2 crossings as stated" $(CHECKS_BUILD)/check_feed_bad.log
+	grep "FAIL u_port_w VDD: 2 crossings, 1 not stated ({M6 7.300 2.144})" $(CHECKS_BUILD)/check_feed_bad.log
 
 # The flat timing script must fail on a missing partition netlist and name it.
 .PHONY: test-flat-timing
