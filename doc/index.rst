@@ -6,4 +6,5 @@ Carnac-RTR
 
    specification
    interface
+   integration
    design_review

@@ -210,14 +210,71 @@ Resets. In short:
 Power
 -----
 
-The partition grid runs from M1 to M6 with its supply pins on M6. The top
-grid reaches M7, and supply is fed at the top's M7 pins as a bump array
-would. The static IR-drop limit of 3% per rail is split as 1.0% in the
-partition and 2.0% in the top, because the drops of the two levels add. At
-the slow corner (0.63 V) this is 6.3 mV and 12.6 mV. SRAM power in the
-analysis is 2.0 mW per ``fakeregfile_64x64`` and 1.2 mW per
-``fakeram7_256x32``, which is 17.2 mW per level. The split is confirmed when
-the strap pitches are fixed.
+The router sits inside a compute tile and takes its supply from the tile's
+grid above it. The tile runs VDD and VSS straps on M8 across the router, and
+each M8 strap drops a via array onto every top M7 strap of its net that it
+crosses. The top's supply pins are those crossings, one small M7 pin each,
+and the drop analysis feeds the top there. The tile's side is stated in
+*Carnac-RTR integration*, Supply.
+
+The partition grid runs from M1 to M6 with its supply pins on M6. The top's
+M7 straps over a partition are placed symmetric about its vertical centre
+line, so that all four copies, mirrored or not, meet their M6 pins at the
+same points in their own frame. Each of those straps is carried past the
+partition's upper and lower edges to the nearest core M6 strap, so that each
+net is in one piece within the router. The partition's analysis is fed only at
+those points (``signoff/mesh_port.sources.toml``), so its own M6 between the
+top's straps counts in its budget. The partition's power enters the top grid
+at the same points.
+
+The static IR-drop limit of 3% per rail is split as 1.0% in the partition
+and 2.0% in the top, because the drops of the two levels add. At the slow
+corner (0.63 V) this is 6.3 mV and 12.6 mV, counted from the M8 straps. The
+top's figure includes the partitions' power. In the analysis each SRAM draws
+its Liberty power plus 2.0 mW per ``fakeregfile_64x64`` and 1.2 mW per
+``fakeram7_256x32``, which adds 17.2 mW per level.
+
+M8 pitch
+~~~~~~~~
+
+An M7 strap is fed wherever an M8 strap of its net crosses it, so once every
+M8 pitch P along its length. Between two feeds a strap that draws a uniform
+current j per unit length drops j r P\ :sup:`2` / 8 at the midpoint, where r
+is its resistance per unit length. The kit's M7 is 0.401 ohm per square
+(0.0125 ohm/um at the 0.032 um minimum width in the platform's RC table), so
+a 0.544 um strap has r = 0.737 ohm/um.
+
+The top's M7 straps of each net are 5.4 um apart over the partitions, 2.7 um
+over ``u_local``'s SRAM strip and 10.8 um elsewhere. Two loads set j:
+
+- A partition: 64 mW at 0.63 V is 101.6 mA over 112.86 um square, or
+  7.98 uA/um2, so j = 7.98 x 5.4 = 43 uA/um.
+- An SRAM column of ``u_local``: each ``fakeregfile_64x64`` draws about
+  6.3 mW (its Liberty power at the analysis' default activity and the stated
+  2.0 mW, ``runs/carnac_rtr_supply.rst``), or 10 mA every 30.2 um of column.
+  The column is 8.36 um wide, so about 3.1 straps of each net take it, and
+  j = 0.11 mA/um.
+
+==========  ==========================  ==========================
+P (um)      M7 drop, partition (mV)     M7 drop, SRAM column (mV)
+==========  ==========================  ==========================
+20          1.6                         3.9
+30          3.6                         8.9
+40          6.3                         15.8
+==========  ==========================  ==========================
+
+At 20 um the M7 between feeds takes at most 3.9 mV of the top's 12.6 mV. The
+rest goes to the M6 and M5 that carry an SRAM's current up to M7, to the V6
+arrays at the partitions' pins and to the V7 arrays under the M8 straps
+(0.09 ohm for 91 cuts, or 0.2 mV at the 2.1 mA that one feed over an SRAM
+column carries). At 30 um the SRAM column's M7 alone would take 71% of the
+budget. The tile's M8 pitch is therefore 20 um, the finest the tile allows.
+The IR loop reads 1.57% (VDD) and 1.63% (VSS) at 20 um, 2.44% (VSS) at
+30 um and 3.03% (VDD) at 40 um (``runs/carnac_rtr_supply.rst``).
+
+The partition's own M6 between two top straps counts in its own budget:
+43 uA/um x 1.32 ohm/um x (5.4 um)\ :sup:`2` / 8 = 0.2 mV at the same spread
+load.
 
 Scan
 ----
