@@ -55,6 +55,7 @@ route 9 ECO, patches kept      mesh_port    sign-off     3    -42.3       -0.734
 top run 2 (make signoff)       carnac_rtr   route        3    +1.8 (GR)   0         +9.7      0 violations   1,451,789 um, 7 passes, 14t
 top sign-off run 2             carnac_rtr   sign-off     3    -2.7        -0.005    met       0 violations   IR 10.52%, 36 slew pins
 flat timing 2 (make signoff)   both         sign-off     3    -56.6       not read  -331.7    \-             loop -23.2 ps, see record
+supply s4, M8 at 20 um         carnac_rtr   IR loop      3    \-          \-        \-        \-             IR 1.57% VDD, 1.63% VSS
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
@@ -62,4 +63,4 @@ Hold at the tree and at global route is after repair, with the flow's
 SDC, whose link inputs keep 40 ps of margin that route 9 was not built for. Records: ``vc_count.rst``,
 ``mesh_port_place.rst``, ``mesh_port_cts.rst``, ``mesh_port_route.rst``,
 ``mesh_port_signoff.rst``, ``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``,
-``carnac_rtr_signoff.rst``.
+``carnac_rtr_signoff.rst``, ``carnac_rtr_ir.rst``, ``carnac_rtr_supply.rst``.
