@@ -17,6 +17,9 @@ candidate grid and bump plan, and solves both rails with
 charged 64 mW and each SRAM its Liberty power plus the stated 2.0 or 1.2
 mW. The placed database was ``topL``'s ``3_place.odb`` (flow of
 ``54a2656``). A run takes 7 to 9 minutes and 4.6 GB at four threads.
+The solver also adds each SRAM's Liberty power to the power it is given,
+so these runs charged it twice; the loop gives only the difference since
+the M8 supply study (``carnac_rtr_supply.rst``).
 
 ::
 
