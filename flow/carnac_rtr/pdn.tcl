@@ -51,12 +51,12 @@ foreach fraction {0.25 0.5 0.75} {
 # port_straps.tcl, so that the partition's drop sources match them. With a halo of 1.08 um
 # the row beside a partition lost its rail's M2-M5 stack. u_port_w stands 0.09 um inside
 # the core, and pdngen cannot repair the strip left between its grid and the core edge, so
-# its grid takes that strip.
+# its grid takes that strip. The halo is given on both sides, since u_port_w is mirrored (MY).
 set port_master [[ord::get_db] findMaster mesh_port]
 set port_side [expr {[$port_master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 define_pdn_grid -macro -instances {^u_port_n$ ^u_port_e$ ^u_port_s$} -name ports -voltage_domains CORE \
   -halo {0.54 0.54 0.54 0.54}
-define_pdn_grid -macro -instances {^u_port_w$} -name port_west -voltage_domains CORE -halo {1.62 0.54 0.54 0.54}
+define_pdn_grid -macro -instances {^u_port_w$} -name port_west -voltage_domains CORE -halo {1.62 0.54 1.62 0.54}
 
 # An offset places a strap's centre, on the instance's own left edge whatever its orientation.
 foreach grid {ports port_west} {
