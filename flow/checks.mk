@@ -27,7 +27,7 @@ carnac_rtr-scan-shift carnac_rtr-reset-check: mesh_port-netlist
 	RESET_WORK=$(CHECKS_BUILD)/reset_check_$* $(CARNAC_ROOT)/scripts/reset_check.py $(check_netlists_$*)
 
 %-check-layout:
-	LAYOUT_DB=$(call flow_results,$*)/$(CHECK_STAGE).odb \
+	LAYOUT_DB=$(call flow_results,$*)/$(CHECK_STAGE).odb LAYOUT_STAGE=$(CHECK_STAGE) \
 	  openroad -no_init -threads 4 -exit $(CARNAC_ROOT)/scripts/check_layout.tcl
 
 %-dft-layout: %-scan-shift %-reset-check %-check-layout
@@ -79,7 +79,7 @@ test-check-layout:
 	grep "MISS u_port_e bottom at 100.00 um outside 166.00 to 163.00 um" $(CHECKS_BUILD)/check_layout_bad.log
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DB=$(CHECKS_BUILD)/checks_utilization.odb \
 	  openroad -no_init -exit $(CARNAC_ROOT)/tests/cases/checks_utilization.tcl > $(CHECKS_BUILD)/checks_utilization.log 2>&1
-	LAYOUT_DB=$(CHECKS_BUILD)/checks_utilization.odb openroad -no_init -exit $(CARNAC_ROOT)/scripts/check_layout.tcl \
+	LAYOUT_DB=$(CHECKS_BUILD)/checks_utilization.odb LAYOUT_STAGE=6_final openroad -no_init -exit $(CARNAC_ROOT)/scripts/check_layout.tcl \
 	  > $(CHECKS_BUILD)/check_utilization_bad.log 2>&1; test $$? -eq 1
 	grep "MISS utilization 0.1% outside 50.5% to 53.5%" $(CHECKS_BUILD)/check_utilization_bad.log
 
@@ -100,3 +100,19 @@ test-flat-timing:
 	FLAT_CORNER=slow FLAT_TOP=$(CARNAC_ROOT)/tests/cases/no_such_run FLAT_BLOCK=$(CARNAC_ROOT)/tests/cases/no_such_run \
 	  sta -no_init -no_splash -exit $(CARNAC_ROOT)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.log 2>&1; test $$? -eq 1
 	grep "FLAT FAIL: missing .*no_such_run/layout/final.v" $(CHECKS_BUILD)/flat_timing_bad.log
+
+# SLACK AT THE ECO PERIOD
+# A signed-off level's setup at 1,250 ps, from its sign-off folder, beside
+# the 1,300 ps figure of its sign-off run.
+.PHONY: %-slack-eco test-level-slack
+%-slack-eco:
+	LEVEL=$* LEVEL_OUT=$(CARNAC_ROOT)/build/signoff/$* CLK_PERIOD_PS=1250 PARTITION_VIEWS=$(call flow_results,mesh_port) \
+	  sta -no_init -no_splash -threads 4 -exit $(CARNAC_ROOT)/scripts/level_slack.tcl > $(CARNAC_ROOT)/build/signoff/$*_slack_eco.log 2>&1
+	grep "^SLACK $* at 1250 ps" $(CARNAC_ROOT)/build/signoff/$*_slack_eco.log
+
+# The slack script must fail on a missing sign-off folder and name it.
+test-level-slack:
+	mkdir -p $(CHECKS_BUILD)
+	LEVEL=mesh_port LEVEL_OUT=$(CARNAC_ROOT)/tests/cases/no_such_run CLK_PERIOD_PS=1250 \
+	  sta -no_init -no_splash -exit $(CARNAC_ROOT)/scripts/level_slack.tcl > $(CHECKS_BUILD)/level_slack_bad.log 2>&1; test $$? -eq 1
+	grep "SLACK FAIL: missing .*no_such_run/layout/final.v" $(CHECKS_BUILD)/level_slack_bad.log

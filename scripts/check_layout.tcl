@@ -38,8 +38,10 @@ if {$count_share > $slvt_limit} {
 }
 
 # PARTITION UTILIZATION
-# Cells, taps and SRAMs over the core. Fill and decaps are CORE SPACER and
-# stay out.
+# Cells, taps and SRAMs over the core, judged on the routed partition
+# (LAYOUT_STAGE 5_* or 6_*), since the tree and repair add to the placed
+# cells. Fill and decaps are CORE SPACER and stay out.
+set routed [expr {[info exists ::env(LAYOUT_STAGE)] && [regexp {^[56]_} $::env(LAYOUT_STAGE)]}]
 if {[$block getName] eq "mesh_port"} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -52,8 +54,9 @@ if {[$block getName] eq "mesh_port"} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {100.0 * $used / $core_area}]
-  puts [format "utilization %.1f%% (%.1f of %.1f um2 of core)" $utilization $used $core_area]
-  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+  puts [format "utilization %.1f%% (%.1f of %.1f um2 of core)%s" $utilization $used $core_area \
+    [expr {$routed ? "" : ", not judged before routing"}]]
+  if {$routed && abs($utilization - $utilization_target) > $utilization_tolerance} {
     lappend misses [format "utilization %.1f%% outside %.1f%% to %.1f%%" $utilization \
       [expr {$utilization_target - $utilization_tolerance}] [expr {$utilization_target + $utilization_tolerance}]]
   }
