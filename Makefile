@@ -80,9 +80,11 @@ signoff:
 	$(MAKE) --no-print-directory mesh_port-final-abstract
 	$(MAKE) --no-print-directory mesh_port-dft-layout CHECK_STAGE=6_final || echo "mesh_port own layout checks" >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/mesh_port.toml --out build/signoff/mesh_port || echo "mesh_port sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory mesh_port-slack-eco || echo "mesh_port slack at 1,250 ps not read" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory carnac_rtr-final MESH_PORT_VIEWS_FROM=mesh_port-final-abstract
 	$(MAKE) --no-print-directory carnac_rtr-dft-layout CHECK_STAGE=6_final || echo "carnac_rtr own layout checks" >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/carnac_rtr.toml --out build/signoff/carnac_rtr || echo "carnac_rtr sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory carnac_rtr-slack-eco || echo "carnac_rtr slack at 1,250 ps not read" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory flat-timing || echo "flat timing" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level and script passed"
