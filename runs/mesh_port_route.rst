@@ -412,3 +412,67 @@ of 5, reset check 17 of 17, SLVT 14.0% of the count and 12.1% of the area).
 
 Route 10's final layout (SRAMs blue, flops red, buffers and inverters
 green, other cells grey).
+
+Route 11: the outline of RTL freeze
+-----------------------------------
+
+The partition is now sized from its synthesized content
+(``flow/mesh_port/outline.tcl``): 3,197 um2 of cells, grown by route 10's
+1.29 to the routed cell and tap area, plus 2,224 um2 of SRAM, at 52%,
+gave a 112.86 um die (core 110.70 um). Its tree is balanced at the slow
+corner. Eight threads, run in the checkout's build folder on the flow of
+``9a5a789`` (``do-cts``, ``do-grt``, ``do-route``, ``do-finish`` and
+``do-gds`` of ORFS), then ``signoff run`` with ``--record``.
+
+Before balancing, the tree's branch means spread 26.0 ps at the fast
+corner and 34.6 ps at the slow. The first global route of this placement
+balanced them at the fast corner (within 11.5 ps there). Balanced at the
+slow corner, they were 274.8 to 287.6 ps there, with three delay buffers.
+At global route:
+
+==========================  ===================  ===================
+figure                      fast-balanced tree   slow-balanced tree
+==========================  ===================  ===================
+setup (worst, total)        -42.4 ps, -1.10 ns   -30.3 ps, -0.56 ns
+failing endpoints           64                   46
+worst group                 grant to SRAM read   ``sa_front_valid``
+                            address, -45.9 ps    out, -44.5 ps
+hold buffers (tree, GR)     1,499 and 265        1,440 and 381
+overflow                    0                    0
+utilization                 52.3%                52.3%
+==========================  ===================  ===================
+
+The detailed router reached no violation in 17 passes (50 min). Sign-off
+then passes 25 checks and leaves slack open (the run before the GDS was
+written also errored on drc and lvs, which read the GDS):
+
+========================  ===================  ============================
+figure                    route 10             route 11
+========================  ===================  ============================
+die                       105.84 um square     112.86 um square
+utilization               59.1%                52.3%
+setup, sign-off (slow)    -63.9 ps (33)        -34.0 ps (48, -0.60 ns)
+worst path                link input behind a  ``sa_grant[2]`` into
+                          hold buffer          ``sa_front_tail`` of VC 2
+output setup              met                  -8.4 ps (``va_next_mask``)
+hold, sign-off            -0.8 ps (shift)      +6.8 ps
+clock latency, skew       258.1 ps, 53.2 ps    276.7 ps, 38.4 ps
+port skew                 27.0 ps              23.3 ps
+IR drop                   0.84% (M6 pins)      0.88% (441 and 420 crossings)
+power (SS, workload)      64.1 mW              64.3 mW
+wire length               not read             311,529 um
+========================  ===================  ============================
+
+The link corner no longer crowds: no link input fails, and global routing
+had no overflow at the link pins. The remaining misses are the switch
+loop's partition ends. The grant inputs reach the VC 2 queue's
+``sa_front_tail`` flop through seven cells (about 250 ps), and the flop's
+tap clocks it about 50 ps before the register that the flow takes as the
+port reference. The own checks pass on the final database: scan shift 4
+of 4 chains, reset check 17 of 17, SLVT 14.3% of the count, utilization
+52.3%.
+
+.. image:: mesh_port_route11.png
+   :width: 320
+
+Route 11's final layout (ORFS's final image).

@@ -1,0 +1,84 @@
+carnac_rtr: clock balance at the slow corner
+============================================
+
+Flat timing 2 found the partitions' registers arriving at slow-corner means
+from 476.0 to 555.5 ps, although the top had matched their clock pins within
+8 ps at the fast corner, and run 2 had 534 clock pins over the 60 ps slew
+limit at the typical corner, all behind the crossbar's clock gates. These
+trials rebuilt the top's tree on one placed top (the 112.86 um partition,
+33 um corridors, D = 441.45 um) and then on the 36 um outline. Each ran the
+tree step alone (``do-cts``) in a scratch folder at six to fourteen threads.
+The partitions' views came from the partition at global route
+(``ABSTRACT_STAGE=5_1_grt``), so every figure here is a placement estimate.
+
+What the top balances against
+-----------------------------
+
+A partition's branch used to count the mid point of its view's clock tree
+paths. Their minimum is the SRAMs' clock (225 ps at the slow corner, one
+buffer ahead of the registers), so the mid point read 287.6 ps where the
+registers' mean was 295.7 ps. ``write_abstract.tcl`` now writes the mean
+arrival at the partition's registers beside each view, and
+``clock_balance.tcl`` reads it (``CLOCK_BLOCK_MEAN_SLOW``, ``_FAST``). With
+the partition balanced at the slow corner too, it reads 286.18 ps (slow) and
+202.88 ps (fast).
+
+Trials
+------
+
+The register branches below are the top's own groups and gates, before the
+top's balance. The last two columns are after it, the top's register mean
+against the four partitions'.
+
+=====  ==================================================  ==================  =====================  =====================
+trial  tree                                                register branches   slow (ps)              fast (ps)
+                                                           before, slow (ps)
+=====  ==================================================  ==================  =====================  =====================
+A      five alike branches, RVT gates, balance at slow     476.8 to 659.9      657.1 / 667.2-668.3    413.1 / 434.7-435.9
+C      A, each gate split into copies of 32 registers      464.7 to 650.4      644.6 / 649.8-650.9    410.1 / 424.8-426.0
+D      A, LVT gates at their registers' median             472.4 to 634.9      630.2 / 632.3-633.5    399.1 / 414.9-416.0
+E      D, each gate drives one buffer, tree below it       476.8 to 645.0      not read               not read
+F      E, no obstruction awareness                         476.8 to 575.5      565.7 / 562.6-563.7    361.0 / 375.3-376.5
+36     F on the 36 um outline, partitions trimmed at both  477.2 to 566.3      553.3 / 536.8-538.1    353.8 / 361.6-362.8
+       corners
+G      36 with a half step, new supply grid                not read            549.7 / 536.6-537.6    350.9 / 361.5-362.5
+=====  ==================================================  ==================  =====================  =====================
+
+Trials A to F used the fast-balanced partition's views (295.69 and
+207.56 ps); 36 and G the slow-balanced partition's.
+
+What the trials found:
+
+- The top's gated registers came about 180 ps after its ungated ones. Each
+  gate's tree was rooted about 100 um away from the gate and from the
+  registers: a gate that drives 100 um of wire took 110 to 134 ps at the
+  slow corner (44 ps beside its tree's root, in the partition), and the
+  crossbar's output trees had every buffer on the line of the east and
+  west partitions' bottom edges, 100 um from their registers, with 158 ps
+  of slew at the leaves. Moving the gate (D) and buffering it (E) fixed the
+  gate's own delay (48.8 ps in E) but not the tree. Building the trees
+  without obstruction awareness (F) put the buffers among the registers,
+  and the gated branches came within 100 ps of the ungated ones.
+- Splitting the gates (C) left each copy driving 32 registers directly,
+  which took 151 ps at the slow corner. It was dropped.
+- Balancing the partitions at the slow corner alone (A to F) left the top's
+  registers 15.5 to 22.8 ps ahead of the partitions' at the fast corner.
+  The register branch carries the delay buffers that even out its groups,
+  and the partitions' branches the buffers that bring them up to it, so the
+  branches differ in how much of their delay is cell delay. Trimming each
+  partition branch one buffer at a time for as long as the larger of its
+  slow and fast gaps falls (36) gave 16.5 and 8.0 ps. A half-size buffer for
+  the last step (G) gave 13.1 and 11.6 ps, both within the 15 ps target.
+
+Global route
+------------
+
+On the 33 um outline (trial A's tree and placement) global
+routing ended after 30 extra iterations with 56 overflows, 18 on M2 and
+34 on M4, at the east end of the corridor under ``u_port_w`` (x 100 to 120
+um, y 180 to 220 um) and beside ``u_local``'s east SRAM column. On the
+36 um outline the overflows fell from 36 after five iterations to none
+after fifteen. The corridors therefore stay at 36 um.
+
+Not checked here: the routed trees, the typical-corner clock slew, and
+flat timing's five means, which need a routed top.
