@@ -442,9 +442,11 @@ overflow                    0                    0
 utilization                 52.3%                52.3%
 ==========================  ===================  ===================
 
-The detailed router reached no violation in 17 passes (50 min). Sign-off
-then passes 25 checks and leaves slack open (the run before the GDS was
-written also errored on drc and lvs, which read the GDS):
+The detailed router reached no violation in 17 passes (50 min). A first
+sign-off run errored on drc and lvs, because the GDS had not been written
+yet. The second gives SIGNOFF OPEN: 27 checks pass, among them drc, lvs,
+ir, goals (die 112.86 um square, 12,737 um2) and hold, and slack is open
+on its pending row:
 
 ========================  ===================  ============================
 figure                    route 10             route 11
