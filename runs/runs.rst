@@ -57,6 +57,14 @@ top sign-off run 2             carnac_rtr   sign-off     3    -2.7        -0.005
 flat timing 2 (make signoff)   both         sign-off     3    -56.6       not read  -331.7    \-             loop -23.2 ps, see record
 switch pointers, model, bench  carnac_rtr   bench        3    \-          \-        \-        \-             4.21 grants, switch_pointers.rst
 supply s4, M8 at 20 um         carnac_rtr   IR loop      3    \-          \-        \-        \-             IR 1.57% VDD, 1.63% VSS
+route 11, fast-balanced tree   mesh_port    global rte   3    -42.4       -1.10     +14.8     0              112.86 um, 52.3%
+route 11, slow-balanced tree   mesh_port    global rte   3    -30.3       -0.56     +9.9      0              112.86 um, 52.3%
+route 11                       mesh_port    route        3    -37.4       -0.78     +4.2      0 violations   311,529 um, 17 passes, 8t
+route 11 sign-off              mesh_port    sign-off     3    -34.0       -0.60     +6.8      0 violations   OPEN, IR 0.88%, 64.3 mW
+top clock trials A to G        carnac_rtr   tree         3    \-          \-        \-        \-             carnac_rtr_clock.rst
+top, 33 um corridors           carnac_rtr   global rte   3    not read    not read  not read  56             D 441.45 um
+top, 36 um corridors           carnac_rtr   global rte   3    not read    not read  not read  0              D 445.5 um, stopped in repair
+top G (run 3)                  carnac_rtr   global rte   3    see record  \-        \-        0              D 445.5 um, M8 crossings
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
@@ -65,4 +73,4 @@ SDC, whose link inputs keep 40 ps of margin that route 9 was not built for. Reco
 ``mesh_port_place.rst``, ``mesh_port_cts.rst``, ``mesh_port_route.rst``,
 ``mesh_port_signoff.rst``, ``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``,
 ``carnac_rtr_signoff.rst``, ``switch_pointers.rst``, ``carnac_rtr_ir.rst``,
-``carnac_rtr_supply.rst``.
+``carnac_rtr_supply.rst``, ``carnac_rtr_clock.rst``.
