@@ -40,13 +40,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set reg_side [at_mean_arrival reg_clk]
 
-# MESH LINKS AND SCAN
-set link_inputs [get_ports -filter "direction == input" {link_* scan_in* scan_en test_mode}]
-set link_outputs [get_ports -filter "direction == output" {link_* scan_out*}]
+# MESH LINKS
+set link_inputs [get_ports -filter "direction == input" {link_* scan_en test_mode}]
+set link_outputs [get_ports -filter "direction == output" link_*]
 set_input_delay {*}$outside -max $link_outside $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max $link_outside $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
+
+# SCAN PORTS
+# The scan ports sit on the notch's inner edge beside the local port, so in
+# this mode they take the local port's share of the cycle outside the die,
+# not a link's. With scan_en low a scan input reaches only the SI pins of
+# deselected flops, and the shift mode times them at 10 ns. With the link
+# budget, u_port_e's scan inputs missed by 2.7 ps over the 300 um from the
+# notch (sign-off run 2).
+set_input_delay {*}$outside -max $local_outside [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $local_outside [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # The flow leaves scan_en free only for the hold repair of the shift paths.
 # Its setup is timed by the shift mode at 10 ns, so the flow gives it no

@@ -85,13 +85,14 @@ to = ["u_reg_core.tbl_we", "u_reg_core.tbl_wdata", "u_reg_core.address_q"]
 reason = "access fields hold while the request is high and are sampled once the request synchronizer has risen"
 
 # PORT BUDGETS BEYOND THE LOCKED ONES
-# Scan ports take the link budget in func, and every port keeps half of the
-# tester cycle each way in shift.
+# Scan ports take the local port's 35% in func, as they sit beside it on the
+# notch's inner edge; every port keeps half of the tester cycle each way in
+# shift.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0, 0.65]
-output_ns = [0, 0.65]
+input_ns = [0, 0.455]
+output_ns = [0, 0.455]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
