@@ -365,7 +365,7 @@ if {[llength $block_branches] > 0 && [info exists ::env(CLOCK_SEGMENTS)]} {
   set far [trunk_chain $block $tap_master clk_registers $net \
     [list [list $cx $cy] [list [expr {$cx + $side}] $cy] [list [expr {$cx + $side}] [expr {$cy + $side}]] \
        [list $cx [expr {$cy + $side}]] [list $cx $cy]] $segments]
-  set root_net [trunk_net $block clk_registers_root]
+  set root_net [trunk_net $block clk_registers_top]
   trunk_buffer $block $root_master clk_registers_root $far $root_net $cx $cy
   trunk_buffer $block $root_master clk_hub_buf $root_net $hub_net $hx $hy
   set branches [lsearch -all -inline -not -index 0 $branches block]
