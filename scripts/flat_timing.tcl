@@ -78,9 +78,15 @@ foreach inst $blocks {
 # register of the router, the top's and the four partitions', as a neighbour
 # router launches from the same mean.
 set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 read_sdc [need $root/constraints/carnac_rtr.sdc]
 set_propagated_clock [all_clocks]
-foreach key [array names ::clock_arrival::chosen clk,*] {
+set references [array names ::clock_arrival::chosen clk,*]
+if {[llength $references] == 0} {
+  puts "FLAT FAIL: the SDC's port budgets have no reference register"
+  exit 1
+}
+foreach key $references {
   puts "FLAT port reference [lindex [split $key ,] 1]"
 }
 
@@ -202,20 +208,16 @@ puts [format "FLAT %-28s slack %8.1f ps  spread %.1f ps of 15 ps" "register mean
 # partitions' link registers (first behind link_in_*, last ahead of
 # link_out_*) then see the gap between the two means.
 set link_registers {}
-foreach inst $blocks {
-  foreach pin [get_pins -quiet $inst/link_in_*] {
-    foreach end [all_fanout -from $pin -endpoints_only -flat] {
-      if {[get_property $end direction] eq "input" && [string match *DF* [get_property [$end instance] ref_name]]} {
-        lappend link_registers [get_full_name [$end instance]]
-      }
-    }
+foreach path [find_timing_paths -path_delay max -from [get_ports link_*] -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port] && [string match *DF* [get_property [$pin instance] ref_name]]} {
+    lappend link_registers [get_full_name [$pin instance]]
   }
-  foreach pin [get_pins -quiet $inst/link_out_*] {
-    foreach start [all_fanin -to $pin -startpoints_only -flat] {
-      if {[string match *DF* [get_property [$start instance] ref_name]]} {
-        lappend link_registers [get_full_name [$start instance]]
-      }
-    }
+}
+foreach path [find_timing_paths -path_delay max -to [get_ports link_*] -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port] && [string match *DF* [get_property [$pin instance] ref_name]]} {
+    lappend link_registers [get_full_name [$pin instance]]
   }
 }
 set link_arrivals {}
