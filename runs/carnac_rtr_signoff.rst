@@ -151,3 +151,84 @@ clock, all registers     420 to 588 ps   285 to 387 ps
 The partitions' registers now arrive with slow-corner means of 476.0 to
 555.5 ps (``u_port_w`` earliest, ``u_port_n`` latest). The die-port paths
 are left as in run 1, since their reference is not settled.
+
+Run 3: the outline of RTL freeze, the new tree and the M8 supply
+------------------------------------------------------------------
+
+The top rebuilt on the 445.5 um outline (36 um corridors) with the clock
+tree of ``runs/carnac_rtr_clock.rst`` (trial G), the supply pins at the
+tile's M8 crossings (``runs/carnac_rtr_supply.rst``) and port buffers on
+the top's own scan inputs. It ran in a scratch build at 14 threads on the
+flow of ``b1b269f`` less that commit's net name: the net behind the
+register branch's root buffer had the buffer's own name, which broke the
+Verilog netlist, so it was renamed in the final database by hand. The
+partitions' views for the build were route 11's at global route; sign-off
+and flat timing read route 11's final views. That mismatch is why the
+``macros`` check finds 12 differences in ``mesh_port``'s LEF (its
+obstruction layers).
+
+==========================  ======================  ======================
+figure                      run 2 (make signoff)    run 3
+==========================  ======================  ======================
+die side, notch             422.55 um, 169.02 um    445.5 um, 178.2 um
+global-route overflow       0                       0
+router passes to 0          7 (81 min, 14t)         9 (68 min, 14t)
+wire                        1,451,789 um            1,474,193 um
+flow's final setup, hold    -6.4 ps, -17.7 ps       +32.2 ps, -4.8 ps
+sign-off setup (slow)       -2.7 ps (scan inputs)   met
+sign-off hold               met                     -25.4 ps (FF), 19
+                                                    endpoints
+slew pins over 320 ps       36                      4 (worst 334 ps)
+power                       84.8 mW (partitions     each partition counted
+                            at 0 W)                 at its run's 64.27 mW
+setup at 1,250 ps           not read                -15.9 ps, 7 endpoints
+==========================  ======================  ======================
+
+The hold misses are all from ``u_port_n``'s counter outputs into the
+register block's ``counter_stage``. Those registers stand under
+``u_port_n``, 130 um from the rest of their clock group, so the tree's
+level 2 buffer drives a long wire to their leaf and clocks them late. The
+slew misses are four pins of 331 to 334 ps.
+
+Flat timing 3
+~~~~~~~~~~~~~
+
+Flat timing now reads the SDC after the tree is marked built. Flat timing 2
+read it with ideal clocks, so its port reference was the ideal clock edge,
+which explains its link-in hold of -331.7 ps and link-out setup of -219.9
+ps. The reference is now the register nearest the mean of all 21,747
+registers.
+
+=========================  ===========  ===========
+group                      slow         fast
+=========================  ===========  ===========
+switch loop setup          +21.6 ps     +413.2 ps
+crossbar write setup       -6.2 ps      +524.8 ps
+crossbar write hold        +126.4 ps    +58.8 ps
+link in setup, hold        -43.9 ps     +29.6 ps
+link out setup, hold       +220.1 ps    +38.4 ps
+hold, all                  -4.4 ps      -35.2 ps
+top registers' mean        586.6 ps     382.3 ps
+partitions' means          552.9 to     362.5 to
+                           596.5 ps     399.0 ps
+spread of the five means   43.6 ps      36.5 ps
+gap to the link registers  -19.9 ps     -3.9 ps
+=========================  ===========  ===========
+
+The switch loop now meets timing at the slow corner (-23.2 ps in flat
+timing 2), and the crossbar write misses by 6.2 ps (-56.6 ps). At the fast
+corner the top's registers clock within 4 ps of the partitions' link
+registers, so the top's own sign-off sees the links as flat timing does
+(review case R19), and the crossbar write holds by 58.8 ps with no mass of
+hold buffers (R18). The five means still spread 36.5 to 43.6 ps, because
+``u_port_e``'s branch arrives 30 ps after the other three once routed
+(267.7 ps at its pin against 235.3 to 240.0 ps). Its last leg runs along the
+partition's bottom edge, and the routed legs came out 12 to 13 ps slower
+than the estimate the balance used. The die-port budgets hold at the fast
+corner, and miss by 43.9 ps on ``u_port_s``'s link inputs at the slow
+corner, where ``u_port_s`` clocks 20 ps before the mean.
+
+.. image:: carnac_rtr_run3.png
+   :width: 320
+
+Run 3's final layout (ORFS's final image).

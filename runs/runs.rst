@@ -64,7 +64,9 @@ route 11 sign-off              mesh_port    sign-off     3    -34.0       -0.60 
 top clock trials A to G        carnac_rtr   tree         3    \-          \-        \-        \-             carnac_rtr_clock.rst
 top, 33 um corridors           carnac_rtr   global rte   3    not read    not read  not read  56             D 441.45 um
 top, 36 um corridors           carnac_rtr   global rte   3    not read    not read  not read  0              D 445.5 um, stopped in repair
-top G (run 3)                  carnac_rtr   global rte   3    see record  \-        \-        0              D 445.5 um, M8 crossings
+top run 3                      carnac_rtr   route        3    +32.2       0         -4.8      0 violations   1,474,193 um, 9 passes, 14t
+top run 3 sign-off             carnac_rtr   sign-off     3    met         0         -25.4     0 violations   4 slew pins, 1 short
+flat timing 3                  both         sign-off     3    -43.9       not read  -35.2     \-             loop +21.6 ps, xbar -6.2 ps
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

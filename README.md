@@ -19,7 +19,7 @@ feed points, DRC, LVS, hold and the outline goals, and setup open at
 -34.0 ps on the switch loop's grant inputs. The top was rebuilt on the
 larger outline (D = 445.5 um) with a new clock tree balanced at the slow
 corner against the partitions' own trees and a supply fed from the tile's
-M8 grid; TOP_STATUS Nothing is signed off.
+M8 grid. That top (run 3, built in a scratch folder on the partition's global-route views) routed with no violation. Its sign-off meets setup at every corner, misses hold by 25.4 ps on 19 counter paths and slew on four pins, and flat timing now has the switch loop at +21.6 ps and the crossbar write at -6.2 ps. The five register means are within 4 ps at the links but spread 36.5 to 43.6 ps, one partition branch arriving late once routed. Nothing is signed off.
 
 ## RTL freeze
 
@@ -46,12 +46,12 @@ records and this table were written at commit FIGURES_COMMIT.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 11 sign-off: setup -34.0 ps (48 endpoints, the grant inputs into VC 2's `sa_front_tail`), output setup -8.4 ps, hold +6.8 ps; route 10: -63.9 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| core clock, top | 1,300 ps | TOP_CLOCK run 2: setup -2.7 ps (two scan inputs), flat switch loop -23.2 ps, crossbar write -56.6 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| core clock, eco | 1,250 ps with 52 ps of margin | route 11 at 1,250 ps: -33.8 ps on the same input paths (the partition's port budgets hold their shares), 58 endpoints; TOP_ECO | `make <level>-slack-eco` |
+| core clock, top | 1,300 ps | run 3 sign-off: setup met, hold -25.4 ps (19 endpoints, `u_port_n` counters into the register block, fast); flat timing 3: switch loop +21.6 ps, crossbar write -6.2 ps, link inputs of `u_port_s` -43.9 ps (slow); run 2: setup -2.7 ps, flat loop -23.2 ps, crossbar write -56.6 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| core clock, eco | 1,250 ps with 52 ps of margin | route 11 at 1,250 ps: -33.8 ps on the same input paths (the partition's port budgets hold their shares), 58 endpoints; top run 3 -15.9 ps, 7 endpoints | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 11 sign-off: skew 38.4 ps, port skew 23.3 ps, latency 276.7 ps, clock slew 29.2 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| clock tree, top | five register means within 15 ps at SS and FF | at the tree (run 3, placement estimate): top 549.7 ps against the partitions' 536.6 to 537.6 ps (slow), 350.9 against 361.5 to 362.5 ps (fast); TOP_TREE | [top clock](runs/carnac_rtr_clock.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | route 11: 0 overflow, 0 router violations in 17 passes (50 min, 8 threads); top: 0 overflow at 36 um corridors, 56 at 33 um; TOP_ROUTE | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
-| DRC, LVS | no class beyond a stock block's | route 11: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); TOP_DRC | [mesh_port route](runs/mesh_port_route.rst) |
+| clock tree, top | five register means within 15 ps at SS and FF | at the tree (run 3, placement estimate): top 549.7 ps against the partitions' 536.6 to 537.6 ps (slow), 350.9 against 361.5 to 362.5 ps (fast); routed, flat timing 3: top 586.6 ps, partitions 552.9 to 596.5 ps (slow), 382.3 and 362.5 to 399.0 ps (fast), spread 43.6 and 36.5 ps; top registers 3.9 ps after the partitions' link registers at the fast corner | [top clock](runs/carnac_rtr_clock.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | route 11: 0 overflow, 0 router violations in 17 passes (50 min, 8 threads); top: 0 overflow at 36 um corridors, 56 at 33 um; run 3: 0 router violations in 9 passes (68 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
+| DRC, LVS | no class beyond a stock block's | route 11: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); run 3: RUN3_DRC, one short of a top net into `u_port_n` (built on the partition's global-route LEF) | [mesh_port route](runs/mesh_port_route.rst) |
 | IR drop | 1.0% partition, 2.0% top (locked) | route 11 sign-off 0.88%, fed at the 441 and 420 points where the top's M7 straps cross its M6 pins; top, flow's own analysis at a 20 um M8 pitch: 1.57% VDD, 1.63% VSS (not yet signed off) | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
 | power | reported | partition 64.3 mW on the workload at SS (route 11); top 339.4 mW with the partitions (run 1), 84.8 mW without them (run 2) | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
@@ -59,12 +59,12 @@ records and this table were written at commit FIGURES_COMMIT.
 | all-to-all | 5 grants per cycle | 5.000 from reset and after two random histories; 4.21 after one of 32 random histories (`test=all_to_all_histories` fails) | bench, [switch pointers](runs/switch_pointers.rst) |
 | single-flit stream | 1 flit per cycle | 1.000 on an adaptive VC and 1.000 on the escape VC | bench `test=single_flit,escape_stream` |
 | partition outline | 111.5 to 114.0 um square, 52% utilization | 112.86 um square (12,737 um2), 52.3% routed with the SRAMs (route 11) | [mesh_port route](runs/mesh_port_route.rst) |
-| top outline | at most 450 um a side, notch 0.4D | D = 445.5 um, notch 178.2 um; TOP_OUTLINE | `check_layout.tcl` |
-| SLVT share | at most 32% per level | 14.3% of the routed partition's cells (route 11); TOP_SLVT | `check_layout.tcl` |
-| channels | at most 12 um | TOP_CHANNELS | `check_layout.tcl` |
+| top outline | at most 450 um a side, notch 0.4D | D = 445.5 um, notch 178.2 um; the layout check passes on run 3 | `check_layout.tcl` |
+| SLVT share | at most 32% per level | 14.3% of the routed partition's cells (route 11), 13.0% of the routed top's (run 3) | `check_layout.tcl` |
+| channels | at most 12 um | four of 3.95 um between `u_port_s` and `u_local`'s SRAMs (run 3) | `check_layout.tcl` |
 | cells (estimate) | planned about 25,000 per partition and 26,500 in the top | 24,765 and 26,498 synthesized at `VC_COUNT` 3 (the first estimates, 20,000 and 18,000, are corrected in the specification) | [VC_COUNT sizing](runs/vc_count.rst) |
-| scan chains | at most about 1,000 flops | partition four of 927, all shift in route 11's netlist; TOP_SCAN | `make <level>-dft-layout CHECK_STAGE=6_final` |
-| mutants | 85% (all), 70% (control) | partition 100% and 95% with its own bench (one control mutant equivalent, route 11's sign-off); top 93.3% and 90% on the regression variant | [mutation record](runs/mutants.rst) |
+| scan chains | at most about 1,000 flops | partition four of 927, all shift in route 11's netlist; top 16 through the partitions and eight of 874 and 875, all shift in run 3's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
+| mutants | 85% (all), 70% (control) | partition 100% and 95% with its own bench (route 11's sign-off; the one control survivor is argued equivalent in the record); top 93.3% and 90% on the regression variant | [mutation record](runs/mutants.rst) |
 
 ## Closed and open
 
@@ -86,9 +86,14 @@ Open, each with its figure in `signoff/pending` or its run record:
 
 - the partition's setup: -34.0 ps on the grant inputs into the VC queues'
   front registers in route 11;
-- TOP_OPEN
-- the switch loop and the crossbar write in flat timing (-23.2 ps and
-  -56.6 ps in flat timing 2, not yet run on the rebuilt levels);
+- the top's hold (-25.4 ps on 19 counter paths from `u_port_n`, whose
+  registers stand 130 um from their clock group), four slew pins (334 ps),
+  one short into `u_port_n` and the LEF mismatch of a top built on the
+  partition's global-route views, RUN3_IR;
+- the five register means, 36.5 to 43.6 ps apart in flat timing 3, because
+  `u_port_e`'s branch is 30 ps late once routed; `u_port_s`'s link inputs
+  miss by 43.9 ps at the slow corner in flat timing;
+- the crossbar write in flat timing (-6.2 ps at the slow corner);
 - the ECO stage (`make <level>-eco`) leaves a clean database, but its
   repair makes setup worse (-42.3 ps on route 9), so it stays out of
   `make signoff`; the 1,250 ps revision has no routed figure of its own;
@@ -102,7 +107,8 @@ Open, each with its figure in `signoff/pending` or its run record:
   VCs (no limit binds it);
 - the link inputs keep their 40 ps hold margin until the balanced top's
   routed sign-off shows what it needs;
-- `make signoff` has not yet run from a clean checkout on this revision.
+- `make signoff` has not yet run from a clean checkout on this revision;
+  route 11 and run 3 were built in the checkout's and a scratch folder.
 
 Nothing here is signed off: only a `SIGNOFF PASS` of the full run at every
 level would be.
