@@ -179,12 +179,21 @@ sign-off setup (slow)       -2.7 ps (scan inputs)   met
 sign-off hold               met                     -25.4 ps (FF), 19
                                                     endpoints
 slew pins over 320 ps       36                      4 (worst 334 ps)
-power                       84.8 mW (partitions     each partition counted
-                            at 0 W)                 at its run's 64.27 mW
+power                       84.8 mW (partitions     about 324 mW, each
+                            at 0 W)                 partition at its run's
+                                                    64.27 mW
+IR drop (VDD, VSS)          4.78%, 10.52% (bumps)   1.46%, 1.67% (M8
+                                                    crossings)
+lvs                         pass                    one short into u_port_n
 setup at 1,250 ps           not read                -15.9 ps, 7 endpoints
 ==========================  ======================  ======================
 
-The hold misses are all from ``u_port_n``'s counter outputs into the
+The drop passes the 2.0% limit at the new feed points (1,195 VDD and 1,177
+VSS crossings), with the partitions' own power counted: the sign-off takes a
+hardened block's power from its own sign-off run on the same GDS, which
+route 11's run gave. Why run 2 counted the partitions at 0 W was not traced.
+The run's drc check had not finished when this record
+was written. The hold misses are all from ``u_port_n``'s counter outputs into the
 register block's ``counter_stage``. Those registers stand under
 ``u_port_n``, 130 um from the rest of their clock group, so the tree's
 level 2 buffer drives a long wire to their leaf and clocks them late. The

@@ -41,7 +41,7 @@ build folder on the flow of `9a5a789` and signed off there; route 10, top
 run 2 and flat timing 2 came from `make signoff` in a fresh clone of
 `d2ff1d9`. Sign-off timing is extracted, at the slow corner for setup and
 the fast for hold, with 5% OCV (10% on the typical-only SRAM views). The
-records and this table were written at commit FIGURES_COMMIT.
+records and this table were written at commit `ec1e735` (run 3's IR and power added after it).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,9 +51,9 @@ records and this table were written at commit FIGURES_COMMIT.
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 11 sign-off: skew 38.4 ps, port skew 23.3 ps, latency 276.7 ps, clock slew 29.2 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | clock tree, top | five register means within 15 ps at SS and FF | at the tree (run 3, placement estimate): top 549.7 ps against the partitions' 536.6 to 537.6 ps (slow), 350.9 against 361.5 to 362.5 ps (fast); routed, flat timing 3: top 586.6 ps, partitions 552.9 to 596.5 ps (slow), 382.3 and 362.5 to 399.0 ps (fast), spread 43.6 and 36.5 ps; top registers 3.9 ps after the partitions' link registers at the fast corner | [top clock](runs/carnac_rtr_clock.rst) |
 | routing | partition M1-M6, top M1-M7, no overflow | route 11: 0 overflow, 0 router violations in 17 passes (50 min, 8 threads); top: 0 overflow at 36 um corridors, 56 at 33 um; run 3: 0 router violations in 9 passes (68 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
-| DRC, LVS | no class beyond a stock block's | route 11: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); run 3: RUN3_DRC, one short of a top net into `u_port_n` (built on the partition's global-route LEF) | [mesh_port route](runs/mesh_port_route.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | route 11 sign-off 0.88%, fed at the 441 and 420 points where the top's M7 straps cross its M6 pins; top, flow's own analysis at a 20 um M8 pitch: 1.57% VDD, 1.63% VSS (not yet signed off) | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
-| power | reported | partition 64.3 mW on the workload at SS (route 11); top 339.4 mW with the partitions (run 1), 84.8 mW without them (run 2) | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| DRC, LVS | no class beyond a stock block's | route 11: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); run 3: drc had not finished at this writing, lvs one short of a top net into `u_port_n` (built on the partition's global-route LEF) | [mesh_port route](runs/mesh_port_route.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | route 11 sign-off 0.88%, fed at the 441 and 420 points where the top's M7 straps cross its M6 pins; top run 3 sign-off 1.46% VDD and 1.67% VSS, fed at its 1,195 and 1,177 M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
+| power | reported | partition 64.3 mW on the workload at SS (route 11); top run 3 about 324 mW (67.3 mW of its own cells from its power report and each partition at its run's 64.27 mW, which sign-off now counts) | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset and after two random histories; 4.21 after one of 32 random histories (`test=all_to_all_histories` fails) | bench, [switch pointers](runs/switch_pointers.rst) |
@@ -89,7 +89,7 @@ Open, each with its figure in `signoff/pending` or its run record:
 - the top's hold (-25.4 ps on 19 counter paths from `u_port_n`, whose
   registers stand 130 um from their clock group), four slew pins (334 ps),
   one short into `u_port_n` and the LEF mismatch of a top built on the
-  partition's global-route views, RUN3_IR;
+  partition's global-route views;
 - the five register means, 36.5 to 43.6 ps apart in flat timing 3, because
   `u_port_e`'s branch is 30 ps late once routed; `u_port_s`'s link inputs
   miss by 43.9 ps at the slow corner in flat timing;
