@@ -122,7 +122,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 
 | command | what it does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: unit benches; lock, design, bench, coverage and mutants on the top through `signoff`; the partition through placement with its CI checks, the floorplan check and the own DFT and layout checks (each also run on its bad input); the top's synthesis; `signoff run --early` on both levels |
+| `.ci/run` (`make ci`) | the test command: unit benches; lock, design, coverage and mutants on the partition with its own bench; lock, design and bench on the top, and its coverage and mutants on the regression variant without the failing `test=all_to_all_histories`; the partition through placement with its CI checks, the floorplan check and the own DFT and layout checks (each also run on its bad input); the top's synthesis; `signoff run --early` on both levels |
 | `make bench` | lock, design and bench on both levels |
 | `make unit` | the unit benches in `tests/unit` |
 | `make mesh_port-place`, `make carnac_rtr-place` | placement of each level, results in `build/flow/<level>/` |
@@ -133,6 +133,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database (slew, setup and hold repair with routed parasitics, then routing again); its database is clean, but its repair does not yet improve setup (see above) |
 | `signoff run signoff/<level>.toml -D flow=FOLDER` | sign-off of a trial build whose flow folder is FOLDER |
 | `make flat-timing` | flat timing of both levels from their sign-off outputs, one corner a session |
+| `make <level>-slack-eco` | a signed-off level's setup at 1,250 ps from its sign-off folder |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/vc_count.sh V` | the cell counts behind the `VC_COUNT` choice |
 
