@@ -68,9 +68,21 @@ set link_hold_margin 40
 # from, while the top's side of the same paths had 52 ps to spare through the
 # routed view. The grant side now takes 320 ps, and the top's part of the loop
 # keeps 841 ps at 1,300 ps and 791 ps at 1,250 ps.
+#
+# Route 11 then missed the grant side by 34.0 ps and the output grant side by
+# 27.4 ps (credit counters), on capture registers that sit at the mean: the
+# budget counts from the mean at the late derate and captures at the early,
+# 5% each way on about 280 ps of partition tree with no common path credited,
+# which costs about 28 ps that the shares above left out. Top run 3, timed
+# through route 11's final views, kept +47.8 ps on its worst grant loop
+# (u_port_w's sa_front_valid back to a sa_grant pin) and +33.1 ps on its
+# worst output grant loop (u_port_w's sa_credit_avail back to its
+# sa_out_grant_vc), so the partition's two capture shares take 40 and 30 ps
+# of the top's part (runs/carnac_rtr_budgets.rst). The whole loop is judged in
+# flat timing, which these shares do not change.
 set share_sa_out 100
-set share_sa_in 320
-set share_sa_out_grant 260
+set share_sa_in 360
+set share_sa_out_grant 290
 
 # The grants drive the buffer SRAMs' read address and enable, whose hold
 # (50 ps) and setup (50 ps) leave a window that a minimum input delay of 0
@@ -97,6 +109,11 @@ set share_xbar_rd_data 400
 # feed top logic that needs most of the cycle, so their flops must stand near
 # the bottom pins.
 set share_flop_out 150
+# The VC allocation candidates leave through flops that stand up to 40 um from
+# their pins: route 11 missed va_next_mask[13] by 8.4 ps, while top run 3 kept
+# at least +160.4 ps from every partition's va_next and va_req pins to its VC
+# allocator through route 11's final views. They take 20 ps more.
+set share_va_out 170
 
 # Inputs from top registers: the crossbar register (xbar_tx), the VC
 # allocation register (va_grant) and the configuration registers. The top needs

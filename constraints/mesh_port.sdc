@@ -59,7 +59,7 @@ set_input_delay {*}$outside -min 0 [get_ports xbar_tx_*]
 
 # VC ALLOCATION
 set va_outputs [get_ports {va_req_* va_next_*}]
-set_output_delay {*}$outside -max [expr {$usable - $share_flop_out}] $va_outputs
+set_output_delay {*}$outside -max [expr {$usable - $share_va_out}] $va_outputs
 set_output_delay {*}$outside -min 0 $va_outputs
 set_input_delay {*}$outside -max [expr {$usable - $share_reg_in}] [get_ports va_grant*]
 set_input_delay {*}$outside -min 0 [get_ports va_grant*]

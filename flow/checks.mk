@@ -110,6 +110,14 @@ test-flat-timing:
 	  sta -no_init -no_splash -threads 4 -exit $(CARNAC_ROOT)/scripts/level_slack.tcl > $(CARNAC_ROOT)/build/signoff/$*_slack_eco.log 2>&1
 	grep "^SLACK $* at 1250 ps" $(CARNAC_ROOT)/build/signoff/$*_slack_eco.log
 
+# The top's slack on each group of partition pins at the base period, which
+# sets the partition's shares of the switch loop (constraints/budgets.tcl).
+.PHONY: carnac_rtr-port-slack
+carnac_rtr-port-slack:
+	LEVEL=carnac_rtr LEVEL_OUT=$(CARNAC_ROOT)/build/signoff/carnac_rtr CLK_PERIOD_PS=1300 PARTITION_VIEWS=$(call flow_results,mesh_port) \
+	  sta -no_init -no_splash -threads 4 -exit $(CARNAC_ROOT)/scripts/level_slack.tcl > $(CARNAC_ROOT)/build/signoff/carnac_rtr_port_slack.log 2>&1
+	grep "^PORT 1300" $(CARNAC_ROOT)/build/signoff/carnac_rtr_port_slack.log
+
 # The slack script must fail on a missing sign-off folder and name it.
 test-level-slack:
 	mkdir -p $(CHECKS_BUILD)

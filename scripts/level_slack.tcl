@@ -67,3 +67,31 @@ if {$worst eq ""} {
 puts [format "SLACK %s at %s ps: setup %.1f ps, %d endpoints below zero, %.3f ns in all, %s -> %s" \
   $level $::env(CLK_PERIOD_PS) [get_property $worst slack] [llength $paths] [expr {$total / 1000.0}] \
   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+
+# PARTITION PINS
+# At the top, the worst setup slack of the paths into and out of each group of
+# partition pins, timed through the partition's view. The switch loop's two
+# ends in the partition have fixed shares (constraints/budgets.tcl), and this
+# is the top's side of each, with the partition's own part as the view gives
+# it.
+if {$level eq "carnac_rtr"} {
+  foreach {direction groups} {to {sa_grant sa_out_grant_valid sa_out_grant_vc xbar_tx va_grant}
+                              from {sa_front sa_credit va_req va_next xbar_rd}} {
+    foreach group $groups {
+      foreach partition {u_port_n u_port_e u_port_s u_port_w} {
+        set pins [get_pins -quiet $partition/${group}*]
+        if {[llength $pins] == 0} {
+          puts "SLACK FAIL: no pins $partition/${group}*"
+          exit 1
+        }
+        set path [lindex [find_timing_paths -$direction $pins -path_delay max -sort_by_slack] 0]
+        if {$path eq ""} {
+          puts "SLACK FAIL: no setup path $direction $partition/${group}*"
+          exit 1
+        }
+        puts [format "PORT %s %-4s %-20s %-9s %7.1f ps  %s -> %s" $::env(CLK_PERIOD_PS) $direction $group $partition \
+          [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+}
