@@ -80,9 +80,14 @@ export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/connect_supplies.tcl
 # scan inputs lie between 10 and 25 ps of hold slack: a margin of 25 took
 # 5,021 hold buffers at the tree, which no longer fitted (DPL-0036), and 15
 # took 6,270. Hold keeps 10 ps, and the last misses are left to the ECO.
+# Routed, run 3's slowest crossbar data nets (an RVT inverter driving 140 um
+# along the east and west partitions' bottom edges to their xbar_tx pins) had
+# about 1.5 times the slew that global routing estimated, and four pins missed
+# the 320 ps limit by up to 14 ps at sign-off. A 40% slew margin leaves them
+# about 290 ps.
 export SETUP_SLACK_MARGIN = 52
 export HOLD_SLACK_MARGIN = 10
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 10
 
 # GLOBAL ROUTING
@@ -107,6 +112,11 @@ export POST_CTS_TCL = $(CARNAC_ROOT)/flow/common/cts_post.tcl
 # SRAM read data in flops.
 export CLOCK_TRUNK = 1
 export CLOCK_SEGMENTS = 3
+# Registers farther than this from their tap group's median get taps of their
+# own, and each partition's branch ends 8 um outside the edge of its clock pin
+# (clock_trunk.tcl).
+export CLOCK_TAP_RADIUS_UM = 80
+export CLOCK_APPROACH_UM = 8
 export CLOCK_BALANCE_CORNER = slow
 export CLOCK_BLOCK_MEAN_SLOW = $(MESH_PORT_VIEWS)/mesh_port_slow_clock.txt
 export CLOCK_BLOCK_MEAN_FAST = $(MESH_PORT_VIEWS)/mesh_port_fast_clock.txt

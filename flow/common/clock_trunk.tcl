@@ -113,10 +113,64 @@ proc trunk_median {items} {
   return [list [lindex $xs $middle] [lindex $ys $middle]]
 }
 
+# OUTLYING REGISTERS
+# Halving by count leaves a group's far registers where the placer pulled
+# them: at the top, u_reg_core's counter_stage registers stood beside
+# u_port_n, 130 um from their group's median, and the group's tree clocked
+# them late (hold -25.4 ps in run 3). With CLOCK_TAP_RADIUS_UM set, the
+# registers farther than that from their group's median leave it, and are
+# halved again until every part lies within the radius of its own median;
+# each part is a tap of its own, which clock_balance.tcl balances like the
+# rest.
+proc trunk_reach {items} {
+  lassign [trunk_median $items] mx my
+  set far 0
+  foreach iterm $items {
+    lassign [trunk_centre $iterm] x y
+    set far [expr {max($far, abs($x - $mx) + abs($y - $my))}]
+  }
+  return $far
+}
+proc trunk_gather {items radius} {
+  if {[llength $items] <= 1 || [trunk_reach $items] <= $radius} {
+    return [list $items]
+  }
+  set parts {}
+  foreach half [trunk_split $items 2] {
+    lappend parts {*}[trunk_gather $half $radius]
+  }
+  return $parts
+}
+set tap_groups [trunk_split $flops $groups]
+if {[info exists ::env(CLOCK_TAP_RADIUS_UM)]} {
+  set radius [expr {round(1000 * $::env(CLOCK_TAP_RADIUS_UM))}]
+  set kept {}
+  set outliers {}
+  foreach group $tap_groups {
+    lassign [trunk_median $group] mx my
+    set inner {}
+    foreach iterm $group {
+      lassign [trunk_centre $iterm] x y
+      if {abs($x - $mx) + abs($y - $my) > $radius} {
+        lappend outliers $iterm
+      } else {
+        lappend inner $iterm
+      }
+    }
+    lappend kept $inner
+  }
+  if {[llength $outliers] > 0} {
+    set parts [trunk_gather $outliers $radius]
+    lappend kept {*}$parts
+    utl::info FLW 949 "clock trunk: [llength $outliers] registers beyond [expr {$radius / 1000.0}] um of their group's median form [llength $parts] taps of their own"
+  }
+  set tap_groups $kept
+}
+
 # Groups and their centres: a tap group's median, a gate's registers' median.
 set branches {}
 set index 0
-foreach group [trunk_split $flops $groups] {
+foreach group $tap_groups {
   lappend branches [list tap $index $group [trunk_median $group]]
   incr index
 }
@@ -308,7 +362,7 @@ trunk_buffer $block $root_master clk_trunk_root $port_net $trunk_net $rx $ry
 # corner to the fast while wire delay does not. Each partition therefore
 # gets the same branch from a clock hub at the centre of the partitions'
 # clock pins: CLOCK_SEGMENTS equal legs of repeaters over the path of the
-# farthest pin, the nearer pins reached by a detour past the pin. The top's
+# farthest pin, the nearer pins reached by a detour on the first leg. The top's
 # registers hang on a fifth branch built the same way, a loop back to the
 # clock hub, and below it a root and a hub buffer of the partition's kind
 # above their taps, so that all five track from corner to corner.
@@ -320,14 +374,29 @@ foreach branch $branches {
 }
 if {[llength $block_branches] > 0 && [info exists ::env(CLOCK_SEGMENTS)]} {
   set segments $::env(CLOCK_SEGMENTS)
+  # Each branch ends at an approach point CLOCK_APPROACH_UM outside the edge
+  # that its pin lies on, and reaches it along that edge's normal last, so
+  # that no leg runs inside a partition. In run 3 the east and west branches
+  # ran level with the hub, 4 um above those partitions' bottom edges, and
+  # the router took u_port_e's last leg round the partition: its pin was
+  # clocked 30 ps after the others (runs/carnac_rtr_signoff.rst).
+  set approach [expr {round(1000 * ([info exists ::env(CLOCK_APPROACH_UM)] ? $::env(CLOCK_APPROACH_UM) : 8))}]
   set pins {}
   set cx 0
   set cy 0
   foreach branch $block_branches {
-    set box [[lindex $branch 2] getBBox]
+    set iterm [lindex $branch 2]
+    set box [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend pins [list $px $py]
+    set outline [[$iterm getInst] getBBox]
+    set edges [list \
+      [list [expr {abs($py - [$outline yMin])}] 0 -1] \
+      [list [expr {abs([$outline yMax] - $py)}] 0 1] \
+      [list [expr {abs($px - [$outline xMin])}] -1 0] \
+      [list [expr {abs([$outline xMax] - $px)}] 1 0]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] -> nx ny
+    lappend pins [list $px $py [expr {$px + $nx * $approach}] [expr {$py + $ny * $approach}] $nx]
     incr cx $px
     incr cy $py
   }
@@ -335,7 +404,8 @@ if {[llength $block_branches] > 0 && [info exists ::env(CLOCK_SEGMENTS)]} {
   set cy [expr {$cy / [llength $pins]}]
   set reach 0
   foreach pin $pins {
-    set reach [expr {max($reach, abs([lindex $pin 0] - $cx) + abs([lindex $pin 1] - $cy))}]
+    lassign $pin px py ax ay
+    set reach [expr {max($reach, abs($ax - $cx) + abs($ay - $cy) + $approach)}]
   }
   utl::info FLW 957 [format "clock trunk: clock hub at (%.3f, %.3f), branch paths %.1f um in %d legs" \
     [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [expr {$reach / 1000.0}] $segments]
@@ -347,16 +417,26 @@ if {[llength $block_branches] > 0 && [info exists ::env(CLOCK_SEGMENTS)]} {
 
   foreach branch $block_branches pin $pins {
     lassign $branch kind index iterm
-    lassign $pin px py
-    set detour [expr {($reach - abs($px - $cx) - abs($py - $cy)) / 2}]
-    set side [expr {$px >= $cx ? 1 : -1}]
-    set turn [expr {$px + $side * $detour}]
+    lassign $pin px py ax ay nx
+    # A pin on a bottom or top edge is reached across first and along the
+    # edge's normal last; one on a side edge the other way round. The
+    # shorter branches take a detour of equal legs away from their pin on
+    # the first leg, so that all have the length of the longest.
+    set detour [expr {($reach - abs($ax - $cx) - abs($ay - $cy) - $approach) / 2}]
     set net [trunk_net $block clk_block_$index]
     trunk_buffer $block $tap_master clk_block_buf_$index $clock_hub_net $net $cx $cy
-    set far [trunk_chain $block $tap_master clk_block_$index $net \
-      [list [list $cx $cy] [list $turn $cy] [list $turn $py] [list $px $py]] $segments]
+    if {$nx == 0} {
+      set away [expr {$cx - ($ax >= $cx ? 1 : -1) * $detour}]
+      set path [list [list $cx $cy] [list $away $cy] [list $away $ay] [list $ax $ay] [list $px $py]]
+    } else {
+      set away [expr {$cy - ($ay >= $cy ? 1 : -1) * $detour}]
+      set path [list [list $cx $cy] [list $cx $away] [list $ax $away] [list $ax $ay] [list $px $py]]
+    }
+    set far [trunk_chain $block $tap_master clk_block_$index $net $path $segments]
     $iterm disconnect
     $iterm connect $far
+    utl::info FLW 959 [format "clock trunk: %s reached over (%.1f, %.1f), detour %.1f um" \
+      [[$iterm getInst] getName] [expr {$ax / 1000.0}] [expr {$ay / 1000.0}] [expr {$detour / 1000.0}]]
   }
 
   set side [expr {$reach / 4}]
