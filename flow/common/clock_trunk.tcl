@@ -169,9 +169,11 @@ if {[info exists ::env(CLOCK_TAP_RADIUS_UM)]} {
 
 # Groups and their centres: a tap group's median, a gate's registers' median.
 set branches {}
+set weights [dict create]
 set index 0
 foreach group $tap_groups {
   lappend branches [list tap $index $group [trunk_median $group]]
+  dict set weights tap,$index [llength $group]
   incr index
 }
 # The gates drive a tree each: the RTL's ICGx1 took 48 ps at the slow
@@ -193,6 +195,7 @@ foreach iterm $gates {
     }
   }
   lappend branches [list gate $index [list $iterm] [trunk_median $gated_pins]]
+  dict set weights gate,$index [llength $gated_pins]
   # A gate is weak, and the tree builder roots a gate's tree away from the
   # gate: at the top an ICGx4 then drove 100 um of wire (110 to 134 ps at the
   # slow corner, against 44 ps beside its tree's root), and the tree's leaves
@@ -285,21 +288,25 @@ foreach iterm $blocks {
   incr index
 }
 
-# The hub sits at the mean of the register branches' centres. The clock
-# port drives a root buffer beside it, the root buffer the hub buffer, and the
+# The hub sits at the mean of the register branches' centres, each counted
+# by its registers, so that the small taps of outlying registers do not pull
+# it (unweighted, seven of them moved the top's hub 30 um). The clock port
+# drives a root buffer beside it, the root buffer the hub buffer, and the
 # hub buffer one branch buffer a branch, all at the hub, so that every branch
 # is one point-to-point wire from the hub.
 set sx 0
 set sy 0
 set count 0
 foreach branch $branches {
-  if {[lindex $branch 0] eq "block"} {
+  lassign $branch kind index
+  if {$kind eq "block"} {
     continue
   }
+  set weight [dict get $weights $kind,$index]
   lassign [lindex $branch 3] x y
-  incr sx $x
-  incr sy $y
-  incr count
+  incr sx [expr {$weight * $x}]
+  incr sy [expr {$weight * $y}]
+  incr count $weight
 }
 set hx [expr {$sx / max($count, 1)}]
 set hy [expr {$sy / max($count, 1)}]
