@@ -77,12 +77,14 @@ set link_hold_margin 40
 # through route 11's final views, kept +47.8 ps on its worst grant loop
 # (u_port_w's sa_front_valid back to a sa_grant pin) and +33.1 ps on its
 # worst output grant loop (u_port_w's sa_credit_avail back to its
-# sa_out_grant_vc), so the partition's two capture shares take 40 and 30 ps
-# of the top's part (runs/carnac_rtr_budgets.rst). The whole loop is judged in
-# flat timing, which these shares do not change.
+# sa_out_grant_vc), so the partition's two capture shares take 40 and 50 ps
+# of the top's part (runs/carnac_rtr_budgets.rst). At 290 ps the output grant
+# side still read -9.1 ps at global route (route 12 trial): its credit
+# counters take the grant through eight levels after the spend decode. The
+# whole loop is judged in flat timing, which these shares do not change.
 set share_sa_out 100
 set share_sa_in 360
-set share_sa_out_grant 290
+set share_sa_out_grant 310
 
 # The grants drive the buffer SRAMs' read address and enable, whose hold
 # (50 ps) and setup (50 ps) leave a window that a minimum input delay of 0

@@ -629,7 +629,7 @@ period less setup uncertainty                1,261 ps    1,212.5 ps
 partition launch, flop to pin                100 ps      100 ps
 partition capture, ``sa_grant`` to read      360 ps      360 ps
 address and pointers, SRAM setup included
-partition capture, ``sa_out_grant_*`` to     290 ps      290 ps
+partition capture, ``sa_out_grant_*`` to     310 ps      310 ps
 the credit counters
 top, two wires of up to 300 um and the       801 ps      752.5 ps
 allocator (grant side)

@@ -79,12 +79,16 @@ the shares move by an amount the top's side covers:
 share                            before    after     top's side before
 ===============================  ========  ========  ====================
 ``share_sa_in``                  320 ps    360 ps    +47.8 ps
-``share_sa_out_grant``           260 ps    290 ps    +33.1 ps
+``share_sa_out_grant``           260 ps    310 ps    +33.1 ps
 ``share_va_out`` (new)           150 ps    170 ps    +160.4 ps
 ===============================  ========  ========  ====================
 
-The top's sign-off times the loop through the partition's view, so the shares
-do not change it. The whole loop is judged in flat timing. Route 12 is the
+A first route 12 with 290 ps on the output grant side read -9.1 ps at global
+route on the credit counters (eight levels after the spend decode, where
+the RTL selects between two precomputed counts at the end), and it was
+stopped; that share takes 310 ps, which leaves the top +13.1 ps by the
+figure above. The top's sign-off times the loop through the partition's
+view, so the shares do not change it. The whole loop is judged in flat timing. Route 12 is the
 partition built with these shares.
 
 At 1,250 ps the top loses 50 ps on each loop, as the shares are fixed in ps.
