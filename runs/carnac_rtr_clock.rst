@@ -82,3 +82,43 @@ after fifteen. The corridors therefore stay at 36 um.
 
 Not checked here: the routed trees, the typical-corner clock slew, and
 flat timing's five means, which need a routed top.
+
+Trial H: approach points, outlying taps, partitions' final views
+-----------------------------------------------------------------
+
+Top run 3 was balanced against the partition's global-route views (286.18 ps
+slow, 202.88 ps fast at its registers), while route 11's final views give
+262.58 and 177.20 ps, so the routed partitions came about 25 ps early at both
+corners. In run 3 the east and west branches also ran level with the clock
+hub, 4 um above those partitions' bottom edges, so their last legs crossed
+the partitions' corners, and ``u_port_e``'s pin was clocked 30 ps after the
+others once routed. And ``u_reg_core``'s counter_stage registers, placed
+beside ``u_port_n``, stood 130 um from the median of their tap group.
+
+Trial H (scratch build, run 3's placement, route 11's final views, six
+threads, ``clock_trunk.tcl`` of ``636e5cf``) changes three things:
+
+- each partition branch ends at an approach point 8 um outside the edge of
+  its clock pin and reaches it along that edge's normal last, so that no
+  leg runs inside a partition (``CLOCK_APPROACH_UM``); the branch paths grow
+  from 129.7 to 145.7 um, the east branch the longest;
+- registers beyond 80 um of their tap group's median get taps of their own
+  (``CLOCK_TAP_RADIUS_UM``): 54 registers in seven taps of 1 to 27;
+- the register hub stands at the register-weighted mean of the branch
+  centres (unweighted, the seven small taps pulled it 30 um north and the
+  branch means 35 ps later).
+
+At the tree stage (placement parasitics), the register branch means span
+575.5 to 591.4 ps after 114 delay buffers; the partition branches' gaps
+fell from 100.6 to 102.3 ps (slow) and 52.3 to 53.7 ps (fast) to -5.3 to
+-7.1 ps and -7.4 to -8.9 ps, the partitions last:
+
+=========  ==================  ====================================
+corner     top's registers     partitions (mean arrival at registers)
+=========  ==================  ====================================
+slow       581.9 ps            587.3 to 589.0 ps
+fast       372.2 ps            379.6 to 381.1 ps
+=========  ==================  ====================================
+
+The latency is 32 ps above run 3's, from the longer branch paths. The tree
+stage inserted 3,586 hold buffers (run 3: 3,435).
