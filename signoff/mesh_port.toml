@@ -49,7 +49,9 @@ plusargs = ["+test=candidates", "+test=drops"]
 # PARTITION PORT BUDGETS
 # Derived from the top's budgets in constraints/budgets.tcl at 1,300 ps; a
 # budget is the external part of the cycle, counted from the mean clock
-# arrival at the port registers.
+# arrival at the port registers. The switch loop's capture shares (360 and
+# 310 ps) and the VC allocation outputs' share (170 ps) were set from route 11
+# and top run 3 (runs/carnac_rtr_budgets.rst).
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
@@ -69,14 +71,14 @@ load_ff = 5.0
 [[timing.port]]
 name = "sa_grant*"
 modes = ["func"]
-input_ns = [0.04, 0.941]
+input_ns = [0.04, 0.901]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "sa_out_grant*"
 modes = ["func"]
-input_ns = [0.04, 1.001]
+input_ns = [0.04, 0.951]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -99,7 +101,7 @@ load_ff = 5.0
 name = "va_*"
 modes = ["func"]
 input_ns = [0, 0.461]
-output_ns = [0, 1.111]
+output_ns = [0, 1.091]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
