@@ -82,7 +82,16 @@ set link_hold_margin 40
 # side still read -9.1 ps at global route (route 12 trial): its credit
 # counters take the grant through eight levels after the spend decode. The
 # whole loop is judged in flat timing, which these shares do not change.
+# The launch side pays the same derate on its clock: route 12 missed
+# sa_front_tail[2] by 2.7 ps, a flop clocked 7 ps after the reference at the
+# late and early derates, with 95.5 ps from clock to pin. The front valid and
+# tail outputs, which start the grant loop, take 110 ps; the top's part of that
+# loop kept about 42 ps over its budget after the capture side's 40 ps (run 3
+# through route 11's views, +47.8 ps with the capture side 34 ps short). The
+# credit outputs, which start the output grant loop, keep 100 ps, as that
+# loop's top part has about 10 ps left.
 set share_sa_out 100
+set share_sa_front_out 110
 set share_sa_in 360
 set share_sa_out_grant 310
 

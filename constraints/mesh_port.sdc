@@ -43,13 +43,16 @@ set_output_delay {*}$outside -max $link_at_partition $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # SWITCH ALLOCATION
-set sa_outputs [get_ports {sa_front_valid* sa_front_tail* sa_credit_avail*}]
+set sa_outputs [get_ports {sa_credit_avail*}]
+set sa_front_outputs [get_ports {sa_front_valid* sa_front_tail*}]
 set_input_delay {*}$outside -max [expr {$usable - $share_sa_in}] [get_ports sa_grant*]
 set_input_delay {*}$outside -min $grant_min [get_ports sa_grant*]
 set_input_delay {*}$outside -max [expr {$usable - $share_sa_out_grant}] [get_ports sa_out_grant_*]
 set_input_delay {*}$outside -min $grant_min [get_ports sa_out_grant_*]
 set_output_delay {*}$outside -max [expr {$usable - $share_sa_out}] $sa_outputs
 set_output_delay {*}$outside -min 0 $sa_outputs
+set_output_delay {*}$outside -max [expr {$usable - $share_sa_front_out}] $sa_front_outputs
+set_output_delay {*}$outside -min 0 $sa_front_outputs
 
 # CROSSBAR
 set_output_delay {*}$outside -max [expr {$usable - $share_xbar_rd_data}] [get_ports xbar_rd_*]

@@ -31,7 +31,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input" {link_* scan_in* cfg_* va_* sa_* xbar_* rst_n scan_en test_mode}]
 set outputs [all_outputs]
+set grants [get_ports {sa_grant* sa_out_grant_*}]
+set others [get_ports -filter "direction == input" {link_* scan_in* cfg_* va_* xbar_* rst_n scan_en test_mode}]
 set_input_delay {*}$outside -max [expr {0.5 * $shift_period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 0 $others
+# The grants come from the top's allocators in shift as in function, through
+# the same gates after the same (scan) flops, so they keep the functional
+# minimum (grant_min, budgets.tcl): route 12 read -9.0 ps of shift hold on
+# the buffer SRAMs' read address from a minimum of 0.
+set_input_delay {*}$outside -min $grant_min $grants
 set_output_delay {*}$outside -max [expr {0.5 * $shift_period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -81,6 +81,7 @@ share                            before    after     top's side before
 ``share_sa_in``                  320 ps    360 ps    +47.8 ps
 ``share_sa_out_grant``           260 ps    310 ps    +33.1 ps
 ``share_va_out`` (new)           150 ps    170 ps    +160.4 ps
+``share_sa_front_out`` (new)     100 ps    110 ps    about +42 ps
 ===============================  ========  ========  ====================
 
 A first route 12 with 290 ps on the output grant side read -9.1 ps at global
@@ -94,3 +95,25 @@ partition built with these shares.
 At 1,250 ps the top loses 50 ps on each loop, as the shares are fixed in ps.
 Its output grant loop then has about -17 ps, which is for the ECO revision
 (pending row ``carnac_rtr-eco-margin``).
+
+Route 12's sign-off on these shares found two more:
+
+- ``sa_front_tail[2]`` missed its 100 ps launch share by 2.7 ps (two
+  endpoints): the flop is clocked 7 ps after the reference once the late
+  and early derates are applied, and takes 95.5 ps from clock to pin (the
+  scan flop's QN, an inverter and the output buffer). The launch side pays
+  the same derate as the capture side. The grant loop's top part had about
+  42 ps over its budget once the capture side took its 40 ps (run 3's
+  +47.8 ps with the capture side 34 ps short, less 40), so the front valid
+  and tail outputs take 110 ps. The credit outputs, which start the output
+  grant loop, keep 100 ps: that loop's top part has about 10 ps left.
+- In the shift mode every input had a minimum delay of 0, and the buffer
+  SRAMs' read address missed hold by 9.0 ps from ``sa_grant`` at the fast
+  corner. The grants come from the top's allocators in shift as in
+  function, through the same gates after the same flops, so the shift mode
+  keeps the functional minimum of 40 ps on them.
+
+These two changes reach only the sign-off of route 12: route 12 was built
+with the shares of ``b044542`` (100 ps on every ``sa_*`` output, and the
+flow does not read the shift constraints). A rebuild from the later commit
+repairs the front outputs against 110 ps instead of 100.

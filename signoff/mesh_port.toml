@@ -50,8 +50,10 @@ plusargs = ["+test=candidates", "+test=drops"]
 # Derived from the top's budgets in constraints/budgets.tcl at 1,300 ps; a
 # budget is the external part of the cycle, counted from the mean clock
 # arrival at the port registers. The switch loop's capture shares (360 and
-# 310 ps) and the VC allocation outputs' share (170 ps) were set from route 11
-# and top run 3 (runs/carnac_rtr_budgets.rst).
+# 310 ps), the front outputs' launch share (110 ps) and the VC allocation
+# outputs' share (170 ps) were set from routes 11 and 12 and top run 3
+# (runs/carnac_rtr_budgets.rst). In shift the grants keep their functional
+# minimum of 40 ps.
 [[timing.port]]
 name = "link_*"
 modes = ["func"]
@@ -83,9 +85,16 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "sa_*"
+name = "sa_credit_avail*"
 modes = ["func"]
 output_ns = [0, 1.161]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "sa_front*"
+modes = ["func"]
+output_ns = [0, 1.151]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -123,6 +132,20 @@ load_ff = 5.0
 name = "rst_n"
 modes = ["func"]
 input_ns = [0, 0.461]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "sa_grant*"
+modes = ["shift"]
+input_ns = [0.04, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "sa_out_grant*"
+modes = ["shift"]
+input_ns = [0.04, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
