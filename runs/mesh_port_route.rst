@@ -478,3 +478,74 @@ of 4 chains, reset check 17 of 17, SLVT 14.3% of the count, utilization
    :width: 320
 
 Route 11's final layout (ORFS's final image).
+
+Route 12: shares from both sides of the loop
+--------------------------------------------
+
+Route 11's remaining misses were the switch loop's partition ends. The
+capture flops sat within 6 ps of the mean; the shares had left out the 5%
+clock derate each way on about 280 ps of tree, which no common path offsets
+against a port budget's reference pin, while the top kept +47.8 and
++33.1 ps on the same loops through route 11's final views. The shares moved
+to the top's side of each loop (``runs/carnac_rtr_budgets.rst``): 360 ps for
+``sa_grant``, 310 ps for ``sa_out_grant_*`` (a first route 12 at 290 ps read
+-9.1 ps at global route on the credit counters and was stopped), and 170 ps
+for the VC allocation outputs.
+
+Route 12 ran in the checkout's build folder at eight threads on the flow and
+constraints of ``b044542`` (``do-1_synth`` to ``do-gds``, then the three
+final views, one corner a session):
+
+========================  ===================  ============================
+figure                    route 11             route 12
+========================  ===================  ============================
+hold buffers (tree, GR)   1,440 and 381        2,390 and 4
+setup at global route     -30.3 ps, -0.56 ns   -3.3 ps, -5.4 ps
+                                               (``sa_front_tail[0]`` out)
+detailed route            17 passes, 50 min    10 passes, 51 min
+flow's final setup        not read             -1.22 ps (``sa_front_tail``)
+utilization               52.3%                52.0%
+mean register arrival     262.58 / 177.20 ps   249.93 / 196.38 / 165.83 ps
+(slow / typical / fast)                        
+========================  ===================  ============================
+
+Its first sign-off (constraints of ``b044542``) gave SIGNOFF OPEN on two
+items: ``sa_front_tail[2]`` out by -2.7 ps against its 100 ps launch share
+(the flop's clock 7 ps after the reference once derated, 95.5 ps from clock
+to pin), and shift-mode hold -9.0 ps from ``sa_grant`` into the buffer
+SRAMs' read address, where the shift constraints gave the grants a minimum
+of 0. The front valid and tail outputs now take 110 ps, and in shift the
+grants keep their functional minimum of 40 ps (both explained in
+``runs/carnac_rtr_budgets.rst``). These reach route 12's sign-off only: its
+layout was made with the constraints of ``b044542``.
+
+The sign-off of ``bcb1b9f`` (``signoff run --record``, the row
+``mesh_port:slack`` removed) gives **SIGNOFF PASS** for ``mesh_port-base``,
+28 checks:
+
+========================  ============================
+figure                    route 12
+========================  ============================
+setup (slow)              +3.8 ps
+setup (typical, fast)     +28.3 ps, +41.4 ps
+hold (fast, both modes)   +7.8 ps
+clock latency, skew       264.1 ps, 29.3 ps
+port skew, clock slew     17.3 ps, 26.8 ps
+IR drop                   0.88% (5.5 mV)
+power (SS, workload)      64.08 mW
+utilization, die          52.0%, 112.86 um square
+wire length               307,825 um
+drc, lvs                  0 and 0
+mutants (all, control)    100%, 95%
+========================  ============================
+
+At 1,250 ps (``make mesh_port-slack-eco``) it reads -3.7 ps on two
+endpoints, link inputs into ``u_input.in_data_q``: the link budget scales
+with the period and leaves the partition 23.5 ps less. The own checks pass
+on the final database: scan shift 4 of 4 chains, reset check 17 of 17,
+SLVT 13.8% of the count, utilization 52.0%.
+
+.. image:: mesh_port_route12.png
+   :width: 320
+
+Route 12's final layout (ORFS's final image).

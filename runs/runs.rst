@@ -67,6 +67,12 @@ top, 36 um corridors           carnac_rtr   global rte   3    not read    not re
 top run 3                      carnac_rtr   route        3    +32.2       0         -4.8      0 violations   1,474,193 um, 9 passes, 14t
 top run 3 sign-off             carnac_rtr   sign-off     3    met         0         -25.4     0 violations   4 slew pins, 1 short
 flat timing 3                  both         sign-off     3    -43.9       not read  -35.2     \-             loop +21.6 ps, xbar -6.2 ps
+route 12, share 290            mesh_port    global rte   3    -9.1        -0.015    not read  0              stopped, credit counters
+route 12                       mesh_port    global rte   3    -3.3        -0.005    not read  0              112.86 um, 52.0%
+route 12                       mesh_port    route        3    -1.2        -0.002    not read  0 violations   10 passes, 51 min, 8t
+route 12 sign-off, b044542     mesh_port    sign-off     3    -2.7        -0.005    -9.0      0 violations   OPEN, output share, shift
+route 12 sign-off, bcb1b9f     mesh_port    sign-off     3    +3.8        0         +7.8      0 violations   PASS, IR 0.88%, 64.1 mW
+top trial H                    carnac_rtr   tree         3    +53.3       0         +7.0      \-             route 11 views, carnac_rtr_clock.rst
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
@@ -75,4 +81,4 @@ SDC, whose link inputs keep 40 ps of margin that route 9 was not built for. Reco
 ``mesh_port_place.rst``, ``mesh_port_cts.rst``, ``mesh_port_route.rst``,
 ``mesh_port_signoff.rst``, ``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``,
 ``carnac_rtr_signoff.rst``, ``switch_pointers.rst``, ``carnac_rtr_ir.rst``,
-``carnac_rtr_supply.rst``, ``carnac_rtr_clock.rst``.
+``carnac_rtr_supply.rst``, ``carnac_rtr_clock.rst``, ``carnac_rtr_budgets.rst``.
