@@ -117,6 +117,9 @@ export CLOCK_SEGMENTS = 3
 # (clock_trunk.tcl).
 export CLOCK_TAP_RADIUS_UM = 80
 export CLOCK_APPROACH_UM = 8
+# The register branches are fed from the register hub by repeaters at most
+# 45 um apart, about the partition branches' legs (clock_trunk.tcl).
+export CLOCK_BRANCH_STEP_UM = 45
 export CLOCK_BALANCE_CORNER = slow
 export CLOCK_BLOCK_MEAN_SLOW = $(MESH_PORT_VIEWS)/mesh_port_slow_clock.txt
 export CLOCK_BLOCK_MEAN_FAST = $(MESH_PORT_VIEWS)/mesh_port_fast_clock.txt

@@ -460,13 +460,37 @@ if {[llength $block_branches] > 0 && [info exists ::env(CLOCK_SEGMENTS)]} {
   trunk_buffer $block $root_master clk_hub_buf $trunk_net $hub_net $hx $hy
 }
 
+# BRANCH FEEDS
+# The tree builder roots each branch beside its registers, so the hub's net
+# ran to every branch unrepeated: at the top, 140 um to the local port's
+# column. A long wire keeps its delay from the slow corner to the fast while
+# cells halve, so a branch balanced with delay buffers at the slow corner ran
+# 66 ps ahead of the far branch at the fast one, and hold repair on the local
+# port's inputs met congestion at global route (run 4). With
+# CLOCK_BRANCH_STEP_UM set, each branch buffer stands at its branch's centre
+# and is fed from the hub by repeaters at most that far apart, so that every
+# branch is repeated wire like the partitions' branches.
+proc branch_feed {block master name hub_net hx hy centre} {
+  lassign $centre cx cy
+  if {![info exists ::env(CLOCK_BRANCH_STEP_UM)]} {
+    return [list $hub_net $hx $hy]
+  }
+  set step [expr {round(1000 * $::env(CLOCK_BRANCH_STEP_UM))}]
+  set length [expr {abs($cx - $hx) + abs($cy - $hy)}]
+  set segments [expr {max(1, int(ceil(double($length) / $step)))}]
+  set far [trunk_chain $block $master ${name}_feed $hub_net \
+    [list [list $hx $hy] [list $cx $hy] [list $cx $cy]] $segments]
+  return [list $far $cx $cy]
+}
+
 set tap_nets {}
 set taps {}
 foreach branch $branches {
   lassign $branch kind index items centre
   if {$kind eq "tap"} {
     set net [trunk_net $block clk_tap_$index]
-    set tap [trunk_buffer $block $tap_master clk_tap_buf_$index $hub_net $net $hx $hy]
+    lassign [branch_feed $block $tap_master clk_tap_$index $hub_net $hx $hy $centre] feed bx by
+    set tap [trunk_buffer $block $tap_master clk_tap_buf_$index $feed $net $bx $by]
     foreach iterm $items {
       $iterm disconnect
       $iterm connect $net
@@ -481,7 +505,8 @@ foreach branch $branches {
     $items connect $net
   } else {
     set net [trunk_net $block clk_gate_$index]
-    trunk_buffer $block $tap_master clk_gate_buf_$index $hub_net $net $hx $hy
+    lassign [branch_feed $block $tap_master clk_gate_$index $hub_net $hx $hy $centre] feed bx by
+    trunk_buffer $block $tap_master clk_gate_buf_$index $feed $net $bx $by
     foreach iterm $items {
       $iterm disconnect
       $iterm connect $net
