@@ -122,3 +122,47 @@ fast       372.2 ps            379.6 to 381.1 ps
 
 The latency is 32 ps above run 3's, from the longer branch paths. The tree
 stage inserted 3,586 hold buffers (run 3: 3,435).
+
+Run 4: the top on route 12's final views
+-----------------------------------------
+
+Run 4 rebuilt the top in the checkout's build folder at 14 threads on route
+12's final views (``do-yosys`` to ``do-grt``, flow of ``50722cc``). The tree
+matched trial H: 44 registers beyond 80 um in five taps of their own, the
+partition branches' gaps -7.0 to -8.3 ps (slow) and -5.9 to -7.0 ps (fast),
+register means 550.2 ps against 557.2 to 558.5 ps (slow) and 352.4 against
+358.4 to 359.5 ps (fast), 3,290 hold buffers at the tree, setup +53.2 ps and
+hold +9.3 ps after the tree's repair.
+
+Global routing had no overflow, and repair with the 40% slew margin took
+21 minutes (1,925 nets, 2,109 buffers). Hold repair then started from 1,101
+endpoints at -48.9 ps, the worst the local port's input flops
+(``u_local.u_input.corrected_data``, fed from ``local_in_data``), stalled at
+-26.4 ps after about 670 rounds and 4,000 more buffers, and the incremental
+global route stopped with GRT-0232 (congestion). The run stopped there.
+
+The cause is in the register branches, not the partitions' (a probe on the
+tree stage's database, placement parasitics):
+
+- The tree builder roots each branch beside its registers, so the register
+  hub's net ran unrepeated to every branch buffer: 140 um to the local
+  port's tap (``clk_tap_buf_0`` at 192.9, 60.2 um; the hub at 222.2,
+  169.0 um), through 83 ps of wire at the fast corner.
+- Balanced at the slow corner with delay buffers (cells), the near branches
+  speed up at the fast corner while that wire does not: the local port's
+  flops came 66 ps after the die ports' reference register (a crossbar
+  output flop) at the fast corner, and the local inputs' hold, counted from
+  a minimum of 0 at that reference, needed 66 ps of delay on each of 576
+  bits.
+
+Run 5: branch feeds
+-------------------
+
+``CLOCK_BRANCH_STEP_UM`` = 45 puts each register branch's buffer at its
+branch's centre and feeds it from the hub by repeaters at most 45 um apart
+(``clock_trunk.tcl`` of ``1a050ca``), so that every branch is repeated
+wire, as the partitions' are. Run 5 is run 4's placement with this tree
+(``do-cts``, ``do-grt``): the partition branches' gaps are +7.4 to +8.6 ps
+(slow) and +5.4 to +6.5 ps (fast), the registers' latest branch mean is
+612.3 ps, and the tree's repair put 3,791 hold buffers, with setup
++54.3 ps and hold +6.5 ps after it.

@@ -12,14 +12,14 @@ specification is in `doc/` (start with `doc/index.rst`).
 <img src="runs/carnac_rtr_grt.png" width="260" alt="carnac_rtr at global route: four mesh_port instances around the top's logic, u_local's SRAMs against the southwest notch">
 
 This revision is in closure of the base revision at 1,300 ps. The RTL is
-frozen (below). The partition was resized to its 52% target from its
-synthesized content (112.86 um square) and routed again (route 11): its
-sign-off says OPEN, with 27 checks passing, among them IR drop at the new
-feed points, DRC, LVS, hold and the outline goals, and setup open at
--34.0 ps on the switch loop's grant inputs. The top was rebuilt on the
-larger outline (D = 445.5 um) with a new clock tree balanced at the slow
-corner against the partitions' own trees and a supply fed from the tile's
-M8 grid. That top (run 3, built in a scratch folder on the partition's global-route views) routed with no violation. Its sign-off meets setup at every corner, misses hold by 25.4 ps on 19 counter paths and slew on four pins, and flat timing now has the switch loop at +21.6 ps and the crossbar write at -6.2 ps. The five register means are within 4 ps at the links but spread 36.5 to 43.6 ps, one partition branch arriving late once routed. Nothing is signed off.
+frozen (below). The partition, sized to its 52% target from its synthesized
+content (112.86 um square), signs off: route 12 gives **SIGNOFF PASS** for
+`mesh_port-base` (28 checks; setup +3.8 ps, hold +7.8 ps, IR drop 0.88%).
+Its switch loop ends now take shares of the cycle set from both sides of
+the loop (`runs/carnac_rtr_budgets.rst`). The top is rebuilt on the
+partition's final views with its clock tree's branches kept outside the
+partitions (run 4); see the table for how far it got. The top is not signed
+off: `test=all_to_all_histories` fails (a listed miss), and TOPSTATUS
 
 ## RTL freeze
 
@@ -31,7 +31,7 @@ the frozen RTL (the switch pointers lock after one random history), but no
 change to the pointer update alone removes the lock in the model, so the
 RTL is unchanged and the test is a listed miss. Coverage runs in CI from
 the freeze on: 100% of lines and 99.3% of branches over the bench runs
-(route 11's sign-off).
+(route 12's sign-off).
 
 ## Targets and results
 
@@ -45,26 +45,26 @@ records and this table were written at commit `ec1e735` (run 3's IR and power ad
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,300 ps | route 11 sign-off: setup -34.0 ps (48 endpoints, the grant inputs into VC 2's `sa_front_tail`), output setup -8.4 ps, hold +6.8 ps; route 10: -63.9 ps | [mesh_port route](runs/mesh_port_route.rst) |
+| core clock, partition | 1,300 ps | route 12 sign-off PASS: setup +3.8 ps (slow), hold +7.8 ps (fast, both modes); route 11: setup -34.0 ps on the grant inputs under the old shares | [mesh_port route](runs/mesh_port_route.rst), [shares](runs/carnac_rtr_budgets.rst) |
 | core clock, top | 1,300 ps | run 3 sign-off: setup met, hold -25.4 ps (19 endpoints, `u_port_n` counters into the register block, fast); flat timing 3: switch loop +21.6 ps, crossbar write -6.2 ps, link inputs of `u_port_s` -43.9 ps (slow); run 2: setup -2.7 ps, flat loop -23.2 ps, crossbar write -56.6 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| core clock, eco | 1,250 ps with 52 ps of margin | route 11 at 1,250 ps: -33.8 ps on the same input paths (the partition's port budgets hold their shares), 58 endpoints; top run 3 -15.9 ps, 7 endpoints | `make <level>-slack-eco` |
-| clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 11 sign-off: skew 38.4 ps, port skew 23.3 ps, latency 276.7 ps, clock slew 29.2 ps | [mesh_port route](runs/mesh_port_route.rst) |
+| core clock, eco | 1,250 ps with 52 ps of margin | route 12 at 1,250 ps: -3.7 ps on two link inputs (the link budget scales with the period); top run 3 -15.9 ps, 7 endpoints | `make <level>-slack-eco` |
+| clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 12 sign-off: skew 29.3 ps, port skew 17.3 ps, latency 264.1 ps, clock slew 26.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | clock tree, top | five register means within 15 ps at SS and FF | at the tree (run 3, placement estimate): top 549.7 ps against the partitions' 536.6 to 537.6 ps (slow), 350.9 against 361.5 to 362.5 ps (fast); routed, flat timing 3: top 586.6 ps, partitions 552.9 to 596.5 ps (slow), 382.3 and 362.5 to 399.0 ps (fast), spread 43.6 and 36.5 ps; top registers 3.9 ps after the partitions' link registers at the fast corner | [top clock](runs/carnac_rtr_clock.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | route 11: 0 overflow, 0 router violations in 17 passes (50 min, 8 threads); top: 0 overflow at 36 um corridors, 56 at 33 um; run 3: 0 router violations in 9 passes (68 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
-| DRC, LVS | no class beyond a stock block's | route 11: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); run 3: drc had not finished at this writing, lvs one short of a top net into `u_port_n` (built on the partition's global-route LEF) | [mesh_port route](runs/mesh_port_route.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | route 11 sign-off 0.88%, fed at the 441 and 420 points where the top's M7 straps cross its M6 pins; top run 3 sign-off 1.46% VDD and 1.67% VSS, fed at its 1,195 and 1,177 M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
-| power | reported | partition 64.3 mW on the workload at SS (route 11); top run 3 about 324 mW (67.3 mW of its own cells from its power report and each partition at its run's 64.27 mW, which sign-off now counts) | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | route 12: 0 overflow, 0 router violations in 10 passes (51 min, 8 threads); top: 0 overflow at 36 um corridors, 56 at 33 um; run 3: 0 router violations in 9 passes (68 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
+| DRC, LVS | no class beyond a stock block's | route 12: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); run 3: drc had not finished at this writing, lvs one short of a top net into `u_port_n` (built on the partition's global-route LEF) | [mesh_port route](runs/mesh_port_route.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | route 12 sign-off 0.88%, fed at the 441 and 420 points where the top's M7 straps cross its M6 pins; top run 3 sign-off 1.46% VDD and 1.67% VSS, fed at its 1,195 and 1,177 M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
+| power | reported | partition 64.1 mW on the workload at SS (route 12); top run 3 about 324 mW (67.3 mW of its own cells from its power report and each partition at its run's 64.27 mW, which sign-off now counts) | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset and after two random histories; 4.21 after one of 32 random histories (`test=all_to_all_histories` fails) | bench, [switch pointers](runs/switch_pointers.rst) |
 | single-flit stream | 1 flit per cycle | 1.000 on an adaptive VC and 1.000 on the escape VC | bench `test=single_flit,escape_stream` |
-| partition outline | 111.5 to 114.0 um square, 52% utilization | 112.86 um square (12,737 um2), 52.3% routed with the SRAMs (route 11) | [mesh_port route](runs/mesh_port_route.rst) |
+| partition outline | 111.5 to 114.0 um square, 52% utilization | 112.86 um square (12,737 um2), 52.0% routed with the SRAMs (route 12) | [mesh_port route](runs/mesh_port_route.rst) |
 | top outline | at most 450 um a side, notch 0.4D | D = 445.5 um, notch 178.2 um; the layout check passes on run 3 | `check_layout.tcl` |
-| SLVT share | at most 32% per level | 14.3% of the routed partition's cells (route 11), 13.0% of the routed top's (run 3) | `check_layout.tcl` |
+| SLVT share | at most 32% per level | 13.8% of the routed partition's cells (route 12), 13.0% of the routed top's (run 3) | `check_layout.tcl` |
 | channels | at most 12 um | four of 3.95 um between `u_port_s` and `u_local`'s SRAMs (run 3) | `check_layout.tcl` |
 | cells (estimate) | planned about 25,000 per partition and 26,500 in the top | 24,765 and 26,498 synthesized at `VC_COUNT` 3 (the first estimates, 20,000 and 18,000, are corrected in the specification) | [VC_COUNT sizing](runs/vc_count.rst) |
-| scan chains | at most about 1,000 flops | partition four of 927, all shift in route 11's netlist; top 16 through the partitions and eight of 874 and 875, all shift in run 3's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
-| mutants | 85% (all), 70% (control) | partition 100% and 95% with its own bench (route 11's sign-off; the one control survivor is argued equivalent in the record); top 93.3% and 90% on the regression variant | [mutation record](runs/mutants.rst) |
+| scan chains | at most about 1,000 flops | partition four of 927, all shift in route 12's netlist; top 16 through the partitions and eight of 874 and 875, all shift in run 3's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
+| mutants | 85% (all), 70% (control) | partition 100% and 95% with its own bench (route 12's sign-off; the one control survivor is argued equivalent in the record); top 93.3% and 90% on the regression variant | [mutation record](runs/mutants.rst) |
 
 ## Closed and open
 
@@ -72,46 +72,47 @@ Closed: the specification and interface with the review cases R1 to R21,
 two Murphi models and the switch pointer model, the full RTL at
 `VC_COUNT` 3 (frozen), the testbench and a partition-level bench, unit
 benches, constraints by mode for both levels, the partition's outline from
-its synthesized content (52.3% routed), the partition routed and signed
-off OPEN with only setup open, the supply model fed from the tile's M8
-grid with the partition's analysis at the crossings, the top's clock tree
-built as five alike branches and balanced at both corners at the tree
-stage, the crossbar's clock slew cause (the tree builder's obstruction
-awareness) and its fix in the flow, and the own checks (scan shift through
-every chain, four-state reset check, SLVT share, channel widths, partition
-utilization, outline and turn-region bounds, partition feed points, the
-slack at 1,250 ps, flat timing), each seen failing on a bad input in CI.
+its synthesized content, **the partition signed off (SIGNOFF PASS, route
+12)**, the switch loop's shares set from both levels' figures, the supply
+model fed from the tile's M8 grid with the partition's analysis at the
+crossings, the top's clock tree built as five alike branches with their
+legs outside the partitions and balanced at both corners against the
+partitions' final views, the crossbar's clock slew cause (the tree
+builder's obstruction awareness) and its fix in the flow, and the own
+checks (scan shift through every chain, four-state reset check, SLVT
+share, channel widths, partition utilization, outline and turn-region
+bounds, partition feed points, the slack at 1,250 ps, the top's slack on
+the partition pins, flat timing), each seen failing on a bad input in CI.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- the partition's setup: -34.0 ps on the grant inputs into the VC queues'
-  front registers in route 11;
-- the top's hold (-25.4 ps on 19 counter paths from `u_port_n`, whose
-  registers stand 130 um from their clock group), four slew pins (334 ps),
-  one short into `u_port_n` and the LEF mismatch of a top built on the
-  partition's global-route views;
-- the five register means, 36.5 to 43.6 ps apart in flat timing 3, because
-  `u_port_e`'s branch is 30 ps late once routed; `u_port_s`'s link inputs
-  miss by 43.9 ps at the slow corner in flat timing;
-- the crossbar write in flat timing (-6.2 ps at the slow corner);
+TOPOPEN
 - the ECO stage (`make <level>-eco`) leaves a clean database, but its
   repair makes setup worse (-42.3 ps on route 9), so it stays out of
-  `make signoff`; the 1,250 ps revision has no routed figure of its own;
+  `make signoff`; the 1,250 ps revision has no routed figure of its own
+  (route 12 reads -3.7 ps at 1,250 ps on two link inputs);
 - all-to-all traffic settles at 4.21 grants per cycle instead of 5 after one
   of the 32 random histories of `test=all_to_all_histories`, which fails;
   no change to the pointer update alone removes the lock in the model
   (`runs/switch_pointers.rst`). While it fails, the top's coverage and
-  mutants run in CI on a variant without it;
+  mutants run in CI on a variant without it, and the top cannot sign off;
 - uniform random load gives 0.670 flits per cycle per port; the
-  specification now explains it as head-of-line blocking in the two FIFO
-  VCs (no limit binds it);
-- the link inputs keep their 40 ps hold margin until the balanced top's
-  routed sign-off shows what it needs;
+  specification explains it as head-of-line blocking in the two FIFO VCs
+  (no limit binds it);
+- synthesis merges the last select of the credit counters and the front
+  tail flops into their update logic, so the grants reach them through
+  seven or eight levels although the RTL selects between precomputed values
+  at the end; the shares absorb it, and the RTL is unchanged;
+- route 12 was built with the shares of `b044542`, and signed off with those
+  of `bcb1b9f` (10 ps more on the front outputs' launch, the grants'
+  functional minimum in shift), so a rebuild from this commit repairs
+  against slightly different port constraints;
 - `make signoff` has not yet run from a clean checkout on this revision;
-  route 11 and run 3 were built in the checkout's and a scratch folder.
+  route 12 and run 4 were built in the checkout's build folder stage by
+  stage.
 
-Nothing here is signed off: only a `SIGNOFF PASS` of the full run at every
-level would be.
+Nothing at the top is signed off: only a `SIGNOFF PASS` of the full run
+would be.
 
 ## Using it
 
@@ -134,6 +135,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `signoff run signoff/<level>.toml -D flow=FOLDER` | sign-off of a trial build whose flow folder is FOLDER |
 | `make flat-timing` | flat timing of both levels from their sign-off outputs, one corner a session |
 | `make <level>-slack-eco` | a signed-off level's setup at 1,250 ps from its sign-off folder |
+| `make carnac_rtr-port-slack` | the top's worst setup into and out of each group of partition pins at 1,300 ps, the top's side of the partition's shares |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/vc_count.sh V` | the cell counts behind the `VC_COUNT` choice |
 
