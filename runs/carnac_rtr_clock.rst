@@ -166,3 +166,20 @@ wire, as the partitions' are. Run 5 is run 4's placement with this tree
 (slow) and +5.4 to +6.5 ps (fast), the registers' latest branch mean is
 612.3 ps, and the tree's repair put 3,791 hold buffers, with setup
 +54.3 ps and hold +6.5 ps after it.
+
+At global route (run 5, 47 min at 14 threads): no overflow (1,611,081 um),
+the 40% slew margin's repair again 21 minutes, then hold repair from 396
+endpoints at -19.3 ps (run 4: 1,101 at -48.9 ps) to met with 233 buffers.
+The global-route report reads setup +53.6 ps, the worst hold path
++8.6 ps (``local_in_data[195]`` into the local port's input flop), no slew
+or capacitance violator (slew slack 48.6 ps). Detailed routing of run 5
+was started after this and had not ended when these records were written.
+
+===========================  ====================  ====================
+global route                 run 4                 run 5
+===========================  ====================  ====================
+overflow                     0                     0
+hold before repair           1,101, -48.9 ps       396, -19.3 ps
+hold after repair            -26.4 ps, GRT-0232    met (233 buffers)
+setup                        not read              +53.6 ps
+===========================  ====================  ====================

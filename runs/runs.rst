@@ -73,6 +73,10 @@ route 12                       mesh_port    route        3    -1.2        -0.002
 route 12 sign-off, b044542     mesh_port    sign-off     3    -2.7        -0.005    -9.0      0 violations   OPEN, output share, shift
 route 12 sign-off, bcb1b9f     mesh_port    sign-off     3    +3.8        0         +7.8      0 violations   PASS, IR 0.88%, 64.1 mW
 top trial H                    carnac_rtr   tree         3    +53.3       0         +7.0      \-             route 11 views, carnac_rtr_clock.rst
+top run 4                      carnac_rtr   tree         3    +53.2       0         +9.3      \-             route 12 views, 3,290 hold buffers
+top run 4                      carnac_rtr   global rte   3    not read    not read  -26.4     0              stopped, GRT-0232 in hold repair
+top run 5, branch feeds        carnac_rtr   tree         3    +54.3       0         +6.5      \-             3,791 hold buffers
+top run 5, branch feeds        carnac_rtr   global rte   3    +53.6       0         +8.6      0              1,611,081 um, 233 hold buffers
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

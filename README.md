@@ -19,7 +19,13 @@ Its switch loop ends now take shares of the cycle set from both sides of
 the loop (`runs/carnac_rtr_budgets.rst`). The top is rebuilt on the
 partition's final views with its clock tree's branches kept outside the
 partitions (run 4); see the table for how far it got. The top is not signed
-off: `test=all_to_all_histories` fails (a listed miss), and TOPSTATUS
+off: `test=all_to_all_histories` fails (a listed miss), and the top on the
+partition's final views has not yet been routed: run 4 stopped at global
+route in hold repair (congestion), from an unrepeated 140 um clock wire to
+the local port's registers; run 5 feeds every register branch by repeaters
+and meets setup (+53.6 ps) and hold at global route with no overflow, and
+its detailed routing had not ended at this writing. The latest routed top
+is still run 3, built on the partition's global-route views.
 
 ## RTL freeze
 
@@ -36,20 +42,23 @@ the freeze on: 100% of lines and 99.3% of branches over the bench runs
 ## Targets and results
 
 Each figure names its run; the run records are in `runs/` and the table of
-runs in `runs/runs.rst`. Route 11 is the partition built in the checkout's
-build folder on the flow of `9a5a789` and signed off there; route 10, top
-run 2 and flat timing 2 came from `make signoff` in a fresh clone of
+runs in `runs/runs.rst`. Route 12 is the partition built in the checkout's
+build folder stage by stage on the flow and constraints of `b044542`, and
+signed off there with the constraints of `bcb1b9f`; top run 3 was built in
+a scratch folder on route 11's global-route views; top runs 4 and 5 were
+built in the checkout's build folder on route 12's final views; route 10,
+top run 2 and flat timing 2 came from `make signoff` in a fresh clone of
 `d2ff1d9`. Sign-off timing is extracted, at the slow corner for setup and
 the fast for hold, with 5% OCV (10% on the typical-only SRAM views). The
-records and this table were written at commit `ec1e735` (run 3's IR and power added after it).
+records and this table were written at commit `1a050ca`, the code of this landing (later commits add records only).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 12 sign-off PASS: setup +3.8 ps (slow), hold +7.8 ps (fast, both modes); route 11: setup -34.0 ps on the grant inputs under the old shares | [mesh_port route](runs/mesh_port_route.rst), [shares](runs/carnac_rtr_budgets.rst) |
-| core clock, top | 1,300 ps | run 3 sign-off: setup met, hold -25.4 ps (19 endpoints, `u_port_n` counters into the register block, fast); flat timing 3: switch loop +21.6 ps, crossbar write -6.2 ps, link inputs of `u_port_s` -43.9 ps (slow); run 2: setup -2.7 ps, flat loop -23.2 ps, crossbar write -56.6 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| core clock, top | 1,300 ps | run 5 (route 12's views) at global route: setup +53.6 ps, hold +8.6 ps after 233 hold buffers, no slew violator; run 4 stopped in global route's hold repair (-26.4 ps, GRT-0232); run 3 sign-off: setup met, hold -25.4 ps (19 endpoints, `u_port_n` counters into the register block, fast); flat timing 3: switch loop +21.6 ps, crossbar write -6.2 ps, link inputs of `u_port_s` -43.9 ps (slow); run 2: setup -2.7 ps, flat loop -23.2 ps, crossbar write -56.6 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
 | core clock, eco | 1,250 ps with 52 ps of margin | route 12 at 1,250 ps: -3.7 ps on two link inputs (the link budget scales with the period); top run 3 -15.9 ps, 7 endpoints | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 12 sign-off: skew 29.3 ps, port skew 17.3 ps, latency 264.1 ps, clock slew 26.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| clock tree, top | five register means within 15 ps at SS and FF | at the tree (run 3, placement estimate): top 549.7 ps against the partitions' 536.6 to 537.6 ps (slow), 350.9 against 361.5 to 362.5 ps (fast); routed, flat timing 3: top 586.6 ps, partitions 552.9 to 596.5 ps (slow), 382.3 and 362.5 to 399.0 ps (fast), spread 43.6 and 36.5 ps; top registers 3.9 ps after the partitions' link registers at the fast corner | [top clock](runs/carnac_rtr_clock.rst) |
+| clock tree, top | five register means within 15 ps at SS and FF | at the tree, run 4: top 550.2 ps against the partitions' 557.2 to 558.5 ps (slow), 352.4 against 358.4 to 359.5 ps (fast); run 5 (branch feeds): partitions 5.4 to 8.6 ps ahead at both corners; at the tree (run 3, placement estimate): top 549.7 ps against the partitions' 536.6 to 537.6 ps (slow), 350.9 against 361.5 to 362.5 ps (fast); routed, flat timing 3: top 586.6 ps, partitions 552.9 to 596.5 ps (slow), 382.3 and 362.5 to 399.0 ps (fast), spread 43.6 and 36.5 ps; top registers 3.9 ps after the partitions' link registers at the fast corner | [top clock](runs/carnac_rtr_clock.rst) |
 | routing | partition M1-M6, top M1-M7, no overflow | route 12: 0 overflow, 0 router violations in 10 passes (51 min, 8 threads); top: 0 overflow at 36 um corridors, 56 at 33 um; run 3: 0 router violations in 9 passes (68 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
 | DRC, LVS | no class beyond a stock block's | route 12: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); run 3: drc had not finished at this writing, lvs one short of a top net into `u_port_n` (built on the partition's global-route LEF) | [mesh_port route](runs/mesh_port_route.rst) |
 | IR drop | 1.0% partition, 2.0% top (locked) | route 12 sign-off 0.88%, fed at the 441 and 420 points where the top's M7 straps cross its M6 pins; top run 3 sign-off 1.46% VDD and 1.67% VSS, fed at its 1,195 and 1,177 M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
@@ -86,7 +95,16 @@ the partition pins, flat timing), each seen failing on a bad input in CI.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-TOPOPEN
+- the top on the partition's final views: run 4 stopped at global route
+  (hold repair on the local port's inputs stalled at -26.4 ps and ended in
+  GRT-0232), and run 5 (branch feeds) meets timing at global route but was
+  not routed in this session. The
+  latest routed top, run 3, missed hold by 25.4 ps on 19 counter paths and
+  slew on four pins, had one short and the LEF mismatch of a top built on
+  the partition's global-route views, and its sign-off did not finish;
+- the five register means, 36.5 to 43.6 ps apart in flat timing 3, and
+  `u_port_s`'s link inputs at -43.9 ps there; the crossbar write at
+  -6.2 ps; flat timing has not been run on route 12;
 - the ECO stage (`make <level>-eco`) leaves a clean database, but its
   repair makes setup worse (-42.3 ps on route 9), so it stays out of
   `make signoff`; the 1,250 ps revision has no routed figure of its own
