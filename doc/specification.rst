@@ -626,18 +626,19 @@ load in the kit's slow Liberty, and the SRAM address setup is 50 ps, or
 segment                                      1,300 ps    1,250 ps
 ===========================================  ==========  ==========
 period less setup uncertainty                1,261 ps    1,212.5 ps
-partition launch, flop to pin                100 ps      100 ps
+partition launch, flop to pin (front valid   110 ps      110 ps
+and tail; the credit outputs 100 ps)
 partition capture, ``sa_grant`` to read      360 ps      360 ps
 address and pointers, SRAM setup included
 partition capture, ``sa_out_grant_*`` to     310 ps      310 ps
 the credit counters
-top, two wires of up to 300 um and the       801 ps      752.5 ps
+top, two wires of up to 300 um and the       791 ps      742.5 ps
 allocator (grant side)
 ===========================================  ==========  ==========
 
-The capture shares count the 5% clock derate each way on the partition's
-tree, since the port budgets count from the mean arrival with no common
-path to offset it (about 28 ps). They were set from route 11 and the top's
+The partition's shares count the 5% clock derate each way on its tree,
+since the port budgets count from the mean arrival with no common path to
+offset it (about 28 ps). They were set from routes 11 and 12 and the top's
 run 3, timed through the partition's view (``runs/carnac_rtr_budgets.rst``).
 Flat timing judges the whole loop.
 
