@@ -50,7 +50,7 @@ built in the checkout's build folder on route 12's final views; route 10,
 top run 2 and flat timing 2 came from `make signoff` in a fresh clone of
 `d2ff1d9`. Sign-off timing is extracted, at the slow corner for setup and
 the fast for hold, with 5% OCV (10% on the typical-only SRAM views). The
-records and this table were written at commit `1a050ca`, the code of this landing (later commits add records only).
+records and this table were written at commit `1a050ca`, the code of this landing (later commits add records and documents only).
 
 | target | specification | measured | run |
 |---|---|---|---|
