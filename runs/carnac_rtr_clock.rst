@@ -172,8 +172,10 @@ the 40% slew margin's repair again 21 minutes, then hold repair from 396
 endpoints at -19.3 ps (run 4: 1,101 at -48.9 ps) to met with 233 buffers.
 The global-route report reads setup +53.6 ps, the worst hold path
 +8.6 ps (``local_in_data[195]`` into the local port's input flop), no slew
-or capacitance violator (slew slack 48.6 ps). Detailed routing of run 5
-was started after this and had not ended when these records were written.
+or capacitance violator (slew slack 48.6 ps). Its detailed routing reached
+no violation in 8 passes (58 min at 14 threads, 1,478,685 um: 35,202, 10,084, 8,534, 800,
+then 1 and 0). The final report and the sign-off of run 5 had not run when
+these records were written.
 
 ===========================  ====================  ====================
 global route                 run 4                 run 5

@@ -24,7 +24,8 @@ partition's final views has not yet been routed: run 4 stopped at global
 route in hold repair (congestion), from an unrepeated 140 um clock wire to
 the local port's registers; run 5 feeds every register branch by repeaters
 and meets setup (+53.6 ps) and hold at global route with no overflow, and
-its detailed routing had not ended at this writing. The latest routed top
+its detailed routing reached no violation in 8 passes; its final report and
+sign-off had not run at this writing. The latest routed top
 is still run 3, built on the partition's global-route views.
 
 ## RTL freeze
@@ -97,8 +98,8 @@ Open, each with its figure in `signoff/pending` or its run record:
 
 - the top on the partition's final views: run 4 stopped at global route
   (hold repair on the local port's inputs stalled at -26.4 ps and ended in
-  GRT-0232), and run 5 (branch feeds) meets timing at global route but was
-  not routed in this session. The
+  GRT-0232), and run 5 (branch feeds) meets timing at global route and
+  routes with no violation (8 passes), but has not been signed off. The
   latest routed top, run 3, missed hold by 25.4 ps on 19 counter paths and
   slew on four pins, had one short and the LEF mismatch of a top built on
   the partition's global-route views, and its sign-off did not finish;
