@@ -174,8 +174,17 @@ The global-route report reads setup +53.6 ps, the worst hold path
 +8.6 ps (``local_in_data[195]`` into the local port's input flop), no slew
 or capacitance violator (slew slack 48.6 ps). Its detailed routing reached
 no violation in 8 passes (58 min at 14 threads, 1,478,685 um: 35,202, 10,084, 8,534, 800,
-then 1 and 0). The final report and the sign-off of run 5 had not run when
-these records were written.
+then 1 and 0). The flow's final report (its own extraction, both corners)
+reads setup +9.9 ps with no negative total, hold -4.2 ps on
+``local_in_data[9]`` into the local port's input flop, and no slew
+violator (slew slack 18.9 ps). The sign-off of run 5 had not run when these
+records were written.
+
+.. image:: carnac_rtr_run5.png
+   :width: 320
+
+Run 5's final layout (ORFS's final image).
+
 
 ===========================  ====================  ====================
 global route                 run 4                 run 5

@@ -77,7 +77,7 @@ top run 4                      carnac_rtr   tree         3    +53.2       0     
 top run 4                      carnac_rtr   global rte   3    not read    not read  -26.4     0              stopped, GRT-0232 in hold repair
 top run 5, branch feeds        carnac_rtr   tree         3    +54.3       0         +6.5      \-             3,791 hold buffers
 top run 5, branch feeds        carnac_rtr   global rte   3    +53.6       0         +8.6      0              1,611,081 um, 233 hold buffers
-top run 5, branch feeds        carnac_rtr   route        3    not read    not read  not read  0 violations   1,478,685 um, 8 passes, 14t
+top run 5, branch feeds        carnac_rtr   route        3    +9.9        0         -4.2      0 violations   1,478,685 um, 8 passes, 14t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

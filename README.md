@@ -24,7 +24,8 @@ partition's final views has not yet been routed: run 4 stopped at global
 route in hold repair (congestion), from an unrepeated 140 um clock wire to
 the local port's registers; run 5 feeds every register branch by repeaters
 and meets setup (+53.6 ps) and hold at global route with no overflow, and
-its detailed routing reached no violation in 8 passes; its final report and
+its detailed routing reached no violation in 8 passes. The flow's final
+report reads setup +9.9 ps and hold -4.2 ps (a local port input); its
 sign-off had not run at this writing. The latest routed top
 is still run 3, built on the partition's global-route views.
 
@@ -56,7 +57,7 @@ records and this table were written at commit `1a050ca`, the code of this landin
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 12 sign-off PASS: setup +3.8 ps (slow), hold +7.8 ps (fast, both modes); route 11: setup -34.0 ps on the grant inputs under the old shares | [mesh_port route](runs/mesh_port_route.rst), [shares](runs/carnac_rtr_budgets.rst) |
-| core clock, top | 1,300 ps | run 5 (route 12's views) at global route: setup +53.6 ps, hold +8.6 ps after 233 hold buffers, no slew violator; run 4 stopped in global route's hold repair (-26.4 ps, GRT-0232); run 3 sign-off: setup met, hold -25.4 ps (19 endpoints, `u_port_n` counters into the register block, fast); flat timing 3: switch loop +21.6 ps, crossbar write -6.2 ps, link inputs of `u_port_s` -43.9 ps (slow); run 2: setup -2.7 ps, flat loop -23.2 ps, crossbar write -56.6 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| core clock, top | 1,300 ps | run 5 (route 12's views), flow's final report: setup +9.9 ps, hold -4.2 ps (`local_in_data[9]`), no slew violator, not signed off; at global route setup +53.6 ps, hold +8.6 ps; run 4 stopped in global route's hold repair (-26.4 ps, GRT-0232); run 3 sign-off: setup met, hold -25.4 ps (19 endpoints, `u_port_n` counters into the register block, fast); flat timing 3: switch loop +21.6 ps, crossbar write -6.2 ps, link inputs of `u_port_s` -43.9 ps (slow); run 2: setup -2.7 ps, flat loop -23.2 ps, crossbar write -56.6 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
 | core clock, eco | 1,250 ps with 52 ps of margin | route 12 at 1,250 ps: -3.7 ps on two link inputs (the link budget scales with the period); top run 3 -15.9 ps, 7 endpoints | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 12 sign-off: skew 29.3 ps, port skew 17.3 ps, latency 264.1 ps, clock slew 26.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | clock tree, top | five register means within 15 ps at SS and FF | at the tree, run 4: top 550.2 ps against the partitions' 557.2 to 558.5 ps (slow), 352.4 against 358.4 to 359.5 ps (fast); run 5 (branch feeds): partitions 5.4 to 8.6 ps ahead at both corners; at the tree (run 3, placement estimate): top 549.7 ps against the partitions' 536.6 to 537.6 ps (slow), 350.9 against 361.5 to 362.5 ps (fast); routed, flat timing 3: top 586.6 ps, partitions 552.9 to 596.5 ps (slow), 382.3 and 362.5 to 399.0 ps (fast), spread 43.6 and 36.5 ps; top registers 3.9 ps after the partitions' link registers at the fast corner | [top clock](runs/carnac_rtr_clock.rst) |
