@@ -241,3 +241,100 @@ corner, where ``u_port_s`` clocks 20 ps before the mean.
    :width: 320
 
 Run 3's final layout (ORFS's final image).
+
+Top sign-off, run 5
+-------------------
+
+We ran ``signoff run signoff/carnac_rtr.toml --record`` (58 minutes, most of
+it DRC) on top run 5 (``runs/carnac_rtr_clock.rst``), built on route 12's
+final views, with the own checks (``make carnac_rtr-dft-layout
+CHECK_STAGE=6_final``) beside it. The own checks pass: every scan chain
+shifts, the reset check is clean, the SLVT share, the channels and the
+outline are within their limits. The verdict is FAIL, with these misses:
+
+==========  ======================================================================
+check       first miss
+==========  ======================================================================
+slack       hold -3.6 ps at the fast corner in both modes, 2 of 19,531
+            endpoints: ``local_in_data[9]`` into
+            ``u_local.u_input.corrected_data[9]``; setup +9.8 ps
+drc         M7.AUX.3 (30), M7.W.2 (15) and V6.S.1-2-3 (315) where the SRAM
+            strip's M7 straps meet ``u_port_n``'s partition straps, and M7.S.1
+            (2) beside ``u_port_w``; 405 of the die's 2,025 windows were checked
+bench       ``test=all_to_all_histories`` (the listed pointer-lock miss), with
+            coverage, mutants and gatesim open behind it
+==========  ======================================================================
+
+Electrical, clocks, macros, LVS and levels now pass, and the rows that
+listed their earlier misses were stale: sign-off fails on a pending row
+under which nothing fails, so they are removed. The slew repair with a 40%
+margin left no pin over 320 ps, the clock slew is within 60 ps on every
+clock pin, the top was routed against the final LEF, and the IR check passes
+at the M8 crossings. Power reads 342.4 mW with each partition at route
+12's 64.08 mW.
+
+The hold miss is a die-port input. Its budget counts from the reference
+register, a crossbar flop whose clock arrives at 361.8 ps at the fast
+corner, while the local port's input flop is clocked at 437.2 ps, so three
+hold buffers were not enough. Global routing had read +8.6 ps on the same
+paths, and the flow's final report -4.2 ps.
+
+The DRC misses come from pdngen. It runs each partition's M7 straps past
+the partition to the core grid's nearest M6 strap, 1.9 um below
+``u_port_n`` and 8 um below ``u_port_w``. There they overlap the SRAM
+strip's M7 straps, which run the height of the core and end at
+``u_port_n``'s grid (a jogged shape 0.28 um off the strip strap, with V6
+arrays 34 nm apart), and stand 24 nm beside the core's own M7 straps under
+``u_port_w``. The tile's M8 feeds the partition straps directly, so the
+parts outside each partition's halo and their V6 arrays are now removed
+after the grid is built (``flow/carnac_rtr/port_strap_trim.tcl``): 221
+strap ends and 1,943 V6 cuts on run 6's floorplan.
+
+At 1,250 ps the top reads -39.2 ps on 62 endpoints (``make
+carnac_rtr-slack-eco``, worst inside ``u_local``, from ``queue_head`` into
+``va_req_mask``).
+
+Flat timing 4
+~~~~~~~~~~~~~
+
+Flat timing on route 12 and run 5 (``make flat-timing``):
+
+==========================  ===========  ===========
+group                       slow         fast
+==========================  ===========  ===========
+switch loop setup           +4.9 ps      +434.7 ps
+crossbar write setup        -17.5 ps     +499.3 ps
+crossbar write hold         +94.9 ps     +28.9 ps
+link in setup, hold         +26.7 ps     +6.1 ps
+link out setup, hold        +217.8 ps    +42.5 ps
+hold, all                   +23.9 ps     -2.0 ps
+top registers' mean         642.9 ps     417.4 ps
+``u_port_n``, ``u_port_s``  631.0,       403.4,
+                            636.5 ps     406.1 ps
+``u_port_w``, ``u_port_e``  655.8,       422.7,
+                            686.0 ps     447.5 ps
+spread of the five means    55.0 ps      44.2 ps
+==========================  ===========  ===========
+
+The link budgets now hold at both corners. The crossbar write misses by
+17.5 ps into ``u_port_w``'s output register, the only hold miss is a
+crossbar scan link at the fast corner (-2.0 ps), and the five means spread
+three times the 15 ps target. The branches of ``u_port_e`` and ``u_port_w``
+are the late ones. At the tree all four had the same seven delay buffers
+and matched within 8 ps on placement estimates, but global routing detours
+their legs in the corridors under the partitions' crossbar pins. Routed,
+``u_port_e``'s three legs are 85, 59 and 93 um long where the straight
+distance is about 48 um each, against 48 to 49 um for ``u_port_n``'s, and
+its pin is clocked 36 ps after ``u_port_n``'s at the fast corner (239.1 and
+203.0 ps) and 42 ps after at the slow. The guides of run 5's global route
+already hold the detours (93 and 97 um on two of the legs), and confining
+clock nets to M5 to M7 there changed little (``u_port_e`` 31.6 ps after
+``u_port_n`` at the slow corner instead of 38.5 ps). From run 6 the flow
+routes the design once before its global route step, and gives or takes
+delay buffers at each partition branch so that its slow and fast gaps to
+the top's register branch close together (``flow/common/clock_rebalance.tcl``).
+
+.. image:: carnac_rtr_run5.png
+   :width: 320
+
+Run 5's final layout (ORFS's final image).

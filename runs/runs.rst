@@ -78,6 +78,8 @@ top run 4                      carnac_rtr   global rte   3    not read    not re
 top run 5, branch feeds        carnac_rtr   tree         3    +54.3       0         +6.5      \-             3,791 hold buffers
 top run 5, branch feeds        carnac_rtr   global rte   3    +53.6       0         +8.6      0              1,611,081 um, 233 hold buffers
 top run 5, branch feeds        carnac_rtr   route        3    +9.9        0         -4.2      0 violations   1,478,685 um, 8 passes, 14t
+top run 5 sign-off             carnac_rtr   sign-off     3    +9.8        0         -3.6      0 violations   FAIL: 2 hold, DRC at M7 strap ends
+flat timing 4                  both         sign-off     3    -17.5       not read  -2.0      \-             loop +4.9 ps, means spread 55.0 ps
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
