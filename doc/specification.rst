@@ -236,14 +236,46 @@ instance       orientation  lower left      link leaves by                  cros
 
 The partition master has three pin groups:
 
-- link pins on its top edge, right part, over about 60 um
+- link pins on its top edge, in pairs: each outgoing pin on M3 over its
+  incoming twin on M5 at the same x, over 104 um of the edge (Link pin order,
+  below)
 - crossbar and allocation pins on its bottom edge, left part, over about
   60 um
 - configuration, clock, reset and scan pins on its bottom edge, right part
 
-Pins are on M3 and M5 at two tracks each. The SRAMs stand in columns between
-the link and crossbar groups, with their M4 pins facing the logic. The die
-pins of each link are ordered to match the partition pins after mirroring.
+Pins are on M3 and M5. The SRAMs stand in columns between the link and
+crossbar groups, with their M4 pins facing the logic.
+
+Link pin order
+~~~~~~~~~~~~~~
+
+Routers tile the plane, and each edge of the die faces a copy of the router
+mirrored across it. Bit i of a link's outgoing bus stands opposite bit i of
+the facing edge's incoming bus: ``link_e_out_data[i]`` opposite the east
+neighbour's ``link_w_in_data[i]``, ``link_e_in_data[i]`` opposite its
+``link_w_out_data[i]``, north and south alike, with ``valid``, ``head``,
+``tail``, ``vc``, the credit return and ``alive`` in the same places. With
+one partition master that is only mirrored, this fixes three things:
+
+- the partition stands each outgoing link pin over its incoming twin, on M3
+  and M5 at the same x. 587 pairs at the common M3 and M5 tracks (every
+  0.144 um, off the M5 straps) need 91 um of edge, so the link group spreads
+  over 104 um of the top edge (88% of its pair slots) instead of 60 um;
+- ``u_port_n`` stands at the same x as ``u_port_s``, whose place is set by
+  ``u_port_e``'s column. Its crossbar group then lies about 31 um east of the
+  die's centre line, as ``u_port_s``'s does. Translated copies of one pin
+  pattern face each other bit for bit only if each pair shares its x, so no
+  other pin pattern serves both links with these placements;
+- on the east and west edges the top places the die pins: pair k takes the
+  k-th share of every second M4 track and of every second M6 track, counted
+  from the partition's end nearest the die edge, so that the turns nest. The
+  east edge puts outgoing pins on M4 and incoming ones on M6, the west edge the
+  other way round.
+
+On the north and south edges a pin faces its twin on the other of M3 and M5;
+on the east and west edges it faces its twin on its own layer. The project's
+layout check holds every link pin to its facing pin's place, and the order is
+tabled in *Carnac-RTR integration*, Link pin order.
 
 The crossbar and both allocators sit in the center region bounded by the
 four partitions (x and y from 96 to 284 um). The local unit stands in the
@@ -479,7 +511,9 @@ configuration               9.7 um                  10.5 um
 The link and crossbar groups do not fit half an edge (48 um) once the straps
 take their share, so each is spread over about 60 um and uses at most 88% of
 its slots at V = 6. The bottom edge then holds 60 um of crossbar pins and
-about 12 um of configuration and test pins within its 96 um.
+about 12 um of configuration and test pins within its 96 um. The link pin
+order (Floorplan, Link pin order) later stacked each link pair at one x,
+which takes the link group to 104 um of the 112.86 um top edge.
 
 Outline
 ~~~~~~~

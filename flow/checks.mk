@@ -65,7 +65,9 @@ test-reset-check:
 	grep "link_out_alive: 32 of 32 samples unknown, FAIL" $(CHECKS_BUILD)/reset_check_bad.log
 
 # Four partitions, two SRAMs and three cells on a rectangular die, with one
-# wide channel and two SLVT cells of three; then a nearly empty partition
+# wide channel, two SLVT cells of three, two swapped link bits, a link pin
+# with no facing pin and one east-west pair that faces correctly; then a
+# nearly empty partition
 test-check-layout:
 	mkdir -p $(CHECKS_BUILD)
 	FLOW_HOME=$(FLOW_HOME) CASES=$(CARNAC_ROOT)/tests/cases LAYOUT_DB=$(CHECKS_BUILD)/checks_channels.odb \
@@ -77,6 +79,11 @@ test-check-layout:
 	grep -c "^channel" $(CHECKS_BUILD)/check_layout_bad.log | grep -x 5
 	grep "MISS outline is not a 340.00 um square less a 136.00 um southwest notch" $(CHECKS_BUILD)/check_layout_bad.log
 	grep "MISS u_port_e bottom at 100.00 um outside 166.00 to 163.00 um" $(CHECKS_BUILD)/check_layout_bad.log
+	grep "link pins: 9, 4 facing pairs compared" $(CHECKS_BUILD)/check_layout_bad.log
+	grep "MISS link pin link_s_in_data\[0\] at x 150.297 um on M3, facing link_n_out_data\[0\] at x 150.009 um on M3" $(CHECKS_BUILD)/check_layout_bad.log
+	grep "MISS link pin link_s_in_data\[1\] at x 150.009 um on M3, facing link_n_out_data\[1\] at x 150.297 um on M3" $(CHECKS_BUILD)/check_layout_bad.log
+	grep "MISS link pin link_n_in_data\[0\] has no facing pin link_s_out_data\[0\]" $(CHECKS_BUILD)/check_layout_bad.log
+	! grep "MISS link pin link_[ew]_" $(CHECKS_BUILD)/check_layout_bad.log
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DB=$(CHECKS_BUILD)/checks_utilization.odb \
 	  openroad -no_init -exit $(CARNAC_ROOT)/tests/cases/checks_utilization.tcl > $(CHECKS_BUILD)/checks_utilization.log 2>&1
 	LAYOUT_DB=$(CHECKS_BUILD)/checks_utilization.odb LAYOUT_STAGE=6_final openroad -no_init -exit $(CARNAC_ROOT)/scripts/check_layout.tcl \

@@ -110,11 +110,17 @@ ci-flow:
 	$(FLOW_MAKE) mesh_port-check-floorplan CHECK_STAGE=3_place
 	$(FLOW_MAKE) test-check-floorplan
 
-# The floorplan check must fail on a configuration that routes on M7, and
-# name that miss.
+# The floorplan check must fail on a configuration that routes on M7, and on
+# a link pin moved off its twin, and name each miss.
 test-check-floorplan:
 	FLOORPLAN_DB=$(call flow_results,mesh_port)/3_place.odb \
 	  FLOORPLAN_CONFIG=$(CARNAC_ROOT)/tests/cases/mesh_port_wrong_layer.mk \
 	  openroad -no_init -threads 4 -exit $(CARNAC_ROOT)/scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/mesh_port/wrong_layer.log 2>&1; test $$? -eq 1
 	grep "MISS MAX_ROUTING_LAYER is M7" $(FLOW_BUILD)/mesh_port/wrong_layer.log
+	FLOORPLAN_DB_IN=$(call flow_results,mesh_port)/3_place.odb FLOORPLAN_DB_OUT=$(FLOW_BUILD)/mesh_port/link_pair.odb \
+	  openroad -no_init -exit $(CARNAC_ROOT)/tests/cases/checks_link_pair.tcl > $(FLOW_BUILD)/mesh_port/link_pair_case.log 2>&1
+	FLOORPLAN_DB=$(FLOW_BUILD)/mesh_port/link_pair.odb FLOORPLAN_CONFIG=$(CARNAC_ROOT)/flow/mesh_port/config.mk \
+	  openroad -no_init -threads 4 -exit $(CARNAC_ROOT)/scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/mesh_port/link_pair.log 2>&1; test $$? -eq 1
+	grep "MISS link pin link_out_data\[0\] (M3) does not stand over link_in_data\[0\] (M5)" $(FLOW_BUILD)/mesh_port/link_pair.log

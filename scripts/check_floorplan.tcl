@@ -44,9 +44,11 @@ set core [$block getCoreArea]
 set top_level [[$tech findLayer [dict get $target top_layer]] getRoutingLevel]
 
 # PINS AND LAYERS
+set link_x [dict create]
 # Signal pins stay at or below the top layer, supply pins on the supply layer.
-# In the partition the link group holds the east 60% of the top edge, and the
-# rest the west 70% of the bottom edge, each on M3 and M5.
+# In the partition the link group holds the top edge, each outgoing pin on M3
+# over its incoming twin on M5 at the same x, and the rest the west 70% of the
+# bottom edge, each on M3 and M5.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   foreach bpin [$bterm getBPins] {
@@ -66,7 +68,8 @@ foreach bterm [$block getBTerms] {
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]
       if {[string match link_* $name]} {
-        set edge_ok [expr {[$box yMax] == [$die yMax] && $x >= 0.4}]
+        set edge_ok [expr {[$box yMax] == [$die yMax]}]
+        dict set link_x $name [list [expr {([$box xMin] + [$box xMax]) / 2}] $layer]
       } else {
         set edge_ok [expr {[$box yMin] == [$die yMin] && $x <= 0.7}]
       }
@@ -76,6 +79,17 @@ foreach bterm [$block getBTerms] {
       if {$layer ni {M3 M5}} {
         lappend misses "pin $name on $layer, not M3 or M5"
       }
+    }
+  }
+}
+if {$design eq "mesh_port"} {
+  dict for {name place} $link_x {
+    if {![regsub {^link_out_} $name link_in_ twin]} continue
+    if {![dict exists $link_x $twin]} {
+      lappend misses "link pin $name has no twin $twin"
+    } elseif {[lindex [dict get $link_x $twin] 0] != [lindex $place 0]
+              || [lindex $place 1] ne "M3" || [lindex [dict get $link_x $twin] 1] ne "M5"} {
+      lappend misses "link pin $name ([lindex $place 1]) does not stand over $twin ([lindex [dict get $link_x $twin] 1])"
     }
   }
 }

@@ -176,6 +176,66 @@ if {[llength $partitions] > 0} {
   }
 }
 
+# LINK PIN ORDER
+# Routers tile the plane, each edge facing a copy of the die mirrored across
+# it. Bit i of a link's outgoing bus must stand opposite bit i of the facing
+# edge's incoming bus (link_e_out_* against link_w_in_*, link_n_in_* against
+# link_s_out_*, and so on) at the same place along the edge, and every link
+# pin must lie on its own edge of the die. The layers are reported, not
+# judged: on the north and south edges a pin faces its twin on the other of
+# M3 and M5 (the partition stacks each pair), on the east and west edges on
+# its own layer.
+proc link_twin {name} {
+  if {[regsub {^link_(.)_out_} $name {link_\1_in_} twin]} {
+    return $twin
+  }
+  regsub {^link_(.)_in_} $name {link_\1_out_} twin
+  return $twin
+}
+set link_pins [dict create]
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^link_([nsew])_(in|out)_} $name -> side]} continue
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0 || [llength [[lindex $bpins 0] getBoxes]] == 0} {
+    lappend misses "link pin $name has no shape"
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set edge_ok [dict get [list n [expr {[$box yMax] == [$die yMax]}] s [expr {[$box yMin] == [$die yMin]}] \
+    e [expr {[$box xMax] == [$die xMax]}] w [expr {[$box xMin] == [$die xMin]}]] $side]
+  if {!$edge_ok} {
+    lappend misses "link pin $name is not on the $side edge"
+  }
+  if {$side in {n s}} {
+    set along [expr {([$box xMin] + [$box xMax]) / 2}]
+  } else {
+    set along [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  dict set link_pins $name [list $side $along $layer]
+}
+set link_checked 0
+dict for {name pin} $link_pins {
+  lassign $pin side along layer
+  set other [dict get {n s s n e w w e} $side]
+  set opposite [link_twin [string replace $name 5 5 $other]]
+  if {![dict exists $link_pins $opposite]} {
+    lappend misses "link pin $name has no facing pin $opposite"
+    continue
+  }
+  if {$side in {n e}} continue
+  incr link_checked
+  lassign [dict get $link_pins $opposite] - their_along their_layer
+  if {$along != $their_along} {
+    set axis [expr {$side eq "s" ? "x" : "y"}]
+    lappend misses [format "link pin %s at %s %.3f um on %s, facing %s at %s %.3f um on %s" \
+      $name $axis [expr {$along / double($dbu)}] $layer $opposite $axis [expr {$their_along / double($dbu)}] $their_layer]
+  }
+}
+puts "link pins: [dict size $link_pins], $link_checked facing pairs compared"
+
 puts "check_layout [$block getName]: [llength $misses] misses"
 foreach miss $misses {
   puts "  MISS $miss"

@@ -20,21 +20,12 @@ foreach lib [$db getLibs] {
 
 # PARTITION PIN GROUPS
 # In R0 the link pins sit on the master's top edge and every other signal pin on its bottom
-# edge. The turn regions start at the link group's west end, and u_port_n centres its bottom
-# group on the die.
+# edge. The turn regions start at the link group's west end.
 set link_left $port_width
-set xbar_left $port_width
-set xbar_right 0.0
 foreach mterm [$port_master getMTerms] {
   if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-  set box [$mterm getBBox]
-  set left [expr {[$box xMin] / double($dbu)}]
-  set right [expr {[$box xMax] / double($dbu)}]
   if {[string match link_* [$mterm getName]]} {
-    set link_left [expr {min($link_left, $left)}]
-  } else {
-    set xbar_left [expr {min($xbar_left, $left)}]
-    set xbar_right [expr {max($xbar_right, $right)}]
+    set link_left [expr {min($link_left, [[$mterm getBBox] xMin] / double($dbu))}]
   }
 }
 
@@ -70,7 +61,10 @@ set notch_side [expr {$notch_ratio * $die_side}]
 set column_y [expr {$notch_side + $corridor}]
 set east_x [expr {$die_side - $core_margin - $snap_room - $port_width}]
 set south_x [expr {$east_x - $port_width - $track_period}]
-set north_x [expr {$die_side / 2 - ($xbar_left + $xbar_right) / 2}]
+# u_port_n stands over u_port_s, at the same x, so that the north and south
+# links face each other pin for pin (pins.tcl); its crossbar group then lies
+# about 31 um east of the die's centre line, as u_port_s's does.
+set north_x $south_x
 set port_site(u_port_e) [list $east_x $column_y R0]
 set port_site(u_port_w) [list [expr {$core_margin + $snap_room}] $column_y MY]
 set port_site(u_port_n) [list $north_x [expr {$die_side - $link_margin - $port_height}] R0]

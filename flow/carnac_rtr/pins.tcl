@@ -57,6 +57,15 @@ proc layer_width {name} {
   return [expr {[[[ord::get_db_tech] findLayer $name] getWidth] / double($dbu)}]
 }
 
+# LINK PIN ORDER
+# Routers tile the plane, so each edge faces a copy of this die mirrored across
+# it: bit i of a link's outgoing bus must stand opposite bit i of the facing
+# edge's incoming bus. The partition stands each outgoing pin over its
+# incoming twin (link_out_* on M3, link_in_* on M5 at the same x), and
+# u_port_n and u_port_s stand at the same x, so the north and south links
+# face each other pin for pin (M3 against M5). The check is
+# scripts/check_layout.tcl.
+
 # LINK PINS, NORTH AND SOUTH
 # The die pin of a straight link sits on the partition pin's own track and layer.
 foreach {side y} [list n [expr {$die_side - $pin_depth / 2}] s [expr {$pin_depth / 2}]] {
@@ -73,19 +82,31 @@ foreach {side y} [list n [expr {$die_side - $pin_depth / 2}] s [expr {$pin_depth
 }
 
 # LINK PINS, EAST AND WEST
-# The partition lists its link pins west to east for each orientation. The pin nearest the die
-# edge takes the lowest die pin, so the turns nest without crossing: u_port_e (R0) reads its
-# list from the east end, u_port_w (MY) from the west end.
+# The partition lists its link pins west to east for each orientation, each
+# pair at one x. The pair nearest the die edge takes the lowest die slots, so
+# the turns nest without crossing: u_port_e (R0) reads its list from the east
+# end, u_port_w (MY) from the west end, and both read the same pairs in the
+# same order. Pair k takes the k-th of the pairs' share of every second M4
+# track and of every second M6 track. The east edge puts the outgoing pin on
+# M4 and the incoming one on M6, the west edge the other way round, so that
+# facing pins share a track and a layer.
 set file [open $::env(MESH_PORT_PIN_ORDER)]
 set section ""
 foreach line [split [read $file] "\n"] {
   if {[regexp {^#\s*(R0|MY|MX),} $line -> section]} continue
-  if {$section ne "" && [regexp {^(\S+)\s} $line -> name]} {
-    lappend order($section) $name
+  if {$section ne "" && [regexp {^(\S+)\s+\S+\s+(\S+)} $line -> name x]} {
+    if {![info exists pair_at($section,$x)]} {
+      lappend pair_x($section) $x
+    }
+    lappend pair_at($section,$x) $name
   }
 }
 close $file
 
+set low [expr {$turn_bottom + 2}]
+set high [expr {$die_side - 2}]
+set layer_slots(M4) [edge_slots M4 $low $high]
+set layer_slots(M6) [edge_slots M6 $low $high]
 foreach {side x orientation} [list e [expr {$die_side - $pin_depth / 2}] R0 w [expr {$pin_depth / 2}] MY] {
   set by_partition_pin [dict create]
   foreach bterm [$block getBTerms] {
@@ -93,22 +114,34 @@ foreach {side x orientation} [list e [expr {$die_side - $pin_depth / 2}] R0 w [e
       dict set by_partition_pin [[[partition_iterm $bterm] getMTerm] getName] [$bterm getName]
     }
   }
-  set pins $order($orientation)
+  set pairs $pair_x($orientation)
   if {$orientation eq "R0"} {
-    set pins [lreverse $pins]
+    set pairs [lreverse $pairs]
   }
-  set names {}
-  foreach pin $pins {
-    lappend names [dict get $by_partition_pin $pin]
+  set count [llength $pairs]
+  set placed 0
+  for {set i 0} {$i < $count} {incr i} {
+    set names $pair_at($orientation,[lindex $pairs $i])
+    if {[llength $names] != 2} {
+      utl::error FLW 16 "partition pins [join $names {, }] stand at one x; a link pair has two"
+    }
+    foreach pin $names {
+      set name [dict get $by_partition_pin $pin]
+      set outgoing [string match link_?_out_* $name]
+      set layer [expr {($side eq "e") == $outgoing ? "M4" : "M6"}]
+      set slots $layer_slots($layer)
+      set step [expr {[llength $slots] / double($count)}]
+      if {$step < 1} {
+        utl::error FLW 15 "$count link pin pairs but only [llength $slots] $layer slots on edge $side"
+      }
+      set y [lindex $slots [expr {int($i * $step + $step / 2)}] 0]
+      place_pin -pin_name $name -layer $layer -location [list $x $y] \
+        -pin_size [list $pin_depth [layer_width $layer]]
+      incr placed
+    }
   }
-  if {[llength $names] != [dict size $by_partition_pin]} {
-    utl::error FLW 12 "Link $side has [dict size $by_partition_pin] ports, the pin order [llength $names]"
-  }
-  set slots [edge_slots {M4 M6} [expr {$turn_bottom + 2}] [expr {$die_side - 2}]]
-  foreach placed [spread $names $slots] {
-    lassign $placed name y layer
-    place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size [list $pin_depth [layer_width $layer]]
+  if {$placed != [dict size $by_partition_pin]} {
+    utl::error FLW 12 "Link $side has [dict size $by_partition_pin] ports, the pin order $placed"
   }
 }
 

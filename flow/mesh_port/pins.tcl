@@ -8,9 +8,9 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set core_xmin [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 
 # PIN GROUPS
-# Bits of a bus stay in index order. Within the link group the outgoing side
-# stands west of the incoming side, towards the encoder and away from the SRAM
-# write pins. The switch allocation pins close the bottom group, under the
+# Bits of a bus stay in index order. In the link group each outgoing pin
+# stands over its incoming twin (pairs, below), so that the top can line up
+# facing routers bit for bit. The switch allocation pins close the bottom group, under the
 # middle of the SRAM band, since sa_grant must reach all eight read ports in
 # the same cycle.
 proc ports_matching {patterns} {
@@ -27,12 +27,24 @@ proc ports_matching {patterns} {
   return $names
 }
 
-set link_group [ports_matching {
-  link_out_valid link_out_head link_out_tail link_out_vc* link_out_data* link_out_alive
-  link_out_credit_valid link_out_credit_vc*
-  link_in_credit_valid link_in_credit_vc*
-  link_in_valid link_in_head link_in_tail link_in_vc* link_in_data* link_in_alive
-}]
+# The link pins stand in pairs: each outgoing bit on M3 and its incoming twin
+# (link_in_* for link_out_*) on M5 at the same x, so that facing edges of
+# neighbouring routers line up bit for bit in every orientation the top uses.
+set link_pairs {}
+foreach field {valid head tail vc* data* alive credit_valid credit_vc*} {
+  set outs [ports_matching [list link_out_$field]]
+  set ins [ports_matching [list link_in_$field]]
+  if {[llength $outs] == 0 || [llength $outs] != [llength $ins]} {
+    utl::error FLW 904 "link field $field has [llength $outs] outgoing and [llength $ins] incoming pins"
+  }
+  foreach out $outs in $ins {
+    if {[string map {link_out_ link_in_} $out] ne $in} {
+      utl::error FLW 905 "link pins $out and $in do not pair"
+    }
+    lappend link_pairs [list $out $in]
+  }
+}
+set link_group [concat {*}$link_pairs]
 set bottom_group [ports_matching {
   cfg_* clk rst_n scan_en test_mode scan_in* scan_out*
   va_* xbar_tx_* xbar_rd_* sa_*
@@ -74,15 +86,51 @@ proc place_group {names slots y} {
   }
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $slots [expr {int($i * $step + $step / 2)}]] x layer
-    set width [expr {$layer eq "M3" ? 0.018 : 0.024}]
-    place_pin -pin_name [lindex $names $i] -layer $layer -location [list $x $y] \
-      -pin_size [list $width 0.192] -force_to_die_boundary
+    place_one [lindex $names $i] $x $layer $y
   }
 }
 
-# LINK GROUP, TOP EDGE, EAST PART
-set link_span 60
-place_group $link_group [edge_slots [expr {$die_width - 1.0 - $link_span}] [expr {$die_width - 1.0}]] $die_height
+proc place_one {name x layer y} {
+  set width [expr {$layer eq "M3" ? 0.018 : 0.024}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list $width 0.192] -force_to_die_boundary
+}
+
+# Pair slots: x where an M3 track (0.036 um) and an M5 track (0.048 um)
+# coincide, every 0.144 um, off the M5 strap columns as in edge_slots.
+proc pair_slots {from to} {
+  upvar m5_strap_width width m5_strap_spacing spacing m5_strap_pitch pitch m5_strap_offset offset core_xmin core_xmin
+  set low [expr {$width / 2 + 0.048}]
+  set high [expr {1.5 * $width + $spacing + 0.048}]
+  set slots {}
+  for {set x [expr {0.009 + 0.144 * ceil(($from - 0.009) / 0.144)}]} {$x <= $to} {set x [expr {$x + 0.144}]} {
+    set phase [expr {fmod($x - $core_xmin - $offset + $pitch, $pitch)}]
+    if {$phase > $pitch - $low || $phase < $high} continue
+    lappend slots [format %.3f $x]
+  }
+  return $slots
+}
+
+# LINK GROUP, TOP EDGE
+# 587 pairs need 85 um of pair slots, 91 um with the strap columns left out,
+# against about 60 um for a group at two tracks a pin (review R11). The pairs
+# spread evenly over 104 um, the edge less 1 um at the east end and 7.86 um
+# at the west end, in the order of link_pairs from west to east: 88% of the
+# pair slots, with three free M3 tracks and two free M5 tracks between pins.
+set link_span 104
+set slots [pair_slots [expr {$die_width - 1.0 - $link_span}] [expr {$die_width - 1.0}]]
+set count [llength $link_pairs]
+set step [expr {[llength $slots] / double($count)}]
+if {$step < 1} {
+  utl::error FLW 906 "$count link pin pairs but only [llength $slots] pair slots"
+}
+puts [format "link group: %d pairs in %d pair slots over %.1f um" $count [llength $slots] $link_span]
+for {set i 0} {$i < $count} {incr i} {
+  set x [lindex $slots [expr {int($i * $step + $step / 2)}]]
+  lassign [lindex $link_pairs $i] out in
+  place_one $out $x M3 $die_height
+  place_one $in $x M5 $die_height
+}
 
 # CROSSBAR, ALLOCATION, CONFIGURATION AND TEST, BOTTOM EDGE, WEST PART
 # This group holds the configuration ports as well, so it takes a longer span.
