@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_strap_trim.tcl]
+
 source [file join [file dirname [info script]] port_links.tcl]
 
 # TILE STRAPS
