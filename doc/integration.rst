@@ -3,10 +3,246 @@ Carnac-RTR integration
 
 Carnac-RTR is the five-port router of one compute tile, hardened as the
 block ``carnac_rtr`` with four placed copies of the partition ``mesh_port``.
-The block is a square with a notch at its southwest corner, which is left
-for the tile's network interface (*Carnac-RTR specification*, Floorplan).
-The router routes signals on M2 to M7 and owns M7 over its whole area. The
-tile owns M8 and above, and feeds the router from there.
+The block is a square of side D = 445.5 um with a 178.2 um square notch at
+its southwest corner, which is left for the tile's network interface
+(*Carnac-RTR specification*, Outline). The router routes signals on M2 to M7
+and owns M7 over its whole area. The tile owns M8 and above, and feeds the
+router from there.
+
+Revisions
+---------
+
+The router has two revisions of one layout.
+
+========  ===============  ==========  ===================================================
+revision  ``clk`` period   frequency   built by
+========  ===============  ==========  ===================================================
+base      1,300 ps         769 MHz     ``make signoff``: both levels to GDS, the own
+                                       checks, ``signoff`` on each level, flat timing
+eco       1,250 ps         800 MHz     scripted timing ECO rounds on the base's routed
+                                       database
+========  ===============  ==========  ===================================================
+
+The ECO rounds may only resize cells, swap threshold voltages, add buffers
+and move cells. The base's RTL, floorplan, pins, macros and clock tree are
+frozen, so both revisions present the same outline, pins and supply pins to
+the tile. They differ in the clock period and in the port budgets that
+scale with it. The ECO revision is timed with the base's constraints and
+``CLK_PERIOD_PS`` set to 1250 (``constraints/budgets.tcl``). The scripts of
+its rounds are not yet written.
+
+At this revision the partition signs off (route 12, SIGNOFF PASS) and the
+top does not yet. ``README.md`` gives the state of closure.
+
+Clocks
+------
+
+===========  ====================================  ==================================
+clock        period                                pin
+===========  ====================================  ==================================
+``clk``      1,300 ps (base), 1,250 ps (eco)       the notch's horizontal inner edge,
+                                                   nearest its inner corner
+``reg_clk``  10 ns, asynchronous to ``clk``        the same edge, after the scan pins
+===========  ====================================  ==================================
+
+The block builds its own trees from the pins, so the tile only brings each
+clock to its pin. ``clk`` drives a clock hub at the centre of the four
+partitions' clock pins, and five branches built alike feed the partitions
+and the top's own registers (*Carnac-RTR specification*, Clock trees).
+``reg_clk`` has a tree of its own (``flow/common/clock_trunk.tcl``). A register access crosses into ``clk``
+through a four-phase handshake with two-flop synchronizers both ways.
+
+Port budgets count from a reference inside the block, the mean clock
+arrival at its registers, and not from the clock pin. In the block's
+sign-off the reference of ``clk`` is the mean over the top's own registers,
+and in flat timing the mean over every register of the router. The logic
+that faces the ports must therefore be clocked at the pin's arrival plus the
+block's insertion delay. The recorded means, from the ``clk`` pin:
+
+================================  ============  ============  =====================================
+registers                         slow          fast          run
+================================  ============  ============  =====================================
+top's own                         550.2 ps      352.4 ps      top run 4, at the tree
+partitions'                       557.2 to      358.4 to      top run 4, at the tree
+                                  558.5 ps      359.5 ps
+top's own                         586.6 ps      382.3 ps      flat timing 3 (top run 3, routed)
+partitions'                       552.9 to      362.5 to      flat timing 3 (top run 3, routed)
+                                  596.5 ps      399.0 ps
+partition, from its ``clk`` pin   249.93 ps     165.83 ps     route 12
+================================  ============  ============  =====================================
+
+Run 4's figures use placement parasitics. At the tree of top run 5, the
+latest, the partitions' registers are clocked 7.4 to 8.6 ps (slow) and 5.4
+to 6.5 ps (fast) before the top's, and the records hold no routed latency
+of that run (``runs/carnac_rtr_clock.rst``). The five means must agree within 15 ps at
+both corners in flat timing. Flat timing 3 spread them by 43.6 ps (slow) and
+36.5 ps (fast), so that target is still open. No latency of ``reg_clk``'s
+tree is recorded.
+
+Port timing
+-----------
+
+Each die port has a budget outside the block, a share of its clock's
+period counted from the reference. An input may arrive at its pin as late
+as its budget after the reference. An output leaves its budget to the
+outside, ahead of the next reference edge. Minimum delays are 0 on every
+port, so an input must hold at its pin until the reference edge, and the
+logic behind an output may need no hold time after that edge. The block
+holds back the setup uncertainty of 3% of the period and the hold
+uncertainty of 8 ps on its own side. Inputs are timed as driven by a
+``BUFx2_ASAP7_75t_R`` and outputs with a 5 fF load
+(``constraints/carnac_rtr.sdc``, ``constraints/budgets.tcl``).
+
+==========================  ===========  ===================  ==========  ==========
+ports                       clock        budget each way      1,300 ps    1,250 ps
+==========================  ===========  ===================  ==========  ==========
+``link_*``                  ``clk``      50% of the period    650 ps      625 ps
+``local_*``                 ``clk``      35% of the period    455 ps      437.5 ps
+``scan_in``, ``scan_out``   ``clk``      35% of the period    455 ps      437.5 ps
+``reg_*``                   ``reg_clk``  4 ns                 4 ns        4 ns
+==========================  ===========  ===================  ==========  ==========
+
+The scan ports take the local port's share in function because they sit
+on the notch's inner edge beside the local port. ``test_mode`` and ``scan_en`` must be
+held at 0 in function, and sign-off times the function with both held
+there. The shift mode's budgets are under Test mode and scan.
+
+Mesh links
+~~~~~~~~~~
+
+Each link faces the same link of a mirrored copy of the router (Link pin
+order below), which is held to the same budgets. The two budgets of a link
+add up to the period. With both routers at their full shares, the setup
+uncertainty (39 ps at 1,300 ps, 37.5 ps at 1,250 ps) is what is left for
+the wire between the facing pins and for the receiver's reference coming
+ahead of the sender's. The hold uncertainty of 8 ps plus that wire is what
+is left for the receiver's reference coming after the sender's. The tile
+must therefore bring ``clk`` to every router's pin at the same time, and
+the references then agree because every router is a copy of one layout.
+
+Local port
+~~~~~~~~~~
+
+The network interface's flops that drive and capture the local port must be
+clocked at the router's reference. ``local_in_*`` must arrive at the pins
+within 455 ps of that reference (437.5 ps in the eco revision), the
+interface's clock to output and wire included. For ``local_out_*`` the
+interface has 455 ps (437.5 ps) before the next edge for the wire and its
+own setup.
+
+Register port
+~~~~~~~~~~~~~
+
+The requester runs on ``reg_clk`` and follows the four-phase handshake of
+*Carnac-RTR interface*, Register port. Its ``reg_req``, ``reg_we``,
+``reg_addr`` and ``reg_wdata`` must arrive within 4 ns of ``reg_clk``'s
+reference, the mean arrival at the block's ``reg_clk`` registers, and it
+has 4 ns of the 10 ns cycle to capture ``reg_ack`` and ``reg_rdata``.
+
+Resets
+------
+
+``rst_n`` resets the core in ``clk`` and ``reg_rst_n`` the register front
+end in ``reg_clk``. Both are active low, asserted asynchronously and
+released through a synchronizer in their own clock, which is followed by two
+more flops so that assertion also reaches the logic at a clock edge. The
+logic behind them resets synchronously, so each clock must run while its
+reset is low. The pins may change at any time. Inside the block each is
+bounded to one period of its clock from the pin to its synchronizer, with no
+hold check.
+
+At power-up the tile must:
+
+- Start both clocks, with ``test_mode`` and ``scan_en`` at 0.
+- Assert ``rst_n`` and ``reg_rst_n`` together and hold them low for at
+  least four ``reg_clk`` cycles, so that the register front end is idle
+  before the core leaves reset. A core released earlier can take an
+  undefined request from the front end as a register write.
+- Release both. The core leaves reset four ``clk`` edges after ``rst_n``
+  rises, and a register request made in the first cycle after that is
+  served.
+- Have firmware write ``NODE_COORD``, ``LINK_LIVE``, the thresholds and the
+  escape tables, whose contents are undefined after power-up, and then set
+  ``PORT_ENABLE``. Every port stays closed until then (``alive`` low, no
+  credits).
+
+A reset of one domain alone is allowed. Its outcome is given in full in
+*Carnac-RTR interface*, Resets.
+
+======================  ==================================================================
+reset                   outcome
+======================  ==================================================================
+``rst_n`` alone         At the third ``clk`` edge after ``rst_n`` falls every core
+                        register is in reset. The buffers are empty and the flits they
+                        held are lost, the credit counters are zero, every ``alive`` and
+                        credit output is low and ``PORT_ENABLE`` is 0. The escape tables
+                        keep their contents. The neighbours and the network interface
+                        see their links go down. ``reg_ack`` stays low, and an access
+                        waits until the core is out of reset. An access whose
+                        ``reg_ack`` is high when the reset comes is made again after it,
+                        and a read then returns reset values. After release, firmware
+                        enables the ports again as at power-up.
+``reg_rst_n`` alone     The register front end returns to idle with ``reg_ack`` low. The
+                        core and its traffic are not disturbed. A request in flight may
+                        or may not have been done and must be repeated. A request made
+                        in the first ``reg_clk`` cycle after release is served.
+======================  ==================================================================
+
+Test mode and scan
+------------------
+
+The router has full scan with mux-D scan flops, in 24 chains
+(``scan_in[23:0]``, ``scan_out[23:0]``).
+
+==========  ==========================  ==================  ==================================
+chains      ``scan_in``, ``scan_out``   through             flops per chain
+==========  ==========================  ==================  ==================================
+0 to 3      [3:0]                       ``u_port_n``        927 (route 12)
+4 to 7      [7:4]                       ``u_port_e``        927 (route 12)
+8 to 11     [11:8]                      ``u_port_s``        927 (route 12)
+12 to 15    [15:12]                     ``u_port_w``        927 (route 12)
+16 to 23    [23:16]                     the top             874 and 875 (top run 3)
+==========  ==========================  ==================  ==================================
+
+Chains 0 to 15 carry no top flop. The top's wiring takes each partition
+chain from its die pin to the partition and back. Chains 16 to 23 are
+stitched by the top's flow (``SCAN_FIRST_CHAIN`` in
+``flow/carnac_rtr/config.mk``, ``flow/common/scan_stitch.tcl``).
+
+=================================  ==============  ===================================================
+signal                             function        shift
+=================================  ==============  ===================================================
+``test_mode``                      0               1: the reset synchronizers are bypassed and every
+                                                   clock gate is open
+``scan_en``                        0               1: every flop takes its scan input, every clock
+                                                   gate is open
+``rst_n``, ``reg_rst_n``           as in Resets    held at 1 while the chains shift
+``clk``, ``reg_clk``               as in Clocks    10 ns, driven as one clock
+=================================  ==============  ===================================================
+
+Chains invert. ASAP7's scan flops have only the inverted output ``QN``, and
+each flop's ``QN`` drives the next flop's ``SI``, so a bit is inverted at
+every stage (``flow/common/scan_swap.tcl``). A bit shifted in reaches the
+k-th flop of its chain inverted k - 1 times and leaves a chain of n flops
+inverted n times. The partition's chains of 927 flops therefore invert,
+while the top's chains invert or not as their length is odd or even, which
+each build sets. Test patterns must take this into account. The scan shift
+check (``make carnac_rtr-dft-layout``) reports each chain's length and
+whether it inverts.
+
+In the shift mode (``constraints/carnac_rtr.shift.sdc``) both clocks run at
+10 ns with 300 ps of setup uncertainty and 8 ps of hold uncertainty. Every
+port of either clock has half the tester cycle, 5 ns, each way, with a
+minimum of 0. A load of 1,000 flops takes 10 us (*Carnac-RTR
+specification*, Scan).
+
+The chains are stitched by placement, whatever a flop's clock, so the top's
+chains also carry the register front end's ``reg_clk`` flops. In shift
+``clk`` and ``reg_clk`` must therefore be driven from one source, as the
+scan shift check drives them. Note that the shift constraints check no hold
+between the two clocks, so the skew between their trees on such a link is
+not timed. Sign-off has the functional and shift modes only,
+and no capture mode is constrained (``signoff/carnac_rtr.toml``).
 
 Supply
 ------
@@ -31,17 +267,84 @@ supply at the straps   0.63 V at the slow corner, held at the crossings
 =====================  ==========================================================
 
 The router's 3% static drop per rail (1.0% in the partition, 2.0% in the
-top) is counted from the M8 straps, so the tile's own drop down to them is
-the tile's. The 20 um pitch follows from the top's share (*Carnac-RTR
+top) is counted from the M8 straps, so the drop down to them belongs to the
+tile. The 20 um pitch follows from the top's share (*Carnac-RTR
 specification*, Power). A coarser pitch raises the M7 drop between feeds as
 its square, and over ``u_local``'s SRAM columns M7 alone would take the
-whole top budget near 36 um.
+whole top budget near 36 um. Fed at the crossings, top run 3's sign-off
+read 1.46% (VDD) and 1.67% (VSS) with the partitions' power counted, and
+route 12's sign-off 0.88% in the partition.
 
 The router draws about 540 mA per rail at the slow corner, from 339.4 mW in
 top sign-off run 1 with each partition at its own 63.86 mW. A strap pair
 that crosses both ``u_port_w`` and ``u_port_e`` takes about 41 mA per net,
-18 mA from each partition and the rest from the logic between them.
+18 mA from each partition and the rest from the logic between them. These
+currents rest on the SRAMs' stated power (Estimated views).
 
 The block's supply pins are the crossings themselves, one M7 rectangle as
 tall as the M8 strap on each router strap, at the pitch and phase above
 (``flow/carnac_rtr/supply_pins.tcl``).
+
+Pins
+----
+
+The die pins are placed by ``flow/carnac_rtr/pins.tcl``.
+
+================================  ===================================================  ==========
+ports                             place                                                layers
+================================  ===================================================  ==========
+``link_n_*``, ``link_s_*``        north and south edges, each pin on its partition     M3, M5
+                                  pin's track
+``link_e_*``, ``link_w_*``        east and west edges, above ``u_port_e`` and          M4, M6
+                                  ``u_port_w``
+``local_*``                       the notch's vertical inner edge, inputs below        M4, M6
+                                  outputs
+clock, reset, test and register   the notch's horizontal inner edge, within 40 um of   M3, M5
+                                  its inner corner, westward from the corner in the
+                                  order ``clk``, ``rst_n``, ``test_mode``,
+                                  ``scan_en``, ``scan_in``, ``scan_out``,
+                                  ``reg_clk``, ``reg_rst_n`` and the other ``reg_*``
+VDD, VSS                          the crossings with the tile's M8 (Supply)            M7
+================================  ===================================================  ==========
+
+Link pin order
+--------------
+
+Routers tile the plane, and each edge faces a copy of the router mirrored across it. Bit i of a link's outgoing bus stands opposite bit i of the facing edge's incoming bus, and the control bits stand opposite their twins in the same way. The order below is generated by ``scripts/link_pin_table.py`` from the routed top's DEF and lists, for each edge and layer, runs of one bus field along the edge. The exact place of every pin is in the block's LEF.
+
+.. include:: link_pins.rst
+
+Estimated views
+---------------
+
+The router's 45 SRAMs are the kit's ``fakeregfile_64x64`` (flit buffers)
+and ``fakeram7_256x32`` (escape tables). Their views are placeholders, and
+every figure that rests on them is an estimate:
+
+- Their Liberty is typical only. The constraints derate them by 10% each
+  way at every corner, and every path through an SRAM is an estimate.
+- They have no real power. Each is charged its Liberty power plus a stated
+  2.0 mW (``fakeregfile_64x64``) or 1.2 mW (``fakeram7_256x32``), so the
+  power and IR-drop figures and the currents under Supply are estimates.
+- Their layouts are empty cells in the block's GDS
+  (``flow/carnac_rtr/config.mk``).
+
+Hand-off views
+--------------
+
+The block's hand-off is the set of views below. They are to be built by
+``make handoff``, which the Makefile does not have yet, so none has been
+delivered.
+
+===========  ====================  ==========================================================
+view         corners or modes      contents
+===========  ====================  ==========================================================
+GDS          \-                    the block with the four ``mesh_port`` layouts merged, the
+                                   SRAMs as empty cells
+LEF          \-                    the abstract: outline with the notch, signal and supply
+                                   pins, obstructions
+Liberty      slow, typical, fast   the block's timing model
+netlist      \-                    gate-level Verilog of the top and of ``mesh_port``
+SPEF         slow, typical, fast   the routed block's parasitics, one file per corner
+SDC          func, shift           the block's constraints for each sign-off mode
+===========  ====================  ==========================================================
