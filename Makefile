@@ -68,8 +68,9 @@ ci-levels: ci-flow
 	test "$$(cat build/ci/early-mesh_port.rc build/ci/early-carnac_rtr.rc build/ci/checks.rc | tr -d '\n')" = "000"
 
 # FULL SIGN-OFF
-# Both levels to GDS from a clean build folder, the own checks on the final
-# databases and the sign-off command on each level, the partition first. A
+# Both levels to GDS from a clean build folder, each with the hold ECO on its
+# routed database (flow/eco.mk), the own checks on the final databases and
+# the sign-off command on each level, the partition first. A
 # failed check or verdict is noted and the run goes on to the top, so that
 # one run gives every level's verdict; a build step that fails stops it.
 SIGNOFF_MISSES = build/signoff/misses.txt
@@ -77,10 +78,12 @@ SIGNOFF_MISSES = build/signoff/misses.txt
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory mesh_port-eco
 	$(MAKE) --no-print-directory mesh_port-final-abstract
 	$(MAKE) --no-print-directory mesh_port-dft-layout CHECK_STAGE=6_final || echo "mesh_port own layout checks" >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/mesh_port.toml --out build/signoff/mesh_port || echo "mesh_port sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory mesh_port-slack-eco || echo "mesh_port slack at 1,250 ps not read" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory carnac_rtr-eco MESH_PORT_VIEWS_FROM=mesh_port-final-abstract
 	$(MAKE) --no-print-directory carnac_rtr-final MESH_PORT_VIEWS_FROM=mesh_port-final-abstract
 	$(MAKE) --no-print-directory carnac_rtr-dft-layout CHECK_STAGE=6_final || echo "carnac_rtr own layout checks" >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/carnac_rtr.toml --out build/signoff/carnac_rtr || echo "carnac_rtr sign-off" >> $(SIGNOFF_MISSES)

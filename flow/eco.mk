@@ -1,5 +1,6 @@
 # ECO ON THE ROUTED DATABASE
-# The ECO repairs timing and slew on 5_2_route.odb and writes its result as
+# The ECO repairs what the level's ECO_REPAIR lists (hold, in make signoff)
+# on 5_2_route.odb and writes its result as
 # 5_2_route_eco.odb, which is then copied over 5_2_route.odb, so that the
 # stock fill cell step and finish run on the repaired design. Every run
 # starts from the router's own database, kept as 5_2_route_pre_eco.odb, which

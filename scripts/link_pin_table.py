@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Link pin order of the routed top, as a reStructuredText table.
-
-Usage: link_pin_table.py TOP.def RUN_NAME > doc/link_pins.rst
-
-Reads the die pins of the four links from the top's DEF and lists them for
-each edge and layer along the edge (west to east on the north and south
-edges, south to north on the east and west edges) in runs: consecutive pins
-of one bus field with their bit index rising or falling by one. Each run gives the first and
-last bit and the positions of its first and last pin. The exact position of
-every pin is in the block's LEF; this table gives the order and the layers.
-
-Fails on a DEF without the PINS section, a link pin without a placement, or a
-link with other than 1,174 pins on an edge.
-"""
+"""Usage: link_pin_table.py TOP.def RUN_NAME > doc/link_pins.rst"""
 import re
 import sys
 
@@ -44,8 +31,8 @@ def field_and_bit(name):
     return match.group(1), (int(match.group(2)) if match.group(2) is not None else None)
 
 
+# Consecutive pins of one field and layer whose bit index steps by one
 def runs(rows):
-    """rows: (position, layer, name) sorted by position; returns runs of one field."""
     result = []
     for position, layer, name in rows:
         field, bit = field_and_bit(name)

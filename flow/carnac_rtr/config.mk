@@ -140,3 +140,13 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
+
+# ECO ON THE ROUTED DATABASE
+# Hold buffers for the last misses after detailed routing (flow/eco.mk),
+# repaired on extracted parasitics with a small margin, since sign-off reads
+# the same extraction. Every wire is then routed again from the guides: with
+# the untouched nets' wires kept, the router read 1.3 million violations on
+# route 13 and crashed.
+export ECO_REPAIR = hold
+export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_REROUTE_ALL = 1

@@ -124,19 +124,38 @@ if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set ::eco_round 1
 source_step_tcl PRE GLOBAL_ROUTE
 set signatures [net_signatures $block]
 set masters [cell_masters $block]
 global_route -start_incremental
 
-# On global-route parasitics, repair_design builds every net's tree from the
+# ECO_REPAIR lists the repairs, in order, from design (slew, capacitance and
+# fanout), setup and hold; ECO_HOLD_SLACK_MARGIN and ECO_SETUP_SLACK_MARGIN
+# replace the flow's margins, since a round on the routed database works on
+# extracted parasitics and needs no allowance for routing to come. On
+# global-route parasitics, repair_design builds every net's tree from the
 # database's guides and stops on the first that misses a pin (RSZ-0074). It
 # runs on placement trees instead. The nets it leaves alone keep their
-# extracted parasitics. repair_timing switches back to routed parasitics.
+# extracted parasitics, and the nets that a repair changes are estimated from
+# placement.
+set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {design setup hold}}]
+foreach {name flow_name} {ECO_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN} {
+  if {[env_var_exists_and_non_empty $name]} {
+    set ::env($flow_name) $::env($name)
+  }
+}
+log_figure "repair steps" $repairs
+log_figure "repair margins_ps" "setup $::env(SETUP_SLACK_MARGIN) hold $::env(HOLD_SLACK_MARGIN)"
 est::set_parasitics_src placement
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+foreach repair $repairs {
+  switch $repair {
+    design { repair_design_helper }
+    setup { repair_timing_helper -setup }
+    hold { repair_timing_helper -hold }
+    default { utl::error FLW 971 "ECO_REPAIR: unknown repair $repair" }
+  }
+}
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Cells that kept their master are locked, so that detailed placement moves
@@ -173,32 +192,30 @@ log_figure "repair cells_removed" [expr {[dict size $masters] + $added - [dict s
 # ROUTING
 # Global routing gives the changed nets new guides and leaves the others
 # alone.
-set changed 0
+set changed_nets [dict create]
 dict for {name signature} [net_signatures $block] {
   if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
-    incr changed
+    dict set changed_nets $name 1
     if {[dict exists $clock_nets $name]} {
       utl::error FLW 970 "the repair changed the clock net $name"
     }
   }
 }
-log_figure "route nets_changed" $changed
+log_figure "route nets_changed" [dict size $changed_nets]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Every wire is deleted and the whole design routed again from its guides.
-# With the wires of untouched nets kept, the detailed router still worked
-# over the whole die, stopped on their pins (DRT-1231, no access point, one
-# or two an attempt), and once those nets were cleared it broke untouched
-# nets (pin not visited) and crashed.
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL)}]
+if {[dict size $changed_nets] == 0 && !$reroute_all} {
+  log_figure "route skipped" "no net changed, the routed database stands"
+  file copy -force $results/5_2_route_pre_eco.odb $results/5_2_route_eco.odb
+  exit 0
 }
-log_figure "route nets_rerouted" $rerouted
 
+# Only the nets whose pins changed lose their wires; the detailed router keeps
+# the rest and routes those. It can stop on a pin of an untouched net that has
+# no access point left beside a new cell (DRT-1231): that net loses its wires
+# too and the router runs again, up to ECO_ROUTE_ATTEMPTS times. With
+# ECO_REROUTE_ALL = 1 every wire goes and the whole design is routed again
+# from its guides, as earlier rounds did.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -212,7 +229,52 @@ lappend route_args -verbose 1
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {$reroute_all || [dict exists $changed_nets [$net getName]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+log_figure "route nets_rerouted" $rerouted
+
+set attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+for {set attempt 1} {1} {incr attempt} {
+  set route_file $::env(LOG_DIR)/5_2_eco_route_$attempt.log
+  set failed [catch {tee -file $route_file "detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt $route_args"} message]
+  if {!$failed} {
+    break
+  }
+  set file [open $route_file]
+  set route_log [read $file]
+  close $file
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $route_log]]
+  if {$attempt >= $attempts || [llength $pins] == 0} {
+    utl::error FLW 972 "detailed routing stopped in attempt $attempt: $message"
+  }
+  set freed 0
+  foreach line $pins {
+    regexp {Pin (\S+) does not have access point} $line -> pin
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 973 "detailed routing stopped on pin $pin, which names no connected instance pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    log_figure "route attempt_$attempt no_access_point" "$pin [$net getName]"
+  }
+  if {$freed == 0} {
+    utl::error FLW 974 "detailed routing stopped in attempt $attempt on pins whose nets have no wires left"
+  }
+}
+log_figure "route attempts" $attempt
 log_figure "route drc_violations" [drt::detailed_route_num_drvs]
 log_figure "route design_is_routed" [design_is_routed -verbose]
 

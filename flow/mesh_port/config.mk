@@ -84,3 +84,13 @@ export CLOCK_BALANCE_CORNER = slow
 # the 512 bits needed hold delay (runs/mesh_port_route.rst).
 export CLOCK_SRAM_LEVELS = 2
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# ECO ON THE ROUTED DATABASE
+# Hold buffers for the last misses after detailed routing (flow/eco.mk),
+# repaired on extracted parasitics with a small margin, since sign-off reads
+# the same extraction. Every wire is then routed again from the guides: with
+# the untouched nets' wires kept, the router read 1.3 million violations on
+# route 13 and crashed.
+export ECO_REPAIR = hold
+export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_REROUTE_ALL = 1
