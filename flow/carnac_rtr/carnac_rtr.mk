@@ -9,6 +9,19 @@ TOP_RESULTS = $(call flow_results,carnac_rtr)
 MESH_PORT_VIEWS_FROM ?= mesh_port-abstract
 carnac_rtr-synth: $(MESH_PORT_VIEWS_FROM)
 
+# CLOCK BRANCHES ON GLOBAL ROUTES
+# The tree's 4_1_cts.odb is routed once and the partitions' branches balanced
+# again (clock_rebalance.tcl); its result stands as 4_cts.odb, which the
+# stock flow would otherwise copy from 4_1_cts.odb.
+.PHONY: carnac_rtr-cts
+carnac_rtr-cts: carnac_rtr-place
+	$(call orfs,carnac_rtr) $(TOP_RESULTS)/4_1_cts.odb
+	$(MAKE) --no-print-directory -f $(CARNAC_ROOT)/flow/carnac_rtr/carnac_rtr.mk $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb $(CARNAC_ROOT)/flow/common/clock_rebalance.tcl \
+  $(CARNAC_ROOT)/flow/common/clock_procs.tcl
+	$(call orfs,carnac_rtr) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/clock_rebalance.tcl RUN_LOG_NAME_STEM=4_2_clock_rebalance run
+
 # The floorplan hooks are no prerequisites of the ORFS steps, so a new floorplan needs the old
 # one removed first.
 .PHONY: carnac_rtr-new-floorplan carnac_rtr-top-report

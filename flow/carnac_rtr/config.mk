@@ -95,10 +95,6 @@ export CAP_MARGIN = 10
 # corridors (runs/carnac_rtr_place.rst); the detailed router is left to
 # clear such single tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The partitions' clock branches are balanced again on global routes
-# (clock_rebalance.tcl): routed, the legs in the corridors ran 30 to 40 ps
-# late in run 5.
-export PRE_GLOBAL_ROUTE_TCL = $(CARNAC_ROOT)/flow/common/clock_rebalance.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

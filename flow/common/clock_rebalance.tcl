@@ -2,14 +2,14 @@
 # The tree step balances the partitions' branches on placement estimates. The
 # legs of u_port_e and u_port_w end in the corridors under their crossbar
 # pins, where global routing detours them (top run 5: 93 and 97 um of guides
-# on 48 um legs), and routed they arrived 30 to 40 ps after u_port_n's. Here
-# the design is routed once, each partition branch gives up or takes delay
-# buffers in front of its branch buffer by the count that best closes its
-# slow and fast gaps to the top's register branch together, and the stock
-# step then routes again. The ECO rounds source this hook too, and skip it.
-if {[info exists ::eco_round]} {
-  return
-}
+# on 48 um legs), and routed they arrived 30 to 40 ps after u_port_n's. This
+# step, between the tree and global routing, routes the design once, and each
+# partition branch gives up or takes delay buffers in front of its branch
+# buffer by the count that best closes the five means together. It runs in a
+# session of its own: as a hook of the global route step, the estimator's
+# state after its edits stopped repair_design there (EST-0104).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts.odb 4_cts.sdc
 source [file join $::env(CARNAC_ROOT) flow common clock_procs.tcl]
 set ::balance_block [ord::get_db_block]
 set ::balance_corner slow
@@ -225,3 +225,4 @@ foreach branch $branches {
   utl::info FLW 984 [format "clock rebalance: %s gaps %.1f ps (slow) and %.1f ps (fast) after" [$branch getName] $slow $fast]
 }
 utl::info FLW 985 "clock rebalance: $added delay buffers added, $removed removed"
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb

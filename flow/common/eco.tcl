@@ -124,7 +124,6 @@ if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set ::eco_round 1
 source_step_tcl PRE GLOBAL_ROUTE
 set signatures [net_signatures $block]
 set masters [cell_masters $block]
