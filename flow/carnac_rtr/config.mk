@@ -18,6 +18,7 @@ export MESH_PORT_LEF ?= $(MESH_PORT_VIEWS)/mesh_port.lef
 export MESH_PORT_PIN_ORDER ?= $(MESH_PORT_VIEWS)/mesh_port_link_pins.txt
 MESH_PORT_SLOW_LIB ?= $(MESH_PORT_VIEWS)/mesh_port_slow.lib
 MESH_PORT_FAST_LIB ?= $(MESH_PORT_VIEWS)/mesh_port_fast.lib
+MESH_PORT_TYPICAL_LIB ?= $(MESH_PORT_VIEWS)/mesh_port_typical.lib
 
 # MACROS
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -34,6 +35,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(MESH_PORT_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(MESH_PORT_FAST_LIB)
+# The typical set serves only the hand-off's third timing view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(MESH_PORT_TYPICAL_LIB)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
