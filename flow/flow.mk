@@ -65,6 +65,9 @@ flow_logs = $(FLOW_BUILD)/$(1)/logs
 # ECO on the routed database (eco.mk): make B-eco, then B-final.
 include $(CARNAC_ROOT)/flow/eco.mk
 
+# Hand-off views of a routed level (handoff.mk): make handoff.
+include $(CARNAC_ROOT)/flow/handoff.mk
+
 # LAYOUT PICTURE
 # Placed cells by kind, drawn by klayout from a DEF. PICTURE names the PNG.
 .PHONY: %-picture
