@@ -16,6 +16,7 @@ help:
 	@echo "make signoff     both levels to GDS, own checks and sign-off (not yet through: see README)"
 	@echo "make unit        unit benches of the allocators, route compute, local link and reset synchronizer"
 	@echo "make mesh_port-place carnac_rtr-place   placement of each level"
+	@echo "make handoff     GDS, LEF, netlist, SPEF, Liberty and resolved SDC of each routed level"
 
 # BENCH AND DESIGN CHECKS
 # The partition is tested where it stands, by the top's bench, so CI runs that

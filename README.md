@@ -152,6 +152,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make <level>-dft-layout` | scan shift, reset check and layout check on a level's database (`CHECK_STAGE`, default `3_place`) |
 | `make signoff` | both levels to GDS, own checks, `signoff run` on each and the flat timing; a failed check or verdict is listed in `build/signoff/misses.txt` and the run goes on to the next level, then fails |
 | `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database (slew, setup and hold repair with routed parasitics, then routing again); its database is clean, but its repair does not yet improve setup (see above) |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty at three corners and resolved SDC of both modes for each routed level, in `build/handoff/<revision>/<level>/` (`HANDOFF_REVISION`, `HANDOFF_FLOW`) |
 | `signoff run signoff/<level>.toml -D flow=FOLDER` | sign-off of a trial build whose flow folder is FOLDER |
 | `make flat-timing` | flat timing of both levels from their sign-off outputs, one corner a session |
 | `make <level>-slack-eco` | a signed-off level's setup at 1,250 ps from its sign-off folder |
