@@ -345,9 +345,12 @@ every figure that rests on them is an estimate:
 Hand-off views
 --------------
 
-The block's hand-off is the set of views below. They are to be built by
-``make handoff``, which the Makefile does not have yet, so none has been
-delivered.
+``make handoff`` builds the views below from each level's finished flow
+folder into ``build/handoff/<revision>/<level>/``; nothing of it is
+committed. The kit's extraction rules hold one process corner, so the three
+SPEF files carry one extraction. The top's LEF obstructs the die less its
+notch on the layers up to M7, and leaves the notch, V7 and M8 and above to
+the tile.
 
 ===========  ====================  ==========================================================
 view         corners or modes      contents
