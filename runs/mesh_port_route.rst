@@ -549,3 +549,65 @@ SLVT 13.8% of the count, utilization 52.0%.
    :width: 320
 
 Route 12's final layout (ORFS's final image).
+
+Route 13: link pin pairs and the hold ECO
+-----------------------------------------
+
+The link pin order (*Carnac-RTR specification*, Link pin order) stands each
+outgoing link pin over its incoming twin, M3 over M5 at one x, and spreads
+the 587 pairs over 104 um of the top edge instead of 60 um. Route 13 is route
+12's flow with that pin placement (flow of ``9116bef``, constraints of
+``bcb1b9f``), built at eight threads in a scratch folder from route 12's
+synthesis.
+
+========================  ===================  ============================
+figure                    route 12             route 13
+========================  ===================  ============================
+hold buffers (tree, GR)   2,390 and 4          2,257 and 236
+setup at global route     -3.3 ps              +1.7 ps
+detailed route            10 passes, 51 min    34 min
+wire length               307,825 um           286,748 um
+flow's final setup        -1.22 ps             +2.69 ps
+mean register arrival     249.93 / 196.38 /    245.31 / 193.69 / 164.22 ps
+(slow / typical / fast)   165.83 ps
+========================  ===================  ============================
+
+Its first sign-off failed on one hold path at the fast corner, -4.3 ps from
+``link_out_credit_vc[0]`` (the credit return, an input) into
+``u_output.credit_vc_q[0]``, with setup +2.5 ps. The ECO stage
+(``flow/common/eco.tcl``, hold only with a 5 ps margin) then ran on the
+routed database. Kept wires did not serve: with only the changed nets'
+wires removed, the detailed router read 1.3 million violations in its first
+pass and crashed. With every wire removed and the guides kept, it added 4
+hold buffers on 8 nets and routed clean in 34 minutes; the flow's extracted
+figures moved from hold -8.1 ps (3 endpoints) to -0.8 ps (1 endpoint) and
+setup from +0.3 to +1.4 ps.
+
+The sign-off of the ECO's database (``signoff run -D flow=...
+--record``) gives **SIGNOFF PASS** for ``mesh_port-base``, 28 checks:
+
+========================  ============================
+figure                    route 13 with the ECO
+========================  ============================
+setup (slow)              +3.2 ps
+hold (fast, both modes)   +1.9 ps
+clock latency, skew       258.2 ps, 45.0 ps
+port skew, clock slew     30.4 ps, 27.8 ps
+IR drop                   0.88% (5.5 mV)
+power (SS, workload)      63.71 mW
+utilization, die          51.9%, 112.86 um square
+wire length               286,748 um
+drc, lvs                  0 and 0
+mutants (all, control)    100%, 95%
+========================  ============================
+
+The own checks pass (scan shift 4 of 4 chains, reset check, SLVT share,
+utilization, and the floorplan check's link pairs). At 1,250 ps it reads
+-20.5 ps on two endpoints, ``scan_in[3]`` into a scan input in the
+functional mode, whose budget scales with the period.
+
+.. image:: mesh_port_route13.png
+   :width: 320
+
+Route 13's final layout (ORFS's final image): the link pins across the top
+edge.

@@ -80,6 +80,11 @@ top run 5, branch feeds        carnac_rtr   global rte   3    +53.6       0     
 top run 5, branch feeds        carnac_rtr   route        3    +9.9        0         -4.2      0 violations   1,478,685 um, 8 passes, 14t
 top run 5 sign-off             carnac_rtr   sign-off     3    +9.8        0         -3.6      0 violations   FAIL: 2 hold, DRC at M7 strap ends
 flat timing 4                  both         sign-off     3    -17.5       not read  -2.0      \-             loop +4.9 ps, means spread 55.0 ps
+route 13, link pin pairs       mesh_port    global rte   3    +1.7        0         not read  0              236 hold buffers at GR
+route 13                       mesh_port    route        3    +2.7        0         not read  0 violations   286,748 um, 34 min, 8t
+route 13 sign-off              mesh_port    sign-off     3    +2.5        0         -4.3      0 violations   FAIL: one link input's hold
+route 13 hold ECO              mesh_port    route        3    +1.4        0         -0.8      0 violations   4 buffers, all rerouted, 34 min
+route 13 ECO sign-off          mesh_port    sign-off     3    +3.2        0         +1.9      0 violations   PASS, IR 0.88%, 63.7 mW
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

@@ -36,15 +36,15 @@ mesh_port-base,bench_port_throughput,1
 mesh_port-base,bench_ring_escape_packets,6
 mesh_port-base,bench_single_flit_rate,1
 mesh_port-base,bench_uniform_throughput,0.6697
-mesh_port-base,cell_area_um2,4063.5
+mesh_port-base,cell_area_um2,4045.53
 mesh_port-base,core_area_um2,12254.5
 mesh_port-base,die_area_um2,12737.4
 mesh_port-base,excepted_endpoints,0
 mesh_port-base,exceptions,4
-mesh_port-base,hold_slack_ns,0.007826
+mesh_port-base,hold_slack_ns,0.001878
 mesh_port-base,period_ns,1.3
-mesh_port-base,power_mw,64.0795
-mesh_port-base,setup_slack_ns,0.003814
+mesh_port-base,power_mw,63.7129
+mesh_port-base,setup_slack_ns,0.003193
 mesh_port-base,synth_cells,24765
 mesh_port-base,timed_endpoints,18776
-mesh_port-base,wire_length_um,307825
+mesh_port-base,wire_length_um,286748
