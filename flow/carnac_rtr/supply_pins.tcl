@@ -1,6 +1,5 @@
-source [file join [file dirname [info script]] port_strap_trim.tcl]
-
 source [file join [file dirname [info script]] port_links.tcl]
+source [file join [file dirname [info script]] port_strap_trim.tcl]
 
 # TILE STRAPS
 # The tile's M8 pairs run east-west across the router, one pair every tile_pitch from the
