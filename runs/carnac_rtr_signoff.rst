@@ -279,16 +279,21 @@ corner, while the local port's input flop is clocked at 437.2 ps, so three
 hold buffers were not enough. Global routing had read +8.6 ps on the same
 paths, and the flow's final report -4.2 ps.
 
-The DRC misses come from pdngen. It runs each partition's M7 straps past
-the partition to the core grid's nearest M6 strap, 1.9 um below
-``u_port_n`` and 8 um below ``u_port_w``. There they overlap the SRAM
-strip's M7 straps, which run the height of the core and end at
-``u_port_n``'s grid (a jogged shape 0.28 um off the strip strap, with V6
-arrays 34 nm apart), and stand 24 nm beside the core's own M7 straps under
-``u_port_w``. The tile's M8 feeds the partition straps directly, so the
-parts outside each partition's halo and their V6 arrays are now removed
-after the grid is built (``flow/carnac_rtr/port_strap_trim.tcl``): 221
-strap ends and 1,943 V6 cuts on run 6's floorplan.
+The DRC misses come where the partition straps' links (``port_links.tcl``
+carries each partition's M7 straps past the partition to the nearest core
+M6 strap, so that each supply net is in one piece) meet the core's own M7
+straps. Below ``u_port_n`` they overlap the SRAM strip's M7 straps, which
+run the height of the core and end at ``u_port_n``'s grid (a jogged shape
+0.28 um off the strip strap, with V6 arrays 34 nm apart), and under
+``u_port_w`` a link stands 24 nm beside a core strap of its own net. A
+first fix cut the links back to the partitions' halos, and run 6 was
+floorplanned with it, but that took away the V6 arrays that joined each
+partition's grid to the core's, so that every partition's grid became an
+island within the router (``check_power_grid`` on run 6's floorplan). The
+fix now cuts the core and strip M7 straps back instead, 0.2 um short of
+each link, after the links are made (``flow/carnac_rtr/port_strap_trim.tcl``):
+on run 6's floorplan 11 straps and 17 V6 cuts give way, and both nets keep
+run 5's connectivity.
 
 At 1,250 ps the top reads -39.2 ps on 62 endpoints (``make
 carnac_rtr-slack-eco``, worst inside ``u_local``, from ``queue_head`` into
