@@ -178,7 +178,7 @@ then 1 and 0). The flow's final report (its own extraction, both corners)
 reads setup +9.9 ps with no negative total, hold -4.2 ps on
 ``local_in_data[9]`` into the local port's input flop, and no slew
 violator (slew slack 18.9 ps). The sign-off of run 5 had not run when these
-records were written.
+records were written; it is in ``runs/carnac_rtr_signoff.rst``.
 
 .. image:: carnac_rtr_run5.png
    :width: 320
@@ -194,3 +194,53 @@ hold before repair           1,101, -48.9 ps       396, -19.3 ps
 hold after repair            -26.4 ps, GRT-0232    met (233 buffers)
 setup                        not read              +53.6 ps
 ===========================  ====================  ====================
+
+Rebalance on global routes: trial L and run 6
+---------------------------------------------
+
+Flat timing 4 (``runs/carnac_rtr_signoff.rst``) found the branches of
+``u_port_e`` and ``u_port_w`` 30 to 40 ps late once routed, although all
+four had matched at the tree: global routing detours their legs in the
+corridors under the partitions' crossbar pins, which the tree's placement
+estimates cannot see. Confining clock nets to M5 to M7 at global route did
+not remove the detours (``u_port_e`` still 31.6 ps after ``u_port_n`` at the
+slow corner on run 5's tree). From run 6 a step of its own between the tree
+and global routing (``flow/common/clock_rebalance.tcl``) routes the design
+once, reads each partition branch's slow and fast gap to the top's register
+branch on those routes, and gives or takes delay buffers (BUFx4f, about 20
+and 11 ps at the slow and fast corners, or a BUFx2) in front of each branch
+buffer, chosen together so that the five means spread least at the worse
+corner. Delay buffers can only close a wire-like gap to about a third, since
+they slow down twice as much from the fast corner to the slow as a wire.
+
+Trial L is run 5's synthesis on route 13's placed LEF with ``u_port_n`` moved
+over ``u_port_s`` (scratch build, six threads, to global routing), and run 6
+the same on route 13's final views (14 threads). Gaps are the top's register
+mean less the partition's (pin arrival plus its own tree), on global routes:
+
+=============  ========================  ========================
+branch         trial L, before / after   run 6, before / after
+=============  ========================  ========================
+``u_port_e``   -6.5 / -8.2 ps (slow)     -3.7 / -4.0 ps (slow)
+               -1.7 / -2.5 ps (fast)     +1.0 / +0.7 ps (fast)
+``u_port_n``   +31.1 / -13.3 ps          +8.5 / +8.4 ps
+               +26.9 / +2.4 ps           +11.8 / +11.7 ps
+``u_port_s``   +27.9 / -11.1 ps          +20.2 / +1.7 ps
+               +25.6 / +3.5 ps           +19.3 / +8.6 ps
+``u_port_w``   -22.6 / -4.5 ps           +0.5 / -1.6 ps
+               -21.6 / -11.4 ps          -0.1 / -1.5 ps
+buffers        +4, -1                    +1
+spread         53.7 / 13.3 ps (slow)     23.9 / 12.4 ps (slow)
+               48.5 / 14.9 ps (fast)     19.4 / 13.2 ps (fast)
+=============  ========================  ========================
+
+The trial's first rebalance, branch by branch against the register mean,
+left 16.5 ps at the fast corner; choosing the four together gave 14.9 ps.
+In run 6 the rebalance first ran as a hook of the global route step, where
+its edits left the estimator in a state that stopped ``repair_design``
+(EST-0104), so it now stands as a step of its own (``4_1_cts.odb`` to
+``4_cts.odb``). At run 6's global route there is no overflow (1,633,808 um),
+and the tree and global routing put 3,760 and 369 hold buffers. The
+global-route report's worst setup path, -33.7 ps, starts at ``scan_en``,
+which the flow leaves free so that shift paths get hold repair, and which
+sign-off holds at 0 in the functional mode.
