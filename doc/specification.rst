@@ -359,7 +359,11 @@ drift apart at the other. The five branches are therefore built alike:
 
 The register branch and each partition branch are then trimmed with delay
 buffers at both corners, each partition branch taking buffers as long as
-the larger of its two gaps falls. The five means must agree within 15 ps at
+the larger of its two gaps falls. Global routing then detours the legs that
+end in the corridors, which placement estimates cannot see, so the design
+is routed once before its global route step and the partition branches give
+or take delay buffers again, chosen together so that the five means spread
+least at the worse corner. The five means must agree within 15 ps at
 the slow and at the fast corner in flat timing. Die-port budgets at the top
 count from the mean arrival at the top's registers in the top's sign-off,
 and from the mean of every register of the router in flat timing, which
@@ -380,7 +384,8 @@ M7 straps over a partition are placed symmetric about its vertical centre
 line, so that all four copies, mirrored or not, meet their M6 pins at the
 same points in their own frame. Each of those straps is carried past the
 partition's upper and lower edges to the nearest core M6 strap, so that each
-net is in one piece within the router. The partition's analysis is fed only at
+net is in one piece within the router. A core or SRAM-strip M7 strap that
+would come within 0.2 um of such a link is cut back short of it. The partition's analysis is fed only at
 those points (``signoff/mesh_port.sources.toml``), so its own M6 between the
 top's straps counts in its budget. The partition's power enters the top grid
 at the same points.
