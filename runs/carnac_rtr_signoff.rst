@@ -285,15 +285,19 @@ M6 strap, so that each supply net is in one piece) meet the core's own M7
 straps. Below ``u_port_n`` they overlap the SRAM strip's M7 straps, which
 run the height of the core and end at ``u_port_n``'s grid (a jogged shape
 0.28 um off the strip strap, with V6 arrays 34 nm apart), and under
-``u_port_w`` a link stands 24 nm beside a core strap of its own net. A
-first fix cut the links back to the partitions' halos, and run 6 was
-floorplanned with it, but that took away the V6 arrays that joined each
-partition's grid to the core's, so that every partition's grid became an
-island within the router (``check_power_grid`` on run 6's floorplan). The
-fix now cuts the core and strip M7 straps back instead, 0.2 um short of
-each link, after the links are made (``flow/carnac_rtr/port_strap_trim.tcl``):
-on run 6's floorplan 11 straps and 17 V6 cuts give way, and both nets keep
-run 5's connectivity.
+``u_port_w`` a link stands 24 nm beside a core strap of its own net.
+A first fix cut the links back to the partitions' halos, with every V6 array
+on a partition's strap outside its halo, and run 6 was floorplanned with it.
+It ran before ``port_links.tcl`` made the links, so it cut no strap, but
+``u_port_n`` and ``u_port_s`` now share x, so each partition's arrays lay
+outside the other's halo, and the two lost all their 861 V6 arrays each, the
+ones joining the top's M7 straps to their M6 pins. The
+flow's final report stopped on it (PSM-0069, ``u_port_n/VDD`` and
+``u_port_s/VDD`` unconnected). The fix now leaves the links and cuts the core
+and strip M7 straps back instead, 0.2 um short of each link, after the links
+are made, and counts only a partition's own straps
+(``flow/carnac_rtr/port_strap_trim.tcl``): on run 6's floorplan 11 straps and
+17 V6 cuts give way, and both nets keep run 5's connectivity.
 
 At 1,250 ps the top reads -39.2 ps on 62 endpoints (``make
 carnac_rtr-slack-eco``, worst inside ``u_local``, from ``queue_head`` into

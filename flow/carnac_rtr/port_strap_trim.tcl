@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
         if {[$shape isVia] || [$shape getTechLayer] ne $m7} continue
         set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
         if {[lsearch -exact $centres $centre] < 0 || [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]} continue
+        # u_port_n and u_port_s share x: a strap of the one is no run of the other.
+        if {[$shape yMax] < $low || [$shape yMin] > $high} continue
         if {[$shape yMin] < $low} {
           lappend runs [list [$shape xMin] [$shape xMax] [$shape yMin] [expr {min($low, [$shape yMax])}]]
         }
