@@ -70,7 +70,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/link_buffers.tcl
 # Chains 0 to 15 run through the partitions; the top's own flops form 16 to 23.
-export POST_GLOBAL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffer_place.tcl
 export SCAN_FIRST_CHAIN = 16
 export SCAN_PORT_BUFFERS = 1
 export POST_DETAIL_PLACE_TCL = $(CARNAC_ROOT)/flow/common/connect_supplies.tcl
