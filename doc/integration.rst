@@ -31,7 +31,7 @@ scale with it. The ECO revision is timed with the base's constraints and
 ``CLK_PERIOD_PS`` set to 1250 (``constraints/budgets.tcl``). The scripts of
 its rounds are not yet written.
 
-At this revision the partition signs off (route 12, SIGNOFF PASS) and the
+At this revision the partition signs off (route 13, SIGNOFF PASS) and the
 top does not yet. ``README.md`` gives the state of closure.
 
 Clocks
@@ -62,22 +62,16 @@ block's insertion delay. The recorded means, from the ``clk`` pin:
 ================================  ============  ============  =====================================
 registers                         slow          fast          run
 ================================  ============  ============  =====================================
-top's own                         550.2 ps      352.4 ps      top run 4, at the tree
-partitions'                       557.2 to      358.4 to      top run 4, at the tree
-                                  558.5 ps      359.5 ps
-top's own                         586.6 ps      382.3 ps      flat timing 3 (top run 3, routed)
-partitions'                       552.9 to      362.5 to      flat timing 3 (top run 3, routed)
-                                  596.5 ps      399.0 ps
-partition, from its ``clk`` pin   249.93 ps     165.83 ps     route 12
+top's own                         671.8 ps      435.1 ps      flat timing 5 (top run 6, routed)
+partitions'                       670.9 to      426.4 to      flat timing 5 (top run 6, routed)
+                                  718.9 ps      466.8 ps
+partition, from its ``clk`` pin   245.31 ps     164.22 ps     route 13
 ================================  ============  ============  =====================================
 
-Run 4's figures use placement parasitics. At the tree of top run 5, the
-latest, the partitions' registers are clocked 7.4 to 8.6 ps (slow) and 5.4
-to 6.5 ps (fast) before the top's, and the records hold no routed latency
-of that run (``runs/carnac_rtr_clock.rst``). The five means must agree within 15 ps at
-both corners in flat timing. Flat timing 3 spread them by 43.6 ps (slow) and
-36.5 ps (fast), so that target is still open. No latency of ``reg_clk``'s
-tree is recorded.
+The five means must agree within 15 ps at both corners in flat timing.
+Flat timing 5 spread them by 48.0 ps (slow) and 40.3 ps (fast), with
+``u_port_e`` and ``u_port_w`` the late ones, so that target is still open.
+No latency of ``reg_clk``'s tree is recorded.
 
 Port timing
 -----------
@@ -199,11 +193,11 @@ The router has full scan with mux-D scan flops, in 24 chains
 ==========  ==========================  ==================  ==================================
 chains      ``scan_in``, ``scan_out``   through             flops per chain
 ==========  ==========================  ==================  ==================================
-0 to 3      [3:0]                       ``u_port_n``        927 (route 12)
-4 to 7      [7:4]                       ``u_port_e``        927 (route 12)
-8 to 11     [11:8]                      ``u_port_s``        927 (route 12)
-12 to 15    [15:12]                     ``u_port_w``        927 (route 12)
-16 to 23    [23:16]                     the top             874 and 875 (top run 3)
+0 to 3      [3:0]                       ``u_port_n``        927 (route 13)
+4 to 7      [7:4]                       ``u_port_e``        927 (route 13)
+8 to 11     [11:8]                      ``u_port_s``        927 (route 13)
+12 to 15    [15:12]                     ``u_port_w``        927 (route 13)
+16 to 23    [23:16]                     the top             874 and 875 (top run 6)
 ==========  ==========================  ==================  ==================================
 
 Chains 0 to 15 carry no top flop. The top's wiring takes each partition
@@ -273,9 +267,9 @@ top) is counted from the M8 straps, so the drop down to them belongs to the
 tile. The 20 um pitch follows from the top's share (*Carnac-RTR
 specification*, Power). A coarser pitch raises the M7 drop between feeds as
 its square, and over ``u_local``'s SRAM columns M7 alone would take the
-whole top budget near 36 um. Fed at the crossings, top run 3's sign-off
-read 1.46% (VDD) and 1.67% (VSS) with the partitions' power counted, and
-route 12's sign-off 0.88% in the partition.
+whole top budget near 36 um. Fed at the crossings, top run 6's sign-off
+read 1.22% on each rail with the partitions' power counted, and route 13's
+sign-off 0.88% in the partition.
 
 The router draws about 540 mA per rail at the slow corner, from 339.4 mW in
 top sign-off run 1 with each partition at its own 63.86 mW. A strap pair

@@ -347,3 +347,101 @@ the top's register branch close together (``flow/common/clock_rebalance.tcl``).
    :width: 320
 
 Run 5's final layout (ORFS's final image).
+
+Top sign-off, run 6
+-------------------
+
+Run 6 is the top on route 13's final views after its hold ECO (the link pin
+pairs), with ``u_port_n`` over ``u_port_s``, the clock rebalance on global
+routes (``runs/carnac_rtr_clock.rst``) and the first strap trim. It was
+built at 14 threads in a scratch folder from run 5's synthesis: detailed
+routing took 54 minutes (1,515,416 um). That trim had taken the V6 arrays
+over ``u_port_n`` and ``u_port_s`` (above), and the flow's final report
+stopped on it (PSM-0069). For this sign-off the routed database was
+repaired once by a script outside the flow: the 861 arrays over
+``u_port_e``, the same pattern in the partition's own frame, were copied
+to ``u_port_n`` and (mirrored) ``u_port_s``, and the committed
+``port_strap_trim.tcl`` then cut 11 core straps back (both nets connected).
+The flow's final report then read setup -42.8 ps, on ``link_e_in_vc[2]``
+into ``u_port_e``.
+
+We ran ``signoff run signoff/carnac_rtr.toml -D flow=... --record`` with the
+own checks beside it. The own checks pass: all 24 chains shift, the reset
+check is clean, SLVT is 12.9% of the cells, the four channels are 3.95 um,
+and the layout check compares 2,348 facing link pin pairs with no miss.
+
+==========  ==============================================================
+check       result
+==========  ==============================================================
+slack       setup -33.9 ps on 2 endpoints, ``link_e_in_vc[2]`` into
+            ``u_port_e``'s pin; hold -0.7 ps on 2 local port inputs
+            (``local_in_data[341]``), both modes
+electrical  154 pins over the 320 ps slew limit at the slow corner, worst
+            642 ps at ``link_e_in_vc[2]``'s port buffer input
+grid, ir    pass; 1.22% on each rail
+lvs         pass
+drc         0 violations on the 405 of 2,025 windows the deck ran on
+clocks      pass (16 items)
+levels      fails: no run of the partition's own had judged its GDS, read
+            here through a link from run 6's scratch folder to route
+            13's; the partition's run (SIGNOFF PASS) is on that GDS. For
+            the same reason power (87.0 mW) counts the partitions at their
+            Liberty only
+bench       the listed pointer-lock miss, with coverage, mutants and gatesim
+            open behind it
+==========  ==============================================================
+
+The new misses come from the link pin pairs. The pairs now spread over the
+partition's whole top edge, and the port buffers, which the placer puts
+beside their loads inside the turn region's fence, stood up to about
+100 um from their die pins. A port's own net is dont_touch, so nothing
+repaired it, and the external driver of the constraints (a BUFx2) saw the
+whole wire. The flow now puts every port buffer beside its die pin after
+global placement (``flow/carnac_rtr/port_buffer_place.tcl``); on run 6's
+floorplan the 4,696 link buffers then stand 1.5 um from their pins on
+average (3.6 um at most), and the placed design reads one slew violator,
+``local_in_alive``'s buffer, 181 um from its pin, which the last version of
+the step now moves too (it was not placed again before this record). At
+1,250 ps the top reads -57.0 ps on 28 endpoints, led by the same link
+input.
+
+Flat timing 5
+~~~~~~~~~~~~~
+
+Flat timing on route 13 with its ECO and run 6:
+
+==========================  ===========  ===========
+group                       slow         fast
+==========================  ===========  ===========
+switch loop setup           +37.4 ps     +446.5 ps
+crossbar write setup        +2.0 ps      +496.4 ps
+crossbar write hold         +20.3 ps     +57.7 ps
+link in setup, hold         -70.4 ps     +10.9 ps
+link out setup, hold        +159.2 ps    +32.5 ps
+hold, all                   +23.6 ps     +1.1 ps
+top registers' mean         671.8 ps     435.1 ps
+``u_port_n``, ``u_port_s``  670.9,       426.4,
+                            697.3 ps     444.2 ps
+``u_port_w``, ``u_port_e``  718.9,       466.8,
+                            717.2 ps     461.3 ps
+spread of the five means    48.0 ps      40.3 ps
+==========================  ===========  ===========
+
+The crossbar write now meets at both corners (-17.5 ps in flat timing 4),
+and so do the switch loop (+37.4 ps) and hold everywhere. The only setup
+miss is the link input above. The five means still spread 48.0 and 40.3 ps.
+The rebalance on global routes had brought them to 12.4 and 13.2 ps there,
+but the routed last legs into ``u_port_e``'s and ``u_port_w``'s clock pins
+came out slower than their guides: routed, the wire from the last repeater
+to the pin takes 26 and 29 ps at the slow corner against 6 ps for
+``u_port_n``'s, so both pins are clocked about 30 ps after ``u_port_n``'s.
+Three attempts have now been made on this target (a balance on placement
+estimates, branch feeds, a rebalance on global routes), each recorded in
+``runs/carnac_rtr_clock.rst``. What limits it is the corridor under the two
+partitions' crossbar pins, where the legs' final wire is routed.
+
+.. image:: carnac_rtr_run6.png
+   :width: 320
+
+Run 6's final layout (ORFS's final image): ``u_port_n`` over ``u_port_s``,
+the link turn regions in the upper corners.

@@ -85,6 +85,11 @@ route 13                       mesh_port    route        3    +2.7        0     
 route 13 sign-off              mesh_port    sign-off     3    +2.5        0         -4.3      0 violations   FAIL: one link input's hold
 route 13 hold ECO              mesh_port    route        3    +1.4        0         -0.8      0 violations   4 buffers, all rerouted, 34 min
 route 13 ECO sign-off          mesh_port    sign-off     3    +3.2        0         +1.9      0 violations   PASS, IR 0.88%, 63.7 mW
+trial L, rebalance             carnac_rtr   global rte   3    \-          \-        \-        0              spread 53.7 to 13.3 ps (slow)
+top run 6                      carnac_rtr   global rte   3    -33.7       -0.035    met       0              scan_en path only, 369 hold buffers
+top run 6                      carnac_rtr   route        3    -42.8       -0.044    not read  0 violations   1,515,416 um, 54 min, 14t
+top run 6 sign-off             carnac_rtr   sign-off     3    -33.9       not read  -0.7      0 violations   FAIL: 154 slew pins, link input
+flat timing 5                  both         sign-off     3    -70.4       not read  +1.1      \-             xbar +2.0, loop +37.4, spread 48.0
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
