@@ -13,7 +13,7 @@ help:
 	@echo "make ci          checks run by CI (bench, partition through placement, early sign-off, floorplan check)"
 	@echo "make bench       sign-off lock, design and bench on both levels"
 	@echo "make model       Murphi models (needs rumur)"
-	@echo "make signoff     both levels to GDS, own checks and sign-off (not yet through: see README)"
+	@echo "make signoff     both revisions of both levels to GDS, own checks and sign-off (see README)"
 	@echo "make unit        unit benches of the allocators, route compute, local link and reset synchronizer"
 	@echo "make mesh_port-place carnac_rtr-place   placement of each level"
 	@echo "make handoff     GDS, LEF, netlist, SPEF, Liberty and resolved SDC of each routed level"
@@ -61,7 +61,7 @@ ci:
 
 ci-levels: ci-flow
 	( $(SIGNOFF) run signoff/mesh_port.toml --early build/flow/mesh_port/results/3_place.odb --out build/signoff/early-mesh_port > build/ci/early-mesh_port.log 2>&1; echo $$? > build/ci/early-mesh_port.rc ) & \
-	( $(MAKE) --no-print-directory mesh_port-dft-layout test-dft-layout > build/ci/checks.log 2>&1; echo $$? > build/ci/checks.rc ) & \
+	( $(MAKE) --no-print-directory mesh_port-dft-layout test-dft-layout test-eco-touched > build/ci/checks.log 2>&1; echo $$? > build/ci/checks.rc ) & \
 	( $(MAKE) --no-print-directory carnac_rtr-synth > build/ci/top.log 2>&1 && \
 	  $(SIGNOFF) run signoff/carnac_rtr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-carnac_rtr > build/ci/early-carnac_rtr.log 2>&1; echo $$? > build/ci/early-carnac_rtr.rc ) & \
 	wait
@@ -71,14 +71,26 @@ ci-levels: ci-flow
 # FULL SIGN-OFF
 # Both levels to GDS from a clean build folder, each with the hold ECO on its
 # routed database (flow/eco.mk), the own checks on the final databases and
-# the sign-off command on each level, the partition first. A
-# failed check or verdict is noted and the run goes on to the top, so that
-# one run gives every level's verdict; a build step that fails stops it.
+# the sign-off command on each level, the partition first; then the 1,250 ps
+# revision: the ECO rounds of eco/ on each level's routed base (the
+# partition first, so that the top's rounds read its ECO views), the touched
+# count, the own checks and the sign-off of each level's -eco configuration,
+# and flat timing at 1,250 ps. A failed check or verdict is noted and the run
+# goes on, so that one run gives every level's verdict; a build step that
+# fails stops it.
 SIGNOFF_MISSES = build/signoff/misses.txt
-.PHONY: signoff
+ECO_CHECKS = CHECK_STAGE=6_final FLOW_BUILD=$(ECO_FLOW_BUILD) CHECKS_BUILD=$(CARNAC_ROOT)/build/checks-eco
+.PHONY: signoff signoff-base signoff-eco
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-eco
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "make signoff: every level and script passed at both revisions"
+
+signoff-base:
+	mkdir -p build/signoff
 	$(MAKE) --no-print-directory mesh_port-eco
 	$(MAKE) --no-print-directory mesh_port-final-abstract
 	$(MAKE) --no-print-directory mesh_port-dft-layout CHECK_STAGE=6_final || echo "mesh_port own layout checks" >> $(SIGNOFF_MISSES)
@@ -90,12 +102,25 @@ signoff:
 	$(SIGNOFF) run signoff/carnac_rtr.toml --out build/signoff/carnac_rtr || echo "carnac_rtr sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory carnac_rtr-slack-eco || echo "carnac_rtr slack at 1,250 ps not read" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory flat-timing || echo "flat timing" >> $(SIGNOFF_MISSES)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
-	@echo "make signoff: every level and script passed"
+
+signoff-eco:
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory mesh_port-eco-rounds
+	$(MAKE) --no-print-directory mesh_port-eco-final
+	$(MAKE) --no-print-directory mesh_port-eco-touched || echo "mesh_port ECO touched count" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory mesh_port-dft-layout $(ECO_CHECKS) || echo "mesh_port-eco own layout checks" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/mesh_port-eco.toml --out build/signoff/mesh_port-eco || echo "mesh_port-eco sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory carnac_rtr-eco-rounds
+	$(MAKE) --no-print-directory carnac_rtr-eco-final
+	$(MAKE) --no-print-directory carnac_rtr-eco-touched || echo "carnac_rtr ECO touched count" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory carnac_rtr-dft-layout $(ECO_CHECKS) || echo "carnac_rtr-eco own layout checks" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run signoff/carnac_rtr-eco.toml --out build/signoff/carnac_rtr-eco || echo "carnac_rtr-eco sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory flat-timing-eco || echo "flat timing at 1,250 ps" >> $(SIGNOFF_MISSES)
 
 # FLAT TIMING
-# Both levels' sign-off netlists and SPEFs linked flat, one corner a session.
-.PHONY: flat-timing
+# Both levels' sign-off netlists and SPEFs linked flat, one corner a session:
+# the base at 1,300 ps, and the ECO revision's sign-off folders at 1,250 ps.
+.PHONY: flat-timing flat-timing-eco
 flat-timing:
 	for corner in slow fast; do \
 	  FLAT_CORNER=$$corner FLAT_TOP=build/signoff/carnac_rtr FLAT_BLOCK=build/signoff/mesh_port \
@@ -104,6 +129,15 @@ flat-timing:
 	  grep -q "^FLAT DONE" build/signoff/flat_$$corner.log || exit 1; \
 	done
 	! grep -h -E "^FLAT .* slack +-" build/signoff/flat_slow.log build/signoff/flat_fast.log
+
+flat-timing-eco:
+	for corner in slow fast; do \
+	  CLK_PERIOD_PS=1250 FLAT_CORNER=$$corner FLAT_TOP=build/signoff/carnac_rtr-eco FLAT_BLOCK=build/signoff/mesh_port-eco \
+	    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > build/signoff/flat_eco_$$corner.log 2>&1; \
+	  grep -E "^FLAT" build/signoff/flat_eco_$$corner.log; \
+	  grep -q "^FLAT DONE" build/signoff/flat_eco_$$corner.log || exit 1; \
+	done
+	! grep -h -E "^FLAT .* slack +-" build/signoff/flat_eco_slow.log build/signoff/flat_eco_fast.log
 
 model:
 	$(MAKE) -C model model

@@ -19,17 +19,22 @@ revision  ``clk`` period   frequency   built by
 ========  ===============  ==========  ===================================================
 base      1,300 ps         769 MHz     ``make signoff``: both levels to GDS, the own
                                        checks, ``signoff`` on each level, flat timing
-eco       1,250 ps         800 MHz     scripted timing ECO rounds on the base's routed
-                                       database
+eco       1,250 ps         800 MHz     ``make signoff`` too, after the base: the ECO
+                                       rounds of ``eco/`` on each level's routed base
+                                       (``make LEVEL-eco-revision``), the partition
+                                       first, then the same checks at 1,250 ps
 ========  ===============  ==========  ===================================================
 
-The ECO rounds may only resize cells, swap threshold voltages, add buffers
-and move cells. The base's RTL, floorplan, pins, macros and clock tree are
+The ECO rounds may only resize cells, swap threshold voltages, add or
+remove buffers and move cells, and touch at most 5% of a level's instances
+(``eco/README.rst``). The base's RTL, floorplan, pins, macros and clock tree are
 frozen, so both revisions present the same outline, pins and supply pins to
 the tile. They differ in the clock period and in the port budgets that
 scale with it. The ECO revision is timed with the base's constraints and
-``CLK_PERIOD_PS`` set to 1250 (``constraints/budgets.tcl``). The scripts of
-its rounds are not yet written.
+``CLK_PERIOD_PS`` set to 1250 (``constraints/budgets.tcl``), and signed off
+by ``signoff/mesh_port-eco.toml`` and ``signoff/carnac_rtr-eco.toml``. The
+top's rounds run on the partition's ECO views, and the ECO revision's top is
+delivered with them.
 
 At this revision the partition signs off (route 13, SIGNOFF PASS) and the
 top does not yet. ``README.md`` gives the state of closure.
@@ -107,7 +112,7 @@ Mesh links
 Each link faces the same link of a mirrored copy of the router (Link pin
 order below), which is held to the same budgets. The two budgets of a link
 add up to the period. With both routers at their full shares, the setup
-uncertainty (39 ps at 1,300 ps, 37.5 ps at 1,250 ps) is what is left for
+uncertainty (39 ps at 1,300 ps, 38 ps at 1,250 ps) is what is left for
 the wire between the facing pins and for the receiver's reference coming
 ahead of the sender's. The hold uncertainty of 8 ps plus that wire is what
 is left for the receiver's reference coming after the sender's. The tile

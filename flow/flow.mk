@@ -68,6 +68,9 @@ include $(CARNAC_ROOT)/flow/eco.mk
 # Hand-off views of a routed level (handoff.mk): make handoff.
 include $(CARNAC_ROOT)/flow/handoff.mk
 
+# The 1,250 ps revision by timing ECO rounds (eco_revision.mk).
+include $(CARNAC_ROOT)/flow/eco_revision.mk
+
 # LAYOUT PICTURE
 # Placed cells by kind, drawn by klayout from a DEF. PICTURE names the PNG.
 .PHONY: %-picture

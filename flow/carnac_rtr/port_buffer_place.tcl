@@ -7,6 +7,13 @@ source $::env(CARNAC_ROOT)/flow/common/scan_stitch.tcl
 # the 320 ps slew limit, worst 642 ps at link_e_in_vc[2]'s buffer), and local_in_alive's
 # buffer stood 181 um from its pin. Each port buffer therefore goes beside its die pin, on
 # the die's side of the edge, and detailed placement legalizes it there.
+#
+# Only a buffer that the placer left more than PORT_BUFFER_NEAR_UM (40 um) from its pin is
+# moved. With every buffer moved (top run 7), the local port's 1,046 buffers lined the
+# notch's inner edge, where its pins stand about 0.12 um apart, and global routing there
+# ended with 3,206 overflows between x 150 and 200 um and y 0 and 125 um. On run 6's
+# placement the local buffers stood a median 16 um from their pins (84 beyond 40 um), and
+# the east and west link buffers a median 63 and 28 um (621 and 535 beyond 40 um).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set inset [expr {round(1.5 * $dbu)}]
@@ -18,7 +25,9 @@ set points [[$block getDieAreaPolygon] getPoints]
 for {set i 0} {$i < [$points size]} {incr i} {
   lappend vertical_edges [[$points get $i] getX]
 }
+set near [expr {([info exists ::env(PORT_BUFFER_NEAR_UM)] ? $::env(PORT_BUFFER_NEAR_UM) : 40) * $dbu}]
 set moved 0
+set kept 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in {clk reg_clk} || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
@@ -34,6 +43,11 @@ foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) <= $near} {
+      incr kept
+      continue
+    }
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     if {$vertical} {
@@ -46,4 +60,4 @@ foreach bterm [$block getBTerms] {
     incr moved
   }
 }
-utl::info FLW 996 "port buffers: $moved placed beside their die pins"
+utl::info FLW 996 "port buffers: $moved placed beside their die pins, $kept left within [expr {$near / $dbu}] um of theirs"

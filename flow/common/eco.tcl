@@ -11,17 +11,24 @@ proc log_figure {name args} {
 # follow the routed tree and CLK_PERIOD_PS takes effect, as in cts_post.tcl.
 # Only one SDC may be read: its port delays carry reference pins, which
 # OpenSTA can't replace.
+#
+# The SDC's at_mean_arrival picks as each port budget's reference the
+# register clock pin nearest the mean arrival as timed when the SDC is read.
+# Read before the routed parasitics, it picked another pin than sign-off
+# did on route 13 (u_input.in_data_q[0] at 271.9 ps against
+# u_input.decode_data[92] at 278.4 ps, slow corner), and the stage read
+# scan_in[3]'s path at 1,250 ps 6.5 ps better than sign-off. The parasitics
+# are therefore extracted and read first, the SDC after them, and the SPEF
+# read again, since a load set after it is timed wrongly until then.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $results/5_2_route_pre_eco.odb
+# ECO_START and ECO_RESULT name the databases of an ECO revision's round
+# (flow/eco_revision.mk); the base flow's hold ECO uses the defaults.
+set eco_start [expr {[env_var_exists_and_non_empty ECO_START] ? $::env(ECO_START) : "$results/5_2_route_pre_eco.odb"}]
+set eco_result [expr {[env_var_exists_and_non_empty ECO_RESULT] ? $::env(ECO_RESULT) : "$results/5_2_route_eco.odb"}]
+read_db $eco_start
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(CARNAC_SDC)] ? $::env(CARNAC_SDC) : $::env(SDC_FILE)}]
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
 source [expr {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE] ? $::env(LAYER_PARASITICS_FILE) : $::env(SET_RC_TCL)}]
-set_propagated_clock [all_clocks]
 
 # ROUTED PARASITICS
 # The kit's OpenRCX rules hold one process corner, so the same SPEF is read
@@ -33,8 +40,27 @@ proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
+  read_routed $spef
+}
+
+proc read_routed {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
+  }
+}
+
+set start_spef [file rootname $eco_result]_start.spef
+extract_routed $start_spef
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(CARNAC_SDC)] ? $::env(CARNAC_SDC) : $::env(SDC_FILE)}]
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+set_propagated_clock [all_clocks]
+read_routed $start_spef
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    log_figure "reference_pin" $key
   }
 }
 
@@ -88,7 +114,14 @@ proc cell_masters {block} {
   return $masters
 }
 
-extract_routed $results/5_2_route_pre_eco.spef
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
 report_figures before
 
 # CLOCK NETWORK
@@ -127,7 +160,38 @@ set_placement_padding -global \
 source_step_tcl PRE GLOBAL_ROUTE
 set signatures [net_signatures $block]
 set masters [cell_masters $block]
-global_route -start_incremental
+set places [cell_places $block]
+# ECO_GLOBAL_ROUTE = incremental (the default) gives only the changed nets
+# new guides. On the routed database the resizer then builds a net's
+# buffered tree from its global route, and stopped on a routed net whose
+# route missed a pin (RSZ-0074, mesh_port's first round), so a round that
+# buffers runs with ECO_GLOBAL_ROUTE = full: the repairs work on Steiner
+# trees, and global routing then runs afresh over the whole design, which
+# every wire follows (ECO_REROUTE_ALL must be 1).
+set incremental [expr {![env_var_exists_and_non_empty ECO_GLOBAL_ROUTE] || $::env(ECO_GLOBAL_ROUTE) eq "incremental"}]
+if {!$incremental && !([env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL))} {
+  utl::error FLW 975 "ECO_GLOBAL_ROUTE = full needs ECO_REROUTE_ALL = 1"
+}
+if {$incremental} {
+  global_route -start_incremental
+} else {
+  # The resizer builds buffered trees from routes whenever the design holds
+  # routes: on the routed database a buffer removal crashed in
+  # getPinGridPositions, with the guides cleared as well. Every wire and
+  # guide therefore goes before the repairs (the round routes every net
+  # again in any case), and global routing writes new guides after them.
+  # The nets keep their extracted parasitics until a repair changes them.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    incr cleared
+  }
+  log_figure "repair nets_unrouted" $cleared
+}
 
 # ECO_REPAIR lists the repairs, in order, from design (slew, capacitance and
 # fanout), setup and hold; ECO_HOLD_SLACK_MARGIN and ECO_SETUP_SLACK_MARGIN
@@ -174,19 +238,36 @@ foreach inst $locked {
 }
 check_placement
 
-set added 0
-set resized 0
+# TOUCHED CELLS
+# Every cell that the round added, removed, resized or moved, one a line
+# (NAME WHAT MASTER), in ECO_TOUCHED if set.
+set touched {}
 set after [cell_masters $block]
+set after_places [cell_places $block]
 dict for {name master} $after {
   if {![dict exists $masters $name]} {
-    incr added
+    lappend touched [list $name added $master]
   } elseif {[dict get $masters $name] ne $master} {
-    incr resized
+    lappend touched [list $name resized $master]
+  } elseif {[dict get $places $name] ne [dict get $after_places $name]} {
+    lappend touched [list $name moved $master]
   }
 }
-log_figure "repair cells_added" $added
-log_figure "repair cells_resized" $resized
-log_figure "repair cells_removed" [expr {[dict size $masters] + $added - [dict size $after]}]
+dict for {name master} $masters {
+  if {![dict exists $after $name]} {
+    lappend touched [list $name removed $master]
+  }
+}
+foreach what {added resized moved removed} {
+  log_figure "repair cells_$what" [llength [lsearch -all -index 1 $touched $what]]
+}
+if {[env_var_exists_and_non_empty ECO_TOUCHED]} {
+  set file [open $::env(ECO_TOUCHED) w]
+  foreach line [lsort -index 0 $touched] {
+    puts $file [join $line]
+  }
+  close $file
+}
 
 # ROUTING
 # Global routing gives the changed nets new guides and leaves the others
@@ -201,11 +282,20 @@ dict for {name signature} [net_signatures $block] {
   }
 }
 log_figure "route nets_changed" [dict size $changed_nets]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
 set reroute_all [expr {[env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL)}]
 if {[dict size $changed_nets] == 0 && !$reroute_all} {
   log_figure "route skipped" "no net changed, the routed database stands"
-  file copy -force $results/5_2_route_pre_eco.odb $results/5_2_route_eco.odb
+  file copy -force $eco_start $eco_result
   exit 0
 }
 
@@ -294,8 +384,8 @@ global_connect
 # AFTER
 # The database is written before extraction, which drops the router's
 # minimum-area patches.
-write_db $results/5_2_route_eco.odb
-extract_routed $results/5_2_route_eco.spef
+write_db $eco_result
+extract_routed [file rootname $eco_result].spef
 report_figures after
 
 set status [open /proc/self/status]

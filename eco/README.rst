@@ -1,0 +1,94 @@
+The 1,250 ps revision: timing ECO rounds
+========================================
+
+The second stepping runs the core clock at 1,250 ps (800 MHz) where the base
+runs it at 1,300 ps (769 MHz). The base revision's RTL, floorplan, pins,
+macros and clock tree are frozen, so that ``make`` still rebuilds the base
+database exactly; the revision is a series of rounds on the base's routed
+database, each a script in this folder.
+
+How a revision is built
+-----------------------
+
+``make mesh_port-eco-revision`` and then ``make carnac_rtr-eco-revision``
+(``flow/eco_revision.mk``), or ``make signoff``, which builds and signs off
+both revisions at both levels:
+
+1. The base's flow folder (``build/flow/LEVEL``) is copied to
+   ``build/flow-eco/LEVEL``, without the databases after routing; the base
+   folder is only read.
+2. The rounds ``eco/LEVEL/round*.tcl`` run in order on the base's routed
+   database (``5_2_route.odb``, after the base's own hold ECO), each on the
+   last one's result, with ``CLK_PERIOD_PS = 1250``, so that the committed
+   constraints (``constraints/budgets.tcl``) give the 1,250 ps cycle and its
+   port budgets.
+3. The last round's database goes through the stock fill, finish and GDS
+   steps; the partition's timing views are written one corner a session.
+4. ``scripts/eco_touched.py`` counts the instances that all rounds together
+   added, removed, resized or moved against the base's final database, fill
+   cells left out, and fails above 5% of the level's instances
+   (``make test-eco-touched`` shows it failing on 11 of 200 and on an
+   unparsed line).
+5. ``signoff/mesh_port-eco.toml`` and ``signoff/carnac_rtr-eco.toml`` sign
+   each level off with the same locked limits, a 1,250 ps target on ``clk``
+   in the functional mode, the port budgets at that period, and a
+   ``[frozen]`` table that holds the ports, the logic, the clock tree, the
+   pins, their order and the outline to the base's final database. Flat
+   timing runs on both revisions' sign-off folders at 1,250 ps
+   (``make flat-timing-eco``).
+
+The partition comes first: the top's rounds run on the partition's ECO
+views, so that both levels of the revision agree.
+
+What a round may do
+-------------------
+
+Only size cells, swap threshold voltages, add or remove buffers and move
+cells. Each round is a short Tcl file that sets the repair's settings and
+sources ``flow/common/eco.tcl``, which
+
+- reads the round's start database and the committed SDC at 1,250 ps, and
+  extracts the routed parasitics afresh (OpenRCX, the kit's rules, one SPEF
+  into every corner),
+- marks the clock tree's nets and drivers ``dont_touch``,
+- runs the listed repairs (``ECO_REPAIR``) with gate cloning and pin swaps
+  turned off (``SKIP_GATE_CLONING``, ``SKIP_PIN_SWAP``),
+- locks every cell that kept its master around detailed placement, so that
+  only new and resized cells move,
+- gives the changed nets new guides by incremental global routing and routes
+  the design again (see below),
+- writes the list of every cell it added, removed, resized or moved; make
+  copies it here as ``LEVEL/roundN.touched``, a generated file that says so.
+
+Each round logs its slack before and after on its own extraction (``ECO
+before`` and ``ECO after`` lines in ``build/flow-eco/LEVEL/logs``). A round
+is judged by sign-off, not by these figures.
+
+Routing after a round
+---------------------
+
+The step of a round that reroutes only the nets whose pins changed failed on
+this design: with the wires of the six changed nets of mesh_port's first
+round destroyed and every other wire kept, the detailed router's first pass
+read 525,100 violations and still held them at half of the pass, where a
+clean route of the same database starts from a few thousand. Every wire is
+therefore destroyed and routed again from the guides, which incremental
+global routing keeps for every net the round left alone; the base's hold ECO
+does the same (``ECO_REROUTE_ALL = 1``).
+
+Why the ECO stage made setup worse
+----------------------------------
+
+Route 9's ECO stage (``runs/mesh_port_route.rst``, ECO stage on route 9)
+repaired slew, setup and hold in that order, with the flow's margins. On its
+own extraction setup went from -25.6 ps to -34.3 ps, so the repair itself,
+not only sign-off, read it worse; sign-off went from -34.8 ps to -42.3 ps on
+the same databases, 9 ps below the stage's figure before and 8 ps after.
+Two things differ from a round here. The hold repair ran last and added most
+of the 345 cells, with nothing to stop it from delaying paths that setup
+needs, and its margin was the flow's, meant for routing still to come. And
+the stage's timer read 9 ps better than sign-off's before any change, so its
+setup repair stopped short. A round here repairs hold only to a 5 ps margin
+on extracted parasitics, keeps a 10 ps setup margin over its own figure, and
+is judged by sign-off; ``runs/eco_rounds.rst`` sets each round's own figures
+beside sign-off's on the same database.
