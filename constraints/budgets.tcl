@@ -1,7 +1,10 @@
 # CORE CLOCK
 # The eco revision runs the same constraints with CLK_PERIOD_PS set to 1250.
 set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1300}]
-set clk_setup_uncertainty [expr {ceil(0.03 * $clk_period)}]
+# Setup uncertainty is 3% of the period (39 ps at 1,300 ps). The locked
+# limits hold clk's setup uncertainty to at least 39 ps in the functional
+# mode, which the 1,250 ps revision keeps too (3% would be 37.5 ps).
+set clk_setup_uncertainty [expr {max(39, ceil(0.03 * $clk_period))}]
 set clk_hold_uncertainty 8
 set usable [expr {$clk_period - $clk_setup_uncertainty}]
 

@@ -70,11 +70,23 @@ Routing after a round
 The step of a round that reroutes only the nets whose pins changed failed on
 this design: with the wires of the six changed nets of mesh_port's first
 round destroyed and every other wire kept, the detailed router's first pass
-read 525,100 violations and still held them at half of the pass, where a
-clean route of the same database starts from a few thousand. Every wire is
-therefore destroyed and routed again from the guides, which incremental
-global routing keeps for every net the round left alone; the base's hold ECO
-does the same (``ECO_REROUTE_ALL = 1``).
+read 525,100 violations and still held them at half of the pass, when it
+was stopped. Every wire is therefore destroyed and routed again; the base's
+hold ECO does the same (``ECO_REROUTE_ALL = 1``). Two modes remain:
+
+- ``ECO_GLOBAL_ROUTE = incremental`` (mesh_port's round 1): incremental
+  global routing gives the changed nets new guides and keeps the others'.
+  On a routed database the resizer then builds a net's buffered tree from
+  its route, and it stopped on a routed net whose route missed a pin
+  (RSZ-0074), so such a round only sizes cells and swaps threshold voltages
+  (``SETUP_MOVE_SEQUENCE = vt_swap,sizeup``).
+- ``ECO_GLOBAL_ROUTE = full`` (carnac_rtr's round 1): every wire and guide
+  goes before the repairs, which then build buffered trees as Steiner
+  trees, while the nets they leave alone keep their extracted parasitics
+  (a trial on route 13 read the same -20.9 ps at the repair's first
+  iteration as before). With the routes kept, a buffer removal crashed in
+  the global router's ``getPinGridPositions``, with the guides cleared as
+  well. Global routing then runs afresh over the whole design.
 
 Why the ECO stage made setup worse
 ----------------------------------

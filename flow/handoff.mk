@@ -10,10 +10,16 @@
 #
 # The kit's extraction rules hold one process corner, so the three SPEF files
 # are copies of the one routed extraction (6_final.spef), and every Liberty
-# view is timed on it. An ECO revision built in another flow folder is
-# delivered with HANDOFF_REVISION=eco HANDOFF_FLOW=FOLDER.
+# view is timed on it. make handoff delivers both revisions: the base from
+# build/flow, and the ECO revision from build/flow-eco with the core clock at
+# 1,250 ps (CLK_PERIOD_PS), so that its Liberty and SDC carry that period.
+# One revision alone: make handoff-revision HANDOFF_REVISION=base|eco.
 HANDOFF_REVISION ?= base
-HANDOFF_FLOW ?= $(FLOW_BUILD)
+handoff_flow_base = $(FLOW_BUILD)
+handoff_flow_eco = $(ECO_FLOW_BUILD)
+handoff_period_base =
+handoff_period_eco = CLK_PERIOD_PS=$(ECO_PERIOD_PS)
+HANDOFF_FLOW ?= $(handoff_flow_$(HANDOFF_REVISION))
 HANDOFF_OUT ?= $(CARNAC_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS = slow typical fast
@@ -38,7 +44,7 @@ handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   HANDOFF_DIR=$(call handoff_dir,$(1)) \
   HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
-  $(handoff_settings_$(1))
+  $(handoff_period_$(HANDOFF_REVISION)) $(handoff_settings_$(1))
 
 # The top is timed on the partition's hand-off views of the same revision.
 handoff_settings_carnac_rtr = MESH_PORT_VIEWS=$(call handoff_dir,mesh_port) HANDOFF_LEF=1
@@ -50,10 +56,14 @@ handoff_inputs_carnac_rtr = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_d
 handoff_outputs = $(addprefix $(call handoff_dir,$(1))/$(1),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff %-handoff
+.PHONY: handoff handoff-revision %-handoff
 handoff:
-	$(FLOW_MAKE) mesh_port-handoff
-	$(FLOW_MAKE) carnac_rtr-handoff
+	$(FLOW_MAKE) handoff-revision HANDOFF_REVISION=base
+	$(FLOW_MAKE) handoff-revision HANDOFF_REVISION=eco
+
+handoff-revision:
+	$(FLOW_MAKE) mesh_port-handoff HANDOFF_REVISION=$(HANDOFF_REVISION)
+	$(FLOW_MAKE) carnac_rtr-handoff HANDOFF_REVISION=$(HANDOFF_REVISION)
 
 %-handoff:
 	@missing=0; for file in $(call handoff_inputs,$*); do \

@@ -57,11 +57,16 @@ start = "$base/carnac_rtr/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the 1,250 ps revision is a timing ECO on the routed base; RTL, floorplan, pins, macros and clock tree are frozen"
 
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 1.25
-uncertainty_ns = [0.008, 0.038]
+# TARGET AND WORKLOAD
+# The locked clock entry (1.3 ns, at least 39 ps of setup uncertainty) binds
+# first; the revision's own target is this goal on the functional period.
+# Power and drop take the workload at the revision's period.
+[[goal]]
+figure = "period_ns"
+max = 1.25
+
+[power]
+workload = "test=workload +period_ns=1.25"
 
 # STRUCTURE
 [[allow]]

@@ -63,11 +63,16 @@ start = "$base/mesh_port/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the 1,250 ps revision is a timing ECO on the routed base; RTL, floorplan, pins, macros and clock tree are frozen"
 
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 1.25
-uncertainty_ns = [0.008, 0.038]
+# TARGET AND WORKLOAD
+# The locked clock entry (1.3 ns, at least 39 ps of setup uncertainty) binds
+# first; the revision's own target is this goal on the functional period.
+# Power and drop take the workload at the revision's period.
+[[goal]]
+figure = "period_ns"
+max = 1.25
+
+[power]
+workload = "test=workload +period_ns=1.25"
 
 # PARTITION PORT BUDGETS
 # Derived from the top's budgets in constraints/budgets.tcl at 1,250 ps (CLK_PERIOD_PS); a
@@ -96,52 +101,52 @@ load_ff = 5.0
 [[timing.port]]
 name = "sa_grant*"
 modes = ["func"]
-input_ns = [0.04, 0.852]
+input_ns = [0.04, 0.851]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "sa_out_grant*"
 modes = ["func"]
-input_ns = [0.04, 0.902]
+input_ns = [0.04, 0.901]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "sa_credit_avail*"
 modes = ["func"]
-output_ns = [0, 1.112]
+output_ns = [0, 1.111]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "sa_front*"
 modes = ["func"]
-output_ns = [0, 1.102]
+output_ns = [0, 1.101]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "xbar_*"
 modes = ["func"]
-input_ns = [0, 0.412]
-output_ns = [0, 0.812]
+input_ns = [0, 0.411]
+output_ns = [0, 0.811]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "va_*"
 modes = ["func"]
-input_ns = [0, 0.412]
-output_ns = [0, 1.042]
+input_ns = [0, 0.411]
+output_ns = [0, 1.041]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0, 0.412]
-output_ns = [0, 1.062]
+input_ns = [0, 0.411]
+output_ns = [0, 1.061]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -154,7 +159,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0, 0.412]
+input_ns = [0, 0.411]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
