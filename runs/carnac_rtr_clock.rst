@@ -244,3 +244,44 @@ and the tree and global routing put 3,760 and 369 hold buffers. The
 global-route report's worst setup path, -33.7 ps, starts at ``scan_en``,
 which the flow leaves free so that shift paths get hold repair, and which
 sign-off holds at 0 in the functional mode.
+
+Why the routed means part: the partitions' clock pin slew
+---------------------------------------------------------
+
+Flat timing 5 (run 6) read the five register means 48.0 ps apart at the
+slow corner, where the rebalance had read 12.4 ps on global routes. To
+split the gap between the top's routing and the partitions' insertion, run
+6's final database was timed again as the rebalance times it
+(``clock_procs.tcl``: the top's register mean against each partition's
+clock pin arrival plus the view's insertion delay), on its own OpenRCX
+extraction, and set beside flat timing 5's partition means. The top's own
+register mean is the same in both (671.8 ps slow, 435.1 ps fast), so the
+top's tree is timed alike. The partition side is not:
+
+============  =========  ===============  ==============  ===========  ==========
+partition     pin slew   pin arrival      pin + view      flat mean    flat less
+              (slow)     (slow)           (244.0 ps)                   pin + view
+============  =========  ===============  ==============  ===========  ==========
+``u_port_n``  23 ps      401.7 ps         645.7 ps        670.9 ps     +25.2 ps
+``u_port_s``  38 ps      423.7 ps         667.7 ps        697.3 ps     +29.6 ps
+``u_port_e``  84 ps      433.7 ps         677.7 ps        717.2 ps     +39.5 ps
+``u_port_w``  93 ps      434.1 ps         678.1 ps        718.9 ps     +40.8 ps
+============  =========  ===============  ==============  ===========  ==========
+
+At the fast corner the excess is 16.5, 18.9, 24.5 and 25.1 ps. The view's
+insertion (``mesh_port_slow_clock.txt``, 244.0 ps) is the partition's mean
+register arrival timed with no driver on its clock port, that is with no
+slew at the pin (``flow/common/write_abstract.tcl``). In the top the
+partitions see 23 to 93 ps, and the excess follows it closely: about 22 ps
+plus a fifth of the pin slew at the slow corner. The two corridor
+partitions, whose last legs run under their crossbar pins, have the slowest
+edges, and so the latest registers. Balanced on routed pin arrivals with the
+views' one figure, the partition means would still lie 15 ps apart from the
+slew alone, and 22 ps after the top's registers.
+
+This is the cause behind ``flat-register-means``, and it points at a fourth
+attempt, not yet run: views that give the insertion as a function of the
+pin slew (the partition's mean arrival at a few input transitions, one
+corner a session), a balance that reads the slew at each partition pin,
+and last repeaters that drive the corridor partitions' pins as sharply as
+``u_port_n``'s.
