@@ -445,3 +445,64 @@ partitions' crossbar pins, where the legs' final wire is routed.
 
 Run 6's final layout (ORFS's final image): ``u_port_n`` over ``u_port_s``,
 the link turn regions in the upper corners.
+
+Run 7: every port buffer at its die pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 6's floorplan and route 13's views, with
+``flow/carnac_rtr/port_buffer_place.tcl`` as first written: every port
+buffer moved beside its die pin after global placement. The clock tree and
+its rebalance on global routes ran, and global routing then read 3,206
+overflows, all in the local port's region (x 150 to 200 um, y 0 to
+125 um), where the 1,046 buffers of the local port's pins now lined the
+notch edge two and three deep, on the same tracks as the wires that leave
+them. The run was stopped at global route. The step now moves only a
+buffer that stands more than ``PORT_BUFFER_NEAR_UM`` (40 um) from its pin
+(commit ``29d76e6``), since run 6's slew misses came from buffers up to
+about 100 um from their pins. Whether 40 um holds every port net within
+the slew limit is for the routed run to show.
+
+Run 8: port buffers beyond 40 um
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 7's floorplan and views, flow of ``29d76e6``, 12 threads, in a scratch
+folder. After global placement 1,235 port buffers were moved to their pins
+and 4,636 stood within 40 um and kept their places. The rebalance on
+global routes expected a spread of 15.0 ps between the five means at the
+slow corner (steps of 20.3 and 11.3 ps of BUFx4f on the branches).
+
+==========================  ==============================================
+figure                      global route
+==========================  ==============================================
+overflow                    0
+setup, slow, 1,300 ps       +53.1 ps (the flow's report after repair)
+hold                        715 endpoints repaired
+wire length                 1,635,966 um
+==========================  ==============================================
+
+The detailed router was in its third pass (8,419 violations) when the build
+machine was replaced; run 8's database and logs went with it, so run 8 has
+no routed result, no sign-off and no picture. The figures above are those
+its log printed at global route. Run 8 is the first top run with the port
+buffer step and the flow's strap fix together, and the next top run
+repeats it from a clean build folder.
+
+Run 9: ``make signoff-base`` from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-base`` at ``9af57e7`` went on from route 14 to the top, at
+14 threads, on route 14's final views. Its figures up to global route:
+
+=============================  ==============================================
+figure                         run 9
+=============================  ==============================================
+port buffers                   1,253 moved beside their die pins, 4,618
+                               within 40 um kept in place
+rebalance on global routes     spread of the five means 12.5 ps expected
+                               (slow)
+global route                   0 overflow, 1,633,818 um, 371 hold buffers
+setup, slow, 1,300 ps          +52.7 ps (the flow's global-route report)
+=============================  ==============================================
+
+Its detailed route had begun and had not ended when this record was
+written, so its routed result, sign-off and flat timing are not in it.

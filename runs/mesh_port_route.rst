@@ -611,3 +611,47 @@ functional mode, whose budget scales with the period.
 
 Route 13's final layout (ORFS's final image): the link pins across the top
 edge.
+
+Route 14: ``make signoff-base`` from an empty build folder
+----------------------------------------------------------
+
+The build machine was replaced, so the build folder was empty. ``make
+signoff-base`` ran at commit ``9af57e7`` (eight threads for the partition),
+from synthesis on: route 14 is the first partition built in one piece from
+committed files since route 12, where route 13 had been built stage by
+stage in a scratch folder on older flow files. Synthesis to GDS and the
+three timing views took 70 minutes; the ECO stage found no endpoint to
+repair.
+
+==============================  ==================================
+figure                          route 14
+==============================  ==================================
+global route                    0 overflow; 115 buffers and 165
+                                hold buffers in its repair
+detailed route                  0 violations, 21 min 29 s, 13.5 GB
+wire length                     287,882 um
+hold ECO, before and after      setup +5.2 ps (slow), hold +5.4 ps
+                                (fast); no cell added or resized
+own checks (6_final)            four chains of 927 flops shift, the
+                                reset check passes, layout check 0
+                                misses
+sign-off                        **SIGNOFF PASS mesh_port-base**
+                                (29 checks)
+setup, hold                     +5.2 ps (slow), +5.2 ps (fast)
+IR drop, power                  0.88%, 63.7 mW
+clock                           skew 35.7 ps, port skew 23.1 ps,
+                                latency 260.2 ps
+utilization                     51.8%
+setup at 1,250 ps               +0.6 ps (``make mesh_port-slack-eco``)
+==============================  ==================================
+
+Route 14 meets 1,250 ps with its own tree and routes already, where route
+13 read -20.5 ps there on ``scan_in[3]``'s path; its worst path at 1,250 ps
+is ``queue_head[1]`` into the routing table's address. The figures are
+from ``build/signoff/mesh_port/report.json`` and the flow's logs of that
+run.
+
+.. image:: mesh_port_route14.png
+   :width: 320
+
+Route 14's final layout (ORFS's final image, reduced).

@@ -90,6 +90,14 @@ top run 6                      carnac_rtr   global rte   3    -33.7       -0.035
 top run 6                      carnac_rtr   route        3    -42.8       -0.044    not read  0 violations   1,515,416 um, 54 min, 14t
 top run 6 sign-off             carnac_rtr   sign-off     3    -33.9       not read  -0.7      0 violations   FAIL: 154 slew pins, link input
 flat timing 5                  both         sign-off     3    -70.4       not read  +1.1      \-             xbar +2.0, loop +37.4, spread 48.0
+route 13 ECO round 1           mesh_port    eco round    3    +8.4        0         +1.9      0 violations   1,250 ps, own; 3 cells resized, 43 min, 4t
+route 13 round 1 sign-off      mesh_port    sign-off     3    +8.2        0         +2.5      0 violations   PASS mesh_port-eco at 1,250 ps, IR 0.90%
+top run 7, buffers at pins     carnac_rtr   global rte   3    not read    not read  not read  3,206          stopped: local buffers at the notch
+top run 8, buffers > 40 um     carnac_rtr   global rte   3    +53.1       not read  repaired  0              1,635,966 um, 715 hold endpoints, 12t
+top run 8                      carnac_rtr   route        3    \-          \-        \-        8,419 (DRT)    pass 3; no result: build machine replaced
+route 14 (signoff-base)        mesh_port    route        3    +5.2        0         +5.4      0 violations   287,882 um, 21 min, 8t; clean folder
+route 14 sign-off              mesh_port    sign-off     3    +5.2        0         +5.2      0 violations   PASS, IR 0.88%, 63.7 mW; +0.6 at 1,250
+top run 9 (signoff-base)       carnac_rtr   global rte   3    +52.7       0         repaired  0              1,633,818 um, 371 hold buffers, 14t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
@@ -98,4 +106,5 @@ SDC, whose link inputs keep 40 ps of margin that route 9 was not built for. Reco
 ``mesh_port_place.rst``, ``mesh_port_cts.rst``, ``mesh_port_route.rst``,
 ``mesh_port_signoff.rst``, ``carnac_rtr_place.rst``, ``carnac_rtr_route.rst``,
 ``carnac_rtr_signoff.rst``, ``switch_pointers.rst``, ``carnac_rtr_ir.rst``,
-``carnac_rtr_supply.rst``, ``carnac_rtr_clock.rst``, ``carnac_rtr_budgets.rst``.
+``carnac_rtr_supply.rst``, ``carnac_rtr_clock.rst``, ``carnac_rtr_budgets.rst``,
+``eco_rounds.rst``.
