@@ -58,7 +58,10 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(call eco_orfs,$*) do-gds
 	if [ $* = mesh_port ]; then for corner in slow typical fast; do \
 	  $(call eco_orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final run || exit 1; done; fi
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final run || exit 1; \
+	  for file in $*_$$corner.lib $*_$${corner}_clock.txt; do \
+	    test -s $(ECO_FLOW_BUILD)/$*/results/$$file || { echo "$*-eco-final: $$file not written"; exit 1; }; done; done; \
+	  test -s $(ECO_FLOW_BUILD)/$*/results/$*.lef || { echo "$*-eco-final: $*.lef not written"; exit 1; }; fi
 
 # At most 5% of the level's instances touched over all rounds, against the
 # base's final database (scripts/eco_touched.py).

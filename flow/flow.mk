@@ -87,10 +87,16 @@ include $(CARNAC_ROOT)/flow/eco_revision.mk
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical run
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast run
 
+# The flow's run target pipes the log through tee, which hides a script's
+# error: the old views go first, and each view and clock table must be there
+# after its run.
 %-final-abstract: %-final
+	cd $(call flow_results,$*) && rm -f $*.lef $*_slow.lib $*_typical.lib $*_fast.lib $*_slow_clock.txt $*_typical_clock.txt $*_fast_clock.txt
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_slow ABSTRACT_CORNER=slow ABSTRACT_STAGE=6_final run
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_typical ABSTRACT_CORNER=typical ABSTRACT_STAGE=6_final run
 	$(call orfs,$*) RUN_SCRIPT=$(CARNAC_ROOT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_final_fast ABSTRACT_CORNER=fast ABSTRACT_STAGE=6_final run
+	for file in $*.lef $*_slow.lib $*_typical.lib $*_fast.lib $*_slow_clock.txt $*_typical_clock.txt $*_fast_clock.txt; do \
+	  test -s $(call flow_results,$*)/$$file || { echo "$*-final-abstract: $$file not written (logs/abstract_final_*.log)"; exit 1; }; done
 
 # CHECKS
 # ci-checks fails on any warning while the committed SDC is read (a name that

@@ -194,7 +194,7 @@ proc corner_gaps {reference branch} {
   set gaps {}
   foreach corner {slow fast} {
     set lead [balance_mean [lindex $reference 1] $corner]
-    set mean [expr {[balance_mean [lindex $branch 1] $corner] + [balance_block_insertion $corner]}]
+    set mean [block_branch_mean [lindex $branch 1] $corner]
     lappend gaps [expr {$lead - $mean}]
   }
   return $gaps
@@ -206,6 +206,55 @@ proc two_corner_balance {branches} {
   set reference [lindex $branches 0]
   # A buffer of about half the delay serves for the last step.
   set fine [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  # With the blocks' insertion read at their pins' slew, a block branch can
+  # end up later than the register branch. The register branch then takes
+  # delay buffers first, one at a time for as long as the latest block's
+  # lateness (the most negative gap at either corner) keeps falling.
+  set reference_inst [lindex $reference 0]
+  set worst 0
+  foreach branch [lrange $branches 1 end] {
+    foreach gap [corner_gaps $reference $branch] {
+      set worst [expr {min($worst, $gap)}]
+    }
+  }
+  set master $::balance_delay_master
+  while {$worst < 0} {
+    set input [$reference_inst findITerm A]
+    set upstream [$input getNet]
+    set net [odb::dbNet_create $block "clk_delay_$added"]
+    $net setSigType CLOCK
+    set delay [odb::dbInst_create $block $master "clk_delay_buf_$added"]
+    lassign [$reference_inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $input disconnect
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    estimate_parasitics -placement
+    set next 0
+    foreach branch [lrange $branches 1 end] {
+      foreach gap [corner_gaps $reference $branch] {
+        set next [expr {min($next, $gap)}]
+      }
+    }
+    if {abs($next) >= abs($worst)} {
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      $input connect $upstream
+      estimate_parasitics -placement
+      if {$master eq $fine || $fine eq "NULL"} {
+        break
+      }
+      set master $fine
+      continue
+    }
+    incr added
+    set worst $next
+  }
+  utl::info FLW 973 [format "clock balance: %s latest block lateness %.1f ps with %d delay buffers so far" \
+    [$reference_inst getName] $worst $added]
   foreach branch [lrange $branches 1 end] {
     set inst [lindex $branch 0]
     lassign [corner_gaps $reference $branch] slow fast
@@ -267,19 +316,22 @@ balance_branches registers $branches
 # block's own tree.
 set registers_buf [$block findInst clk_registers_buf]
 if {[llength $outer] > 0 && $registers_buf ne "NULL"} {
-  set insertion [balance_block_insertion $::balance_corner]
   set top_level [list [list $registers_buf [balance_sinks [[$registers_buf findITerm Y] getNet]] 0]]
   foreach branch $outer {
     lassign $branch inst pins
-    lappend top_level [list $inst $pins $insertion]
+    lappend top_level [list $inst $pins block]
   }
   two_corner_balance $top_level
   foreach corner {slow fast} {
-    set insertion [balance_block_insertion $corner]
     set line {}
     foreach branch $top_level {
-      set offset [expr {[lindex $branch 2] == 0 ? 0 : $insertion}]
-      lappend line [format "%s %.1f" [[lindex $branch 0] getName] [expr {[balance_mean [lindex $branch 1] $corner] + $offset}]]
+      if {[lindex $branch 2] eq "block"} {
+        set mean [block_branch_mean [lindex $branch 1] $corner]
+        set slew [balance_pin_slew [get_pins [lindex $branch 1 0]] $corner]
+        lappend line [format "%s %.1f (pin slew %.1f)" [[lindex $branch 0] getName] $mean $slew]
+      } else {
+        lappend line [format "%s %.1f" [[lindex $branch 0] getName] [balance_mean [lindex $branch 1] $corner]]
+      }
     }
     utl::info FLW 969 "clock balance: register means at $corner: [join $line {, }]"
   }

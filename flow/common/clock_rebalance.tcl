@@ -45,7 +45,7 @@ proc rebalance_gaps {reference branch} {
   set pins [block_pins [[$branch findITerm Y] getNet]]
   set gaps {}
   foreach corner {slow fast} {
-    lappend gaps [expr {[balance_mean $reference $corner] - [balance_mean $pins $corner] - [balance_block_insertion $corner]}]
+    lappend gaps [expr {[balance_mean $reference $corner] - [block_branch_mean $pins $corner]}]
   }
   return $gaps
 }
@@ -77,45 +77,46 @@ proc stage_delay {inst corner} {
 
 # STEP SIZES
 # A BUFx4f delay buffer gives about 20 ps at the slow corner and 11 at the
-# fast. A BUFx2 ahead of a branch serves as a half step; its delay is read by
-# putting one in front of the first branch for a moment.
+# fast, a BUFx2 about half that. Each is read on the global routes by
+# putting one in front of the first branch buffer for a moment (with the
+# blocks' insertion read at their pins' slew a branch may have no delay
+# buffer of its own to measure).
 sta::find_timing
 set fine_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set first [lindex $branches 0]
-set chain [delay_chain $first]
-if {[llength $chain] == 0} {
-  utl::error FLW 982 "clock rebalance: [$first getName] has no delay buffer to measure"
+proc probe_step {block first master} {
+  global_route -start_incremental
+  set input [$first findITerm A]
+  set upstream [$input getNet]
+  set probe_net [odb::dbNet_create $block clk_rebalance_probe]
+  $probe_net setSigType CLOCK
+  set probe [odb::dbInst_create $block $master clk_rebalance_probe_buf]
+  lassign [$first getLocation] x y
+  $probe setLocation $x $y
+  $probe setPlacementStatus PLACED
+  $input disconnect
+  [$probe findITerm A] connect $upstream
+  [$probe findITerm Y] connect $probe_net
+  $input connect $probe_net
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  sta::find_timing
+  set delays {}
+  foreach corner {slow fast} {
+    lappend delays [stage_delay $probe $corner]
+  }
+  global_route -start_incremental
+  $input disconnect
+  odb::dbInst_destroy $probe
+  odb::dbNet_destroy $probe_net
+  $input connect $upstream
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  sta::find_timing
+  return $delays
 }
-foreach corner {slow fast} {
-  set step($corner) [stage_delay [lindex $chain 0] $corner]
-}
-global_route -start_incremental
-set input [$first findITerm A]
-set upstream [$input getNet]
-set probe_net [odb::dbNet_create $block clk_rebalance_probe]
-$probe_net setSigType CLOCK
-set probe [odb::dbInst_create $block $fine_master clk_rebalance_probe_buf]
-lassign [$first getLocation] x y
-$probe setLocation $x $y
-$probe setPlacementStatus PLACED
-$input disconnect
-[$probe findITerm A] connect $upstream
-[$probe findITerm Y] connect $probe_net
-$input connect $probe_net
-global_route -end_incremental
-estimate_parasitics -global_routing
-sta::find_timing
-foreach corner {slow fast} {
-  set fine($corner) [stage_delay $probe $corner]
-}
-global_route -start_incremental
-$input disconnect
-odb::dbInst_destroy $probe
-odb::dbNet_destroy $probe_net
-$input connect $upstream
-global_route -end_incremental
-estimate_parasitics -global_routing
-sta::find_timing
+lassign [probe_step $block $first $delay_master] step(slow) step(fast)
+lassign [probe_step $block $first $fine_master] fine(slow) fine(fast)
 utl::info FLW 986 [format "clock rebalance: steps of %.1f and %.1f ps (BUFx4f), %.1f and %.1f ps (BUFx2) at the slow and fast corners" \
   $step(slow) $step(fast) $fine(slow) $fine(fast)]
 
@@ -163,10 +164,30 @@ proc rebalance_search {options index low_slow high_slow low_fast high_fast picke
       [concat $picked [list $choice]]
   }
 }
+# The register branch may take up to four delay buffers in front of
+# clk_registers_buf, which moves every gap up by that many steps, for when
+# the blocks (read at their pins' slew) are later than the top's registers.
 set best {}
 set best_spread 1e9
-rebalance_search $options 0 0.0 0.0 0.0 0.0 {}
-set changes {}
+set best_registers 0
+for {set registers 0} {$registers <= 4} {incr registers} {
+  set shifted {}
+  foreach choices $options {
+    set list {}
+    foreach choice $choices {
+      lassign $choice count half slow fast
+      lappend list [list $count $half [expr {$slow + $registers * $step(slow)}] [expr {$fast + $registers * $step(fast)}]]
+    }
+    lappend shifted $list
+  }
+  set before $best_spread
+  rebalance_search $shifted 0 0.0 0.0 0.0 0.0 {}
+  if {$best_spread < $before} {
+    set best_registers $registers
+  }
+}
+utl::info FLW 992 "clock rebalance: clk_registers_buf takes $best_registers delay buffers"
+set changes [list $registers_buf $best_registers 0]
 foreach branch $branches choice $best {
   lassign $choice count half slow fast
   utl::info FLW 987 [format "clock rebalance: %s change %+d and %d BUFx2, gaps %.1f ps (slow) and %.1f ps (fast) expected" \

@@ -282,6 +282,15 @@ dict for {name signature} [net_signatures $block] {
   }
 }
 log_figure "route nets_changed" [dict size $changed_nets]
+# A round that changed no cell and no net leaves the routed database as it
+# stands, even where ECO_REROUTE_ALL is set: routing every wire again then
+# gains nothing (mesh_port's hold ECO in route 14 found no endpoint to repair
+# and still took a whole detailed route).
+if {[dict size $changed_nets] == 0 && [llength $touched] == 0} {
+  log_figure "route skipped" "no cell or net changed, the routed database stands"
+  file copy -force $eco_start $eco_result
+  exit 0
+}
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 } else {

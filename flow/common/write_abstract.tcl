@@ -32,10 +32,57 @@ if {[file exists $spef]} {
 # CLOCK ARRIVAL FOR THE TOP
 # The top balances its branches against the mean arrival at this block's
 # registers, which the view's clock tree paths (SRAMs included) do not give.
+# The arrival depends on the slew at the clock pin: top run 6's flat timing
+# added 22 ps plus about a fifth of the pin slew (23 to 93 ps) to one figure
+# taken with no slew (runs/carnac_rtr_clock.rst). So the file is a table,
+# one line per pin slew, "slew_ps arrival_ps", the mean taken over the same
+# registers as flat timing's (the CLK pins of every DF* cell), and the top
+# reads it at the slew that its tree gives each pin (clock_procs.tcl).
+proc abstract_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set result ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* clk ^*" [$path tag]]} {
+      set result [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $result
+}
+proc mean_clock_arrival {} {
+  sta::find_timing
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match *DF* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set arrival [abstract_clock_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 990 "write_abstract: no register clocked by clk"
+  }
+  return [expr {$sum / $count}]
+}
+set clock_slews_ps {0 20 40 60 80 100 130 160 200}
 if {$post_tree} {
+  set lines {}
+  foreach slew $clock_slews_ps {
+    set_input_transition $slew [get_ports clk] ;# SDC time unit: ps
+    lappend lines [format "%d %.2f" $slew [mean_clock_arrival]]
+  }
+  set_input_transition 0 [get_ports clk]
   set file [open [file join $::env(RESULTS_DIR) ${name}_${corner}_clock.txt] w]
-  puts $file [format "%.2f" [mean_clock_arrival clk]]
+  puts $file [join $lines \n]
   close $file
+  utl::info FLW 991 "write_abstract: $corner mean register arrival by clock pin slew (ps): [join $lines {, }]"
 }
 
 set view [file join $::env(RESULTS_DIR) ${name}_$corner.lib]
