@@ -36,8 +36,9 @@ by ``signoff/mesh_port-eco.toml`` and ``signoff/carnac_rtr-eco.toml``. The
 top's rounds run on the partition's ECO views, and the ECO revision's top is
 delivered with them.
 
-At this revision the partition signs off (route 13, SIGNOFF PASS) and the
-top does not yet. ``README.md`` gives the state of closure.
+At this revision the partition signs off in both revisions (route 14,
+SIGNOFF PASS ``mesh_port-base`` and, after ECO round 1, ``mesh_port-eco``)
+and the top does not yet. ``README.md`` gives the state of closure.
 
 Clocks
 ------
@@ -70,8 +71,15 @@ registers                         slow          fast          run
 top's own                         671.8 ps      435.1 ps      flat timing 5 (top run 6, routed)
 partitions'                       670.9 to      426.4 to      flat timing 5 (top run 6, routed)
                                   718.9 ps      466.8 ps
-partition, from its ``clk`` pin   245.31 ps     164.22 ps     route 13
+partition, from its ``clk`` pin   264.1 to      176.2 to      route 14, at 0 to 200 ps of pin slew
+                                  300.3 ps      195.7 ps      (late derate 1.05 counted)
 ================================  ============  ============  =====================================
+
+The partition's insertion grows with the slew at its ``clk`` pin (at the
+slow corner about 0.3 ps per ps up to 40 ps, 0.15 to 0.2 beyond), so its
+views carry the table of ``runs/carnac_rtr_clock.rst`` beside each
+Liberty file (``mesh_port_<corner>_clock.txt``, made by ``make
+mesh_port-final-abstract``).
 
 The five means must agree within 15 ps at both corners in flat timing.
 Flat timing 5 spread them by 48.0 ps (slow) and 40.3 ps (fast), with

@@ -285,3 +285,45 @@ pin slew (the partition's mean arrival at a few input transitions, one
 corner a session), a balance that reads the slew at each partition pin,
 and last repeaters that drive the corridor partitions' pins as sharply as
 ``u_port_n``'s.
+
+Fourth attempt: the partitions' insertion read at their pin slew
+-----------------------------------------------------------------
+
+From commit e144a55 the partition's final views carry, beside each
+Liberty view, a table of the partition's mean register arrival against the
+slew at its clock pin (``flow/common/write_abstract.tcl``, one corner a
+session, the mean over the same registers as flat timing's: the ``CLK`` pins
+of every ``DF*`` cell, 3,708 of them). The top's tree step
+(``clock_balance.tcl``) and the rebalance on global routes
+(``clock_rebalance.tcl``) read each partition's branch as its pin arrival
+plus the table at the slew that the top's tree gives that pin, and when the
+partitions come out later than the top's registers, the register branch
+takes delay buffers in front of ``clk_registers_buf`` (the rebalance chooses
+zero to four of them together with the four partition branches).
+
+Two findings on the way. The committed ``write_abstract.tcl`` called a
+procedure ``mean_clock_arrival`` that neither the repository nor the flow
+installed on this machine defines; the flow's ``run`` target pipes the log
+through ``tee``, which hides a script's error, so make now removes the old
+views first and fails when a view or table is missing. And the table's
+level was checked on route 14's final database (slow corner, no slew at
+``clk``): timed from ``6_final.odb`` or from sign-off's netlist, with the
+flow's SPEF or with sign-off's, the mean is 251.56 ps in all four cases;
+with the partition's SDC read, whose late derate is 1.05, it is 264.14 ps,
+the table's figure. Flat timing reads the top's SDC, with the same derate.
+
+Route 14's tables (ps, mean register arrival at the slow, typical and fast
+corners, from ``make signoff-base`` at e144a55):
+
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+pin slew    0       20      40      60      80      100     130     160     200
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+slow        264.14  270.33  276.27  280.64  284.98  287.88  292.24  296.60  300.28
+typical     208.15  213.89  218.57  221.60  224.63  226.58  229.52  232.46  234.70
+fast        176.21  180.94  184.41  186.64  188.86  190.22  192.26  194.30  195.71
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The slope, about 0.3 ps per ps of slew up to 40 ps and 0.15 to 0.2 beyond
+at the slow corner, accounts for 7 to 25 ps of the 23 to 93 ps slews that
+run 6's pins saw; the sharper last legs into the corridor partitions named
+above were not built.

@@ -506,3 +506,42 @@ setup, slow, 1,300 ps          +52.7 ps (the flow's global-route report)
 
 Its detailed route had begun and had not ended when this record was
 written, so its routed result, sign-off and flat timing are not in it.
+
+Run 10: ``make signoff-base`` at ``e144a55``, the clock balance on pin slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 9 was lost with the build machine. ``make signoff-base`` at
+``e144a55`` rebuilt route 14 (the same partition, ``runs/mesh_port_route.rst``)
+and went on to the top at 14 threads, with the fourth attempt at the
+register means (``runs/carnac_rtr_clock.rst``): each partition branch read
+at the slew that the top's tree gives its clock pin.
+
+=============================  ==============================================
+figure                         run 10
+=============================  ==============================================
+tree step, placement           partition branch gaps to the top's registers
+estimates                      -2.1 to +3.9 ps (slow), -2.1 to +2.7 ps
+                               (fast), pin slews 30.5 to 32.4 ps (slow);
+                               register means 632.8 to 638.8 ps (slow),
+                               404.2 to 409.1 ps (fast); 1,111 hold buffers
+rebalance on global routes     before: gaps -40.7, +22.2, +18.0 and -14.6 ps
+                               (slow) for ``clk_block_buf_0`` to ``_3``;
+                               after (two delay buffers added, three
+                               removed, none on the register branch): -2.2,
+                               -2.5, -7.2 and +3.6 ps (slow), -8.3, +7.7,
+                               +3.6 and +1.1 ps (fast); the five means
+                               spread 10.8 ps (slow) and 16.0 ps (fast)
+global route                   0 overflow, 1,639,921 um before repair;
+                               1,647 repair buffers, 304 hold buffers
+setup, slow, 1,300 ps          +50.3 ps (the flow's global-route report)
+hold                           met with the flow's 10 ps margin
+slew                           4 pins at 329.5 ps against 320 ps
+=============================  ==============================================
+
+The global-route hold repair held at -18.6 ps on
+``u_xbar.g_output[1].data_q[102]``'s scan input for about 300 of its
+iterations (TNS near -700 ps) before it closed, and the repair took 903 s.
+The scan input hangs on the same net as the crossbar's output data
+(``data_q[53]``'s output drives both), whose setup slack is near the
+repair's 52 ps setup margin; that the margin held the hold buffers back
+there is a likely reason, not one that was checked.

@@ -95,3 +95,32 @@ at 1,250 ps); the locked limit's 39 ps is the stricter, and is met.
 
 The partition's ECO layout is route 13's with three cells resized, so no
 new picture is committed (``runs/mesh_port_route13.png``).
+
+mesh_port, round 1 on route 14
+------------------------------
+
+The same round (``eco/mesh_port/round1.tcl``, unchanged) ran on route 14,
+rebuilt by ``make signoff-base`` at ``e144a55``, with ``make
+mesh_port-eco-rounds mesh_port-eco-final mesh_port-eco-touched`` at four
+threads, then the own layout checks on the ECO database and ``signoff run
+signoff/mesh_port-eco.toml``.
+
+==========================  ================  ================
+figure                      before (own)      after (own)
+==========================  ================  ================
+setup at 1,250 ps (slow)    +0.6 ps           +6.1 ps
+hold (fast)                 +5.4 ps           +5.4 ps
+cells touched               \-                3 resized (VT swaps), 3 of
+                                              33,183 (0.01%)
+nets changed, rerouted      \-                7, all 31,779
+router violations           \-                0
+==========================  ================  ================
+
+``eco/mesh_port/round1.touched`` now lists route 14's three cells
+(``_40464_``, ``place4383``, ``place4852``). **SIGNOFF PASS mesh_port-eco**
+(30 checks; antenna, rebuilt, levels and faults not applicable): setup
++6.2 ps (slow), hold +5.2 ps (fast), both modes, at 1,250 ps; IR drop
+0.90%, 65.5 mW; skew 35.7 ps, port skew 23.1 ps, latency 260.2 ps (route
+14's tree, frozen); utilization 51.8%. The own layout checks on the ECO
+database pass. The ECO layout is route 14's with three cells swapped, so
+no new picture is committed (``runs/mesh_port_route14.png``).

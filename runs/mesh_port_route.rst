@@ -655,3 +655,18 @@ run.
    :width: 320
 
 Route 14's final layout (ORFS's final image, reduced).
+
+Route 14 again: ``make signoff-base`` at ``e144a55``
+----------------------------------------------------
+
+The build machine was replaced once more, and ``make signoff-base`` ran
+from an empty build folder at commit ``e144a55`` (eight threads). The
+partition came out the same as route 14: 287,882 um of wire, 0 router
+violations, and sign-off's figures to the last digit (**SIGNOFF PASS
+mesh_port-base**, 29 checks; setup +5.2 ps, hold +5.2 ps, IR 0.88%,
+63.7 mW, skew 35.7 ps, port skew 23.1 ps, latency 260.2 ps; +0.6 ps at
+1,250 ps). The detailed route took longer on this machine (about 40
+minutes, its third and fourth passes slow). Its hold ECO found nothing to
+repair and, from this commit, left the routed database as it stood rather
+than routing every wire again (about 30 minutes saved). The final views
+now carry the clock table of ``runs/carnac_rtr_clock.rst``.

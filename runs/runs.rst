@@ -98,6 +98,12 @@ top run 8                      carnac_rtr   route        3    \-          \-    
 route 14 (signoff-base)        mesh_port    route        3    +5.2        0         +5.4      0 violations   287,882 um, 21 min, 8t; clean folder
 route 14 sign-off              mesh_port    sign-off     3    +5.2        0         +5.2      0 violations   PASS, IR 0.88%, 63.7 mW; +0.6 at 1,250
 top run 9 (signoff-base)       carnac_rtr   global rte   3    +52.7       0         repaired  0              1,633,818 um, 371 hold buffers, 14t
+route 14 again (e144a55)       mesh_port    route        3    +5.2        0         +5.4      0 violations   287,882 um, same as route 14
+route 14 again sign-off        mesh_port    sign-off     3    +5.2        0         +5.2      0 violations   PASS, in signoff.csv
+route 14 ECO round 1           mesh_port    eco round    3    +6.1        0         +5.4      0 violations   1,250 ps, own; 3 VT swaps, 4t
+route 14 round 1 sign-off      mesh_port    sign-off     3    +6.2        0         +5.2      0 violations   PASS mesh_port-eco, IR 0.90%
+top run 10, pin-slew balance   carnac_rtr   cts          3    \-          \-        repaired  \-             gaps -2.1 to +3.9 ps (slow)
+top run 10                     carnac_rtr   global rte   3    +50.3       0         repaired  0              1,639,921 um, 304 hold buffers
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

@@ -36,18 +36,18 @@ mesh_port-base,bench_port_throughput,1
 mesh_port-base,bench_ring_escape_packets,6
 mesh_port-base,bench_single_flit_rate,1
 mesh_port-base,bench_uniform_throughput,0.6697
-mesh_port-base,cell_area_um2,4045.53
+mesh_port-base,cell_area_um2,4042.87
 mesh_port-base,core_area_um2,12254.5
 mesh_port-base,die_area_um2,12737.4
 mesh_port-base,excepted_endpoints,0
 mesh_port-base,exceptions,4
-mesh_port-base,hold_slack_ns,0.001878
+mesh_port-base,hold_slack_ns,0.005211
 mesh_port-base,period_ns,1.3
-mesh_port-base,power_mw,63.7129
-mesh_port-base,setup_slack_ns,0.003193
+mesh_port-base,power_mw,63.746
+mesh_port-base,setup_slack_ns,0.005178
 mesh_port-base,synth_cells,24765
 mesh_port-base,timed_endpoints,18776
-mesh_port-base,wire_length_um,286748
+mesh_port-base,wire_length_um,287882
 mesh_port-eco,bench_all_to_all_grants_after_history,5
 mesh_port-eco,bench_all_to_all_grants_per_cycle,5
 mesh_port-eco,bench_cycles,23752
@@ -60,15 +60,15 @@ mesh_port-eco,bench_port_throughput,1
 mesh_port-eco,bench_ring_escape_packets,6
 mesh_port-eco,bench_single_flit_rate,1
 mesh_port-eco,bench_uniform_throughput,0.6697
-mesh_port-eco,cell_area_um2,4045.53
+mesh_port-eco,cell_area_um2,4042.87
 mesh_port-eco,core_area_um2,12254.5
 mesh_port-eco,die_area_um2,12737.4
 mesh_port-eco,excepted_endpoints,0
 mesh_port-eco,exceptions,4
-mesh_port-eco,hold_slack_ns,0.002542
+mesh_port-eco,hold_slack_ns,0.005211
 mesh_port-eco,period_ns,1.25
-mesh_port-eco,power_mw,65.4773
-mesh_port-eco,setup_slack_ns,0.008228
+mesh_port-eco,power_mw,65.5114
+mesh_port-eco,setup_slack_ns,0.00618
 mesh_port-eco,synth_cells,24765
 mesh_port-eco,timed_endpoints,18776
-mesh_port-eco,wire_length_um,286753
+mesh_port-eco,wire_length_um,287882

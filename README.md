@@ -16,23 +16,28 @@ The design is in closure of the base revision at 1,300 ps and of the
 signoff` has yet run through both revisions of both levels.
 
 - Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 14, built by
-  `make signoff-base` from an empty build folder at commit `9af57e7`:
-  setup +5.2 ps, hold +5.2 ps, IR drop 0.88%, and +0.6 ps at 1,250 ps.
+  `make signoff-base` from an empty build folder at commit `9af57e7` and
+  again, the same to the last figure, at `e144a55`: setup +5.2 ps, hold
+  +5.2 ps, IR drop 0.88%, and +0.6 ps at 1,250 ps.
 - Partition, ECO revision: **SIGNOFF PASS** `mesh_port-eco` at 1,250 ps,
-  round 1 of `eco/mesh_port/` on route 13 (setup +8.2 ps, hold +2.5 ps,
-  3 of 33,213 instances touched). Route 14's own round has not run.
+  round 1 of `eco/mesh_port/` on route 14 (setup +6.2 ps, hold +5.2 ps,
+  IR 0.90%, 3 of 33,183 instances touched).
 - Top, base: not signed off. Run 6 (route 13's views) fails setup on two
   link inputs by 33.9 ps and the slew limit on 154 port buffer inputs,
   from port buffers far from their die pins, and hold on two local inputs
   by 0.7 ps. The port buffer step that answers it reached global route in
-  runs 8 and 9 with no overflow and +53.1 and +52.7 ps; neither has a
-  routed result in this landing (run 8 was lost with a build machine, run
-  9 was still routing). `test=all_to_all_histories` is a listed miss.
+  runs 8, 9 and 10 with no overflow and +53.1, +52.7 and +50.3 ps; runs 8
+  and 9 were lost with build machines, and run 10 (`make signoff-base` at
+  `e144a55`, with the clock balance on the partitions' pin slew) was in
+  detailed routing when this landing was made. `test=all_to_all_histories`
+  is a listed miss.
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
-  and has not run, since no routed top base stands after run 6.
+  and has not run, since no routed top base has been signed off after
+  run 6.
 - Flat timing 5 (route 13 and run 6) meets the switch loop, the crossbar
   write and hold, but not the link input above nor the five register means
-  (48.0 ps apart, against 15 ps).
+  (48.0 ps apart, against 15 ps). Run 10's rebalance read 10.8 ps (slow)
+  and 16.0 ps (fast) on global routes with the fourth attempt.
 
 ## RTL freeze
 
@@ -49,28 +54,31 @@ the freeze on: 100% of lines and 99.3% of branches over the bench runs
 ## Targets and results
 
 Each figure names its run; the run records are in `runs/` and the table of
-runs in `runs/runs.rst`. Route 13 was built at eight threads in a scratch
-folder from route 12's synthesis on the flow of `9116bef`, its hold ECO ran
-with `flow/common/eco.tcl` of `b5f4771`, and it was signed off with `signoff
-run -D flow=...`. Top run 6 was built at 14 threads in a scratch folder on
-route 13's final views with the flow of `9df56cd` (the first strap trim of
-`7058de7`), its routed database repaired as its record says. Route 12 and
-top runs 4 and 5 were built in the checkout's build folder, route 10, top
-run 2 and flat timing 2 came from `make signoff` in a fresh clone of
-`d2ff1d9`. Sign-off timing is extracted, at the slow corner for setup and
-the fast for hold, with 5% OCV (10% on the typical-only SRAM views). Route 14 and top run 9
-came from `make signoff-base` at `9af57e7` in an empty build folder. The
-records and this table were written at the commit of this landing, whose
-flow and constraints are those of `9af57e7`.
+runs in `runs/runs.rst`. Route 14 and top runs 9 and 10 came from `make
+signoff-base` in an empty build folder, at `9af57e7` (route 14, run 9) and
+at `e144a55` (route 14 again, run 10); route 14's ECO round ran with `make
+mesh_port-eco-rounds` and the following steps at `e144a55`. Route 13 was
+built at eight threads in a scratch folder from route 12's synthesis on the
+flow of `9116bef`, its hold ECO ran with `flow/common/eco.tcl` of
+`b5f4771`, and it was signed off with `signoff run -D flow=...`. Top run 6
+was built at 14 threads in a scratch folder on route 13's final views with
+the flow of `9df56cd` (the first strap trim of `7058de7`), its routed
+database repaired as its record says. Route 12 and top runs 4 and 5 were
+built in the checkout's build folder, route 10, top run 2 and flat timing 2
+came from `make signoff` in a fresh clone of `d2ff1d9`. Sign-off timing is
+extracted, at the slow corner for setup and the fast for hold, with 5% OCV
+(10% on the typical-only SRAM views). The records and this table were
+written at the commit of this landing, whose flow and constraints are
+those of `e144a55`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 14 (`make signoff-base` at `9af57e7`), sign-off PASS: setup +5.2 ps, hold +5.2 ps; route 13 with its hold ECO, sign-off PASS: setup +3.2 ps (slow), hold +1.9 ps (fast, both modes); before the ECO hold -4.3 ps on one credit input; route 12 sign-off PASS: +3.8 ps, +7.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | core clock, top | 1,300 ps | run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 13, sign-off PASS `mesh_port-eco`: setup +8.2 ps, hold +2.5 ps, IR 0.90%, 65.5 mW, 3 of 33,213 instances touched ([ECO rounds](runs/eco_rounds.rst)); route 14 at 1,250 ps before any round: +0.6 ps; top round 1 not run; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
+| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top round 1 not run; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 13 sign-off: skew 45.0 ps, port skew 30.4 ps, latency 258.2 ps, clock slew 27.8 ps; route 12: port skew 17.3 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| clock tree, top | five register means within 15 ps at SS and FF | flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded; the limit is the routed last leg into the corridor partitions' clock pins | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8 and 9 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
+| clock tree, top | five register means within 15 ps at SS and FF | flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route, with no routed figure yet | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
 | DRC, LVS | no class beyond a stock block's | route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
 | IR drop | 1.0% partition, 2.0% top (locked) | route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
 | power | reported | partition 63.7 mW on the workload at SS (route 13); top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
@@ -95,7 +103,8 @@ two Murphi models and the switch pointer model, the full RTL at
 benches, constraints by mode for both levels, the partition's outline from
 its synthesized content, **the partition signed off (SIGNOFF PASS, route
 14 from an empty build folder, and route 13 with its hold ECO)**, **the
-partition's 1,250 ps revision signed off (SIGNOFF PASS `mesh_port-eco`)**,
+partition's 1,250 ps revision signed off (SIGNOFF PASS `mesh_port-eco`,
+round 1 on route 14)**,
 the ECO rounds' stage with its touched-instance count, the link pin order (facing routers line up bit for
 bit, held by the layout check), the switch loop's shares set from both
 levels' figures, the supply model fed from the tile's M8 grid with the
@@ -111,19 +120,22 @@ input in CI.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- the top's base: run 6's sign-off misses (above); runs 8 and 9 carry the
-  port buffer step and the flow's strap fix to global route with no
-  overflow, but neither has been routed to sign-off;
+- the top's base: run 6's sign-off misses (above); runs 8, 9 and 10 carry
+  the port buffer step and the flow's strap fix to global route with no
+  overflow, but none has been routed to sign-off in a landing;
 - the five register means, 48.0 ps apart at the slow corner and 40.3 ps at
   the fast in flat timing 5, against 15 ps, after three attempts; the
-  partition view gives one insertion delay taken at no slew on its clock
-  pin, while the flat tree adds about 22 ps plus a fifth of the pin slew,
-  most at `u_port_e` and `u_port_w` (`runs/carnac_rtr_clock.rst`); a
-  fourth attempt is described there and not run;
+  cause read on run 6 is the partitions' clock pin slew, which the views'
+  one insertion figure left out; the fourth attempt reads a table of
+  insertion against pin slew at each pin (`runs/carnac_rtr_clock.rst`),
+  and reached 10.8 and 16.0 ps at run 10's global route, with no routed
+  flat timing yet;
 - the 1,250 ps revision of the top: round 1 written, not run; its sign-off
   and flat timing at 1,250 ps wait for a routed top base;
-- the ECO stage routes every wire again (`eco-reroute`): with only the
-  changed nets' wires destroyed the router did not converge;
+- the ECO stage routes every wire again when a round changes anything
+  (`eco-reroute`): with only the changed nets' wires destroyed the router
+  did not converge; a round that changes nothing now leaves the routed
+  database as it stands;
 - all-to-all traffic settles at 4.21 grants per cycle instead of 5 after one
   of the 32 random histories of `test=all_to_all_histories`, which fails;
   no change to the pointer update alone removes the lock in the model
@@ -137,9 +149,10 @@ Open, each with its figure in `signoff/pending` or its run record:
   seven or eight levels although the RTL selects between precomputed values
   at the end; the shares absorb it, and the RTL is unchanged;
 - `make signoff` (both revisions, both levels) has not run to its end from
-  a clean checkout: the partition's base half did (route 14, 70 minutes to
-  GDS and six to sign off), and the top's base takes several hours more,
-  so the whole run is longer than one working session.
+  a clean checkout: the partition's base half did (route 14, about two
+  hours to GDS and sign-off on this machine), and the top's base takes
+  about four hours more, so the whole run is longer than one working
+  session.
 
 Nothing at the top is signed off: only a `SIGNOFF PASS` of the full run
 would be.
@@ -161,7 +174,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make mesh_port-abstract` | the partition's LEF and slow, typical and fast Liberty for the top |
 | `make <level>-dft-layout` | scan shift, reset check and layout check on a level's database (`CHECK_STAGE`, default `3_place`) |
 | `make signoff` | both levels to GDS with the hold ECO on each routed database, own checks, `signoff run` on each and the flat timing; a failed check or verdict is listed in `build/signoff/misses.txt` and the run goes on to the next level, then fails |
-| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database: the repairs of `ECO_REPAIR` (hold, in `make signoff`) on extracted parasitics, then every wire routed again from the guides |
+| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database: the repairs of `ECO_REPAIR` (hold, in `make signoff`) on extracted parasitics, then every wire routed again from the guides (a round that changes no cell or net leaves the database as it stands) |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at three corners and resolved SDC of both modes for each routed level, in `build/handoff/<revision>/<level>/` (`HANDOFF_REVISION`, `HANDOFF_FLOW`) |
 | `signoff run signoff/<level>.toml -D flow=FOLDER` | sign-off of a trial build whose flow folder is FOLDER |
 | `make flat-timing` | flat timing of both levels from their sign-off outputs, one corner a session |
