@@ -545,3 +545,11 @@ The scan input hangs on the same net as the crossbar's output data
 (``data_q[53]``'s output drives both), whose setup slack is near the
 repair's 52 ps setup margin; that the margin held the hold buffers back
 there is a likely reason, not one that was checked.
+
+The detailed route began at 22:40 (machine time) at 14 threads and about
+31 GB. Its first passes read 35,295, 9,900 and 9,047 violations (1,513,789
+um after the third), and its fourth pass was running 1 h 45 min in when
+the records of this landing were written, so run 10 has no routed result,
+sign-off or flat timing in it. Run 6 had reached 0 violations in 54 min;
+the slower start here is not explained by these records (the global route
+is about as long, 1,639,921 um against 1,633,808).

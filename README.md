@@ -29,7 +29,8 @@ signoff` has yet run through both revisions of both levels.
   runs 8, 9 and 10 with no overflow and +53.1, +52.7 and +50.3 ps; runs 8
   and 9 were lost with build machines, and run 10 (`make signoff-base` at
   `e144a55`, with the clock balance on the partitions' pin slew) was in
-  detailed routing when this landing was made. `test=all_to_all_histories`
+  its detailed route (9,047 violations after the third pass, 1 h 45 min
+  in) when this landing was made. `test=all_to_all_histories`
   is a listed miss.
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
   and has not run, since no routed top base has been signed off after
