@@ -23,17 +23,9 @@ help:
 # bench once, on the top; make bench runs it for both configurations. The
 # partition's own bench (tb/mesh_port_tb.sv) runs under its coverage and
 # mutants checks.
-#
-# test=all_to_all_histories fails while the switch pointers can lock (a
-# listed miss), and coverage and mutants need every run to pass. They run
-# on the regression variant, whose bench leaves that one test out.
-REGRESSION_DESIGN = build/signoff/design_regression.json
 ci-bench: unit
 	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design,coverage,mutants --out build/signoff/ci-mesh_port
-	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench --out build/signoff/ci-carnac_rtr
-	mkdir -p build/signoff
-	python3 -c 'import json, sys; d = json.load(open("design.json")); d["bench"]["plusargs"].remove("+test=all_to_all_histories"); json.dump(d, open(sys.argv[1], "w"), indent=2)' $(REGRESSION_DESIGN)
-	$(SIGNOFF) run signoff/carnac_rtr.toml -D variant=regression -D design=$(REGRESSION_DESIGN) --only coverage,mutants --out build/signoff/ci-carnac_rtr-regression
+	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-carnac_rtr
 
 # UNIT BENCHES
 UNIT_TESTS = vc_alloc route_compute route_permits local_link reset_sync

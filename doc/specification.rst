@@ -111,7 +111,10 @@ output grants one requesting input round-robin and each input accepts one
 granting output round-robin. A grant pointer moves to one past the granted
 input when its grant is accepted, and an accept pointer moves to one past the
 accepted output. Grant pointers step up and accept pointers step down, and
-an input never requests its own port's output.
+an input never requests its own port's output. An output whose grant is
+refused in two cycles running also moves its grant pointer to one past the
+refused input when its bit of an 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1, bit
+o for output o) is set; this refused step is described below.
 
 All-to-all traffic
 ~~~~~~~~~~~~~~~~~~
@@ -119,10 +122,10 @@ All-to-all traffic
 With every input requesting all four other outputs, five grants a cycle need
 the grants to form a permutation in every cycle. From reset the grant
 pointers rotate together, each output granting the input a fixed number of
-ports on, and all five grants are accepted. The rule can also settle into a
-five-cycle pattern in which two outputs grant one input and another input
-gets no grant, so four grants are made per cycle. The refused output keeps
-its pointer and the pattern repeats.
+ports on, and all five grants are accepted. Without the refused step the rule
+can also settle into a five-cycle pattern in which two outputs grant one
+input and another input gets no grant, so four grants are made per cycle.
+The refused output keeps its pointer and the pattern repeats.
 
 ``model/switch_pointers.py`` (``make -C model pointers``) enumerates the
 pointer states reachable from reset under any requests and follows each under
@@ -130,27 +133,47 @@ all-to-all requests until it repeats. Only the pointers of matched pairs move,
 so single requests reach every reachable state.
 
 =======================================  ==========  =================  ===========
-pointer rule                             reachable   settle at 4.0      from reset
+pointer rule, without the refused step   reachable   settle at 4.0      from reset
 =======================================  ==========  =================  ===========
-grant up, accept down (present)          732,344     34,625 (4.73%)     5.0
+grant up, accept down (frozen RTL)       732,344     34,625 (4.73%)     5.0
 grant up, accept up                      732,344     726,520 (99.20%)   4.0
 =======================================  ==========  =================  ===========
 
-We looked for a rule that changes only the pointer update, off the
-request-to-grant path, and gives five grants from every state. None of the
-rules tried does: the four directions, a refused grant pointer that steps by
-one, two or three, an idle accept pointer that steps, an accept pointer that
-steps by one or moves only when two outputs grant it, and 527 variants in
-which single outputs or inputs step differently. The RTL is therefore
-unchanged. The runs are in ``runs/switch_pointers.rst``.
+No deterministic change to the pointer update that was tried gives five
+grants from every state: the four directions, a refused grant pointer that
+steps by one, two or three, an idle accept pointer that steps, an accept
+pointer that steps by one or moves only when two outputs grant it, and 527
+variants in which single outputs or inputs step differently. A refused
+grant pointer that always steps breaks the rotation from reset (2.0 grants a
+cycle), as round-robin matching without iSLIP's accept rule does.
+
+The refused step is random instead. The five-grant rotation refuses no
+grant, so the step never disturbs it, while in every locked pattern some
+output is refused cycle after cycle and a random step breaks the pattern.
+The model checks the rule with its state widened by the five refused flags:
+with the LFSR's bits free, every pointer state with every flag set can reach
+the rotation, so random bits reach it with probability one; and with the
+LFSR itself, every pointer state at each of the 255 LFSR phases, with the
+flags clear (as after idle cycles) and all set, reaches it within 400 cycles
+(``runs/switch_pointers.rst`` gives the figures). The step and the LFSR are
+registers and a multiplexer ahead of the pointer's ``advance`` select, so
+nothing is added to the request-to-grant path or to the allocation loop;
+the refused flag adds one load on ``output_valid``.
+
+A step on every refusal, without the two-cycle condition, met the model but
+failed the bench: after most random histories the bench's all-to-all traffic
+moved 3.8 to 4.0 flits per cycle. The likely reason, not traced in the
+bench, is that a packet's turn to a new output refuses a single grant now
+and then in the pattern that the bench settles into, and a step there breaks
+it; a step after two refusals running passed every bench run.
 
 The bench's all-to-all traffic differs from the model's: each input sends
 4-flit packets on its two adaptive VCs, so it requests at most two outputs at
 once. ``test=all_to_all`` measures 5.000 grants per cycle from reset and
-after two random histories. ``test=all_to_all_histories`` repeats the
-measurement after 32 histories of 100 cycles and fails, because history 101
-settles at 4.21 grants per cycle. Over 540 histories of 20 to 1,000 cycles
-only that one settled below five.
+after two random histories, and ``test=all_to_all_histories`` 5.000 after
+each of 32 histories of 100 cycles. Before the refused step, history 101
+settled at 4.21 grants per cycle, one of 540 histories of 20 to 1,000
+cycles in a bench sweep.
 
 Uniform random load
 ~~~~~~~~~~~~~~~~~~~

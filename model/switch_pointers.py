@@ -158,7 +158,7 @@ def settle(rule):
 
 
 RULES = [
-    Rule("present: grant up, accept down"),
+    Rule("frozen RTL: grant up, accept down"),
     Rule("grant down, accept up", grant="down", accept="up"),
     Rule("grant up, accept up", accept="up"),
     Rule("grant down, accept down", grant="down", accept="down"),
@@ -174,6 +174,43 @@ RULES = [
 ]
 
 
+# TABLES FOR THE REFUSED STEP (pointer_step.c)
+# The present RTL adds a pseudo-random step of refused grant pointers, which
+# pointer_step.c checks over the pointers, the refused flags and the LFSR.
+# It reads, for every pointer state under all-to-all requests: the successor
+# for each set of refused outputs whose pointers step (32 x int32 per state),
+# the set of refused outputs (uint8), and whether the state lies in the
+# five-grant rotation (uint8): every successor gives five grants again, the
+# largest such set.
+def write_step_tables(folder):
+    rule = Rule("frozen RTL: grant up, accept down")
+    every = np.arange(STATES, dtype=np.int64)
+    base, grants = step(rule, every)
+    before, _ = unpack(every)
+    after, _ = unpack(base)
+    refused = np.zeros(STATES, dtype=np.int64)
+    for o in range(PORTS):
+        refused |= (after[o] == before[o]).astype(np.int64) << o
+    successors = []
+    for bits in range(1 << PORTS):
+        moved = base.copy()
+        for o in range(PORTS):
+            hit = ((refused & bits) >> o) & 1 == 1
+            field = ((moved >> (2 * o)) + 1) & 3
+            moved = np.where(hit, moved & ~np.int64(3 << (2 * o)) | (field << (2 * o)), moved)
+        successors.append(moved)
+    rotation = grants == PORTS
+    while True:
+        closed = rotation & rotation[base]
+        if (closed == rotation).all():
+            break
+        rotation = closed
+    np.stack(successors).astype(np.int32).tofile(f"{folder}/step_successors.bin")
+    refused.astype(np.uint8).tofile(f"{folder}/step_refused.bin")
+    rotation.astype(np.uint8).tofile(f"{folder}/step_rotation.bin")
+    print(f"step tables: {np.count_nonzero(rotation)} pointer states in the five-grant rotation")
+
+
 def search_rules():
     for grant, accept, rejected, idle, update in itertools.product(
             ["up", "down"], ["up", "down"], range(SLOTS), range(SLOTS), ["past", "pointer", "contention"]):
@@ -184,10 +221,13 @@ def search_rules():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--search", action="store_true", help="every combination of the rule's choices")
+    parser.add_argument("--step-tables", metavar="FOLDER", help="write the tables of pointer_step.c and stop")
     arguments = parser.parse_args()
+    if arguments.step_tables:
+        write_step_tables(arguments.step_tables)
+        return 0
 
     rules = list(search_rules()) if arguments.search else RULES
-    present_locks = None
     print(f"{'rule':46s} {'states':>9s} {'below 5':>8s} {'share':>7s} {'lowest':>7s} {'reset':>6s}  settled figures")
     for rule in rules:
         states = reachable(rule)
@@ -198,13 +238,8 @@ def main():
         spread = ", ".join(f"{v:g}: {c}" for v, c in zip(values, counts))
         print(f"{rule.name:46s} {np.count_nonzero(states):9d} {below:8d} {100.0 * below / len(figure):6.2f}% "
               f"{figure.min():7.3f} {figure[0]:6.3f}  {spread}", flush=True)
-        if rule is RULES[0]:
-            present_locks = below
-
-    # The present rule must give five grants a cycle from every reachable state.
-    if present_locks:
-        print(f"FAIL present rule: {present_locks} reachable states settle below 5 grants per cycle")
-        return 1
+    # Without the refused step the frozen rule locks: pointer_step.c checks
+    # the present RTL.
     return 0
 
 

@@ -1,4 +1,8 @@
 // Round-robin arbiter with a one-hot grant and a thermometer pointer.
+// advance moves the pointer one past the grant. step moves it there too when
+// the grant was not taken (the switch allocator's refused grants, on a
+// pseudo-random bit); it must come from registers, so that the pointer's
+// update waits on advance alone. Tie it low for a plain round-robin.
 module rr_arbiter #(
   parameter int WIDTH = 4
 ) (
@@ -6,6 +10,7 @@ module rr_arbiter #(
   input  logic             rst_n,
   input  logic [WIDTH-1:0] request,
   input  logic             advance,
+  input  logic             step,
   output logic [WIDTH-1:0] grant
 );
 
@@ -36,11 +41,17 @@ module rr_arbiter #(
   assign above_grant = use_masked ? masked_below : plain_below;
 
   // POINTER
+  // The held value is chosen from step and the requests before advance
+  // arrives, and advance selects last, as without step.
+  logic [WIDTH-1:0] held_mask;
+
+  assign held_mask = (step & |request) ? above_grant : priority_mask;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '0;
-    end else if (advance) begin
-      priority_mask <= above_grant;
+    end else begin
+      priority_mask <= advance ? above_grant : held_mask;
     end
   end
 

@@ -50,6 +50,7 @@ module switch_alloc
         .rst_n   (rst_n),
         .request (vc_request[i][k]),
         .advance (accept[i][k]),
+        .step    (1'b0),
         .grant   (vc_choice[i][k])
       );
 
@@ -71,6 +72,53 @@ module switch_alloc
     end
   end
 
+  // REFUSED GRANTS, PSEUDO-RANDOM STEP
+  // An output whose grant is refused moves its pointer past the refused grant
+  // when its bit of an 8-bit LFSR is set and either it was refused in the
+  // cycle before too, or some grant has been refused in each of the last
+  // seven cycles; otherwise it keeps its pointer. Without the step about
+  // 4.7% of the pointer states lock all-to-all traffic at four grants a cycle,
+  // and the bench's test=all_to_all_histories found one such history in 32.
+  // With it, the pointer model (make -C model pointers) reaches the
+  // five-grant rotation from every state. The rotation refuses no grant, so
+  // the step never disturbs it. The model's locked patterns refuse one grant
+  // every cycle, not always the same output's, hence the run of seven; a
+  // step on every refusal cost the bench's all-to-all traffic a grant a cycle
+  // after most random histories. The step's inputs are registers, off the
+  // allocation loop; refused_q and refusal_run only load output_valid.
+  localparam logic [7:0] LFSR_TAPS = 8'hB8;   // x^8 + x^6 + x^5 + x^4 + 1
+
+  logic [7:0]       refuse_lfsr;
+  logic [PORTS-1:0] refused_q;     // the output's grant was refused last cycle
+  logic [2:0]       refusal_run;   // cycles running with a refusal, saturating
+  logic [PORTS-1:0] refused_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refuse_lfsr <= 8'h01;
+    end else begin
+      refuse_lfsr <= (refuse_lfsr >> 1) ^ (refuse_lfsr[0] ? LFSR_TAPS : 8'h00);
+    end
+  end
+
+  for (genvar o = 0; o < PORTS; o++) begin : g_refused
+    assign refused_now[o] = |grant_request[o] & ~output_valid[o];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_q <= '0;
+      refusal_run <= '0;
+    end else begin
+      refused_q <= refused_now;
+      if (!(|refused_now)) begin
+        refusal_run <= '0;
+      end else if (!(&refusal_run)) begin
+        refusal_run <= refusal_run + 3'd1;
+      end
+    end
+  end
+
   // OUTPUT GRANT, POINTERS STEP UP
   for (genvar o = 0; o < PORTS; o++) begin : g_output
     for (genvar m = 0; m < SLOTS; m++) begin : g_slot
@@ -87,6 +135,7 @@ module switch_alloc
       .rst_n   (rst_n),
       .request (grant_request[o]),
       .advance (output_valid[o]),
+      .step    ((refused_q[o] | &refusal_run) & refuse_lfsr[o]),
       .grant   (output_grant[o])
     );
   end
@@ -112,6 +161,7 @@ module switch_alloc
       .rst_n   (rst_n),
       .request (reversed_request),
       .advance (|accept_request[i]),
+      .step    (1'b0),
       .grant   (reversed_accept)
     );
   end

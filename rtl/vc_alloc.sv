@@ -162,6 +162,7 @@ module vc_alloc
           .rst_n   (rst_n),
           .request (adaptive_any),
           .advance (allocated[i][v] & |adaptive_any),
+          .step    (1'b0),
           .grant   (port_choice)
         );
 
@@ -197,6 +198,7 @@ module vc_alloc
         .rst_n   (rst_n),
         .request (requesters),
         .advance (|requesters),
+        .step    (1'b0),
         .grant   (winners)
       );
 

@@ -220,3 +220,34 @@ whose write enable is ``decode_valid``, so nothing is written. No partition
 output can differ in any cycle, valid or not. The check does not prove it
 because its analysis counts the pins of ``fakeregfile_64x64`` as outputs
 (the macro does not have the pin names of a kit RAM).
+
+Top with the refused step
+-------------------------
+
+With the refused step in the switch allocator (``runs/switch_pointers.rst``)
+the top's bench passes every run, so the top's coverage and mutants run on
+the full bench again (the regression variant without
+``test=all_to_all_histories`` is gone). ``signoff run
+signoff/carnac_rtr.toml --only lock,design,bench,coverage,mutants`` passed:
+90% of all mutants (27 of 30, one set aside) and 85% of the control ones
+(17 of 20). The draw follows the netlist, so it differs from the earlier
+draws. Its survivors:
+
+- 10 (all), ``switch_alloc.sv:105``: ``|grant_request[o]`` stuck at 0 in
+  ``refused_now``, which turns the step off and leaves the frozen rule. The
+  frozen rule locked the bench's traffic after one history in about 540
+  (history 101 of ``test=all_to_all_histories``), and under the mutation
+  check's random reset the mutant's run did not lock. Not killed.
+- 100 (control), ``switch_alloc.sv:138``: ``&refusal_run`` stuck at 0 in
+  output 4's step, which drops the run term. The model shows this rule
+  locking states (``make -C model pointer-step-bad``) with four requests an
+  input, but the bench's inputs request at most three outputs (three VCs)
+  and its traffic did not reach such a state. Not killed.
+- 14, 22, 90 and 96 are the survivors listed above (``clock_gate.sv:9``,
+  ``vc_queue.sv:130``, ``port_input_credit.sv:54``, ``vc_queue.sv:233``).
+
+A test that kills 10 and 100 needs the allocator driven into a locked
+pointer state, which the top's traffic reaches too seldom: a unit bench of
+``switch_alloc`` that sets the pointers by single requests and then holds a
+locking request pattern. It is not written yet, so both stand as weaknesses
+of the bench.

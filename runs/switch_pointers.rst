@@ -5,6 +5,8 @@ The switch allocator's grant pointers step up and its accept pointers step
 down, both moving only on accept. From reset, all-to-all traffic gives five
 grants a cycle. The open question was how many other pointer states lock at
 fewer, and whether a change to the pointer update alone removes the lock.
+The first part below is the search among deterministic rules on the frozen
+RTL; the second is the refused step that the RTL now has.
 
 Model
 -----
@@ -14,7 +16,7 @@ states reachable from reset under any requests (only matched pairs move
 their pointers, so single requests reach them all), then follows each state
 under full requests, no U-turns, until it repeats, and takes the grants per
 cycle of the cycle it falls into. Rules whose unmatched pointers also move
-are judged over all 1,048,576 states. The target exits 1 on the present rule::
+are judged over all 1,048,576 states. On the frozen rule the target exited 1::
 
   rule                                              states  below 5   share  lowest  reset
   present: grant up, accept down                    732344    34625   4.73%   4.000  5.000
@@ -101,3 +103,64 @@ its figures: in the ``test=all_to_all`` entry it hid
 ``all_to_all_grants_per_cycle``. The bench check therefore fails on that one
 run until the lock is removed, and the mutation check, which needs every run
 to pass, cannot run meanwhile.
+
+The refused step
+----------------
+
+No deterministic rule gave five grants from every state, so the refused
+grant pointer steps at random: an output whose grant is refused moves its
+pointer past the refused input when its bit of an 8-bit LFSR (x^8 + x^6 +
+x^5 + x^4 + 1) is set. The five-grant rotation refuses nothing, so no step
+ever disturbs it. Three conditions on the step were tried, each in the model
+and in the bench's two all-to-all tests:
+
+==========================================  ===========================  ==========================================
+step on the LFSR bit when                   model                        bench (``all_to_all``, ``_histories``)
+==========================================  ===========================  ==========================================
+refused now                                 every state reaches five     3.876 and 3.843 after histories 1 and 2;
+                                            (all 255 phases, slowest     4 of 32 histories below five (3.82 to 3.96)
+                                            59 cycles)
+refused now and in the cycle before         261,380,096 of 268,435,456   5.000 after every history
+(same output)                               states can reach five: the
+                                            locked patterns refuse a
+                                            different output each cycle
+refused now and, in the cycle before, any   every state can reach five   3.838 and 3.880; history 101 at 3.94
+output refused
+refused now and either the same output in   every state reaches five     5.000 from reset, after histories 1 and 2,
+the cycle before or refusals in each of     (free bits and the LFSR at   and after each of the 32 histories
+the last seven cycles (the RTL)             all 255 phases, slowest 69
+                                            cycles)
+==========================================  ===========================  ==========================================
+
+``make -C model pointers`` now runs the deterministic table above and then
+``model/pointer_step.c`` on the present rule. Its state is the pointers, the
+five refused-last-cycle flags and the refusal run (2^28 states); tables of
+successors come from ``switch_pointers.py --step-tables``. It passed (3 min
+44 s)::
+
+  pointer_step: a refused grant steps on its LFSR bit after a refusal of the same output in the cycle before or after seven cycles with refusals
+    pointer states in the five-grant rotation: 4096
+    free bits: 268435456 of 268435456 states (pointers, flags, run) can reach the rotation (11 rounds)
+    LFSR taps 0xb8, all 255 phases, both starts: 0 of 534773760 runs not in the rotation after 400 cycles; the slowest reached it in 69
+  PASS present rule: every state reaches five grants per cycle
+
+``make -C model pointer-step-bad`` runs the checker on the rule without the
+run term, which locks, and passes only if the checker fails; it did::
+
+    free bits: 261380096 of 268435456 states (pointers, flags, run) can reach the rotation (10 rounds)
+    LFSR taps 0xb8, all 255 phases, both starts: 24329165 of 534773760 runs not in the rotation after 400 cycles; the slowest reached it in 21
+  FAIL present rule: some state does not reach five grants per cycle
+
+The LFSR check starts from flags clear and run 0 (as after idle cycles,
+which refuse nothing) and from flags all set and run 7; other starting flags
+are covered by the free-bit check only. The model's traffic is full
+all-to-all requests; the bench's is 4-flit packets on two VCs, which the
+model does not follow, and the bench runs are the check there.
+
+With the step in the RTL, ``signoff run signoff/carnac_rtr.toml --only
+lock,design,bench,coverage,mutants`` passed its bench (16 of 16 items,
+``test=all_to_all_histories`` among them: 0 of 32 histories below five,
+lowest 5.000) and coverage; the unit benches passed. The step adds an 8-bit
+LFSR, five refused flags and a 3-bit run counter to the switch allocator
+(16 flops), and a multiplexer ahead of each grant pointer's ``advance``
+select.

@@ -30,8 +30,7 @@ signoff` has yet run through both revisions of both levels.
   and 9 were lost with build machines, and run 10 (`make signoff-base` at
   `e144a55`, with the clock balance on the partitions' pin slew) was in
   its detailed route (9,047 violations after the third pass, 1 h 45 min
-  in) when this landing was made. `test=all_to_all_histories`
-  is a listed miss.
+  in) when the last landing was made.
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
   and has not run, since no routed top base has been signed off after
   run 6.
@@ -45,10 +44,15 @@ signoff` has yet run through both revisions of both levels.
 The RTL is frozen at the RTL of commit `bae9c50` (the second review's
 cases R12 to R17), declared by commit `73f5e5e`. From there an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit; none has been made since. `test=all_to_all_histories` fails on
-the frozen RTL (the switch pointers lock after one random history), but no
-change to the pointer update alone removes the lock in the model, so the
-RTL is unchanged and the test is a listed miss. Coverage runs in CI from
+commit. One has been made since: `test=all_to_all_histories` failed on
+the frozen RTL (the switch pointers locked at 4.21 grants a cycle after one
+of 32 random histories), and no deterministic pointer rule removed the lock
+in the model, so a refused grant pointer now steps past the refused grant on
+a bit of an 8-bit LFSR, when the same output was refused in the cycle
+before or refusals have run seven cycles (`rtl/switch_alloc.sv`,
+`runs/switch_pointers.rst`). The model reaches five grants a cycle from
+every state with it, and the test passes. The partition's RTL is
+untouched by it. Coverage runs in CI from
 the freeze on: 100% of lines and 99.3% of branches over the bench runs
 (route 12's sign-off).
 
@@ -85,7 +89,7 @@ those of `e144a55`.
 | power | reported | partition 63.7 mW on the workload at SS (route 13); top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
-| all-to-all | 5 grants per cycle | 5.000 from reset and after two random histories; 4.21 after one of 32 random histories (`test=all_to_all_histories` fails) | bench, [switch pointers](runs/switch_pointers.rst) |
+| all-to-all | 5 grants per cycle | 5.000 from reset, after two random histories and after each of 32 (`test=all_to_all_histories`, with the refused step; 4.21 after one on the frozen RTL) | bench, [switch pointers](runs/switch_pointers.rst) |
 | single-flit stream | 1 flit per cycle | 1.000 on an adaptive VC and 1.000 on the escape VC | bench `test=single_flit,escape_stream` |
 | partition outline | 111.5 to 114.0 um square, 52% utilization | 112.86 um square (12,737 um2), 51.9% routed with the SRAMs (route 13) | [mesh_port route](runs/mesh_port_route.rst) |
 | top outline | at most 450 um a side, notch 0.4D | D = 445.5 um, notch 178.2 um; the layout check passes on run 6 | `check_layout.tcl` |
@@ -94,7 +98,7 @@ those of `e144a55`.
 | channels | at most 12 um | four of 3.95 um between `u_port_s` and `u_local`'s SRAMs (run 6) | `check_layout.tcl` |
 | cells (estimate) | planned about 25,000 per partition and 26,500 in the top | 24,765 and 26,498 synthesized at `VC_COUNT` 3 (the first estimates, 20,000 and 18,000, are corrected in the specification) | [VC_COUNT sizing](runs/vc_count.rst) |
 | scan chains | at most about 1,000 flops | partition four of 927 (inverting), all shift in route 13's netlist; top 16 through the partitions and eight of 874 and 875, all shift in run 6's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
-| mutants | 85% (all), 70% (control) | partition 100% and 95% with its own bench (route 13's sign-off); top 93.3% and 90% on the regression variant | [mutation record](runs/mutants.rst) |
+| mutants | 85% (all), 70% (control) | partition 100% and 95% with its own bench (route 13's sign-off); top 90% and 85% with the refused step (its bench, `signoff run --only ... mutants`; two survivors in the step's logic, listed in the mutation record) | [mutation record](runs/mutants.rst) |
 
 ## Closed and open
 
@@ -137,11 +141,10 @@ Open, each with its figure in `signoff/pending` or its run record:
   (`eco-reroute`): with only the changed nets' wires destroyed the router
   did not converge; a round that changes nothing now leaves the routed
   database as it stands;
-- all-to-all traffic settles at 4.21 grants per cycle instead of 5 after one
-  of the 32 random histories of `test=all_to_all_histories`, which fails;
-  no change to the pointer update alone removes the lock in the model
-  (`runs/switch_pointers.rst`). While it fails, the top's coverage and
-  mutants run in CI on a variant without it, and the top cannot sign off;
+- two mutants of the refused step survive the top's bench (the refused
+  flag's request term stuck at 0, which turns the step off, and the run
+  term stuck at 0): the bench's traffic locks the pointers too seldom to
+  tell them apart (`runs/mutants.rst`);
 - uniform random load gives 0.670 flits per cycle per port; the
   specification explains it as head-of-line blocking in the two FIFO VCs
   (no limit binds it);
@@ -167,7 +170,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 
 | command | what it does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: unit benches; lock, design, coverage and mutants on the partition with its own bench; lock, design and bench on the top, and its coverage and mutants on the regression variant without the failing `test=all_to_all_histories`; the partition through placement with its CI checks, the floorplan check and the own DFT and layout checks (each also run on its bad input); the top's synthesis; `signoff run --early` on both levels |
+| `.ci/run` (`make ci`) | the test command: unit benches; lock, design, coverage and mutants on the partition with its own bench; lock, design, bench, coverage and mutants on the top; the partition through placement with its CI checks, the floorplan check and the own DFT and layout checks (each also run on its bad input); the top's synthesis; `signoff run --early` on both levels |
 | `make bench` | lock, design and bench on both levels |
 | `make unit` | the unit benches in `tests/unit` |
 | `make mesh_port-place`, `make carnac_rtr-place` | placement of each level, results in `build/flow/<level>/` |
