@@ -112,9 +112,11 @@ granting output round-robin. A grant pointer moves to one past the granted
 input when its grant is accepted, and an accept pointer moves to one past the
 accepted output. Grant pointers step up and accept pointers step down, and
 an input never requests its own port's output. An output whose grant is
-refused in two cycles running also moves its grant pointer to one past the
-refused input when its bit of an 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1, bit
-o for output o) is set; this refused step is described below.
+refused also moves its grant pointer to one past the refused input when its
+bit of an 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1, reset to 1, bit o for
+output o) is set and either the same output's grant was refused in the cycle
+before or some grant was refused in each of the last seven cycles. This
+refused step is described below.
 
 All-to-all traffic
 ~~~~~~~~~~~~~~~~~~
@@ -150,22 +152,26 @@ cycle), as round-robin matching without iSLIP's accept rule does.
 The refused step is random instead. The five-grant rotation refuses no
 grant, so the step never disturbs it, while in every locked pattern some
 output is refused cycle after cycle and a random step breaks the pattern.
-The model checks the rule with its state widened by the five refused flags:
-with the LFSR's bits free, every pointer state with every flag set can reach
+The model checks the rule with its state widened by the five refused flags
+and the 3-bit run of cycles with a refusal: with the LFSR's bits free, every
+pointer state with every flag set and every run can reach
 the rotation, so random bits reach it with probability one; and with the
 LFSR itself, every pointer state at each of the 255 LFSR phases, with the
-flags clear (as after idle cycles) and all set, reaches it within 400 cycles
+flags clear and run 0 (as after idle cycles) and with all set and run 7,
+reaches it within 400 cycles
 (``runs/switch_pointers.rst`` gives the figures). The step and the LFSR are
 registers and a multiplexer ahead of the pointer's ``advance`` select, so
 nothing is added to the request-to-grant path or to the allocation loop;
-the refused flag adds one load on ``output_valid``.
+the refused flags and the run counter add one load on ``output_valid``.
 
-A step on every refusal, without the two-cycle condition, met the model but
-failed the bench: after most random histories the bench's all-to-all traffic
-moved 3.8 to 4.0 flits per cycle. The likely reason, not traced in the
-bench, is that a packet's turn to a new output refuses a single grant now
-and then in the pattern that the bench settles into, and a step there breaks
-it; a step after two refusals running passed every bench run.
+A step on every refusal met the model but failed the bench: after most
+random histories the bench's all-to-all traffic moved 3.8 to 4.0 flits per
+cycle. The likely reason, not traced in the bench, is that a packet's turn
+to a new output refuses a single grant now and then in the pattern that the
+bench settles into, and a step there breaks it. A step only after the same
+output's refusal in the cycle before passed every bench run but left
+locked states in the model, whose locked patterns refuse a different output
+in each cycle; the run of seven cycles covers those.
 
 The bench's all-to-all traffic differs from the model's: each input sends
 4-flit packets on its two adaptive VCs, so it requests at most two outputs at
@@ -178,8 +184,8 @@ cycles in a bench sweep.
 Uniform random load
 ~~~~~~~~~~~~~~~~~~~
 
-Under uniform random load ``test=uniform`` gives 0.670 flits per cycle per
-port. Each input offers 99% load in 4-flit packets to the four other outputs
+Under uniform random load ``test=uniform`` gives 0.662 flits per cycle per
+port (0.670 before the refused step). Each input offers 99% load in 4-flit packets to the four other outputs
 at random, alternating between its two adaptive VCs, and the receivers return
 every credit at once. This figure is expected for the design, and the 0.985
 of the plan review's model is not.
@@ -209,7 +215,7 @@ two FIFOs, 4-flit packets, no VC limit, one pass        0.666
 a queue per output, 4-flit packets, one pass            1.000
 ======================================================  ========================
 
-The bench's 0.670 lies between the model's cases with two FIFOs. The model
+The bench's 0.662 lies just below the model's cases with two FIFOs. The model
 leaves out the VC allocation cycle of each head and the sender's fixed VC
 for each packet, both of which lower the bench's figure. No limit applies to
 the uniform throughput.

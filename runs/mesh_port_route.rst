@@ -670,3 +670,19 @@ minutes, its third and fourth passes slow). Its hold ECO found nothing to
 repair and, from this commit, left the routed database as it stood rather
 than routing every wire again (about 30 minutes saved). The final views
 now carry the clock table of ``runs/carnac_rtr_clock.rst``.
+
+Route 14 at ``c8547a1``: the build machine replaced again
+---------------------------------------------------------
+
+The build folder was empty once more. The partition was rebuilt from
+synthesis at eight threads (``make mesh_port-eco`` and ``make
+mesh_port-final-abstract``, 80 minutes to the three views on this machine)
+while the switch allocator's refused step was written, and signed off at
+``c8547a1`` once the step had landed (``signoff run signoff/mesh_port.toml
+--record``). The step changes only the top's RTL, so the partition's
+netlist and layout are route 14's. Sign-off's figures equal route 14's
+(**SIGNOFF PASS mesh_port-base**, 28 checks; setup +5.2 ps, hold +5.2 ps,
+63.7 mW, 287,882 um; +0.6 ps at 1,250 ps by ``make mesh_port-slack-eco``)
+except the bench's uniform load, which runs on the top with its switch
+allocator: 0.6618 flits per cycle per port against 0.6697. The own checks
+(``make mesh_port-dft-layout CHECK_STAGE=6_final``) passed.

@@ -247,7 +247,31 @@ draws. Its survivors:
   ``vc_queue.sv:130``, ``port_input_credit.sv:54``, ``vc_queue.sv:233``).
 
 A test that kills 10 and 100 needs the allocator driven into a locked
-pointer state, which the top's traffic reaches too seldom: a unit bench of
-``switch_alloc`` that sets the pointers by single requests and then holds a
-locking request pattern. It is not written yet, so both stand as weaknesses
-of the bench.
+pointer state, which the top's traffic reaches too seldom. A bench test was
+drafted for it (not landed). A copy of the pointer model taking any fixed
+request pattern that the VCs allow (at most three requests an input) found
+870 patterns that can give five grants a cycle; without the step 652 of
+them lock from some reachable pointer state, and the present rule left
+every such lock at all 255 LFSR phases. No pattern keeps mutant 100 locked
+at every phase: the best (N to E, S, W; E to S, W, L; S to N, E, L; W to N,
+E, L; L to N, S, W) keeps it locked in 67 of 510 phase and start cases,
+while the present rule leaves within 326 cycles. The draft sets the ten
+pointers by single-flit packets on one permutation, then holds one long
+packet on each of an input's three VCs to the pattern's outputs, and needs
+4.95 flits a cycle over 200 cycles in each of 16 trials:
+
+=================================  ==================  =================  ==================
+draft (``+verilator+seed+1``,      present RTL         mutant 10 (by      mutant 100 (by
+RTL, not netlist)                                      hand)              hand)
+=================================  ==================  =================  ==================
+streams start into empty buffers   5.000 in 16 of 16   5.000 in 16 of 16  not run
+outputs held until the buffers     4.500 in trial 8,   3.75 in 10 of 14   3.885 in trials 3
+fill, then released                5.000 in the rest   trials             and 13
+=================================  ==================  =================  ==================
+
+The model finds no state of that pattern that settles at 4.5 (only 3.75 or
+5.0), so in that trial the allocator probably saw requests other than the
+held pattern (credits returning a cycle apart after the release, or a
+stream ending in the window); this was not traced. The draft fails on the
+present RTL, so it was not added, and mutants 10 and 100 stand as
+weaknesses of the bench. The 4.5 trial is open until it is traced.

@@ -102,6 +102,7 @@ route 14 again (e144a55)       mesh_port    route        3    +5.2        0     
 route 14 again sign-off        mesh_port    sign-off     3    +5.2        0         +5.2      0 violations   PASS, in signoff.csv
 route 14 ECO round 1           mesh_port    eco round    3    +6.1        0         +5.4      0 violations   1,250 ps, own; 3 VT swaps, 4t
 route 14 round 1 sign-off      mesh_port    sign-off     3    +6.2        0         +5.2      0 violations   PASS mesh_port-eco, IR 0.90%
+route 14 at c8547a1 sign-off   mesh_port    sign-off     3    +5.2        0         +5.2      0 violations   PASS, rebuilt; uniform 0.662
 top run 10, pin-slew balance   carnac_rtr   cts          3    \-          \-        repaired  \-             gaps -2.1 to +3.9 ps (slow)
 top run 10                     carnac_rtr   global rte   3    +50.3       0         repaired  0              1,639,921 um, 304 hold buffers
 top run 10                     carnac_rtr   route        3    \-          \-        \-        9,047 (DRT)    pass 3 of routing at landing, 14t

@@ -35,7 +35,7 @@ mesh_port-base,bench_measure_start_ns,2450.5
 mesh_port-base,bench_port_throughput,1
 mesh_port-base,bench_ring_escape_packets,6
 mesh_port-base,bench_single_flit_rate,1
-mesh_port-base,bench_uniform_throughput,0.6697
+mesh_port-base,bench_uniform_throughput,0.6618
 mesh_port-base,cell_area_um2,4042.87
 mesh_port-base,core_area_um2,12254.5
 mesh_port-base,die_area_um2,12737.4

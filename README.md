@@ -18,7 +18,9 @@ signoff` has yet run through both revisions of both levels.
 - Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 14, built by
   `make signoff-base` from an empty build folder at commit `9af57e7` and
   again, the same to the last figure, at `e144a55`: setup +5.2 ps, hold
-  +5.2 ps, IR drop 0.88%, and +0.6 ps at 1,250 ps.
+  +5.2 ps, IR drop 0.88%, and +0.6 ps at 1,250 ps. Rebuilt once more and
+  signed off at `c8547a1` (the refused step), with the same figures but
+  the top bench's uniform load (0.662).
 - Partition, ECO revision: **SIGNOFF PASS** `mesh_port-eco` at 1,250 ps,
   round 1 of `eco/mesh_port/` on route 14 (setup +6.2 ps, hold +5.2 ps,
   IR 0.90%, 3 of 33,183 instances touched).
@@ -144,8 +146,11 @@ Open, each with its figure in `signoff/pending` or its run record:
 - two mutants of the refused step survive the top's bench (the refused
   flag's request term stuck at 0, which turns the step off, and the run
   term stuck at 0): the bench's traffic locks the pointers too seldom to
-  tell them apart (`runs/mutants.rst`);
-- uniform random load gives 0.670 flits per cycle per port; the
+  tell them apart. A draft test that holds a locking request pattern
+  caught both but read 4.5 flits a cycle on the present RTL in one of 16
+  trials, not traced, so it was not added (`runs/mutants.rst`);
+- uniform random load gives 0.662 flits per cycle per port (0.670 before
+  the refused step); the
   specification explains it as head-of-line blocking in the two FIFO VCs
   (no limit binds it);
 - synthesis merges the last select of the credit counters and the front
