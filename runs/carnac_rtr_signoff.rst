@@ -553,3 +553,64 @@ the records of this landing were written, so run 10 has no routed result,
 sign-off or flat timing in it. Run 6 had reached 0 violations in 54 min;
 the slower start here is not explained by these records (the global route
 is about as long, 1,639,921 um against 1,633,808).
+
+Run 11: the refused step, from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build machine was replaced again. Route 14 was rebuilt (eight threads,
+``runs/mesh_port_route.rst``), and the top ran at 14 threads with the RTL
+of ``c8547a1`` (the switch allocator's refused step,
+``runs/switch_pointers.rst``) on route 14's final views, by ``make
+carnac_rtr-eco MESH_PORT_VIEWS_FROM=`` so that the partition's folder was
+only read. A first start on an earlier form of the step was stopped in
+synthesis.
+
+=============================  ==============================================
+figure                         run 11
+=============================  ==============================================
+tree step, placement           partition branch gaps to the top's registers
+estimates                      -7.7 to +5.5 ps (slow), -6.4 to 0.0 ps
+                               (fast), pin slews 30.5 to 32.2 ps (slow);
+                               register means 637.5 to 650.7 ps (slow),
+                               408.1 to 414.5 ps (fast); 3,960 hold buffers
+                               (3,579 endpoints, worst -71.7 ps)
+rebalance on global routes     before: gaps +3.1, +41.2, +31.8 and -13.4
+                               ps (slow) for ``clk_block_buf_0`` to ``_3``;
+                               after (four delay buffers added, one
+                               removed, none on the register branch): +2.1,
+                               -4.0, -5.3 and +3.4 ps (slow), +7.1, +15.2,
+                               +11.1 and +7.3 ps (fast); the five means
+                               spread 15.7 ps expected
+global route                   0 overflow, 1,659,368 um before repair;
+                               2,057 repair buffers (2,540 slew misses),
+                               541 cells resized, 902 hold buffers
+setup, slow, 1,300 ps          -9.19 ps (the flow's global-route report),
+                               ``link_e_in_alive`` into
+                               ``u_reg_core.read_data[5]``
+=============================  ==============================================
+
+Two classes grew against run 10 (1,111 hold buffers at the tree, 1,647
+repair buffers and 304 hold buffers at global route, +50.3 ps):
+
+- The tree step's hold repair started from 3,579 endpoints at -71.7 ps,
+  the local port's input registers (``u_local.u_input.corrected_data``)
+  behind ``local_in_data``. Read on ``4_cts.odb`` with placement
+  parasitics at the fast corner, the input delay's reference register
+  (``u_xbar.g_output[3].data_q[394]``, on a gated crossbar branch) is
+  clocked at 412.8 ps and the capturing register at 485.1 ps, behind four
+  delay buffers of the tap group ``clk_tap_0``. At the slow corner the two
+  branches were balanced; the delay buffers (BUFx4f) and the gated
+  branch do not track from SS to FF, which is case R18 again, inside the
+  top's own tree. The hold buffers mended it.
+- The worst setup path at global route is the east link's ``alive`` input
+  into the register block's read data: 650 ps of input budget, then four
+  buffers over about 300 um (a 145 ps slew at ``place23029``) and seven
+  levels of the read multiplexer. The repair stopped short of it. The
+  register read of a link's status may not need a single cycle, but no
+  exception is written without a proof, and none was made.
+
+The global-route hold repair again held for about 500 iterations on one
+crossbar scan input (``u_xbar.g_output[3].data_q[171]``'s SI, -42.6 ps)
+while it added buffers elsewhere, as in run 10, then met hold.
+
+The detailed route began at about 05:14 (machine time) at 14 threads.

@@ -106,6 +106,8 @@ route 14 at c8547a1 sign-off   mesh_port    sign-off     3    +5.2        0     
 top run 10, pin-slew balance   carnac_rtr   cts          3    \-          \-        repaired  \-             gaps -2.1 to +3.9 ps (slow)
 top run 10                     carnac_rtr   global rte   3    +50.3       0         repaired  0              1,639,921 um, 304 hold buffers
 top run 10                     carnac_rtr   route        3    \-          \-        \-        9,047 (DRT)    pass 3 of routing at landing, 14t
+top run 11, refused step       carnac_rtr   cts          3    \-          \-        repaired  \-             gaps -7.7 to +5.5 ps, 3,960 hold bufs
+top run 11                     carnac_rtr   global rte   3    -9.2        not read  repaired  0              1,659,368 um, 902 hold buffers
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

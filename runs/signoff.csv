@@ -59,7 +59,7 @@ mesh_port-eco,bench_measure_start_ns,2450.5
 mesh_port-eco,bench_port_throughput,1
 mesh_port-eco,bench_ring_escape_packets,6
 mesh_port-eco,bench_single_flit_rate,1
-mesh_port-eco,bench_uniform_throughput,0.6697
+mesh_port-eco,bench_uniform_throughput,0.6618
 mesh_port-eco,cell_area_um2,4042.87
 mesh_port-eco,core_area_um2,12254.5
 mesh_port-eco,die_area_um2,12737.4

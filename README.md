@@ -32,7 +32,13 @@ signoff` has yet run through both revisions of both levels.
   and 9 were lost with build machines, and run 10 (`make signoff-base` at
   `e144a55`, with the clock balance on the partitions' pin slew) was in
   its detailed route (9,047 violations after the third pass, 1 h 45 min
-  in) when the last landing was made.
+  in) when the last landing was made, and was lost with its machine too.
+  Run 11 (route 14's views, the RTL of `c8547a1` with the refused step)
+  reached global route with no overflow but -9.2 ps (a link `alive`
+  input into the register block's read data) and 3,960 hold buffers at
+  the tree (the local port's input registers clocked 72 ps after the
+  input reference at the fast corner); its detailed route was running at
+  this landing (`runs/carnac_rtr_signoff.rst`).
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
   and has not run, since no routed top base has been signed off after
   run 6.
@@ -76,7 +82,8 @@ came from `make signoff` in a fresh clone of `d2ff1d9`. Sign-off timing is
 extracted, at the slow corner for setup and the fast for hold, with 5% OCV
 (10% on the typical-only SRAM views). The records and this table were
 written at the commit of this landing, whose flow and constraints are
-those of `e144a55`.
+those of `e144a55` and whose RTL is that of `c8547a1`; route 14 was signed
+off again and top run 11 built at `c8547a1`.
 
 | target | specification | measured | run |
 |---|---|---|---|
