@@ -124,3 +124,15 @@ router violations           \-                0
 14's tree, frozen); utilization 51.8%. The own layout checks on the ECO
 database pass. The ECO layout is route 14's with three cells swapped, so
 no new picture is committed (``runs/mesh_port_route14.png``).
+
+Round 1 again on route 14 at ``c8547a1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After route 14 was rebuilt at ``c8547a1`` (``runs/mesh_port_route.rst``),
+``make mesh_port-eco-rounds`` and ``mesh_port-eco-final`` ran again at four
+threads. The round touched the same three cells (``eco/mesh_port/
+round1.touched`` is unchanged), every wire was routed again to 0
+violations, ``make mesh_port-eco-touched`` passed (3 of 33,183, 0.01%) and
+the own checks on the ECO database passed. ``signoff run
+signoff/mesh_port-eco.toml --record`` gave **SIGNOFF PASS mesh_port-eco**
+(29 checks), and its recorded figures equal the earlier run's.

@@ -23,7 +23,7 @@ signoff` has yet run through both revisions of both levels.
   the top bench's uniform load (0.662).
 - Partition, ECO revision: **SIGNOFF PASS** `mesh_port-eco` at 1,250 ps,
   round 1 of `eco/mesh_port/` on route 14 (setup +6.2 ps, hold +5.2 ps,
-  IR 0.90%, 3 of 33,183 instances touched).
+  IR 0.90%, 3 of 33,183 instances touched), again at `c8547a1`.
 - Top, base: not signed off. Run 6 (route 13's views) fails setup on two
   link inputs by 33.9 ps and the slew limit on 154 port buffer inputs,
   from port buffers far from their die pins, and hold on two local inputs
