@@ -598,10 +598,15 @@ repair buffers and 304 hold buffers at global route, +50.3 ps):
   parasitics at the fast corner, the input delay's reference register
   (``u_xbar.g_output[3].data_q[394]``, on a gated crossbar branch) is
   clocked at 412.8 ps and the capturing register at 485.1 ps, behind four
-  delay buffers of the tap group ``clk_tap_0``. At the slow corner the two
-  branches were balanced; the delay buffers (BUFx4f) and the gated
-  branch do not track from SS to FF, which is case R18 again, inside the
-  top's own tree. The hold buffers mended it.
+  delay buffers of the tap group ``clk_tap_0``. With the derates unset the
+  two clocks stand at 434.5 and 462.0 ps. Of the 27.5 ps, 11.8 ps lies
+  already at their common buffer ``clk_hub_buf`` (early against late
+  arrival), which the analysis does not take back because the input delay
+  is taken from a reference pin, and 15.7 ps lies between the branches
+  below it (delay buffers against a gated branch, balanced at the slow
+  corner: case R18 inside the top's own tree). The 5% derate on both sides
+  adds the rest of the 72 ps. The hold buffers mended it. Why run 10
+  needed a third as many was not read.
 - The worst setup path at global route is the east link's ``alive`` input
   into the register block's read data: 650 ps of input budget, then four
   buffers over about 300 um (a 145 ps slew at ``place23029``) and seven

@@ -36,8 +36,10 @@ signoff` has yet run through both revisions of both levels.
   Run 11 (route 14's views, the RTL of `c8547a1` with the refused step)
   reached global route with no overflow but -9.2 ps (a link `alive`
   input into the register block's read data) and 3,960 hold buffers at
-  the tree (the local port's input registers clocked 72 ps after the
-  input reference at the fast corner); its detailed route was running at
+  the tree (the local port's input registers clocked after the input
+  reference at the fast corner: 15.7 ps between the branches, the rest
+  derate and early-late difference on the common tree, which a reference
+  pin does not take back); its detailed route was running at
   this landing (`runs/carnac_rtr_signoff.rst`).
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
   and has not run, since no routed top base has been signed off after
