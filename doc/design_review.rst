@@ -51,8 +51,11 @@ a run of the flow, sign-off or a model.
      - high
      - Accept pointers step the opposite way to grant pointers and move on
        accept only, which gives five grants per cycle in the all-to-all
-       pattern.
-     - ``test=all_to_all``, ``test=uniform``
+       pattern from reset. A refused grant pointer also steps on an LFSR
+       bit after repeated refusals, which removes the locked states that
+       this rule leaves (4.7% of them in the model).
+     - ``test=all_to_all``, ``test=all_to_all_histories``,
+       ``test=uniform``, ``make -C model pointers``
    * - R4
      - A link dies or a neighbour is reset while a packet is in flight. The
        allocated head waits forever for credits, the downstream VC keeps a
