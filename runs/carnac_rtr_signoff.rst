@@ -618,4 +618,9 @@ The global-route hold repair again held for about 500 iterations on one
 crossbar scan input (``u_xbar.g_output[3].data_q[171]``'s SI, -42.6 ps)
 while it added buffers elsewhere, as in run 10, then met hold.
 
-The detailed route began at about 05:14 (machine time) at 14 threads.
+The detailed route began at about 05:21 (machine time) at 14 threads. Its
+first pass ended with 34,811 violations after 37 min 53 s (1,521,896 um,
+30.5 GB peak), against run 10's 35,295, and its second pass was running
+at this landing, so run 11 has no routed result, sign-off or flat timing
+in it. The first pass's violations were not located; the report that
+would place them comes only at the router's end.

@@ -108,6 +108,7 @@ top run 10                     carnac_rtr   global rte   3    +50.3       0     
 top run 10                     carnac_rtr   route        3    \-          \-        \-        9,047 (DRT)    pass 3 of routing at landing, 14t
 top run 11, refused step       carnac_rtr   cts          3    \-          \-        repaired  \-             gaps -7.7 to +5.5 ps, 3,960 hold bufs
 top run 11                     carnac_rtr   global rte   3    -9.2        not read  repaired  0              1,659,368 um, 902 hold buffers
+top run 11                     carnac_rtr   route        3    \-          \-        \-        34,811 (DRT)   pass 1 of routing at landing, 14t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

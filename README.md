@@ -39,8 +39,8 @@ signoff` has yet run through both revisions of both levels.
   the tree (the local port's input registers clocked after the input
   reference at the fast corner: 15.7 ps between the branches, the rest
   derate and early-late difference on the common tree, which a reference
-  pin does not take back); its detailed route was running at
-  this landing (`runs/carnac_rtr_signoff.rst`).
+  pin does not take back); its detailed route was in its second pass
+  (34,811 violations after the first, as run 10) at this landing (`runs/carnac_rtr_signoff.rst`).
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
   and has not run, since no routed top base has been signed off after
   run 6.
