@@ -116,8 +116,8 @@ off again and top run 11 built at `c8547a1`.
 Closed: the specification and interface with the review cases R1 to R21,
 two Murphi models and the switch pointer model, the full RTL at
 `VC_COUNT` 3 (frozen, with one change since: the switch pointers' refused
-step, which removes the all-to-all lock in the model and the bench), the testbench and a partition-level bench, unit
-benches, constraints by mode for both levels, the partition's outline from
+step, which removes the all-to-all lock in the model and the bench), the
+testbench and a partition-level bench, unit benches, constraints by mode for both levels, the partition's outline from
 its synthesized content, **the partition signed off (SIGNOFF PASS, route
 14 from an empty build folder, and route 13 with its hold ECO)**, **the
 partition's 1,250 ps revision signed off (SIGNOFF PASS `mesh_port-eco`,
