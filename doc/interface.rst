@@ -419,6 +419,14 @@ The thresholds satisfy the QDAR relations (Section 3.1 of the QDAR paper):
 link time, ``T_OUT`` above ``WT_TH``. Firmware that writes other values gets
 what it wrote.
 
+``LINK_STATUS`` bits [7:4] are the neighbours' ``link_d_in_alive`` pins as
+sampled in ``clk`` one core cycle before the read (``reg_core.sv``,
+``in_alive_q``): the pins come from the die's four edges, and read straight
+into the read data they missed the cycle (top run 11's global route, -9.2
+ps). The access starts several core cycles after ``reg_req`` rises (the
+synchronizer and the settle cycle), so a read still returns the pins' state
+from after its request.
+
 Partition ports
 ---------------
 

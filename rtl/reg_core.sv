@@ -70,6 +70,7 @@ module reg_core
   logic [15:0]              counter_value;
   logic [31:0]              register_value;
   logic [31:0]              table_value;
+  logic [3:0]               in_alive_q;
 
   // REQUEST CROSSING
   sync_2ff u_request_sync (
@@ -170,6 +171,21 @@ module reg_core
     end
   end
 
+  // LINK STATUS SAMPLE
+  // The neighbours' alive pins reach this block from the die's four edges.
+  // Read straight into read_data they left the 650 ps after the link input
+  // budget for about 300 um of wire and the read multiplexer, which top run
+  // 11 missed by 9.2 ps at global route; sampled here first, a read sees
+  // them one core cycle later, which the register port's synchronized
+  // handshake of several cycles does not show.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_alive_q <= '0;
+    end else begin
+      in_alive_q <= in_alive;
+    end
+  end
+
   // READ VALUE
   always_comb begin
     register_value = '0;
@@ -183,7 +199,7 @@ module reg_core
       ADDR_QL_TH: register_value[5:0] = ql_th;
       ADDR_WT_TH: register_value[15:0] = wt_th;
       ADDR_T_OUT: register_value[15:0] = t_out;
-      ADDR_LINK_STATUS: register_value[7:0] = {in_alive, link_up};
+      ADDR_LINK_STATUS: register_value[7:0] = {in_alive_q, link_up};
       ADDR_DOWN_LINKS: register_value[3:0] = down_links;
       ADDR_TABLE_INDEX: register_value[10:0] = {table_port, table_word};
       default: register_value[15:0] = counter_value;

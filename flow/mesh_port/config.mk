@@ -6,8 +6,13 @@ export DESIGN_NICKNAME = mesh_port
 export PLATFORM = asap7
 
 # SOURCES
-export VERILOG_FILES = $(CARNAC_ROOT)/rtl/carnac_pkg.sv $(wildcard $(CARNAC_ROOT)/rtl/lib/*.sv) \
-  $(filter-out $(CARNAC_ROOT)/rtl/carnac_pkg.sv,$(wildcard $(CARNAC_ROOT)/rtl/*.sv))
+# The partition's own files, as designs/mesh_port.json lists them, so that a
+# change to the top's RTL does not make the partition's flow start again.
+export VERILOG_FILES = $(addprefix $(CARNAC_ROOT)/,$(shell python3 -c \
+  "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(CARNAC_ROOT)/designs/mesh_port.json))
+ifeq ($(strip $(VERILOG_FILES)),)
+$(error flow/mesh_port/config.mk: no sources read from designs/mesh_port.json)
+endif
 export SDC_FILE = $(CARNAC_ROOT)/constraints/mesh_port.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib

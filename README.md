@@ -62,7 +62,13 @@ a bit of an 8-bit LFSR, when the same output was refused in the cycle
 before or refusals have run seven cycles (`rtl/switch_alloc.sv`,
 `runs/switch_pointers.rst`). The model reaches five grants a cycle from
 every state with it, and the test passes. The partition's RTL is
-untouched by it. Coverage runs in CI from
+untouched by it. A second change answers a report: top run 11's global
+route missed setup by 9.2 ps from `link_e_in_alive` into the register
+block's read data, so the four `alive` inputs are now sampled in
+`reg_core.sv` before the read multiplexer (`LINK_STATUS` reads them one
+core cycle later, `doc/interface.rst`). The partition's flow now reads only
+the files that `designs/mesh_port.json` lists, so a change to the top's
+RTL no longer rebuilds the partition. Coverage runs in CI from
 the freeze on: 100% of lines and 99.3% of branches over the bench runs
 (route 12's sign-off).
 
