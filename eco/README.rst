@@ -72,7 +72,13 @@ this design: with the wires of the six changed nets of mesh_port's first
 round destroyed and every other wire kept, the detailed router's first pass
 read 525,100 violations and still held them at half of the pass, when it
 was stopped. Every wire is therefore destroyed and routed again; the base's
-hold ECO does the same (``ECO_REROUTE_ALL = 1``). Two modes remain:
+hold ECO does the same (``ECO_REROUTE_ALL = 1``). A later trial on another
+build machine (route 14 at ``9840913``, the same three cells swapped,
+incremental global routing, four threads) no longer showed it: the first
+pass ended at 227 violations and the third at 6, but the three passes took
+49 minutes, against 43 minutes for routing every wire to 0 violations
+(``runs/eco_rounds.rst``). Keeping the wires saves no time, so the setting
+stands. Two modes remain:
 
 - ``ECO_GLOBAL_ROUTE = incremental`` (mesh_port's round 1): incremental
   global routing gives the changed nets new guides and keeps the others'.

@@ -136,3 +136,29 @@ violations, ``make mesh_port-eco-touched`` passed (3 of 33,183, 0.01%) and
 the own checks on the ECO database passed. ``signoff run
 signoff/mesh_port-eco.toml --record`` gave **SIGNOFF PASS mesh_port-eco**
 (29 checks), and its recorded figures equal the earlier run's.
+
+Rerouting only the changed nets, again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trial of keeping the untouched wires (525,100 violations in the
+first pass) ran on an earlier build machine. On route 14 rebuilt at
+``9840913`` we repeated it in a scratch folder at four threads: the three
+cells of round 1 swapped on ``5_2_route_pre_eco.odb``, the other cells
+locked around detailed placement, ``global_route -start_incremental`` and
+``-end_incremental`` (which already left the six changed nets without
+wires), then ``detailed_route -droute_end_iter 3``.
+
+==========================  ==================  ================
+figure                      changed nets        every wire
+                            only (trial)        (round 1, above)
+==========================  ==================  ================
+pin access                  5 min 55 s          included below
+violations after pass 1     227                 not read
+violations after pass 3     6 (stopped)         0 at the end
+time at four threads        49 min (3 passes)   43 min
+==========================  ==================  ================
+
+Each pass still visits the whole die, so the first three passes cost as
+much as a full route, and the result was not clean when the trial stopped.
+``ECO_REROUTE_ALL = 1`` stays. The trial's script was not committed, since
+the flow does not use it.

@@ -109,6 +109,8 @@ top run 10                     carnac_rtr   route        3    \-          \-    
 top run 11, refused step       carnac_rtr   cts          3    \-          \-        repaired  \-             gaps -7.7 to +5.5 ps, 3,960 hold bufs
 top run 11                     carnac_rtr   global rte   3    -9.2        not read  repaired  0              1,659,368 um, 902 hold buffers
 top run 11                     carnac_rtr   route        3    \-          \-        \-        34,811 (DRT)   pass 1 of routing at landing, 14t
+route 14 at 9840913 sign-off   mesh_port    sign-off     3    +5.2        0         +5.2      0 violations   PASS, rebuilt, figures as c8547a1
+route 14 reroute trial         mesh_port    eco trial    3    \-          \-        \-        6 (DRT)        changed nets only, 3 passes, 49 min, 4t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
