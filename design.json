@@ -67,12 +67,12 @@
       "+test=workload",
       "+test=latency",
       "+test=single_flit,escape_stream",
-      "+test=all_to_all",
+      "+test=all_to_all,pointer_lock",
       "+test=uniform",
       "+test=resets,local_reset,reset_edge",
       "+test=ecc,counters,route_faults",
       "+test=table_rewrite",
-      "+test=all_to_all_histories",
+      "+test=all_to_all_histories,pointer_lock_second",
       "+test=escape,escape_permits",
       "+test=link_down,link_live_toggle",
       "+test=corner_cases,queued_alloc"

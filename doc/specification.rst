@@ -163,6 +163,10 @@ reaches it within 400 cycles
 registers and a multiplexer ahead of the pointer's ``advance`` select, so
 nothing is added to the request-to-grant path or to the allocation loop;
 the refused flags and the run counter add one load on ``output_valid``.
+The proof covers full all-to-all requests only. Under one fixed three-VC
+pattern the pointers stay locked at about 3.76 grants a cycle
+(``test=pointer_lock_second``, a listed miss), so the rule does not yet
+meet one flit per cycle per port for every request pattern.
 
 A step on every refusal met the model but failed the bench: after most
 random histories the bench's all-to-all traffic moved 3.8 to 4.0 flits per

@@ -275,3 +275,27 @@ held pattern (credits returning a cycle apart after the release, or a
 stream ending in the window); this was not traced. The draft fails on the
 present RTL, so it was not added, and mutants 10 and 100 stand as
 weaknesses of the bench. The 4.5 trial is open until it is traced.
+
+Tests for survivors 10 and 100, and a second lock
+-------------------------------------------------
+
+``test=pointer_lock`` (in the ``test=all_to_all`` run) presets the ten
+pointers with five single flits on one permutation, then holds one
+192-flit packet on each of an input's three VCs to the first pattern's
+outputs (N to E, S, W; E to S, W, L; S to N, E, L; W to N, E, L; L to N,
+S, W), in 64 trials that start 766 cycles apart, so each meets the LFSR at
+the next phase. It fails below 4.95 flits a cycle over a 100-cycle window.
+On the RTL every trial read 5.000; survivor 10 read 3.75 in 29 of 64
+trials and survivor 100 3.85 to 3.87 in 4 (the mutant netlist of the
+mutation check). In a scratch clone the mutation check then caught 28 of
+30 over all modules and 18 of 20 in control logic; 14, 22, 90 and 96
+survive as before. CI has not yet run the check with it.
+
+The same search found a pattern that the present rule does not leave (N
+to E, S, W; E to N, W, L; S to N, E, L; W to N, S, L; L to E, S, W). The
+earlier statement above, that the present rule left every lock at all 255
+phases, is wrong for it: in the bench 33 of 64 trials stay near 3.76
+flits a cycle with the same two requests each cycle and every credit
+available, since refusal-free cycles reset the refusal run and no output
+is refused twice running. It runs as ``test=pointer_lock_second`` and
+fails, a listed miss (``signoff/pending``, ``pointer-lock-second``).

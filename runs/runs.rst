@@ -111,6 +111,8 @@ top run 11                     carnac_rtr   global rte   3    -9.2        not re
 top run 11                     carnac_rtr   route        3    \-          \-        \-        34,811 (DRT)   pass 1 of routing at landing, 14t
 route 14 at 9840913 sign-off   mesh_port    sign-off     3    +5.2        0         +5.2      0 violations   PASS, rebuilt, figures as c8547a1
 route 14 reroute trial         mesh_port    eco trial    3    \-          \-        \-        6 (DRT)        changed nets only, 3 passes, 49 min, 4t
+top run 12, alive sampled      carnac_rtr   cts          3    \-          \-        repaired  \-             1,373 hold buffers (3,646 endpoints)
+top run 12                     carnac_rtr   global rte   3    +52.2       0         +6.4      0              1,653,178 um, 498 hold bufs, 0 slew
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

@@ -164,3 +164,18 @@ lowest 5.000) and coverage; the unit benches passed. The step adds an 8-bit
 LFSR, five refused flags and a 3-bit run counter to the switch allocator
 (16 flops), and a multiplexer ahead of each grant pointer's ``advance``
 select.
+
+A locking pattern the step does not free
+----------------------------------------
+
+The model above follows full all-to-all requests. With three VCs an input
+requests at most three outputs, and under the fixed requests N to E, S, W;
+E to N, W, L; S to N, E, L; W to N, S, L; L to E, S, W the present rule
+stays locked: a model of the allocator (checked against ``switch_alloc.sv``
+on 300,000 random cycles, outside the repository) left 130,111,427 of
+534,773,760 phase and start runs locked after 400 cycles, and the bench's
+``test=pointer_lock_second`` reads about 3.76 flits a cycle in 33 of 64
+trials. Each output is refused on 21 to 26 cycles of 100, never twice
+running, and cycles without a refusal reset the run counter, so neither
+term of the step fires. The rule is therefore not yet right, and the test
+is a listed miss.

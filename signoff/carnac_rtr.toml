@@ -6,7 +6,7 @@ patience = 4
 [vars]
 variant = "base"
 flow = "build/flow"          # -D flow=FOLDER signs off a trial build
-design = "design.json"       # make ci-bench runs coverage and mutants on a copy without the failing pointer test
+design = "design.json"       # make ci-bench runs bench, coverage and mutants on a copy without the listed miss (Makefile)
 
 [files]
 synth = "$flow/carnac_rtr/results/1_2_yosys.v"

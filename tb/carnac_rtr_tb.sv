@@ -863,6 +863,89 @@ module carnac_rtr_tb;
     figure("all_to_all_lowest_after_histories", lowest);
   endtask
 
+  // TEST 4B: POINTER LOCK AT EVERY LFSR PHASE
+  // Each input holds one long packet on each of its three VCs, so it requests three outputs and each output is
+  // requested by three inputs. Under the first pattern (N to E, S, W; E to S, W, L; S to N, E, L; W to N, E, L;
+  // L to N, S, W) the frozen pointers lock at 3.75 grants a cycle, refusing one or two outputs in every cycle and
+  // no output twice running, so only the run term of the refused step frees them, and the present rule reaches
+  // five grants within 340 cycles from any pointer state at any LFSR phase. The second pattern (N to E, S, W;
+  // E to N, W, L; S to N, E, L; W to N, S, L; L to E, S, W) keeps the present rule locked at about 3.76 grants
+  // a cycle in most trials, since refusal-free cycles keep resetting the run. Trials start three LFSR periods
+  // and one cycle apart, so each one meets the step at the next phase.
+  task automatic run_pointer_lock(string name, int preset_output [5], int stream_output [5][VC_COUNT]);
+    localparam int TRIALS = 64;
+    localparam int SLOT = 3 * 255 + 1;
+    localparam int PRESET_WAIT = 24;
+    localparam int SETTLE = 400;
+    localparam int WINDOW = 100;
+    // A VC moves a flit every third cycle at five grants, so no tail reaches the front before the window ends.
+    localparam int LENGTH = 192;
+    longint first_slot;
+    int below = 0;
+    real lowest = 5.0;
+    env.watchdog_cycles = 5000 + (TRIALS + 2) * SLOT;
+
+    // tables and links
+    for (int p = 0; p < 5; p++) begin
+      for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
+    end
+    configure(4'hF, DEPTH / 2, 24, 128);
+    first_slot = env.cycle;
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      rtr_packet setters [$];
+      rtr_packet streams [$];
+      longint start = 0;
+      longint finish = 0;
+      real rate;
+
+      // trial slot
+      while (env.cycle < first_slot + trial * SLOT) wait_cycles(1);
+
+      // One single flit per input on a permutation sets every grant and accept pointer, whatever the trial before
+      // left. The wait is fixed, so that the streams start at a known LFSR phase.
+      for (int i = 0; i < 5; i++) begin
+        setters.push_back(env.make_packet(i, 0, env.neighbour_x(preset_output[i]), env.neighbour_y(preset_output[i]),
+                                          1'b0, 1));
+      end
+      wait_cycles(PRESET_WAIT);
+      env.report_unresolved(setters, PRESET_WAIT, "pointer preset");
+
+      // one long packet per VC
+      for (int i = 0; i < 5; i++) begin
+        for (int v = 0; v < VC_COUNT; v++) begin
+          int o = stream_output[i][v];
+          streams.push_back(env.make_packet(i, v, env.neighbour_x(o), env.neighbour_y(o), 1'b0, LENGTH));
+        end
+      end
+      wait_cycles(SETTLE);
+
+      // measurement window
+      for (int p = 0; p < 5; p++) start += env.delivered_flits[p];
+      wait_cycles(WINDOW);
+      for (int p = 0; p < 5; p++) finish += env.delivered_flits[p];
+      rate = real'(finish - start) / WINDOW;
+      if (rate < 4.95) begin
+        below++;
+        $display("%s trial %0d: %0.4f flits per cycle", name, trial, rate);
+      end
+      if (rate < lowest) lowest = rate;
+
+      // streams drain
+      wait_delivered(streams, 4 * LENGTH, "pointer lock streams");
+    end
+
+    // result
+    if (below != 0) begin
+      env.fail($sformatf("%s: fixed three-VC requests stay below 5 flits per cycle in %0d of %0d trials", name, below,
+                         TRIALS));
+    end
+    drain(1000);
+    check_counters(5'h1F);
+    figure($sformatf("%s_below_five", name), real'(below));
+    figure($sformatf("%s_lowest", name), lowest);
+  endtask
+
   // TEST 5: UNIFORM RANDOM LOAD
   task automatic run_uniform();
     int vcs [$];
@@ -2343,6 +2426,15 @@ module carnac_rtr_tb;
       "single_flit": run_single_flit();
       "all_to_all": run_all_to_all();
       "all_to_all_histories": run_all_to_all_histories();
+      // Entry v of a stream row is the output of input i's packet on VC v. The escape column names each output
+      // once and every output takes two adaptive packets, so no head waits for an output VC.
+      "pointer_lock": run_pointer_lock("pointer_lock", '{PORT_L, PORT_W, PORT_E, PORT_N, PORT_S},
+                                       '{'{PORT_S, PORT_W, PORT_E}, '{PORT_S, PORT_L, PORT_W}, '{PORT_N, PORT_E, PORT_L},
+                                         '{PORT_E, PORT_L, PORT_N}, '{PORT_N, PORT_W, PORT_S}});
+      "pointer_lock_second": run_pointer_lock("pointer_lock_second", '{PORT_E, PORT_S, PORT_N, PORT_L, PORT_W},
+                                              '{'{PORT_E, PORT_W, PORT_S}, '{PORT_W, PORT_L, PORT_N},
+                                                '{PORT_N, PORT_L, PORT_E}, '{PORT_N, PORT_S, PORT_L},
+                                                '{PORT_E, PORT_S, PORT_W}});
       "uniform": run_uniform();
       "resets": run_resets();
       "ecc": run_ecc();

@@ -41,6 +41,17 @@ signoff` has yet run through both revisions of both levels.
   derate and early-late difference on the common tree, which a reference
   pin does not take back); its detailed route was in its second pass
   (34,811 violations after the first, as run 10) at this landing (`runs/carnac_rtr_signoff.rst`).
+- Top run 12 (route 14's views rebuilt at `9840913`, the `alive` inputs
+  sampled in `reg_core.sv`) reached global route with setup +52.2 ps
+  (run 11: -9.2 ps), hold +6.4 ps, no slew miss and 1,653,178 um; the
+  tree step needed 1,373 hold buffers (run 11: 3,960). Its detailed route
+  started at this landing, so it has no routed result.
+- Function: `test=pointer_lock_second` fails (a listed miss): under one
+  fixed three-VC request pattern the switch pointers stay locked at about
+  3.76 flits per cycle in 33 of 64 trials, so the refused step does not
+  meet one flit per cycle per port for every pattern, and the top's bench
+  check fails until the pointer rule is fixed (`runs/switch_pointers.rst`).
+  CI runs the bench without it and checks that it still fails.
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
   and has not run, since no routed top base has been signed off after
   run 6.
