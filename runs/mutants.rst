@@ -289,7 +289,9 @@ On the RTL every trial read 5.000; survivor 10 read 3.75 in 29 of 64
 trials and survivor 100 3.85 to 3.87 in 4 (the mutant netlist of the
 mutation check). In a scratch clone the mutation check then caught 28 of
 30 over all modules and 18 of 20 in control logic; 14, 22, 90 and 96
-survive as before. CI has not yet run the check with it.
+survive as before. CI's run at ``27fcc76`` (its regression variant of the
+bench, without ``test=pointer_lock_second``) passed the check, and of the
+top's survivors only 14, 22, 90 and 96 remained.
 
 The same search found a pattern that the present rule does not leave (N
 to E, S, W; E to N, W, L; S to N, E, L; W to N, S, L; L to E, S, W). The
