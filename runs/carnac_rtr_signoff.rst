@@ -624,3 +624,39 @@ first pass ended with 34,811 violations after 37 min 53 s (1,521,896 um,
 at this landing, so run 11 has no routed result, sign-off or flat timing
 in it. The first pass's violations were not located; the report that
 would place them comes only at the router's end.
+
+Run 12: the link alive inputs sampled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build machine was replaced again. Route 14 was rebuilt at ``9840913``
+(SIGNOFF PASS ``mesh_port-base``, the same figures as before), and the top
+ran at 14 threads by ``make carnac_rtr-grt MESH_PORT_VIEWS_FROM=`` on its
+final views, with the four ``alive`` inputs sampled in ``reg_core.sv``
+before the register read multiplexer (run 11's worst path).
+
+=============================  ===================  ===================
+figure                         run 11               run 12
+=============================  ===================  ===================
+hold endpoints at the tree     3,579 (-71.7 ps)     3,646
+hold buffers at the tree       3,960                1,373
+rebalance gaps after (slow)    +2.1 to +3.4 ps      -5.1 to +1.0 ps
+rebalance gaps after (fast)    +7.1 to +15.2 ps     +1.1 to +12.6 ps
+five means, expected spread    15.7 ps              11.9 ps
+wire before repair             1,659,368 um         1,653,178 um
+slew misses at global route    2,540                2,371 (498 resized)
+hold buffers at global route   902                  498 (469 endpoints)
+setup at global route          -9.19 ps             +52.19 ps
+hold at global route           not read             +6.40 ps
+overflow                       0                    0
+=============================  ===================  ===================
+
+The register read of the link status no longer limits setup, and the
+worst path returns to run 10's margin (+50.3 ps). Why the tree step met
+hold with a third of run 11's buffers from about as many endpoints was
+not read. The global-route hold repair did not stall this time.
+
+The detailed route started at 12:50 (machine time), at lower priority
+while CI ran beside it, because the chain that built the run stopped after
+global routing by design and was not restarted until then. Its first pass
+stood at 23,374 violations at 80% after about 24 minutes. Run 12 has no
+routed result, sign-off or flat timing at this landing.
