@@ -658,5 +658,22 @@ not read. The global-route hold repair did not stall this time.
 The detailed route started at 12:50 (machine time), at lower priority
 while CI ran beside it, because the chain that built the run stopped after
 global routing by design and was not restarted until then. Its first pass
-stood at 23,374 violations at 80% after about 24 minutes. Run 12 has no
-routed result, sign-off or flat timing at this landing.
+ended at 34,813 violations after 32 min 53 s (1,523,375 um, 30.1 GB peak),
+as in runs 10 and 11, and the pass's own table places most of them on M2:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  EOL                  0   2475      0    613      0    279      0     41
+  Metal Spacing       26    863      0   1711      0    695      0    129
+  Recheck             14   2783      0   1935      0    653      0    145
+  Short                0   3237    167   1100     30    714     39    526
+  eolKeepOut           0  11653      0   1836      0   1446      0    247
+
+M2 end-of-line keep-outs (11,653) and M2 shorts (3,237) are half of the
+total, the class that run 1's passes left at the centre of the die, where
+the allocators and the crossbar sit at the placement density of 0.55 under
+the crossbar's buses. Where they lie in run 12 was not read. A lower
+density or cell padding in that block is the next trial, judged on the
+first pass's count. Run 12 has no routed result, sign-off or flat timing
+at this landing.
