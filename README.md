@@ -20,7 +20,9 @@ signoff` has yet run through both revisions of both levels.
   again, the same to the last figure, at `e144a55`: setup +5.2 ps, hold
   +5.2 ps, IR drop 0.88%, and +0.6 ps at 1,250 ps. Rebuilt once more and
   signed off at `c8547a1` (the refused step), with the same figures but
-  the top bench's uniform load (0.662).
+  the top bench's uniform load (0.662). Rebuilt and signed off again at
+  `9840913` (the partition's flow reading only its own files), with the
+  same figures.
 - Partition, ECO revision: **SIGNOFF PASS** `mesh_port-eco` at 1,250 ps,
   round 1 of `eco/mesh_port/` on route 14 (setup +6.2 ps, hold +5.2 ps,
   IR 0.90%, 3 of 33,183 instances touched), again at `c8547a1`.
