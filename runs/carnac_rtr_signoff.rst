@@ -675,5 +675,7 @@ total, the class that run 1's passes left at the centre of the die, where
 the allocators and the crossbar sit at the placement density of 0.55 under
 the crossbar's buses. Where they lie in run 12 was not read. A lower
 density or cell padding in that block is the next trial, judged on the
-first pass's count. Run 12 has no routed result, sign-off or flat timing
-at this landing.
+first pass's count. The second pass ended at 10,069 violations after 35 min
+39 s (33.2 GB peak), still led by M2 end-of-line keep-outs (4,374), and the
+third was running at this landing. Run 12 has no routed result, sign-off or
+flat timing.

@@ -113,6 +113,7 @@ route 14 at 9840913 sign-off   mesh_port    sign-off     3    +5.2        0     
 route 14 reroute trial         mesh_port    eco trial    3    \-          \-        \-        6 (DRT)        changed nets only, 3 passes, 49 min, 4t
 top run 12, alive sampled      carnac_rtr   cts          3    \-          \-        repaired  \-             1,373 hold buffers (3,646 endpoints)
 top run 12                     carnac_rtr   global rte   3    +52.2       0         +6.4      0              1,653,178 um, 498 hold bufs, 0 slew
+top run 12                     carnac_rtr   route        3    \-          \-        \-        10,069 (DRT)   pass 2 of routing at landing, 14t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

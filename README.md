@@ -47,7 +47,8 @@ signoff` has yet run through both revisions of both levels.
   sampled in `reg_core.sv`) reached global route with setup +52.2 ps
   (run 11: -9.2 ps), hold +6.4 ps, no slew miss and 1,653,178 um; the
   tree step needed 1,373 hold buffers (run 11: 3,960). Its detailed route
-  started at this landing, so it has no routed result.
+  stood at 10,069 violations after two passes (M2 end-of-line keep-outs
+  lead) at this landing, so it has no routed result.
 - Function: `test=pointer_lock_second` fails (a listed miss): under one
   fixed three-VC request pattern the switch pointers stay locked at about
   3.76 flits per cycle in 33 of 64 trials, so the refused step does not
