@@ -73,7 +73,7 @@
       "+test=ecc,counters,route_faults",
       "+test=table_rewrite",
       "+test=all_to_all_histories,pointer_lock_second",
-      "+test=escape,escape_permits",
+      "+test=escape,escape_permits,timeout_max",
       "+test=link_down,link_live_toggle",
       "+test=corner_cases,queued_alloc"
     ]

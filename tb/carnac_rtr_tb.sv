@@ -2418,6 +2418,75 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 20: THRESHOLDS AT THE TOP OF THEIR RANGE
+  // A single flit from W waits for E and a two-flit packet from N waits for S, each output's adaptive VCs free but
+  // without credit. QL_TH is 1, so the single flit falls to the escape VC only by T_OUT and the pair by WT_TH as
+  // well. With nothing else moving, each head reaches the output port register at edge threshold + 8.
+  task automatic threshold_case(int wt_th, int t_out);
+    rtr_packet fillers [$];
+    rtr_packet heads [$];
+    rtr_packet single;
+    rtr_packet pair;
+    int outputs [2] = '{PORT_E, PORT_S};
+    int feeds [2][2] = '{'{PORT_S, PORT_L}, '{PORT_E, PORT_L}};
+    int single_edge = t_out + 8;
+    int pair_edge = ((wt_th < t_out) ? wt_th : t_out) + 8;
+    string what = $sformatf("WT_TH 0x%0h, T_OUT 0x%0h", wt_th, t_out);
+    reg_write(ADDR_WT_TH, wt_th);
+    reg_write(ADDR_T_OUT, t_out);
+
+    // adaptive VCs of E and S used up
+    foreach (outputs[k]) begin
+      int o = outputs[k];
+      for (int v = 0; v < ADAPTIVE_VCS; v++) env.rx_stall[o][v] = 1'b1;
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        fillers.push_back(env.make_packet(feeds[k][v % 2], v / 2, env.neighbour_x(o), env.neighbour_y(o), 1'b0,
+                                          DEPTH));
+      end
+    end
+    wait_delivered(fillers, 300, $sformatf("adaptive VCs filled, %s", what));
+    foreach (fillers[i]) begin
+      if (fillers[i].out_vc == ESCAPE_VC) begin
+        env.fail($sformatf("filler %s took the escape vc", env.packet_name(fillers[i])));
+      end
+    end
+
+    // the two waiting heads
+    single = env.make_packet(PORT_W, 0, NODE_X + 1, NODE_Y, 1'b0, 1);
+    pair = env.make_packet(PORT_N, 0, NODE_X, NODE_Y - 1, 1'b0, 2);
+    heads.push_back(single);
+    heads.push_back(pair);
+    wait_delivered(heads, single_edge + 100, $sformatf("heads waiting for the escape vc, %s", what));
+    foreach (heads[i]) begin
+      int expected = (heads[i] == single) ? single_edge : pair_edge;
+      int output_port = outputs[i];
+      longint edge_out = heads[i].head_out_edge - heads[i].head_in_edge;
+      if (!heads[i].delivered) continue;
+      $display("%s: %s left on %s vc %0d at edge %0d", what, env.packet_name(heads[i]),
+               env.port_name(heads[i].out_port), heads[i].out_vc, edge_out);
+      if (heads[i].out_port != output_port || heads[i].out_vc != ESCAPE_VC || edge_out != expected) begin
+        env.fail($sformatf("%s, %s: head in the output port register of %s vc %0d at edge %0d, %s %s vc %0d at %0d",
+                           what, env.packet_name(heads[i]), env.port_name(heads[i].out_port), heads[i].out_vc,
+                           edge_out, "expected", env.port_name(output_port), ESCAPE_VC, expected));
+      end
+    end
+    foreach (outputs[k]) env.hold_output(outputs[k], 1'b0);
+    drain(1000);
+  endtask
+
+  task automatic run_timeout_max();
+    for (int p = 0; p < 5; p++) begin
+      env.table_defaults(p, NODE_Y);
+      env.table_defaults(p, NODE_Y - 1);
+    end
+    configure(4'hF, 1, 24, 128);
+    threshold_case(16'hFFFF, 16'hFFFF);
+    threshold_case(16'hFFFF, 16'hFFFE);
+    threshold_case(16'h7FFF, 16'h8000);
+    threshold_case(16'h8001, 16'h8001);
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2450,6 +2519,7 @@ module carnac_rtr_tb;
       "escape_stream": run_escape_stream();
       "reset_edge": run_reset_edge();
       "counters": run_counters();
+      "timeout_max": run_timeout_max();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2514,6 +2584,7 @@ module carnac_rtr_tb;
         "workload": env.watchdog_cycles = 40000;
         "escape": env.watchdog_cycles = 25000;
         "counters": env.watchdog_cycles = 80000;
+        "timeout_max": env.watchdog_cycles = 300000;
         default: env.watchdog_cycles = 30000;
       endcase
       apply_reset();
