@@ -415,6 +415,11 @@ package carnac_bench_pkg;
       phase_known = 1'b0;
       phase = 1'b0;
       possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
+      if (pkt.route_again) begin
+        logic [7:0] later [$];
+        possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), cycle, later);
+        foreach (later[i]) entries.push_back(later[i]);
+      end
       if (vc == ESCAPE_VC) begin
         bit start_phase = (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0;
         foreach (entries[i]) begin

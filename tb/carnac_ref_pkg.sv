@@ -312,6 +312,7 @@ package carnac_ref_pkg;
     int fault;
     bit ambiguous_route;
     bit route_uncertain;
+    bit route_again;    // the head may be looked up again, so an entry written later is legal too
 
     int out_port;
     int out_vc;

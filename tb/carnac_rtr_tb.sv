@@ -2487,6 +2487,136 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 21: ESCAPE HOP LOST BEFORE ALLOCATION
+  // P1 from A holds the escape VC of X without credit, and the head H from B waits for that VC with its route
+  // computed while X was up. X's neighbour then goes down for good and firmware moves B's entries for H and for
+  // P3 to the live hop Y, before or after the link falls. H must not wait for X: it leaves by Y, or is dropped and
+  // counted as a route fault while its entry still names X, and P3 behind it in the same input VC leaves. On an
+  // adaptive VC H is escape-eligible and its only productive output Z is down.
+  task automatic escape_hop_case(int hop, int first, int second, int spare, int productive, bit adaptive,
+                                 bit rewrite_first);
+    rtr_packet list [$];
+    rtr_packet blocker;
+    rtr_packet waiting;
+    rtr_packet behind;
+    int row = NODE_Y + 3 + hop;
+    int vc = adaptive ? 0 : ESCAPE_VC;
+    int waiting_x = adaptive ? env.neighbour_x(productive) : NODE_X - 3;
+    int waiting_y = adaptive ? env.neighbour_y(productive) : row;
+    int behind_x = adaptive ? env.neighbour_x(spare) : NODE_X - 2;
+    int behind_y = adaptive ? env.neighbour_y(spare) : row;
+    logic [7:0] entry_hop = adaptive ? table_entry(hop, 1'b1, HOP_NONE, 1'b1) : table_entry(hop, 1'b0, HOP_NONE, 1'b0);
+    logic [7:0] entry_spare = adaptive ? table_entry(spare, 1'b1, HOP_NONE, 1'b1) :
+                                         table_entry(spare, 1'b0, HOP_NONE, 1'b0);
+    longint drops_before;
+    string kind = "escape";
+    string order = "after";
+    string what;
+    if (adaptive) kind = "adaptive";
+    if (rewrite_first) order = "before";
+    what = $sformatf("%s head from %s, escape hop %s lost, table moved to %s %s the link fell", kind,
+                     env.port_name(second), env.port_name(hop), env.port_name(spare), order);
+
+    // tables: A and B send through X
+    env.table_set(first, NODE_X - 4, row, table_entry(hop, 1'b0, HOP_NONE, 1'b0));
+    env.table_set(second, waiting_x, waiting_y, entry_hop);
+    if (!adaptive) env.table_set(second, behind_x, behind_y, entry_hop);
+    table_flush();
+
+    // the permitted output of the adaptive head is down before it arrives
+    if (adaptive) begin
+      env.alive_next[productive] = 1'b0;
+      wait_cycles(10);
+    end
+
+    // P1 takes the escape VC of X and stops after DEPTH flits
+    env.hold_output(hop, 1'b1);
+    blocker = env.make_packet(first, ESCAPE_VC, NODE_X - 4, row, 1'b0, 3 * DEPTH);
+    wait_received(blocker, DEPTH, 200);
+
+    // H waits for it, eligible on an adaptive VC
+    waiting = env.make_packet(second, vc, waiting_x, waiting_y, 1'b0, 2);
+    wait_cycles(adaptive ? env.cfg_t_out + 40 : 40);
+    if (waiting.received != 0) env.fail($sformatf("%s: H left while the escape vc of X was held", what));
+    waiting.route_again = 1'b1;
+
+    // X goes down, and firmware moves the entries to Y
+    if (rewrite_first) begin
+      env.table_set(second, waiting_x, waiting_y, entry_spare);
+      if (!adaptive) env.table_set(second, behind_x, behind_y, entry_spare);
+      table_flush();
+      wait_cycles(20);
+      if (waiting.received != 0) env.fail($sformatf("%s: H left before X went down", what));
+    end
+    drops_before = env.expected_count[second][COUNTER_ROUTE_DROPS];
+    env.alive_next[hop] = 1'b0;
+    if (!rewrite_first) begin
+      env.table_set(second, waiting_x, waiting_y, entry_spare);
+      if (!adaptive) env.table_set(second, behind_x, behind_y, entry_spare);
+      table_flush();
+    end
+    behind = env.make_packet(second, vc, behind_x, behind_y, 1'b0, 2);
+    list.push_back(behind);
+    wait_delivered(list, 500, $sformatf("%s: P3 behind H", what));
+
+    // H left by Y, or was dropped for its down hop
+    if (waiting.delivered) begin
+      $display("%s: H left on %s vc %0d", what, env.port_name(waiting.out_port), waiting.out_vc);
+      if (waiting.out_port != spare || waiting.out_vc != ESCAPE_VC) begin
+        env.fail($sformatf("%s: H left on %s vc %0d, expected the escape vc of %s", what,
+                           env.port_name(waiting.out_port), waiting.out_vc, env.port_name(spare)));
+      end
+    end else if (waiting.received == 0 && behind.delivered) begin
+      $display("%s: H dropped", what);
+      if (rewrite_first) env.fail($sformatf("%s: H dropped although its entry names the live hop %s", what,
+                                            env.port_name(spare)));
+      waiting.fault = FAULT_HOP_DOWN;
+      env.expected_count[second][COUNTER_ROUTE_DROPS] = drops_before + 1;
+    end else begin
+      env.fail($sformatf("%s: H still waits for the down hop %s (%0d flits out) and P3 behind it", what,
+                         env.port_name(hop), waiting.received));
+    end
+    begin
+      logic [31:0] drops;
+      reg_read(counter_address(second, COUNTER_ROUTE_DROPS), drops);
+      if (env.check_counter(second, COUNTER_ROUTE_DROPS, drops)) begin
+        reg_write(counter_address(second, COUNTER_ROUTE_DROPS), 32'h0);
+      end
+    end
+
+    // X comes back before Z, so that a head still waiting leaves by X, and P1 has been sunk to its tail
+    env.alive_next[hop] = 1'b1;
+    wait_cycles(10);
+    env.hold_output(hop, 1'b0);
+    list.delete();
+    list.push_back(waiting);
+    wait_delivered(list, 400, $sformatf("%s: H after X came back", what));
+    if (adaptive) env.alive_next[productive] = 1'b1;
+    wait_links_up(4'hF, 100);
+    drain(1000);
+  endtask
+
+  task automatic run_escape_hop_down();
+    for (int p = 0; p < 5; p++) begin
+      for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
+    end
+    configure(4'hF, 63, 16'hFFFF, 16'hFFFF);
+    for (int kind = 0; kind < 4; kind++) begin
+      bit adaptive = kind >= 2;
+      bit rewrite_first = kind % 2;
+      if (adaptive) reg_write(ADDR_T_OUT, 60);
+      for (int hop = 0; hop < 4; hop++) begin
+        int first = (hop + 1) % 5;
+        int second = (hop + 2) % 5;
+        int spare = (hop + 3) % 4;
+        int productive = PORT_L;
+        for (int p = 0; p < 4; p++) if (p != hop && p != first && p != second && p != spare) productive = p;
+        escape_hop_case(hop, first, second, spare, productive, adaptive, rewrite_first);
+      end
+    end
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2520,6 +2650,7 @@ module carnac_rtr_tb;
       "reset_edge": run_reset_edge();
       "counters": run_counters();
       "timeout_max": run_timeout_max();
+      "escape_hop_down": run_escape_hop_down();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
