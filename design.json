@@ -75,7 +75,7 @@
       "+test=all_to_all_histories,pointer_lock_second",
       "+test=escape,escape_permits,timeout_max",
       "+test=link_down,link_live_toggle",
-      "+test=corner_cases,queued_alloc"
+      "+test=corner_cases,queued_alloc,alive_pulse"
     ]
   },
   "spec": "doc/interface.rst",

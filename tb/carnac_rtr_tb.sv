@@ -2617,6 +2617,72 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 22: SHORT ALIVE PULSES
+  // The sender of each input keeps the credit rules and drops its alive for one or two cycles, at several offsets
+  // from the head of an eight-flit packet on the escape VC. The output has room for one flit and returns no
+  // credits, so the head leaves, its entry is credited near the pulse and the rest of the packet stays in the VC.
+  // The next packet then fills the VC with every credit the sender holds, and no flit may find it full.
+  task automatic alive_pulse_case(int source, int output_port, int feeder, int low_cycles, int offset);
+    rtr_packet list [$];
+    rtr_packet cut;
+    rtr_packet next;
+    int dest_x = env.neighbour_x(output_port);
+    int dest_y = env.neighbour_y(output_port);
+    int waited = 0;
+    logic [31:0] overflow;
+    string what = $sformatf("input %s, alive low for %0d cycles from %0d cycles after the head", env.port_name(source),
+                            low_cycles, offset);
+
+    // one free entry on the escape VC of the output
+    env.hold_output(output_port, 1'b1);
+    list.push_back(env.make_packet(feeder, ESCAPE_VC, dest_x, dest_y, 1'b0, DEPTH - 1));
+    wait_delivered(list, 200, $sformatf("%s: escape vc of %s filled", what, env.port_name(output_port)));
+
+    // the pulse
+    cut = env.make_packet(source, ESCAPE_VC, dest_x, dest_y, 1'b0, 8);
+    next = env.make_packet(source, ESCAPE_VC, dest_x, dest_y, 1'b0, 2 * DEPTH);
+    while (cut.head_in_edge < 0 && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(offset);
+    env.alive_next[source] = 1'b0;
+    wait_cycles(low_cycles);
+    env.alive_next[source] = 1'b1;
+
+    // the next packet fills the VC, then the output drains
+    wait_cycles(60);
+    env.hold_output(output_port, 1'b0);
+    list.push_back(cut);
+    list.push_back(next);
+    wait_delivered(list, 400, what);
+    reg_read(counter_address(source, COUNTER_OVERFLOW), overflow);
+    if (overflow != 32'(env.expected_count[source][COUNTER_OVERFLOW])) begin
+      env.fail($sformatf("%s: %0d flits dropped at a full vc, expected %0d", what, overflow,
+                         env.expected_count[source][COUNTER_OVERFLOW]));
+    end
+    if (overflow != 0) reg_write(counter_address(source, COUNTER_OVERFLOW), 32'h0);
+    env.expected_count[source][COUNTER_OVERFLOW] = 0;
+    drain(1000);
+  endtask
+
+  task automatic run_alive_pulse();
+    int outputs [5] = '{PORT_S, PORT_W, PORT_N, PORT_E, PORT_W};
+    int feeders [5] = '{PORT_E, PORT_S, PORT_W, PORT_L, PORT_N};
+    for (int p = 0; p < 5; p++) begin
+      for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
+    end
+    configure(4'hF, DEPTH / 2, 24, 128);
+    for (int source = 0; source < 5; source++) begin
+      for (int low_cycles = 1; low_cycles <= 2; low_cycles++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          alive_pulse_case(source, outputs[source], feeders[source], low_cycles, offset);
+        end
+      end
+    end
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2651,6 +2717,7 @@ module carnac_rtr_tb;
       "counters": run_counters();
       "timeout_max": run_timeout_max();
       "escape_hop_down": run_escape_hop_down();
+      "alive_pulse": run_alive_pulse();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
