@@ -69,7 +69,7 @@
       "+test=single_flit,escape_stream",
       "+test=all_to_all,pointer_lock",
       "+test=uniform",
-      "+test=resets,local_reset,reset_edge",
+      "+test=resets,local_reset,reset_edge,reg_reset_read",
       "+test=ecc,counters,route_faults",
       "+test=table_rewrite,escape_hop_down",
       "+test=all_to_all_histories,pointer_lock_second",

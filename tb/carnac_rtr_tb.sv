@@ -2683,6 +2683,88 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 23: REGISTER ACCESS CUT BY A CORE RESET
+  // rst_n falls 0 to 79 clk cycles after reg_req rises and stays low for 30 to 60 cycles, during a read of WT_TH
+  // (77) or a write of 91 to it. An access acknowledged before the reset acts, or at one of the first three reg_clk
+  // edges after, counts as done before the reset: a read returns 77, and WT_TH is then back at its reset value 24.
+  // Any other acknowledge comes once the core is out of reset, and a read then returns 24 and a write leaves 91.
+  task automatic reg_reset_case(bit write, int offset, int low_cycles, output int edges_after);
+    logic [31:0] data;
+    logic [31:0] after;
+    realtime reset_acts;
+    realtime reset_ends;
+    realtime ack_rise;
+    bit before_reset;
+    logic [31:0] expected_data;
+    logic [31:0] expected_after;
+    string access = "read";
+    string what;
+    if (write) access = "write";
+    what = $sformatf("%s of WT_TH with rst_n low from %0d to %0d clk cycles after reg_req", access, offset,
+                     offset + low_cycles);
+    reg_write(ADDR_WT_TH, 77);
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= ADDR_WT_TH;
+    reg_wdata <= 32'd91;
+    fork
+      begin
+        repeat (offset) @(posedge clk);
+        #0.37;
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        reset_acts = $realtime;
+        repeat (low_cycles - 3) @(posedge clk);
+        #0.29;
+        rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+        reset_ends = $realtime;
+      end
+      begin
+        wait_reg_ack(1'b1, what);
+
+        // reg_ack rose at the reg_clk edge before the one that sees it
+        ack_rise = $realtime - 10.0;
+        data = reg_rdata;
+        reg_req <= 1'b0;
+        wait_reg_ack(1'b0, what);
+      end
+    join
+    wait_cycles(8);
+    reg_read(ADDR_WT_TH, after);
+
+    // outcome by the acknowledge
+    edges_after = 0;
+    if (ack_rise > reset_acts) edges_after = int'($ceil((ack_rise - reset_acts) / 10.0));
+    before_reset = edges_after <= 3;
+    if (edges_after == 0) what = {what, ", reg_ack before the reset acted"};
+    else what = $sformatf("%s, reg_ack at reg_clk edge %0d after the reset acted", what, edges_after);
+    if (!before_reset && ack_rise < reset_ends) env.fail($sformatf("%s: the core was still in reset", what));
+    expected_data = before_reset ? 32'd77 : 32'd24;
+    expected_after = (write && !before_reset) ? 32'd91 : 32'd24;
+    if (!write && data != expected_data) begin
+      env.fail($sformatf("%s: reg_rdata %0d, expected %0d", what, data, expected_data));
+    end
+    if (after != expected_after) env.fail($sformatf("%s: WT_TH reads %0d after it, expected %0d", what, after,
+                                                    expected_after));
+  endtask
+
+  task automatic run_reg_reset_read();
+    int window [2];
+    int again [2];
+    for (int offset = 0; offset < 80; offset++) begin
+      for (int write = 0; write < 2; write++) begin
+        int edges_after;
+        reg_reset_case(write, offset, 30 + ((write ? 11 : 7) * offset) % 31, edges_after);
+        if (edges_after > 3) again[write]++;
+        else if (edges_after > 0) window[write]++;
+      end
+    end
+    $display("acknowledged just after the reset: %0d reads, %0d writes; done again after it: %0d reads, %0d writes",
+             window[0], window[1], again[0], again[1]);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2718,6 +2800,7 @@ module carnac_rtr_tb;
       "timeout_max": run_timeout_max();
       "escape_hop_down": run_escape_hop_down();
       "alive_pulse": run_alive_pulse();
+      "reg_reset_read": run_reg_reset_read();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2783,6 +2866,7 @@ module carnac_rtr_tb;
         "escape": env.watchdog_cycles = 25000;
         "counters": env.watchdog_cycles = 80000;
         "timeout_max": env.watchdog_cycles = 300000;
+        "reg_reset_read": env.watchdog_cycles = 100000;
         default: env.watchdog_cycles = 30000;
       endcase
       apply_reset();
