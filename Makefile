@@ -7,11 +7,12 @@ include flow/carnac_rtr/carnac_rtr.mk
 include flow/checks.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-bench ci-levels model bench unit
+.PHONY: help ci ci-bench ci-levels model bench bench-vc6 unit
 
 help:
 	@echo "make ci          checks run by CI (bench, partition through placement, early sign-off, floorplan check)"
 	@echo "make bench       sign-off lock, design and bench on both levels"
+	@echo "make bench-vc6   threshold, escape hop, alive pulse and register reset tests of the top bench at VC_COUNT = 6"
 	@echo "make model       Murphi models (needs rumur)"
 	@echo "make signoff     both revisions of both levels to GDS, own checks and sign-off (see README)"
 	@echo "make unit        unit benches of the allocators, route compute, local link and reset synchronizer"
@@ -52,6 +53,11 @@ unit:
 bench:
 	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design,bench --out build/signoff/bench-mesh_port
 	$(SIGNOFF) run signoff/carnac_rtr.toml --only lock,design,bench --out build/signoff/bench-carnac_rtr
+
+# The sign-off bench cannot override parameters, so this build edits
+# VC_COUNT in a copy of rtl/ (as scripts/vc_count.sh does).
+bench-vc6:
+	bash scripts/bench_vc_count.sh 6 rtl build/bench_vc_count/v6
 
 # EARLY SIGN-OFF
 # The partition on its placed database, the top on its synthesized netlist.

@@ -872,7 +872,7 @@ module carnac_rtr_tb;
   // E to N, W, L; S to N, E, L; W to N, S, L; L to E, S, W) keeps the present rule locked at about 3.76 grants
   // a cycle in most trials, since refusal-free cycles keep resetting the run. Trials start three LFSR periods
   // and one cycle apart, so each one meets the step at the next phase.
-  task automatic run_pointer_lock(string name, int preset_output [5], int stream_output [5][VC_COUNT]);
+  task automatic run_pointer_lock(string name, int preset_output [5], int stream_output [5][3]);
     localparam int TRIALS = 64;
     localparam int SLOT = 3 * 255 + 1;
     localparam int PRESET_WAIT = 24;
@@ -911,10 +911,11 @@ module carnac_rtr_tb;
       wait_cycles(PRESET_WAIT);
       env.report_unresolved(setters, PRESET_WAIT, "pointer preset");
 
-      // one long packet per VC
+      // one long packet per VC, the last column on the escape VC
       for (int i = 0; i < 5; i++) begin
-        for (int v = 0; v < VC_COUNT; v++) begin
-          int o = stream_output[i][v];
+        for (int column = 0; column < 3; column++) begin
+          int o = stream_output[i][column];
+          int v = (column == 2) ? ESCAPE_VC : column;
           streams.push_back(env.make_packet(i, v, env.neighbour_x(o), env.neighbour_y(o), 1'b0, LENGTH));
         end
       end
