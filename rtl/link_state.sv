@@ -7,7 +7,8 @@ module link_state (
   input  logic in_alive,
   output logic out_alive,
   output logic link_up,
-  output logic link_up_next   // value link_up takes at the next edge
+  output logic link_up_next,  // value link_up takes at the next edge
+  output logic credit_open    // a credit decided now may leave
 );
 
   logic in_alive_q;
@@ -25,5 +26,12 @@ module link_state (
   end
 
   assign link_up_next = out_alive & in_alive_q;
+
+  // CREDIT RETURN
+  // link_up lags the neighbour's alive pin by two edges. A sender whose alive
+  // drops for less than that would count a credit decided in the lag in its
+  // new epoch as well as the announcement that follows, so credits are also
+  // held back on the pin and its sample.
+  assign credit_open = link_up & link_up_next & in_alive;
 
 endmodule

@@ -80,6 +80,7 @@ module local_port (
 
   logic link_up;
   logic link_up_next;
+  logic credit_open;
   logic ev_route_drop;
   logic ev_overflow;
   logic ev_credit_error;
@@ -96,7 +97,8 @@ module local_port (
     .in_alive      (local_in_alive),
     .out_alive     (local_out_alive),
     .link_up       (link_up),
-    .link_up_next  (link_up_next)
+    .link_up_next  (link_up_next),
+    .credit_open   (credit_open)
   );
 
   assign cfg_link_up = link_up;
@@ -115,6 +117,7 @@ module local_port (
     .in_vc            (local_in_vc),
     .in_data          (local_in_data),
     .link_up          (link_up),
+    .credit_open      (credit_open),
     .credit_valid     (local_in_credit_valid),
     .credit_vc        (local_in_credit_vc),
     .cfg_port_id      (carnac_pkg::PORT_L),

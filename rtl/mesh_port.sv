@@ -83,6 +83,7 @@ module mesh_port (
 
   logic       link_up;
   logic       link_up_next;
+  logic       credit_open;
   logic [3:0] ev_corrected;
   logic [3:0] ev_uncorrectable;
   logic       ev_route_drop;
@@ -102,7 +103,8 @@ module mesh_port (
     .in_alive      (link_in_alive),
     .out_alive     (link_out_alive),
     .link_up       (link_up),
-    .link_up_next  (link_up_next)
+    .link_up_next  (link_up_next),
+    .credit_open   (credit_open)
   );
 
   assign cfg_link_up = link_up;
@@ -121,6 +123,7 @@ module mesh_port (
     .in_vc            (link_in_vc),
     .in_data          (link_in_data),
     .link_up          (link_up),
+    .credit_open      (credit_open),
     .credit_valid     (link_in_credit_valid),
     .credit_vc        (link_in_credit_vc),
     .cfg_port_id      (cfg_port_id),

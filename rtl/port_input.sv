@@ -15,6 +15,7 @@ module port_input
   input  logic [2:0]              in_vc,
   input  logic [FLIT_WIDTH-1:0]   in_data,
   input  logic                    link_up,
+  input  logic                    credit_open,     // both alive pins high, and the neighbour's a cycle ago
   output logic                    credit_valid,
   output logic [2:0]              credit_vc,
   input  logic [2:0]              cfg_port_id,
@@ -407,6 +408,7 @@ module port_input
       .cfg_port_id      (cfg_port_id),
       .cfg_node_x       (cfg_node_x),
       .cfg_node_y       (cfg_node_y),
+      .cfg_out_up       (cfg_out_up),
       .cfg_ql_th        (cfg_ql_th),
       .cfg_wt_th        (cfg_wt_th),
       .cfg_t_out        (cfg_t_out),
@@ -501,6 +503,7 @@ module port_input
     .clk          (clk),
     .rst_n        (rst_n),
     .link_up      (link_up),
+    .credit_open  (credit_open),
     .closing      (unclosed != '0),
     .spent        (arrive),
     .claim        (claim),

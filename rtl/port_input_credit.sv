@@ -7,6 +7,7 @@ module port_input_credit
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                link_up,
+  input  logic                                credit_open,
   input  logic                                closing,  // poisoned tails still to be written
   input  logic [VC_COUNT-1:0]                 spent,    // a flit arrived on the VC
   input  logic [VC_COUNT-1:0][COUNT_BITS-1:0] claim,    // entries written or in the decode register
@@ -23,7 +24,7 @@ module port_input_credit
     logic [COUNT_BITS:0] taken;
 
     assign taken = (COUNT_BITS + 1)'(claim[v]) + (COUNT_BITS + 1)'(advance[v]);
-    assign room[v] = link_up && !closing && taken < (COUNT_BITS + 1)'(DEPTH);
+    assign room[v] = link_up && credit_open && !closing && taken < (COUNT_BITS + 1)'(DEPTH);
   end
 
   // ROUND ROBIN

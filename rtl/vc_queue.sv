@@ -13,6 +13,7 @@ module vc_queue
   input  logic [2:0]            cfg_port_id,
   input  logic [4:0]            cfg_node_x,
   input  logic [4:0]            cfg_node_y,
+  input  logic [4:0]            cfg_out_up,
   input  logic [5:0]            cfg_ql_th,
   input  logic [15:0]           cfg_wt_th,
   input  logic [15:0]           cfg_t_out,
@@ -101,17 +102,22 @@ module vc_queue
   logic [SLOT_BITS-1:0] queue_slot [DEPTH];      // heads not yet allocated, oldest first
 
   logic                 side_clk;
+  logic [SLOT_BITS-1:0] queue_head;
   logic [SLOT_BITS-1:0] queue_tail;
+  logic                 unroute;                 // queue head's escape hop went down
 
   clock_gate u_side_gate (
     .clk         (clk),
-    .enable      (write_valid | route_store | !rst_n),
+    .enable      (write_valid | route_store | unroute | !rst_n),
     .test_enable (scan_en | test_mode),
     .gated_clk   (side_clk)
   );
 
   always_ff @(posedge side_clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
+      if (unroute && queue_slot[queue_head] == SLOT_BITS'(slot)) begin
+        entry_routed[slot] <= 1'b0;
+      end
       if (write_valid && write_slot == SLOT_BITS'(slot)) begin
         entry_head[slot] <= write_head;
         entry_tail[slot] <= write_tail;
@@ -151,7 +157,6 @@ module vc_queue
   // HEAD QUEUE
   logic                  queue_push;
   logic                  queue_pop;
-  logic [SLOT_BITS-1:0]  queue_head;
   logic [COUNT_BITS-1:0] queue_count;
 
   assign queue_push = write_valid & write_head;
@@ -164,6 +169,8 @@ module vc_queue
   logic [2:0]                candidate_hit;
   logic [2:0]                candidate_routed;
   logic [2:0]                candidate_ready;
+  logic [2:0]                candidate_faulted;
+  logic [2:0]                candidate_hop_up;
   logic [2:0][4:0]           candidate_mask;
   logic [2:0][4:0]           candidate_permit;
   logic [2:0][2:0]           candidate_esc_port;
@@ -172,12 +179,17 @@ module vc_queue
   assign candidate_slot[1] = queue_slot[next_slot(queue_head)];
   assign candidate_slot[2] = queue_slot[next_slot(next_slot(queue_head))];
 
+  logic [7:0] hop_up;
+
+  assign hop_up = {3'b000, cfg_out_up};
+
   for (genvar k = 0; k < 3; k++) begin : g_candidate
-    logic faulted;
     assign candidate_hit[k] = route_store && route_slot == candidate_slot[k];
     assign candidate_routed[k] = entry_routed[candidate_slot[k]] | candidate_hit[k];
-    assign faulted = candidate_hit[k] ? route_fault : entry_fault[candidate_slot[k]];
-    assign candidate_ready[k] = queue_count > COUNT_BITS'(k) && candidate_routed[k] && !faulted;
+    assign candidate_faulted[k] = candidate_hit[k] ? route_fault : entry_fault[candidate_slot[k]];
+    assign candidate_hop_up[k] = hop_up[candidate_esc_port[k]];
+    assign candidate_ready[k] = queue_count > COUNT_BITS'(k) && candidate_routed[k] && !candidate_faulted[k]
+                                && candidate_hop_up[k];
     assign candidate_mask[k] = productive(entry_dest_x[candidate_slot[k]], entry_dest_y[candidate_slot[k]],
                                           cfg_node_x, cfg_node_y, cfg_port_id) & candidate_permit[k];
     assign candidate_esc_port[k] = candidate_hit[k] ? route_esc_port : entry_esc_port[candidate_slot[k]];
@@ -198,7 +210,11 @@ module vc_queue
   assign second_esc_port = queue_pop ? candidate_esc_port[2] : candidate_esc_port[1];
 
   // ROUTE RETRY
-  assign retry_valid = queue_count != '0 && !candidate_routed[0];
+  // A routed head whose escape hop has gone down is looked up again, so that a
+  // rewritten table or a route fault frees its VC. A head popped in this cycle
+  // was allocated before it lost its route, so it is not looked up.
+  assign unroute = queue_count != '0 && candidate_routed[0] && !candidate_faulted[0] && !candidate_hop_up[0];
+  assign retry_valid = queue_count != '0 && !candidate_routed[0] && !queue_pop;
   assign retry_front = candidate_slot[0] == read_slot;
   assign retry_slot = candidate_slot[0];
   assign retry_dest_x = entry_dest_x[candidate_slot[0]];
@@ -255,20 +271,21 @@ module vc_queue
   // ESCAPE ELIGIBILITY
   logic eligible_next;
 
+  // The count stops one above the largest threshold, so 0xFFFF can be passed.
   if (!ESCAPE) begin : g_wait
-    logic [15:0] wait_count;
+    logic [16:0] wait_count;
     logic        waiting;
     logic        over_threshold;
 
     assign waiting = fill != '0 && front_head;
-    assign over_threshold = (6'(fill) > cfg_ql_th && wait_count > cfg_wt_th) || wait_count > cfg_t_out;
+    assign over_threshold = (6'(fill) > cfg_ql_th && wait_count > 17'(cfg_wt_th)) || wait_count > 17'(cfg_t_out);
     assign eligible_next = !queue_pop && candidate_ready[0] && candidate_slot[0] == read_slot && over_threshold;
 
     always_ff @(posedge clk) begin
       if (!rst_n || moved || !waiting) begin
         wait_count <= '0;
-      end else if (wait_count != 16'hffff) begin
-        wait_count <= wait_count + 16'd1;
+      end else if (!wait_count[16]) begin
+        wait_count <= wait_count + 17'd1;
       end
     end
   end else begin : g_escape

@@ -77,6 +77,7 @@ module route_permits_tb
     .in_vc            (in_vc),
     .in_data          (in_data),
     .link_up          (1'b1),
+    .credit_open      (1'b1),
     .credit_valid     (),
     .credit_vc        (),
     .cfg_port_id      (PORT_S),
