@@ -80,7 +80,22 @@ module reg_core
     .sync_out (request_seen)
   );
 
-  assign start = request_seen & ~busy & ~done;
+  // RESTART GUARD
+  // No access starts in the first 64 cycles out of a core reset. The front end
+  // learns of the reset only through its done synchronizer, so it can still
+  // take the read data of an access finished just before the reset, and that
+  // data must not change under it.
+  logic [5:0] restart_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_count <= '0;
+    end else if (restart_count != '1) begin
+      restart_count <= restart_count + 6'd1;
+    end
+  end
+
+  assign start = request_seen & ~busy & ~done & (&restart_count);
   assign execute = busy & settled & ~table_wait;
 
   // The reg_clk side holds write, address and data steady from before the
@@ -222,7 +237,6 @@ module reg_core
       settled <= 1'b0;
       table_wait <= 1'b0;
       done <= 1'b0;
-      read_data <= '0;
       tbl_req <= '0;
       cnt_clear <= '0;
     end else begin
@@ -240,7 +254,6 @@ module reg_core
       end else if (execute) begin
         busy <= 1'b0;
         done <= 1'b1;
-        read_data <= register_value;
         if (write_q) begin
           cnt_clear <= counter_select;
         end
@@ -250,12 +263,22 @@ module reg_core
         busy <= 1'b0;
         table_wait <= 1'b0;
         done <= 1'b1;
-        read_data <= table_value;
       end
 
       if (done && !request_seen) begin
         done <= 1'b0;
       end
+    end
+  end
+
+  // READ DATA
+  // Kept through a core reset: the front end sees done fall only through its
+  // synchronizer, and may still capture a read finished before the reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && execute && !table_access) begin
+      read_data <= register_value;
+    end else if (rst_n && table_wait && |tbl_ack) begin
+      read_data <= table_value;
     end
   end
 
