@@ -98,6 +98,12 @@ set_false_path -hold -from [get_ports reg_rst_n] ;# asynchronous assertion
 # other side has seen the synchronized flag, so every crossing path only has
 # to settle within one core cycle, well ahead of the two synchronizer edges.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk] ;# request, address, write data
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# asynchronous clocks
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks reg_clk] ;# done flag, read data
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# asynchronous clocks
+
+# In shift the two clocks are one, so the flow keeps hold timed between them
+# and its hold repair covers the crossings and the scan hops from reg_clk
+# flops into clk flops, which the shift mode checks.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# asynchronous clocks
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# asynchronous clocks
+}

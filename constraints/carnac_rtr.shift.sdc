@@ -49,9 +49,6 @@ set_output_delay {*}$reg_side -max [expr {0.5 * $shift_period}] $reg_outputs
 set_output_delay {*}$reg_side -min 0 $reg_outputs
 
 # REGISTER PORT CROSSINGS
-# As in the functional mode: held data and synchronized flags between the two
-# clocks, bounded by one cycle.
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks reg_clk] -to [get_clocks clk] ;# request, address, write data
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# asynchronous clocks
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk] -to [get_clocks reg_clk] ;# done flag, read data
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# asynchronous clocks
+# The tester drives clk and reg_clk from one source in shift, so the two are
+# timed as one clock, with no exception between them: the scan hops from one
+# tree to the other and the register port's crossings get setup and hold.

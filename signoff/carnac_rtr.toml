@@ -76,7 +76,7 @@ reason = "core reset, asserted asynchronously and released through reset_sync"
 scheme = "qualified"
 from = ["u_reg_core.read_data"]
 to = ["u_reg_fe.reg_rdata"]
-reason = "read data holds while done is high and is captured once the done synchronizer has risen"
+reason = "read data changes only where done rises and holds while done is high; a core reset clears done but keeps the read data, and the core starts no access in the 64 cycles after it, longer than the three reg_clk edges in which the done synchronizer can still show the old done; reg_rdata captures it once the synchronizer has risen"
 
 [[crossing]]
 scheme = "qualified"

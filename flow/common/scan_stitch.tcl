@@ -1,19 +1,58 @@
 # SCAN STITCHING
 # One vertical stripe of equal flop count per scan_in bit. Each chain climbs
 # the west half of its stripe and comes back down the east half, so that it
-# starts and ends near the scan ports on the bottom edge. All flops share clk,
-# so no lockup latch is needed.
+# starts and ends near the scan ports on the bottom edge.
+#
+# At the top the register front end's flops run on reg_clk. In shift the two
+# clocks are one, but their trees differ by the core tree's insertion, so a
+# stripe's reg_clk flops open its chain, right after scan_in: the chain then
+# changes clock once, from reg_clk to clk, and hold repair pads that hop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Clock port of a net, through buffers, inverters and clock gates
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        foreach name {A CLK} {
+          set input [$inst findITerm $name]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 set flops {}
+set ports {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $ports $clock_net]} {
+      dict set ports $clock_net [clock_port $clock_net]
+    }
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [dict get $ports $clock_net]]
   }
 }
 set flops [lsort -integer -index 1 $flops]
+set clock_ports [lsort -unique [lmap flop $flops {lindex $flop 3}]]
+if {[llength $clock_ports] > 2 || ("clk" ni $clock_ports)} {
+  utl::error FLW 923 "scan stitch: flops on clock ports {$clock_ports}"
+}
 
 # At the top the first scan inputs belong to the partitions, so the chains of
 # its own flops start at SCAN_FIRST_CHAIN.
@@ -61,8 +100,11 @@ for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
   set first [expr {$stripe_index * [llength $flops] / $chains}]
   set last [expr {($stripe_index + 1) * [llength $flops] / $chains - 1}]
   set stripe [lrange $flops $first $last]
+  set other [lsearch -all -inline -not -exact -index 3 $stripe clk]
+  set stripe [lsearch -all -inline -exact -index 3 $stripe clk]
   set half [expr {[llength $stripe] / 2}]
   set order [concat \
+    [lsort -integer -index 2 $other] \
     [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
 
@@ -130,7 +172,7 @@ for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  puts $report "chain $chain: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+  puts $report "chain $chain: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName], [llength $other] on [lsort -unique [lmap flop $other {lindex $flop 3}]] first"
   utl::info FLW 921 "scan chain $chain: [llength $order] flops"
 }
 close $report
