@@ -29,7 +29,9 @@ signal           use
 ===============  ===================================================================
 ``clk``          core clock, 1,300 ps (base) and 1,250 ps (eco); all ports but the
                  register port are sampled and driven on its rising edge
-``reg_clk``      register port clock, 10 ns, asynchronous to ``clk``
+``reg_clk``      register port clock, 10 ns, asynchronous to ``clk``; may stop and
+                 start again while no access is in flight (``reg_req`` and
+                 ``reg_ack`` low)
 ``rst_n``        core reset, active low, taken through a two-flop synchronizer and
                  two more flops in ``clk``, so it asserts and releases at clock edges
 ``reg_rst_n``    register port reset, active low, same scheme in ``reg_clk``
@@ -338,6 +340,8 @@ credit returned at a full counter in the cycle    judged against the counter bef
 a credit is spent                                 ignored and counted
 register write and read of one register           register accesses are serial; each is done
                                                   before the next request is taken
+counter clear (a write) and an event of that      the counter restarts from that cycle's events,
+counter in one cycle                              so no event is lost to a clear
 register access during core reset                 ``reg_ack`` stays low; the access is done once
                                                   the core is out of reset
 core reset while ``reg_ack`` is high              ``reg_ack`` falls; the access is done again
@@ -397,10 +401,11 @@ address    name               type  reset     fields
                                               the tree
 0x020      ``TABLE_INDEX``    RW    0         [7:0] table word, [10:8] input port 0 to 4
 0x024      ``TABLE_DATA``     RW    \-        write: writes the word at ``TABLE_INDEX``;
-                                              read: reads that word
-0x100 +    counters           RC    0         [15:0], saturating; any write clears;
-0x20 port                                     port 0 to 4, counter 0 to 5 below
-+ 4 cnt
+                                              read: reads that word; with an input port
+                                              of 5 to 7, reads 0 and ignores writes
+0x100 +    counters           WC    0         [15:0], saturating; any write clears, a
+0x20 port                                     read does not clear; port 0 to 4, counter
++ 4 cnt                                       0 to 5 below
 =========  =================  ====  ========  ===============================================
 
 ======  ==================  ===================================================
@@ -413,6 +418,9 @@ cnt     name                counts
 4       credit errors       credits ignored at a full counter (output side)
 5       sunk                flits discarded by the output side of a down link
 ======  ==================  ===================================================
+
+Counters 0 and 1 count the words of every flit that the input takes while
+its link is up, also of a flit that it then drops (bad VC or full VC).
 
 The thresholds satisfy the QDAR relations (Section 3.1 of the QDAR paper):
 ``QL_TH`` at most the VC depth, ``WT_TH`` at most (``QL_TH`` + depth) flits of
