@@ -197,15 +197,17 @@ link goes down:
   takes its entry and a write cycle before a new flit can arrive;
 - when the link is up again, credits start afresh as above.
 
-Routing. Routes are computed when a head is written. Adaptive VCs may take
-a productive output, that is one that moves the packet closer in x or y,
-or L at the destination, whose output is up and whose dimension the
-packet's table entry permits (``x_ok`` for E and W, ``y_ok`` for N and S; L
-needs no permit). Outputs are never the input's own port (no U-turn). The
-escape VC follows the per-input escape table. A head that falls to the
-escape VC stays on escape VCs to its destination. A head on an adaptive VC
-whose entry permits none of its productive outputs, up or down, requests the
-escape VC from the start, as if it were escape-eligible.
+Routing. Routes are computed when a head is written, and again when its
+escape hop goes down before it is allocated (Route faults). Adaptive VCs may
+take a productive output, that is one that moves the packet closer in x or
+y, or L at the destination, whose dimension the packet's table entry permits
+(``x_ok`` for E and W, ``y_ok`` for N and S; L needs no permit) and which is
+up in the VC allocation cycle. A head routed while such an output was down
+may therefore take it once it is up. Outputs are never the input's own port
+(no U-turn). The escape VC follows the per-input escape table. A head that
+falls to the escape VC stays on escape VCs to its destination. A head on an
+adaptive VC whose entry permits none of its productive outputs, up or down,
+requests the escape VC from the start, as if it were escape-eligible.
 
 Firmware sets ``x_ok`` or ``y_ok`` only where the escape route from the next
 router, entered through that hop, needs no U-turn. An adaptive hop therefore
@@ -231,23 +233,36 @@ kept once per router in ``DOWN_LINKS``. A packet on the escape VC with
 phase 0 takes ``up_port`` and leaves with phase 1 if ``DOWN_LINKS`` marks
 that output, else 0. With phase 1 it takes ``down_port`` and keeps phase 1.
 A packet that takes the escape VC here from an adaptive VC counts as phase
-0. The output sets bit 10 of word 0 of the head to the new phase. Phase
-matters only on the escape VC.
+0. The output sets bit 10 of word 0 of the head to the new phase, and a head
+that leaves on an adaptive VC leaves with phase 0. Phase matters only on the
+escape VC.
 
 Route faults. The packet is dropped at the input when its head has an
-uncorrectable word 0, when the escape hop for its phase (phase 0 for a head
-on an adaptive VC) is larger than 4 (an unused entry), is the input's own port, or names an output that is down,
-or when a local packet is addressed to this tile. Faults are judged when the
-route is computed. The drop starts when the head reaches the front of its
-VC. While a drop is pending on any VC of an input, that input requests no
-switch in one cycle of every four, and in that cycle discards the front flit
-of the dropping VC and returns its credit, up to and including the tail.
-Each dropped packet counts once. The drop cycles come every fourth cycle
-whatever the traffic. A fault takes effect at the edge after the one that
-stores it, so with no other drop pending the first drop cycle of a faulted
-head at the front of its VC starts one to four edges after its fault is
-stored. A route fault is stored with the route (edge 3 in the head latency
-table below), an uncorrectable header with the buffer write (edge 2).
+uncorrectable word 0, when a local packet is addressed to this tile, or when
+the escape hop for its phase (phase 0 for a head on an adaptive VC) is
+larger than 4 (an unused entry), is the input's own port, or names an output
+that is down. The first two are judged with the buffer write (edge 2 in the
+head latency table below), the escape hop when the route is computed (edge
+3). The escape hop is then judged again in every cycle until the head is
+allocated, on every VC. A head allocated no later than the cycle in which
+its escape hop goes down (the output's link state as the VC allocator sees
+it) keeps its output VC, and if that output is down its output side sinks
+the packet. Any other head whose escape hop is down is not allocated, and
+once it is the oldest head not yet allocated in its VC it loses its route at
+the next edge and is looked up again, as a head that lost its lookup to a
+firmware access. It then leaves by the entry as rewritten, or is dropped if
+that entry still names an output that is down.
+
+The drop starts when the head reaches the front of its VC. While a drop is
+pending on any VC of an input, that input requests no switch in one cycle of
+every four, and at the edge that ends that cycle discards the front flit of
+the dropping VC, as a switch grant does, up to and including the tail. A
+drop cycle that starts at edge k discards at edge k + 1, and the credit for
+that entry is in the credit output register at edge k + 2. Each dropped
+packet counts once. The drop cycles come every fourth cycle whatever the
+traffic. A fault takes effect at the edge after the one that stores it, so
+with no other drop pending the first drop cycle of a faulted head at the
+front of its VC starts one to four edges after its fault is stored.
 
 Escape eligibility. A head at the front of an adaptive VC waits from the
 cycle it reaches the front until it is sent. It becomes escape-eligible, one
@@ -453,7 +468,7 @@ port                           dir   width       use
 ``cfg_enable``                 in    1           this port's ``PORT_ENABLE`` bit
 ``cfg_link_live``              in    1           this port's ``LINK_LIVE`` bit
 ``cfg_out_up``                 in    5           each output is up (top's view), for the escape
-                                                 hop fault
+                                                 hop fault and the candidates
 ``cfg_down_links``             in    4           ``DOWN_LINKS``
 ``cfg_ql_th``                  in    6           ``QL_TH``
 ``cfg_wt_th``, ``cfg_t_out``   in    16, 16      ``WT_TH``, ``T_OUT``
@@ -467,7 +482,8 @@ port                           dir   width       use
 ``cfg_cnt``                    out   6 x 16      counters 0 to 5, counter 0 low
 ``cfg_link_up``                out   1           link up (both ends alive)
 ``va_req_valid``               out   V           candidate 0 of each input VC: the oldest head
-                                                 not yet allocated, route valid, no fault
+                                                 not yet allocated, route valid, no fault,
+                                                 escape hop up
 ``va_req_mask``                out   V x 5       its productive outputs, on an adaptive VC only
                                                  those that the entry permits
 ``va_req_esc_port``            out   V x 3       its escape hop

@@ -65,10 +65,11 @@ cycle    level      work
 =======  =========  =============================================================
 0 to 1   partition  SEC-DED decode of the eight words
 1 to 2   partition  write data and address to the eight ``buffer_ram`` slices,
-                    table address to ``table_ram``, destination compared with
-                    ``NODE_COORD`` for the productive mask
+                    table address to ``table_ram``, header faults judged
+                    (uncorrectable word 0, at L a packet to this tile)
 2 to 3   partition  table data out, escape hop and ``esc_down`` chosen by phase,
-                    route faults judged, route stored with the entry and loaded
+                    escape hop faults judged, productive mask from
+                    ``NODE_COORD``, route stored with the entry and loaded
                     into the candidate registers (bypassed into ``va_req_*``
                     when the new head is the candidate)
 3 to 4   top        VC allocation
