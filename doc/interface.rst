@@ -265,13 +265,19 @@ with no other drop pending the first drop cycle of a faulted head at the
 front of its VC starts one to four edges after its fault is stored.
 
 Escape eligibility. A head at the front of an adaptive VC waits from the
-cycle it reaches the front until it is sent. It becomes escape-eligible, one
-cycle after the condition holds, when the VC holds more than ``QL_TH``
-flits and the wait is above ``WT_TH``, or when the wait is above ``T_OUT``.
-From then on it requests the escape VC of its escape hop as well as the
-adaptive VCs. An adaptive output VC is offered only while it is free and
-holds at least one credit, so a head is never given an adaptive VC that has
-no space while the escape VC could take it.
+edge at which it becomes the front entry (its buffer write, or the edge at
+which the flit ahead of it leaves) until it is sent. The wait counts the
+edges since then, so it is 1 at edge 3 of the head latency table below. It
+holds at 0x10000, so every threshold, 0xFFFF included, can be passed. The
+head becomes escape-eligible, one cycle after the condition holds, when the
+VC holds more than ``QL_TH`` flits and the wait is above ``WT_TH``, or when
+the wait is above ``T_OUT``. From then on it requests the escape VC of its
+escape hop as well as the adaptive VCs. At an otherwise idle router a head
+that passes ``T_OUT``, or ``WT_TH`` with the occupancy, is therefore in the
+output port register at edge threshold + 8 of that table. An adaptive output
+VC is offered only while it is free and holds at least one credit, so a head
+is never given an adaptive VC that has no space while the escape VC could
+take it.
 
 Allocation and throughput. An output VC is given to one packet at a time
 and is free again in the cycle after that packet's tail is sent. The VC
