@@ -156,7 +156,10 @@ Credits. Sender counters start at zero. While a link is up, the receiver
 returns one credit for every entry of every VC that is free and not yet
 credited, at most one credit a cycle, VCs served round-robin. So at start-up,
 and again whenever a link comes back, the receiver announces its whole free
-space. A credit is returned for an entry when its flit leaves the buffer
+space. A receiver must return no credit in the first cycle in which both
+``alive`` pins of its link are high, because the router as a sender may
+ignore a credit returned then. The router as a receiver returns its first
+credit no earlier than the third such cycle. A credit is returned for an entry when its flit leaves the buffer
 (sent on or discarded). A credit that would take a sender counter above
 ``DEPTH`` is ignored and counted. A flit that arrives at a full VC is
 dropped and counted. The local port follows the same rules with the network
@@ -174,8 +177,14 @@ over ``local_out_alive`` (core out of reset and ``PORT_ENABLE`` bit 4) and
 is seen there as the link going down. The input side samples ``in_alive``
 into a register and takes the link down one edge later, so flits sent in
 the first two cycles with the neighbour's ``alive`` low may still be taken,
-and from the third cycle on they are ignored. When a
-link goes down:
+and from the third cycle on they are ignored. No credit leaves in the three
+cycles that follow a cycle in which the neighbour's ``alive``
+(``link_d_in_alive``, ``local_in_alive``) is low, nor in the two cycles that
+follow a cycle in which this port's own ``alive`` (``link_d_out_alive``,
+``local_out_alive``) is low. A credit decided earlier may still leave in the
+first cycle in which either ``alive`` is low. Either ``alive`` may fall for
+any number of cycles, one included, and a sender that keeps these rules
+loses no flit. When a link goes down:
 
 - its input side ignores ``valid`` and returns no credits, and closes every
   packet that is open on any of its VCs (head received, tail not) by
