@@ -186,11 +186,9 @@ reset                   outcome
                         held are lost, the credit counters are zero, every ``alive`` and
                         credit output is low and ``PORT_ENABLE`` is 0. The escape tables
                         keep their contents. The neighbours and the network interface
-                        see their links go down. ``reg_ack`` stays low, and an access
-                        waits until the core is out of reset. An access whose
-                        ``reg_ack`` is high when the reset comes is made again after it,
-                        and a read then returns reset values. After release, firmware
-                        enables the ports again as at power-up.
+                        see their links go down. A register access in flight ends as
+                        given in *Carnac-RTR interface*, Where requests meet. After
+                        release, firmware enables the ports again as at power-up.
 ``reg_rst_n`` alone     The register front end returns to idle with ``reg_ack`` low. The
                         core and its traffic are not disturbed. A request in flight may
                         or may not have been done and must be repeated. A request made

@@ -372,10 +372,24 @@ register write and read of one register           register accesses are serial; 
                                                   before the next request is taken
 counter clear (a write) and an event of that      the counter restarts from that cycle's events,
 counter in one cycle                              so no event is lost to a clear
-register access during core reset                 ``reg_ack`` stays low; the access is done once
-                                                  the core is out of reset
-core reset while ``reg_ack`` is high              ``reg_ack`` falls; the access is done again
-                                                  after the reset (a read returns reset values)
+core reset acts before the core has done the      ``reg_ack`` stays low; the access is done once
+access                                            the core is out of reset, no earlier than 64
+                                                  ``clk`` cycles after it leaves reset
+core reset acts after the core has done the       ``reg_ack`` may still rise at one of the first
+access, before ``reg_ack`` rises                  three ``reg_clk`` edges after the reset acts,
+                                                  with ``reg_rdata`` as read before the reset;
+                                                  the access then counts as done before the
+                                                  reset (which undoes a write to any register
+                                                  but ``TABLE_DATA``), and ``reg_ack`` falls as
+                                                  in the next row. Without that rise the access
+                                                  is done again once the core is out of reset
+core reset while ``reg_ack`` is high, or          ``reg_ack`` is low again by the fourth
+``reg_ack`` risen after the reset as above        ``reg_clk`` edge after the reset acts, also
+                                                  while ``reg_req`` is high. If ``reg_req`` is
+                                                  still high when the core starts again, the
+                                                  access is done again (a read returns the
+                                                  values after the reset) and ``reg_ack`` rises
+                                                  again
 register access during ``reg_rst_n``              ``reg_ack`` low; a request seen before the
                                                   reset may or may not have been done
 ================================================  =============================================
@@ -394,9 +408,10 @@ reset asserts at a ``clk`` edge like any other signal, and at the third
 lost, every credit counter is zero, every link's ``alive`` and every credit
 output is low, and configuration returns to reset (``PORT_ENABLE`` = 0). Input
 ports ignore ``valid`` and return no credits. The escape tables keep their
-contents, which are undefined after power-up. ``reg_ack`` stays low. The
-neighbours see their links go down and recover as above. After ``rst_n``
-rises, four ``clk`` edges pass before the core leaves reset; every port stays
+contents, which are undefined after power-up, and the core keeps the data of
+its last register read. A register access in flight ends as given in Where
+requests meet. The neighbours see their links go down and recover as above.
+After ``rst_n`` rises, four ``clk`` edges pass before the core leaves reset; every port stays
 closed until firmware has written ``NODE_COORD``, ``LINK_LIVE``, the
 thresholds and the tables, and set ``PORT_ENABLE``. A register request made
 in the first cycle after the reset ends is served.
@@ -415,7 +430,10 @@ Four-phase handshake in ``reg_clk``: the requester raises ``reg_req`` with
 when the access is done (with ``reg_rdata`` valid for a read), the requester
 lowers ``reg_req``, and the router lowers ``reg_ack``. Inputs are sampled in
 ``reg_clk``, the access is made in ``clk`` through two-flop synchronizers both
-ways. Unmapped addresses read 0 and ignore writes, and are acknowledged.
+ways. The front end learns of a core reset only through its synchronizer of
+the core's done flag, so it can still finish an access that the core did
+just before the reset (Where requests meet). Unmapped addresses read 0 and
+ignore writes, and are acknowledged.
 
 =========  =================  ====  ========  ===============================================
 address    name               type  reset     fields

@@ -356,7 +356,8 @@ Resets. In short:
   their contents. The neighbours see their links go down and recover as for a
   dead link. Every port stays closed until firmware has written the
   coordinates, ``LINK_LIVE``, the thresholds and the tables and has enabled
-  it. ``reg_ack`` stays low until the core is out of reset.
+  it. A register access in flight counts as done before the reset, is done
+  after it, or both.
 - ``reg_rst_n`` alone returns the register front end to idle with
   ``reg_ack`` low. The core and its traffic are not disturbed, and a request
   in flight may or may not have been done.
