@@ -243,13 +243,19 @@ port of either clock has half the tester cycle, 5 ns, each way, with a
 minimum of 0. A load of 1,000 flops takes 10 us (*Carnac-RTR
 specification*, Scan).
 
-The chains are stitched by placement, whatever a flop's clock, so the top's
-chains also carry the register front end's ``reg_clk`` flops. In shift
-``clk`` and ``reg_clk`` must therefore be driven from one source, as the
-scan shift check drives them. Note that the shift constraints check no hold
-between the two clocks, so the skew between their trees on such a link is
-not timed. Sign-off has the functional and shift modes only,
-and no capture mode is constrained (``signoff/carnac_rtr.toml``).
+The top's chains also carry the register front end's ``reg_clk`` flops.
+Each chain is stitched by placement over one stripe of the block, with the
+stripe's ``reg_clk`` flops at its start, right after ``scan_in``, so a chain
+changes clock at most once, from ``reg_clk`` to ``clk``, and has no lockup
+latch. The shift constraints time ``clk`` and ``reg_clk`` as one clock, with
+no false path or maximum delay between them, so the register port's
+crossings and that change of clock are checked for setup and hold. The flow
+times hold between the two clocks in every mode, and its hold repair pads
+the paths from ``reg_clk`` flops into ``clk`` flops. In shift ``clk`` and
+``reg_clk`` must therefore be driven from one source, with their edges
+aligned at the pins, as the scan shift check drives them. Sign-off has the
+functional and shift modes only, and no capture mode is constrained
+(``signoff/carnac_rtr.toml``).
 
 Supply
 ------
