@@ -29,7 +29,7 @@ signal           use
 ===============  ===================================================================
 ``clk``          core clock, 1,300 ps (base) and 1,250 ps (eco); all ports but the
                  register port are sampled and driven on its rising edge
-``reg_clk``      register port clock, 10 ns, asynchronous to ``clk``; may stop and
+``reg_clk``      register port clock, 10 ns, asynchronous to ``clk``. It may stop and
                  start again while no access is in flight (``reg_req`` and
                  ``reg_ack`` low)
 ``rst_n``        core reset, active low, taken through a two-flop synchronizer and
@@ -159,12 +159,12 @@ and again whenever a link comes back, the receiver announces its whole free
 space. A receiver must return no credit in the first cycle in which both
 ``alive`` pins of its link are high, because the router as a sender may
 ignore a credit returned then. The router as a receiver returns its first
-credit no earlier than the third such cycle. A credit is returned for an entry when its flit leaves the buffer
-(sent on or discarded). A credit that would take a sender counter above
-``DEPTH`` is ignored and counted. A flit that arrives at a full VC is
-dropped and counted. The local port follows the same rules with the network
-interface, which also starts at zero and gets the local buffer's free space
-once the local link is up.
+credit no earlier than the third such cycle. A credit is returned for an
+entry when its flit leaves the buffer (sent on or discarded). A credit that
+would take a sender counter above ``DEPTH`` is ignored and counted. A flit
+that arrives at a full VC is dropped and counted. The local port follows the
+same rules with the network interface, which also starts at zero and gets
+the local buffer's free space once the local link is up.
 
 Link state. A mesh link is up while both ends are alive:
 ``link_d_out_alive`` and ``link_d_in_alive`` are both 1. ``link_d_out_alive`` is
@@ -411,10 +411,10 @@ ports ignore ``valid`` and return no credits. The escape tables keep their
 contents, which are undefined after power-up, and the core keeps the data of
 its last register read. A register access in flight ends as given in Where
 requests meet. The neighbours see their links go down and recover as above.
-After ``rst_n`` rises, four ``clk`` edges pass before the core leaves reset; every port stays
-closed until firmware has written ``NODE_COORD``, ``LINK_LIVE``, the
-thresholds and the tables, and set ``PORT_ENABLE``. A register request made
-in the first cycle after the reset ends is served.
+After ``rst_n`` rises, four ``clk`` edges pass before the core leaves reset;
+every port stays closed until firmware has written ``NODE_COORD``,
+``LINK_LIVE``, the thresholds and the tables, and set ``PORT_ENABLE``. A
+register request made in the first cycle after the reset ends is served.
 
 ``reg_rst_n`` alone (register port reset). The register front end returns
 to idle with ``reg_ack`` low. The core, its registers and traffic are not
