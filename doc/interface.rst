@@ -29,7 +29,9 @@ signal           use
 ===============  ===================================================================
 ``clk``          core clock, 1,300 ps (base) and 1,250 ps (eco); all ports but the
                  register port are sampled and driven on its rising edge
-``reg_clk``      register port clock, 10 ns, asynchronous to ``clk``
+``reg_clk``      register port clock, 10 ns, asynchronous to ``clk``. It may stop and
+                 start again while no access is in flight (``reg_req`` and
+                 ``reg_ack`` low)
 ``rst_n``        core reset, active low, taken through a two-flop synchronizer and
                  two more flops in ``clk``, so it asserts and releases at clock edges
 ``reg_rst_n``    register port reset, active low, same scheme in ``reg_clk``
@@ -154,12 +156,15 @@ Credits. Sender counters start at zero. While a link is up, the receiver
 returns one credit for every entry of every VC that is free and not yet
 credited, at most one credit a cycle, VCs served round-robin. So at start-up,
 and again whenever a link comes back, the receiver announces its whole free
-space. A credit is returned for an entry when its flit leaves the buffer
-(sent on or discarded). A credit that would take a sender counter above
-``DEPTH`` is ignored and counted. A flit that arrives at a full VC is
-dropped and counted. The local port follows the same rules with the network
-interface, which also starts at zero and gets the local buffer's free space
-once the local link is up.
+space. A receiver must return no credit in the first cycle in which both
+``alive`` pins of its link are high, because the router as a sender may
+ignore a credit returned then. The router as a receiver returns its first
+credit no earlier than the third such cycle. A credit is returned for an
+entry when its flit leaves the buffer (sent on or discarded). A credit that
+would take a sender counter above ``DEPTH`` is ignored and counted. A flit
+that arrives at a full VC is dropped and counted. The local port follows the
+same rules with the network interface, which also starts at zero and gets
+the local buffer's free space once the local link is up.
 
 Link state. A mesh link is up while both ends are alive:
 ``link_d_out_alive`` and ``link_d_in_alive`` are both 1. ``link_d_out_alive`` is
@@ -172,8 +177,14 @@ over ``local_out_alive`` (core out of reset and ``PORT_ENABLE`` bit 4) and
 is seen there as the link going down. The input side samples ``in_alive``
 into a register and takes the link down one edge later, so flits sent in
 the first two cycles with the neighbour's ``alive`` low may still be taken,
-and from the third cycle on they are ignored. When a
-link goes down:
+and from the third cycle on they are ignored. No credit leaves in the three
+cycles that follow a cycle in which the neighbour's ``alive``
+(``link_d_in_alive``, ``local_in_alive``) is low, nor in the two cycles that
+follow a cycle in which this port's own ``alive`` (``link_d_out_alive``,
+``local_out_alive``) is low. A credit decided earlier may still leave in the
+first cycle in which either ``alive`` is low. Either ``alive`` may fall for
+any number of cycles, one included, and a sender that keeps these rules
+loses no flit. When a link goes down:
 
 - its input side ignores ``valid`` and returns no credits, and closes every
   packet that is open on any of its VCs (head received, tail not) by
@@ -195,15 +206,17 @@ link goes down:
   takes its entry and a write cycle before a new flit can arrive;
 - when the link is up again, credits start afresh as above.
 
-Routing. Routes are computed when a head is written. Adaptive VCs may take
-a productive output, that is one that moves the packet closer in x or y,
-or L at the destination, whose output is up and whose dimension the
-packet's table entry permits (``x_ok`` for E and W, ``y_ok`` for N and S; L
-needs no permit). Outputs are never the input's own port (no U-turn). The
-escape VC follows the per-input escape table. A head that falls to the
-escape VC stays on escape VCs to its destination. A head on an adaptive VC
-whose entry permits none of its productive outputs, up or down, requests the
-escape VC from the start, as if it were escape-eligible.
+Routing. Routes are computed when a head is written, and again when its
+escape hop goes down before it is allocated (Route faults). Adaptive VCs may
+take a productive output, that is one that moves the packet closer in x or
+y, or L at the destination, whose dimension the packet's table entry permits
+(``x_ok`` for E and W, ``y_ok`` for N and S; L needs no permit) and which is
+up in the VC allocation cycle. A head routed while such an output was down
+may therefore take it once it is up. Outputs are never the input's own port
+(no U-turn). The escape VC follows the per-input escape table. A head that
+falls to the escape VC stays on escape VCs to its destination. A head on an
+adaptive VC whose entry permits none of its productive outputs, up or down,
+requests the escape VC from the start, as if it were escape-eligible.
 
 Firmware sets ``x_ok`` or ``y_ok`` only where the escape route from the next
 router, entered through that hop, needs no U-turn. An adaptive hop therefore
@@ -229,32 +242,51 @@ kept once per router in ``DOWN_LINKS``. A packet on the escape VC with
 phase 0 takes ``up_port`` and leaves with phase 1 if ``DOWN_LINKS`` marks
 that output, else 0. With phase 1 it takes ``down_port`` and keeps phase 1.
 A packet that takes the escape VC here from an adaptive VC counts as phase
-0. The output sets bit 10 of word 0 of the head to the new phase. Phase
-matters only on the escape VC.
+0. The output sets bit 10 of word 0 of the head to the new phase, and a head
+that leaves on an adaptive VC leaves with phase 0. Phase matters only on the
+escape VC.
 
 Route faults. The packet is dropped at the input when its head has an
-uncorrectable word 0, when the escape hop for its phase (phase 0 for a head
-on an adaptive VC) is larger than 4 (an unused entry), is the input's own port, or names an output that is down,
-or when a local packet is addressed to this tile. Faults are judged when the
-route is computed. The drop starts when the head reaches the front of its
-VC. While a drop is pending on any VC of an input, that input requests no
-switch in one cycle of every four, and in that cycle discards the front flit
-of the dropping VC and returns its credit, up to and including the tail.
-Each dropped packet counts once. The drop cycles come every fourth cycle
-whatever the traffic. A fault takes effect at the edge after the one that
-stores it, so with no other drop pending the first drop cycle of a faulted
-head at the front of its VC starts one to four edges after its fault is
-stored. A route fault is stored with the route (edge 3 in the head latency
-table below), an uncorrectable header with the buffer write (edge 2).
+uncorrectable word 0, when a local packet is addressed to this tile, or when
+the escape hop for its phase (phase 0 for a head on an adaptive VC) is
+larger than 4 (an unused entry), is the input's own port, or names an output
+that is down. The first two are judged with the buffer write (edge 2 in the
+head latency table below), the escape hop when the route is computed (edge
+3). The escape hop is then judged again in every cycle until the head is
+allocated, on every VC. A head allocated no later than the cycle in which
+its escape hop goes down (the output's link state as the VC allocator sees
+it) keeps its output VC, and if that output is down its output side sinks
+the packet. Any other head whose escape hop is down is not allocated, and
+once it is the oldest head not yet allocated in its VC it loses its route at
+the next edge and is looked up again, as a head that lost its lookup to a
+firmware access. It then leaves by the entry as rewritten, or is dropped if
+that entry still names an output that is down.
+
+The drop starts when the head reaches the front of its VC. While a drop is
+pending on any VC of an input, that input requests no switch in one cycle of
+every four, and at the edge that ends that cycle discards the front flit of
+the dropping VC, as a switch grant does, up to and including the tail. A
+drop cycle that starts at edge k discards at edge k + 1, and the credit for
+that entry is in the credit output register at edge k + 2. Each dropped
+packet counts once. The drop cycles come every fourth cycle whatever the
+traffic. A fault takes effect at the edge after the one that stores it, so
+with no other drop pending the first drop cycle of a faulted head at the
+front of its VC starts one to four edges after its fault is stored.
 
 Escape eligibility. A head at the front of an adaptive VC waits from the
-cycle it reaches the front until it is sent. It becomes escape-eligible, one
-cycle after the condition holds, when the VC holds more than ``QL_TH``
-flits and the wait is above ``WT_TH``, or when the wait is above ``T_OUT``.
-From then on it requests the escape VC of its escape hop as well as the
-adaptive VCs. An adaptive output VC is offered only while it is free and
-holds at least one credit, so a head is never given an adaptive VC that has
-no space while the escape VC could take it.
+edge at which it becomes the front entry (its buffer write, or the edge at
+which the flit ahead of it leaves) until it is sent. The wait counts the
+edges since then, so it is 1 at edge 3 of the head latency table below. It
+holds at 0x10000, so every threshold, 0xFFFF included, can be passed. The
+head becomes escape-eligible, one cycle after the condition holds, when the
+VC holds more than ``QL_TH`` flits and the wait is above ``WT_TH``, or when
+the wait is above ``T_OUT``. From then on it requests the escape VC of its
+escape hop as well as the adaptive VCs. At an otherwise idle router a head
+that passes ``T_OUT``, or ``WT_TH`` with the occupancy, is therefore in the
+output port register at edge threshold + 8 of that table. An adaptive output
+VC is offered only while it is free and holds at least one credit, so a head
+is never given an adaptive VC that has no space while the escape VC could
+take it.
 
 Allocation and throughput. An output VC is given to one packet at a time
 and is free again in the cycle after that packet's tail is sent. The VC
@@ -338,10 +370,26 @@ credit returned at a full counter in the cycle    judged against the counter bef
 a credit is spent                                 ignored and counted
 register write and read of one register           register accesses are serial; each is done
                                                   before the next request is taken
-register access during core reset                 ``reg_ack`` stays low; the access is done once
-                                                  the core is out of reset
-core reset while ``reg_ack`` is high              ``reg_ack`` falls; the access is done again
-                                                  after the reset (a read returns reset values)
+counter clear (a write) and an event of that      the counter restarts from that cycle's events,
+counter in one cycle                              so no event is lost to a clear
+core reset acts before the core has done the      ``reg_ack`` stays low; the access is done once
+access                                            the core is out of reset, no earlier than 64
+                                                  ``clk`` cycles after it leaves reset
+core reset acts after the core has done the       ``reg_ack`` may still rise at one of the first
+access, before ``reg_ack`` rises                  three ``reg_clk`` edges after the reset acts,
+                                                  with ``reg_rdata`` as read before the reset;
+                                                  the access then counts as done before the
+                                                  reset (which undoes a write to any register
+                                                  but ``TABLE_DATA``), and ``reg_ack`` falls as
+                                                  in the next row. Without that rise the access
+                                                  is done again once the core is out of reset
+core reset while ``reg_ack`` is high, or          ``reg_ack`` is low again by the fourth
+``reg_ack`` risen after the reset as above        ``reg_clk`` edge after the reset acts, also
+                                                  while ``reg_req`` is high. If ``reg_req`` is
+                                                  still high when the core starts again, the
+                                                  access is done again (a read returns the
+                                                  values after the reset) and ``reg_ack`` rises
+                                                  again
 register access during ``reg_rst_n``              ``reg_ack`` low; a request seen before the
                                                   reset may or may not have been done
 ================================================  =============================================
@@ -360,12 +408,13 @@ reset asserts at a ``clk`` edge like any other signal, and at the third
 lost, every credit counter is zero, every link's ``alive`` and every credit
 output is low, and configuration returns to reset (``PORT_ENABLE`` = 0). Input
 ports ignore ``valid`` and return no credits. The escape tables keep their
-contents, which are undefined after power-up. ``reg_ack`` stays low. The
-neighbours see their links go down and recover as above. After ``rst_n``
-rises, four ``clk`` edges pass before the core leaves reset; every port stays
-closed until firmware has written ``NODE_COORD``, ``LINK_LIVE``, the
-thresholds and the tables, and set ``PORT_ENABLE``. A register request made
-in the first cycle after the reset ends is served.
+contents, which are undefined after power-up, and the core keeps the data of
+its last register read. A register access in flight ends as given in Where
+requests meet. The neighbours see their links go down and recover as above.
+After ``rst_n`` rises, four ``clk`` edges pass before the core leaves reset;
+every port stays closed until firmware has written ``NODE_COORD``,
+``LINK_LIVE``, the thresholds and the tables, and set ``PORT_ENABLE``. A
+register request made in the first cycle after the reset ends is served.
 
 ``reg_rst_n`` alone (register port reset). The register front end returns
 to idle with ``reg_ack`` low. The core, its registers and traffic are not
@@ -381,7 +430,10 @@ Four-phase handshake in ``reg_clk``: the requester raises ``reg_req`` with
 when the access is done (with ``reg_rdata`` valid for a read), the requester
 lowers ``reg_req``, and the router lowers ``reg_ack``. Inputs are sampled in
 ``reg_clk``, the access is made in ``clk`` through two-flop synchronizers both
-ways. Unmapped addresses read 0 and ignore writes, and are acknowledged.
+ways. The front end learns of a core reset only through its synchronizer of
+the core's done flag, so it can still finish an access that the core did
+just before the reset (Where requests meet). Unmapped addresses read 0 and
+ignore writes, and are acknowledged.
 
 =========  =================  ====  ========  ===============================================
 address    name               type  reset     fields
@@ -397,10 +449,11 @@ address    name               type  reset     fields
                                               the tree
 0x020      ``TABLE_INDEX``    RW    0         [7:0] table word, [10:8] input port 0 to 4
 0x024      ``TABLE_DATA``     RW    \-        write: writes the word at ``TABLE_INDEX``;
-                                              read: reads that word
-0x100 +    counters           RC    0         [15:0], saturating; any write clears;
-0x20 port                                     port 0 to 4, counter 0 to 5 below
-+ 4 cnt
+                                              read: reads that word; with an input port
+                                              of 5 to 7, reads 0 and ignores writes
+0x100 +    counters           WC    0         [15:0], saturating; any write clears, a
+0x20 port                                     read does not clear; port 0 to 4, counter
++ 4 cnt                                       0 to 5 below
 =========  =================  ====  ========  ===============================================
 
 ======  ==================  ===================================================
@@ -413,6 +466,9 @@ cnt     name                counts
 4       credit errors       credits ignored at a full counter (output side)
 5       sunk                flits discarded by the output side of a down link
 ======  ==================  ===================================================
+
+Counters 0 and 1 count the words of every flit that the input takes while
+its link is up, also of a flit that it then drops (bad VC or full VC).
 
 The thresholds satisfy the QDAR relations (Section 3.1 of the QDAR paper):
 ``QL_TH`` at most the VC depth, ``WT_TH`` at most (``QL_TH`` + depth) flits of
@@ -445,7 +501,7 @@ port                           dir   width       use
 ``cfg_enable``                 in    1           this port's ``PORT_ENABLE`` bit
 ``cfg_link_live``              in    1           this port's ``LINK_LIVE`` bit
 ``cfg_out_up``                 in    5           each output is up (top's view), for the escape
-                                                 hop fault
+                                                 hop fault and the candidates
 ``cfg_down_links``             in    4           ``DOWN_LINKS``
 ``cfg_ql_th``                  in    6           ``QL_TH``
 ``cfg_wt_th``, ``cfg_t_out``   in    16, 16      ``WT_TH``, ``T_OUT``
@@ -459,7 +515,8 @@ port                           dir   width       use
 ``cfg_cnt``                    out   6 x 16      counters 0 to 5, counter 0 low
 ``cfg_link_up``                out   1           link up (both ends alive)
 ``va_req_valid``               out   V           candidate 0 of each input VC: the oldest head
-                                                 not yet allocated, route valid, no fault
+                                                 not yet allocated, route valid, no fault,
+                                                 escape hop up
 ``va_req_mask``                out   V x 5       its productive outputs, on an adaptive VC only
                                                  those that the entry permits
 ``va_req_esc_port``            out   V x 3       its escape hop

@@ -65,10 +65,11 @@ cycle    level      work
 =======  =========  =============================================================
 0 to 1   partition  SEC-DED decode of the eight words
 1 to 2   partition  write data and address to the eight ``buffer_ram`` slices,
-                    table address to ``table_ram``, destination compared with
-                    ``NODE_COORD`` for the productive mask
+                    table address to ``table_ram``, header faults judged
+                    (uncorrectable word 0, at L a packet to this tile)
 2 to 3   partition  table data out, escape hop and ``esc_down`` chosen by phase,
-                    route faults judged, route stored with the entry and loaded
+                    escape hop faults judged, productive mask from
+                    ``NODE_COORD``, route stored with the entry and loaded
                     into the candidate registers (bypassed into ``va_req_*``
                     when the new head is the candidate)
 3 to 4   top        VC allocation
@@ -355,7 +356,8 @@ Resets. In short:
   their contents. The neighbours see their links go down and recover as for a
   dead link. Every port stays closed until firmware has written the
   coordinates, ``LINK_LIVE``, the thresholds and the tables and has enabled
-  it. ``reg_ack`` stays low until the core is out of reset.
+  it. A register access in flight counts as done before the reset, is done
+  after it, or both.
 - ``reg_rst_n`` alone returns the register front end to idle with
   ``reg_ack`` low. The core and its traffic are not disturbed, and a request
   in flight may or may not have been done.
