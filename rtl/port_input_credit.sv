@@ -24,7 +24,7 @@ module port_input_credit
     logic [COUNT_BITS:0] taken;
 
     assign taken = (COUNT_BITS + 1)'(claim[v]) + (COUNT_BITS + 1)'(advance[v]);
-    assign room[v] = link_up && credit_open && !closing && taken < (COUNT_BITS + 1)'(DEPTH);
+    assign room[v] = link_up && !closing && taken < (COUNT_BITS + 1)'(DEPTH);
   end
 
   // ROUND ROBIN
@@ -57,14 +57,17 @@ module port_input_credit
       credit_vc <= '0;
       last_vc <= 3'(VC_COUNT - 1);
     end else begin
-      credit_valid <= found;
+      credit_valid <= found & credit_open;
       credit_vc <= pick;
-      if (found) begin
+      if (found && credit_open) begin
         last_vc <= pick;
       end
     end
   end
 
+  // A credit held back by credit_open still counts in advance, which keeps
+  // the alive pin off the counters' adders. link_up falls within two edges
+  // of any cycle without credit_open and clears the count.
   for (genvar v = 0; v < VC_COUNT; v++) begin : g_advance
     logic sent;
     logic used;
