@@ -32,7 +32,7 @@ help:
 # still fails on the full bench.
 REGRESSION_DESIGN = build/signoff/design_regression.json
 KNOWN_MISS = pointer_lock_second
-ci-bench: unit
+ci-bench: unit bench-vc6
 	$(SIGNOFF) run signoff/mesh_port.toml --only lock,design,coverage,mutants --out build/signoff/ci-mesh_port
 	mkdir -p build/signoff
 	python3 scripts/regression_design.py design.json $(KNOWN_MISS) $(REGRESSION_DESIGN)
