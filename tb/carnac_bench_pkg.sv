@@ -124,6 +124,8 @@ package carnac_bench_pkg;
     int expected_sunk_low [5];
     int expected_sunk_high [5];
     int expected_drops_extra [5];
+    int drop_allowance [int];
+    longint relookup_from [int];
     longint escape_from_adaptive;
     int total_delivered;
     int total_dropped;
@@ -297,8 +299,8 @@ package carnac_bench_pkg;
       return up;
     endfunction
 
-    // Entries that the route lookup may have seen, given firmware writes around the head's arrival.
-    function void possible_entries(int port, int index, longint arrival, ref logic [7:0] entries[$]);
+    // Entries that a lookup from cycle first to cycle last may have seen, given firmware writes around it.
+    function void entries_between(int port, int index, longint first, longint last, ref logic [7:0] entries[$]);
       int word = index >> 2;
       int byte_index = index & 3;
       table_write_t writes [$];
@@ -312,10 +314,30 @@ package carnac_bench_pkg;
         if (table_history[i].port == port && table_history[i].word == word) writes.push_back(table_history[i]);
       end
       foreach (writes[k]) begin
-        bit holds_late = (k == writes.size() - 1) || writes[k+1].time_ack < 0 || writes[k+1].time_ack >= arrival;
-        bit holds_early = writes[k].time_request <= arrival + RETRY_WINDOW;
+        bit holds_late = (k == writes.size() - 1) || writes[k+1].time_ack < 0 || writes[k+1].time_ack >= first;
+        bit holds_early = writes[k].time_request <= last;
         if (holds_late && holds_early) entries.push_back(writes[k].value[8*byte_index +: 8]);
       end
+    endfunction
+
+    // Entries that the route lookup may have seen, given firmware writes around the head's arrival.
+    function void possible_entries(int port, int index, longint arrival, ref logic [7:0] entries[$]);
+      entries_between(port, index, arrival, arrival + RETRY_WINDOW, entries);
+    endfunction
+
+    // A head whose escape hop went down before its allocation is looked up again, up to its departure.
+    function void route_entries(rtr_packet pkt, ref logic [7:0] entries[$]);
+      int index = table_index(pkt.dest_x, pkt.dest_y);
+      possible_entries(pkt.source, index, pkt.head_in_edge, entries);
+      if (relookup_from.exists(pkt.id)) begin
+        logic [7:0] later [$];
+        entries_between(pkt.source, index, relookup_from[pkt.id], cycle, later);
+        foreach (later[i]) entries.push_back(later[i]);
+      end
+    endfunction
+
+    function int hop_of(rtr_packet pkt, logic [7:0] entry);
+      return escape_hop(entry, (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0);
     endfunction
 
     // The route is computed a few cycles after the head arrives, so any up state in that window counts.
@@ -385,7 +407,7 @@ package carnac_bench_pkg;
       return route_fault(entries[0], pkt.source, pkt.in_vc, pkt.phase, to_self, header_bad, view);
     endfunction
 
-    // The packet may be dropped or may leave, and the route drop counter may count it.
+    // The packet may be dropped or may leave, and the route drop counter may count it until it leaves.
     function void route_uncertain(rtr_packet pkt);
       if (pkt.route_uncertain) return;
       pkt.route_uncertain = 1'b1;
@@ -394,17 +416,41 @@ package carnac_bench_pkg;
         pkt.fault = FAULT_NONE;
       end
       expected_drops_extra[pkt.source]++;
+      drop_allowance[pkt.id] = pkt.source;
     endfunction
 
-    // Heads that arrived just before a link changed may have had their route computed either side of it.
+    // A packet that leaves was not dropped.
+    function void route_settled(rtr_packet pkt);
+      if (!drop_allowance.exists(pkt.id)) return;
+      expected_drops_extra[drop_allowance[pkt.id]]--;
+      drop_allowance.delete(pkt.id);
+    endfunction
+
+    // Heads that arrived just before a link came up may have had their route computed either side of it.
+    // Every head not yet allocated whose escape hop goes down is looked up again, whenever it arrived.
     function void rejudge_recent(int port, bit up);
       logic [4:0] view = outputs_up();
       view[port] = up;
       foreach (phase_packets[i]) begin
         rtr_packet pkt = phase_packets[i];
-        if (pkt.head_in_edge < 0 || pkt.head_in_edge < cycle - 8 || pkt.route_uncertain || pkt.accepted == 0) continue;
-        if ((fault_with(pkt, view) == FAULT_NONE) != (pkt.fault == FAULT_NONE)) route_uncertain(pkt);
+        if (pkt.head_in_edge < 0 || pkt.accepted == 0) continue;
+        if (up) begin
+          if (pkt.head_in_edge < cycle - 8 || pkt.route_uncertain) continue;
+          if ((fault_with(pkt, view) == FAULT_NONE) != (pkt.fault == FAULT_NONE)) route_uncertain(pkt);
+        end else if (hop_lost(pkt, port)) begin
+          if (!relookup_from.exists(pkt.id)) relookup_from[pkt.id] = cycle;
+          route_uncertain(pkt);
+        end
       end
+    endfunction
+
+    // The head may still wait for allocation on a route through the port.
+    function bit hop_lost(rtr_packet pkt, int port);
+      logic [7:0] entries [$];
+      if (pkt.out_port != -1 || pkt.lost || pkt.cancelled || pkt.fault != FAULT_NONE) return 1'b0;
+      route_entries(pkt, entries);
+      foreach (entries[i]) if (hop_of(pkt, entries[i]) == port) return 1'b1;
+      return 1'b0;
     endfunction
 
     // RECEIVED FLIT CHECKS
@@ -414,7 +460,7 @@ package carnac_bench_pkg;
       logic [4:0] productive;
       phase_known = 1'b0;
       phase = 1'b0;
-      possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
+      route_entries(pkt, entries);
       if (vc == ESCAPE_VC) begin
         bit start_phase = (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0;
         foreach (entries[i]) begin
@@ -437,7 +483,7 @@ package carnac_bench_pkg;
     function bit no_permitted_output(rtr_packet pkt);
       logic [7:0] entries [$];
       logic [4:0] productive = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
-      possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
+      route_entries(pkt, entries);
       foreach (entries[i]) if ((productive & permitted_outputs(entries[i])) == '0) return 1'b1;
       return 1'b0;
     endfunction
@@ -549,6 +595,7 @@ package carnac_bench_pkg;
         if (!legal_departure(pkt, port, vc, phase_known, phase)) begin
           fail($sformatf("%s left on %s vc %0d, not a legal route", packet_name(pkt), port_name(port), vc));
         end
+        route_settled(pkt);
         if (last_sequence_out[pkt.source][pkt.in_vc][port] > pkt.serial) begin
           fail($sformatf("%s overtook an older packet of its input vc on %s", packet_name(pkt), port_name(port)));
         end
@@ -635,6 +682,7 @@ package carnac_bench_pkg;
           return;
         end
         pkt = packets[id];
+        route_settled(pkt);
         pkt.out_port = port;
         pkt.out_vc = vc;
         pkt.received = 0;
@@ -718,6 +766,7 @@ package carnac_bench_pkg;
         expected_drops_extra[p] = 0;
         for (int c = 0; c < 5; c++) expected_count[p][c] = 0;
       end
+      drop_allowance.delete();
       reset_config_shadow();
     endfunction
 
@@ -1214,8 +1263,8 @@ package carnac_bench_pkg;
           int sunk_at = -1;
           logic [4:0] routes = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
           logic [7:0] entries [$];
-          possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
-          foreach (entries[k]) routes[escape_hop(entries[k], (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0)] = 1'b1;
+          route_entries(pkt, entries);
+          foreach (entries[k]) routes[hop_of(pkt, entries[k])] = 1'b1;
           for (int p = 0; p < 5; p++) if (phase_down_ports[p] && routes[p]) sunk_at = p;
           if (sunk_at >= 0) expected_sunk_high[sunk_at] += pkt.expected_length();
           continue;
@@ -1420,6 +1469,11 @@ package carnac_bench_pkg;
         end
         expected_count[port][counter] = 0;
         expected_drops_extra[port] = 0;
+        begin
+          int ended [$];
+          foreach (drop_allowance[id]) if (drop_allowance[id] == port) ended.push_back(id);
+          foreach (ended[i]) drop_allowance.delete(ended[i]);
+        end
       end else if (counter != COUNTER_SUNK) begin
         if (value != 32'(saturated(expected_count[port][counter]))) begin
           fail($sformatf("counter %0d of %s reads %0d, expected %0d", counter, port_name(port), value,
