@@ -7,6 +7,7 @@ package carnac_bench_pkg;
   localparam int NODE_Y = 10;
   localparam int ADAPTIVE_VCS = VC_COUNT - 1;
   localparam int RETRY_WINDOW = 64;
+  localparam int OUTPUT_LEAD = 4;         // least edges from a link seen up to a head allocated on it leaving
   localparam int MAX_ERRORS = 25;
 
   localparam int RX_DRAIN = 0;
@@ -53,6 +54,9 @@ package carnac_bench_pkg;
     rtr_packet late_packet [5];
     bit last_uncertain [5];
     bit link_up [5];
+    bit router_alive_past [5][3];
+    bit bench_alive_past [5][3];
+    longint first_departure [5];
     change_queue link_history [5];
     int link_down_events;
     logic [4:0] phase_down_ports;
@@ -227,6 +231,11 @@ package carnac_bench_pkg;
         for (int v = 0; v < VC_COUNT; v++) tx_queue[p][v] = new;
         for (int v = 0; v < VC_COUNT; v++) heads_out[p][v] = new;
         link_up[p] = 1'b0;
+        first_departure[p] = 0;
+        for (int k = 0; k < 3; k++) begin
+          router_alive_past[p][k] = 1'b0;
+          bench_alive_past[p][k] = 1'b0;
+        end
         tx_rr[p] = 0;
         tx_load[p] = 100;
         tx_hold[p] = 1'b0;
@@ -340,14 +349,15 @@ package carnac_bench_pkg;
       return escape_hop(entry, (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0);
     endfunction
 
-    // The route is computed a few cycles after the head arrives, so any up state in that window counts.
-    function bit port_was_up(int port, longint arrival);
+    // Up at any edge from first to last, as the bench sees the alive pins.
+    function bit port_was_up(int port, longint first, longint last);
       bit up = 1'b0;
+      if (port > 4) return 1'b0;
       foreach (link_history[port].items[i]) begin
         link_change_t change = link_history[port].items[i];
-        if (change.when > arrival + 8) break;
-        up = change.up;
-        if (up && change.when >= arrival) return 1'b1;
+        if (change.when > last) break;
+        if (change.when <= first) up = change.up;
+        else if (change.up) return 1'b1;
       end
       return up;
     endfunction
@@ -454,12 +464,15 @@ package carnac_bench_pkg;
     endfunction
 
     // RECEIVED FLIT CHECKS
-    function bit legal_departure(rtr_packet pkt, int port, int vc, output bit phase_known,
-                                           output bit phase);
+    // An output VC is offered only while its output is up, so the head was allocated after the output last came
+    // up. An adaptive head is also allocated only while its escape hop is up.
+    function bit legal_departure(rtr_packet pkt, int port, int vc, longint departure, output bit phase_known,
+                                 output bit phase);
       logic [7:0] entries [$];
       logic [4:0] productive;
       phase_known = 1'b0;
       phase = 1'b0;
+      if (departure < first_departure[port]) return 1'b0;
       route_entries(pkt, entries);
       if (vc == ESCAPE_VC) begin
         bit start_phase = (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0;
@@ -474,8 +487,11 @@ package carnac_bench_pkg;
       end
       if (pkt.in_vc == ESCAPE_VC) return 1'b0;
       productive = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
-      if (!productive[port] || !port_was_up(port, pkt.head_in_edge)) return 1'b0;
-      foreach (entries[i]) if (permitted_outputs(entries[i])[port]) return 1'b1;
+      if (!productive[port]) return 1'b0;
+      foreach (entries[i]) begin
+        if (permitted_outputs(entries[i])[port] &&
+            port_was_up(hop_of(pkt, entries[i]), pkt.head_in_edge + 1, departure - OUTPUT_LEAD)) return 1'b1;
+      end
       return 1'b0;
     endfunction
 
@@ -592,7 +608,7 @@ package carnac_bench_pkg;
         end
         if (pkt.out_port != -1) fail($sformatf("%s left twice, on %s and %s", packet_name(pkt),
                                                port_name(pkt.out_port), port_name(port)));
-        if (!legal_departure(pkt, port, vc, phase_known, phase)) begin
+        if (!legal_departure(pkt, port, vc, cycle - 1, phase_known, phase)) begin
           fail($sformatf("%s left on %s vc %0d, not a legal route", packet_name(pkt), port_name(port), vc));
         end
         route_settled(pkt);
@@ -739,6 +755,9 @@ package carnac_bench_pkg;
       change.up = 1'b1;
       link_history[port].push(change);
       rejudge_recent(port, 1'b1);
+
+      // The router sees the link up one edge later when the neighbour's alive rose last, as it is sampled first.
+      first_departure[port] = cycle + OUTPUT_LEAD + (bench_alive_past[port][1] ? 0 : 1);
       for (int v = 0; v < VC_COUNT; v++) begin
         rx_open[port][v] = null;
         rx_sender_credit[port][v] = 0;
@@ -804,10 +823,16 @@ package carnac_bench_pkg;
         end
       end
 
-      // link state in the cycle just ended
+      // link state in the cycle just ended, and the alive pins of the two cycles before it
       for (int p = 0; p < 5; p++) begin
         bit up = sample_alive[p] && alive_cycle[p];
         bit expected_alive = cfg_enable[p] && (p == PORT_L || cfg_live[p]);
+        for (int k = 2; k > 0; k--) begin
+          router_alive_past[p][k] = router_alive_past[p][k-1];
+          bench_alive_past[p][k] = bench_alive_past[p][k-1];
+        end
+        router_alive_past[p][0] = sample_alive[p];
+        bench_alive_past[p][0] = alive_cycle[p];
         router_alive_low[p] = sample_alive[p] ? 0 : router_alive_low[p] + 1;
         bench_alive_low[p] = alive_cycle[p] ? 0 : bench_alive_low[p] + 1;
         if (up && !link_up[p]) link_came_up(p);
