@@ -668,8 +668,8 @@ package carnac_bench_pkg;
       end
     endfunction
 
-    // A registered link state lags the alive signals. Flits and credits in the first cycles after a link
-    // goes down are taken as lost at the boundary, and later ones are errors.
+    // A registered link state lags the alive signals. Flits in the first cycles after a link goes down are
+    // taken as lost at the boundary, and later ones are errors.
     function bit long_down(int port);
       return router_alive_low[port] >= 4 || bench_alive_low[port] >= 4;
     endfunction
@@ -887,17 +887,19 @@ package carnac_bench_pkg;
       for (int p = 0; p < 5; p++) if (went_down[p]) link_went_down(p);
 
       // credits from the router inputs
+      // A credit seen now was decided in the cycle before last, which needs both alive pins high and the
+      // neighbour's high the cycle before that. A credit still decided on a live link is lost with the sender's
+      // counters when the link goes down.
       for (int p = 0; p < 5; p++) begin
         if (!sample_credit_valid[p]) continue;
         last_activity = cycle;
         credits_seen[p]++;
-        credit_ok = link_up[p];
+        credit_ok = router_alive_past[p][1] && bench_alive_past[p][1] && bench_alive_past[p][2];
         if (!credit_ok) begin
-          if (long_down(p)) begin
-            fail($sformatf("input %s returned a credit while its link is down", port_name(p)));
-          end
+          fail($sformatf("input %s returned a credit decided while an alive pin was low", port_name(p)));
           continue;
         end
+        if (!link_up[p]) continue;
         if (sample_credit_vc[p] >= VC_COUNT) begin
           fail($sformatf("input %s returned a credit for vc %0d", port_name(p), sample_credit_vc[p]));
           continue;
