@@ -345,6 +345,36 @@ package carnac_bench_pkg;
       end
     endfunction
 
+    // Entries a head may leave by. After its escape hop went down, the head either was allocated already, on an
+    // output that has been up since, or a later lookup gave an entry that held while its escape hop was up.
+    function void departure_entries(rtr_packet pkt, int port, longint departure, ref logic [7:0] entries[$]);
+      int index = table_index(pkt.dest_x, pkt.dest_y);
+      int word = index >> 2;
+      longint lost_at;
+      table_write_t writes [$];
+      entries.delete();
+      if (!relookup_from.exists(pkt.id)) begin
+        possible_entries(pkt.source, index, pkt.head_in_edge, entries);
+        return;
+      end
+      lost_at = relookup_from[pkt.id];
+      if (first_departure[port] - OUTPUT_LEAD <= lost_at + 2) begin
+        possible_entries(pkt.source, index, pkt.head_in_edge, entries);
+      end
+      foreach (table_history[i]) begin
+        if (table_history[i].port == pkt.source && table_history[i].word == word) writes.push_back(table_history[i]);
+      end
+      // The second lookup comes after the router saw the hop down, and one edge of lag is allowed on a hop
+      // that fails just as a rewrite lands.
+      foreach (writes[k]) begin
+        logic [7:0] entry = writes[k].value[8*(index & 3) +: 8];
+        longint first = (writes[k].time_request > lost_at + 1) ? writes[k].time_request - 1 : lost_at + 1;
+        longint last = departure - OUTPUT_LEAD;
+        if (k < writes.size() - 1 && writes[k+1].time_ack >= 0 && writes[k+1].time_ack < last) last = writes[k+1].time_ack;
+        if (first <= last && port_was_up(hop_of(pkt, entry), first, last)) entries.push_back(entry);
+      end
+    endfunction
+
     function int hop_of(rtr_packet pkt, logic [7:0] entry);
       return escape_hop(entry, (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0);
     endfunction
@@ -473,7 +503,7 @@ package carnac_bench_pkg;
       phase_known = 1'b0;
       phase = 1'b0;
       if (departure < first_departure[port]) return 1'b0;
-      route_entries(pkt, entries);
+      departure_entries(pkt, port, departure, entries);
       if (vc == ESCAPE_VC) begin
         bit start_phase = (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0;
         foreach (entries[i]) begin
