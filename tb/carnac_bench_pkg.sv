@@ -7,6 +7,7 @@ package carnac_bench_pkg;
   localparam int NODE_Y = 10;
   localparam int ADAPTIVE_VCS = VC_COUNT - 1;
   localparam int RETRY_WINDOW = 64;
+  localparam int OUTPUT_LEAD = 4;         // least edges from a link seen up to a head allocated on it leaving
   localparam int MAX_ERRORS = 25;
 
   localparam int RX_DRAIN = 0;
@@ -53,6 +54,9 @@ package carnac_bench_pkg;
     rtr_packet late_packet [5];
     bit last_uncertain [5];
     bit link_up [5];
+    bit router_alive_past [5][3];
+    bit bench_alive_past [5][3];
+    longint first_departure [5];
     change_queue link_history [5];
     int link_down_events;
     logic [4:0] phase_down_ports;
@@ -124,6 +128,8 @@ package carnac_bench_pkg;
     int expected_sunk_low [5];
     int expected_sunk_high [5];
     int expected_drops_extra [5];
+    int drop_allowance [int];
+    longint relookup_from [int];
     longint escape_from_adaptive;
     int total_delivered;
     int total_dropped;
@@ -225,6 +231,11 @@ package carnac_bench_pkg;
         for (int v = 0; v < VC_COUNT; v++) tx_queue[p][v] = new;
         for (int v = 0; v < VC_COUNT; v++) heads_out[p][v] = new;
         link_up[p] = 1'b0;
+        first_departure[p] = 0;
+        for (int k = 0; k < 3; k++) begin
+          router_alive_past[p][k] = 1'b0;
+          bench_alive_past[p][k] = 1'b0;
+        end
         tx_rr[p] = 0;
         tx_load[p] = 100;
         tx_hold[p] = 1'b0;
@@ -297,8 +308,8 @@ package carnac_bench_pkg;
       return up;
     endfunction
 
-    // Entries that the route lookup may have seen, given firmware writes around the head's arrival.
-    function void possible_entries(int port, int index, longint arrival, ref logic [7:0] entries[$]);
+    // Entries that a lookup from cycle first to cycle last may have seen, given firmware writes around it.
+    function void entries_between(int port, int index, longint first, longint last, ref logic [7:0] entries[$]);
       int word = index >> 2;
       int byte_index = index & 3;
       table_write_t writes [$];
@@ -312,20 +323,71 @@ package carnac_bench_pkg;
         if (table_history[i].port == port && table_history[i].word == word) writes.push_back(table_history[i]);
       end
       foreach (writes[k]) begin
-        bit holds_late = (k == writes.size() - 1) || writes[k+1].time_ack < 0 || writes[k+1].time_ack >= arrival;
-        bit holds_early = writes[k].time_request <= arrival + RETRY_WINDOW;
+        bit holds_late = (k == writes.size() - 1) || writes[k+1].time_ack < 0 || writes[k+1].time_ack >= first;
+        bit holds_early = writes[k].time_request <= last;
         if (holds_late && holds_early) entries.push_back(writes[k].value[8*byte_index +: 8]);
       end
     endfunction
 
-    // The route is computed a few cycles after the head arrives, so any up state in that window counts.
-    function bit port_was_up(int port, longint arrival);
+    // Entries that the route lookup may have seen, given firmware writes around the head's arrival.
+    function void possible_entries(int port, int index, longint arrival, ref logic [7:0] entries[$]);
+      entries_between(port, index, arrival, arrival + RETRY_WINDOW, entries);
+    endfunction
+
+    // A head whose escape hop went down before its allocation is looked up again, up to its departure.
+    function void route_entries(rtr_packet pkt, ref logic [7:0] entries[$]);
+      int index = table_index(pkt.dest_x, pkt.dest_y);
+      possible_entries(pkt.source, index, pkt.head_in_edge, entries);
+      if (relookup_from.exists(pkt.id)) begin
+        logic [7:0] later [$];
+        entries_between(pkt.source, index, relookup_from[pkt.id], cycle, later);
+        foreach (later[i]) entries.push_back(later[i]);
+      end
+    endfunction
+
+    // Entries a head may leave by. After its escape hop went down, the head either was allocated already, on an
+    // output that has been up since, or a later lookup gave an entry that held while its escape hop was up.
+    function void departure_entries(rtr_packet pkt, int port, longint departure, ref logic [7:0] entries[$]);
+      int index = table_index(pkt.dest_x, pkt.dest_y);
+      int word = index >> 2;
+      longint lost_at;
+      table_write_t writes [$];
+      entries.delete();
+      if (!relookup_from.exists(pkt.id)) begin
+        possible_entries(pkt.source, index, pkt.head_in_edge, entries);
+        return;
+      end
+      lost_at = relookup_from[pkt.id];
+      if (first_departure[port] - OUTPUT_LEAD <= lost_at + 2) begin
+        possible_entries(pkt.source, index, pkt.head_in_edge, entries);
+      end
+      foreach (table_history[i]) begin
+        if (table_history[i].port == pkt.source && table_history[i].word == word) writes.push_back(table_history[i]);
+      end
+      // The second lookup comes after the router saw the hop down, and one edge of lag is allowed on a hop
+      // that fails just as a rewrite lands.
+      foreach (writes[k]) begin
+        logic [7:0] entry = writes[k].value[8*(index & 3) +: 8];
+        longint first = (writes[k].time_request > lost_at + 1) ? writes[k].time_request - 1 : lost_at + 1;
+        longint last = departure - OUTPUT_LEAD;
+        if (k < writes.size() - 1 && writes[k+1].time_ack >= 0 && writes[k+1].time_ack < last) last = writes[k+1].time_ack;
+        if (first <= last && port_was_up(hop_of(pkt, entry), first, last)) entries.push_back(entry);
+      end
+    endfunction
+
+    function int hop_of(rtr_packet pkt, logic [7:0] entry);
+      return escape_hop(entry, (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0);
+    endfunction
+
+    // Up at any edge from first to last, as the bench sees the alive pins.
+    function bit port_was_up(int port, longint first, longint last);
       bit up = 1'b0;
+      if (port > 4) return 1'b0;
       foreach (link_history[port].items[i]) begin
         link_change_t change = link_history[port].items[i];
-        if (change.when > arrival + 8) break;
-        up = change.up;
-        if (up && change.when >= arrival) return 1'b1;
+        if (change.when > last) break;
+        if (change.when <= first) up = change.up;
+        else if (change.up) return 1'b1;
       end
       return up;
     endfunction
@@ -385,7 +447,7 @@ package carnac_bench_pkg;
       return route_fault(entries[0], pkt.source, pkt.in_vc, pkt.phase, to_self, header_bad, view);
     endfunction
 
-    // The packet may be dropped or may leave, and the route drop counter may count it.
+    // The packet may be dropped or may leave, and the route drop counter may count it until it leaves.
     function void route_uncertain(rtr_packet pkt);
       if (pkt.route_uncertain) return;
       pkt.route_uncertain = 1'b1;
@@ -394,32 +456,54 @@ package carnac_bench_pkg;
         pkt.fault = FAULT_NONE;
       end
       expected_drops_extra[pkt.source]++;
+      drop_allowance[pkt.id] = pkt.source;
     endfunction
 
-    // Heads that arrived just before a link changed may have had their route computed either side of it.
+    // A packet that leaves was not dropped.
+    function void route_settled(rtr_packet pkt);
+      if (!drop_allowance.exists(pkt.id)) return;
+      expected_drops_extra[drop_allowance[pkt.id]]--;
+      drop_allowance.delete(pkt.id);
+    endfunction
+
+    // Heads that arrived just before a link came up may have had their route computed either side of it.
+    // Every head not yet allocated whose escape hop goes down is looked up again, whenever it arrived.
     function void rejudge_recent(int port, bit up);
       logic [4:0] view = outputs_up();
       view[port] = up;
       foreach (phase_packets[i]) begin
         rtr_packet pkt = phase_packets[i];
-        if (pkt.head_in_edge < 0 || pkt.head_in_edge < cycle - 8 || pkt.route_uncertain || pkt.accepted == 0) continue;
-        if ((fault_with(pkt, view) == FAULT_NONE) != (pkt.fault == FAULT_NONE)) route_uncertain(pkt);
+        if (pkt.head_in_edge < 0 || pkt.accepted == 0) continue;
+        if (up) begin
+          if (pkt.head_in_edge < cycle - 8 || pkt.route_uncertain) continue;
+          if ((fault_with(pkt, view) == FAULT_NONE) != (pkt.fault == FAULT_NONE)) route_uncertain(pkt);
+        end else if (hop_lost(pkt, port)) begin
+          if (!relookup_from.exists(pkt.id)) relookup_from[pkt.id] = cycle;
+          route_uncertain(pkt);
+        end
       end
     endfunction
 
+    // The head may still wait for allocation on a route through the port.
+    function bit hop_lost(rtr_packet pkt, int port);
+      logic [7:0] entries [$];
+      if (pkt.out_port != -1 || pkt.lost || pkt.cancelled || pkt.fault != FAULT_NONE) return 1'b0;
+      route_entries(pkt, entries);
+      foreach (entries[i]) if (hop_of(pkt, entries[i]) == port) return 1'b1;
+      return 1'b0;
+    endfunction
+
     // RECEIVED FLIT CHECKS
-    function bit legal_departure(rtr_packet pkt, int port, int vc, output bit phase_known,
-                                           output bit phase);
+    // An output VC is offered only while its output is up, so the head was allocated after the output last came
+    // up. An adaptive head is also allocated only while its escape hop is up.
+    function bit legal_departure(rtr_packet pkt, int port, int vc, longint departure, output bit phase_known,
+                                 output bit phase);
       logic [7:0] entries [$];
       logic [4:0] productive;
       phase_known = 1'b0;
       phase = 1'b0;
-      possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
-      if (pkt.route_again) begin
-        logic [7:0] later [$];
-        possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), cycle, later);
-        foreach (later[i]) entries.push_back(later[i]);
-      end
+      if (departure < first_departure[port]) return 1'b0;
+      departure_entries(pkt, port, departure, entries);
       if (vc == ESCAPE_VC) begin
         bit start_phase = (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0;
         foreach (entries[i]) begin
@@ -433,8 +517,11 @@ package carnac_bench_pkg;
       end
       if (pkt.in_vc == ESCAPE_VC) return 1'b0;
       productive = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
-      if (!productive[port] || !port_was_up(port, pkt.head_in_edge)) return 1'b0;
-      foreach (entries[i]) if (permitted_outputs(entries[i])[port]) return 1'b1;
+      if (!productive[port]) return 1'b0;
+      foreach (entries[i]) begin
+        if (permitted_outputs(entries[i])[port] &&
+            port_was_up(hop_of(pkt, entries[i]), pkt.head_in_edge + 1, departure - OUTPUT_LEAD)) return 1'b1;
+      end
       return 1'b0;
     endfunction
 
@@ -442,7 +529,7 @@ package carnac_bench_pkg;
     function bit no_permitted_output(rtr_packet pkt);
       logic [7:0] entries [$];
       logic [4:0] productive = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
-      possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
+      route_entries(pkt, entries);
       foreach (entries[i]) if ((productive & permitted_outputs(entries[i])) == '0) return 1'b1;
       return 1'b0;
     endfunction
@@ -551,9 +638,10 @@ package carnac_bench_pkg;
         end
         if (pkt.out_port != -1) fail($sformatf("%s left twice, on %s and %s", packet_name(pkt),
                                                port_name(pkt.out_port), port_name(port)));
-        if (!legal_departure(pkt, port, vc, phase_known, phase)) begin
+        if (!legal_departure(pkt, port, vc, cycle - 1, phase_known, phase)) begin
           fail($sformatf("%s left on %s vc %0d, not a legal route", packet_name(pkt), port_name(port), vc));
         end
+        route_settled(pkt);
         if (last_sequence_out[pkt.source][pkt.in_vc][port] > pkt.serial) begin
           fail($sformatf("%s overtook an older packet of its input vc on %s", packet_name(pkt), port_name(port)));
         end
@@ -610,8 +698,8 @@ package carnac_bench_pkg;
       end
     endfunction
 
-    // A registered link state lags the alive signals. Flits and credits in the first cycles after a link
-    // goes down are taken as lost at the boundary, and later ones are errors.
+    // A registered link state lags the alive signals. Flits in the first cycles after a link goes down are
+    // taken as lost at the boundary, and later ones are errors.
     function bit long_down(int port);
       return router_alive_low[port] >= 4 || bench_alive_low[port] >= 4;
     endfunction
@@ -640,6 +728,7 @@ package carnac_bench_pkg;
           return;
         end
         pkt = packets[id];
+        route_settled(pkt);
         pkt.out_port = port;
         pkt.out_vc = vc;
         pkt.received = 0;
@@ -696,6 +785,9 @@ package carnac_bench_pkg;
       change.up = 1'b1;
       link_history[port].push(change);
       rejudge_recent(port, 1'b1);
+
+      // The router sees the link up one edge later when the neighbour's alive rose last, as it is sampled first.
+      first_departure[port] = cycle + OUTPUT_LEAD + (bench_alive_past[port][1] ? 0 : 1);
       for (int v = 0; v < VC_COUNT; v++) begin
         rx_open[port][v] = null;
         rx_sender_credit[port][v] = 0;
@@ -723,6 +815,7 @@ package carnac_bench_pkg;
         expected_drops_extra[p] = 0;
         for (int c = 0; c < 5; c++) expected_count[p][c] = 0;
       end
+      drop_allowance.delete();
       reset_config_shadow();
     endfunction
 
@@ -760,10 +853,16 @@ package carnac_bench_pkg;
         end
       end
 
-      // link state in the cycle just ended
+      // link state in the cycle just ended, and the alive pins of the two cycles before it
       for (int p = 0; p < 5; p++) begin
         bit up = sample_alive[p] && alive_cycle[p];
         bit expected_alive = cfg_enable[p] && (p == PORT_L || cfg_live[p]);
+        for (int k = 2; k > 0; k--) begin
+          router_alive_past[p][k] = router_alive_past[p][k-1];
+          bench_alive_past[p][k] = bench_alive_past[p][k-1];
+        end
+        router_alive_past[p][0] = sample_alive[p];
+        bench_alive_past[p][0] = alive_cycle[p];
         router_alive_low[p] = sample_alive[p] ? 0 : router_alive_low[p] + 1;
         bench_alive_low[p] = alive_cycle[p] ? 0 : bench_alive_low[p] + 1;
         if (up && !link_up[p]) link_came_up(p);
@@ -818,17 +917,19 @@ package carnac_bench_pkg;
       for (int p = 0; p < 5; p++) if (went_down[p]) link_went_down(p);
 
       // credits from the router inputs
+      // A credit seen now was decided in the cycle before last, which needs both alive pins high and the
+      // neighbour's high the cycle before that. A credit still decided on a live link is lost with the sender's
+      // counters when the link goes down.
       for (int p = 0; p < 5; p++) begin
         if (!sample_credit_valid[p]) continue;
         last_activity = cycle;
         credits_seen[p]++;
-        credit_ok = link_up[p];
+        credit_ok = router_alive_past[p][1] && bench_alive_past[p][1] && bench_alive_past[p][2];
         if (!credit_ok) begin
-          if (long_down(p)) begin
-            fail($sformatf("input %s returned a credit while its link is down", port_name(p)));
-          end
+          fail($sformatf("input %s returned a credit decided while an alive pin was low", port_name(p)));
           continue;
         end
+        if (!link_up[p]) continue;
         if (sample_credit_vc[p] >= VC_COUNT) begin
           fail($sformatf("input %s returned a credit for vc %0d", port_name(p), sample_credit_vc[p]));
           continue;
@@ -1219,8 +1320,8 @@ package carnac_bench_pkg;
           int sunk_at = -1;
           logic [4:0] routes = productive_outputs(pkt.node_x, pkt.node_y, pkt.dest_x, pkt.dest_y, pkt.source);
           logic [7:0] entries [$];
-          possible_entries(pkt.source, table_index(pkt.dest_x, pkt.dest_y), pkt.head_in_edge, entries);
-          foreach (entries[k]) routes[escape_hop(entries[k], (pkt.in_vc == ESCAPE_VC) ? pkt.phase : 1'b0)] = 1'b1;
+          route_entries(pkt, entries);
+          foreach (entries[k]) routes[hop_of(pkt, entries[k])] = 1'b1;
           for (int p = 0; p < 5; p++) if (phase_down_ports[p] && routes[p]) sunk_at = p;
           if (sunk_at >= 0) expected_sunk_high[sunk_at] += pkt.expected_length();
           continue;
@@ -1425,6 +1526,11 @@ package carnac_bench_pkg;
         end
         expected_count[port][counter] = 0;
         expected_drops_extra[port] = 0;
+        begin
+          int ended [$];
+          foreach (drop_allowance[id]) if (drop_allowance[id] == port) ended.push_back(id);
+          foreach (ended[i]) drop_allowance.delete(ended[i]);
+        end
       end else if (counter != COUNTER_SUNK) begin
         if (value != 32'(saturated(expected_count[port][counter]))) begin
           fail($sformatf("counter %0d of %s reads %0d, expected %0d", counter, port_name(port), value,

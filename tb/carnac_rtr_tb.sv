@@ -2539,7 +2539,6 @@ module carnac_rtr_tb;
     waiting = env.make_packet(second, vc, waiting_x, waiting_y, 1'b0, 2);
     wait_cycles(adaptive ? env.cfg_t_out + 40 : 40);
     if (waiting.received != 0) env.fail($sformatf("%s: H left while the escape vc of X was held", what));
-    waiting.route_again = 1'b1;
 
     // X goes down, and firmware moves the entries to Y
     if (rewrite_first) begin
