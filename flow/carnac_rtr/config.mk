@@ -99,6 +99,13 @@ export CAP_MARGIN = 10
 # clear such single tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# DETAILED ROUTING
+# Runs 10 to 12 ended their first pass near 35,000 violations, most of them
+# M2 end-of-line keep-outs, which the pass's table does not place. A marker
+# report after every pass (5_route_drc.rpt-N) locates them; the stock
+# arguments are otherwise "-verbose 1" for this platform.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export CARNAC_SDC = $(SDC_FILE)
