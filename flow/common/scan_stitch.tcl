@@ -172,7 +172,11 @@ for {set stripe_index 0} {$stripe_index < $chains} {incr stripe_index} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  puts $report "chain $chain: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName], [llength $other] on [lsort -unique [lmap flop $other {lindex $flop 3}]] first"
+  set line "chain $chain: [llength $order] flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+  if {[llength $other]} {
+    append line ", the first [llength $other] on [lsort -unique [lmap flop $other {lindex $flop 3}]]"
+  }
+  puts $report $line
   utl::info FLW 921 "scan chain $chain: [llength $order] flops"
 }
 close $report
