@@ -130,6 +130,7 @@ package carnac_bench_pkg;
     int expected_drops_extra [5];
     int drop_allowance [int];
     longint relookup_from [int];
+    int relookup_port [int];
     longint escape_from_adaptive;
     int total_delivered;
     int total_dropped;
@@ -358,7 +359,7 @@ package carnac_bench_pkg;
         return;
       end
       lost_at = relookup_from[pkt.id];
-      if (first_departure[port] - OUTPUT_LEAD <= lost_at + 2) begin
+      if (first_departure[port] - OUTPUT_LEAD <= lost_at + 2 || !oldest_while_down(pkt, departure)) begin
         possible_entries(pkt.source, index, pkt.head_in_edge, entries);
       end
       foreach (table_history[i]) begin
@@ -373,6 +374,35 @@ package carnac_bench_pkg;
         if (k < writes.size() - 1 && writes[k+1].time_ack >= 0 && writes[k+1].time_ack < last) last = writes[k+1].time_ack;
         if (first <= last && port_was_up(hop_of(pkt, entry), first, last)) entries.push_back(entry);
       end
+    endfunction
+
+    // A head loses its route only once it is the oldest head not yet allocated in its VC, so its old route holds
+    // unless that surely happened while the hop was down. The head was the oldest by the edge at which the last
+    // older head of its input VC left the router, three edges after that one's allocation, and it lost the route
+    // if the hop was still down two edges later. An older head that was dropped or never left gives no such edge.
+    function bit oldest_while_down(rtr_packet pkt, longint departure);
+      int port = relookup_port[pkt.id];
+      longint oldest_by = pkt.head_in_edge + 3;
+      longint down_since = -1;
+      foreach (phase_packets[i]) begin
+        rtr_packet older = phase_packets[i];
+        if (older.source != pkt.source || older.in_vc != pkt.in_vc || older.serial >= pkt.serial) continue;
+        if (older.accepted == 0 && older.head_in_edge < 0) continue;
+        if (older.head_out_edge < 0) return 1'b0;
+        if (older.head_out_edge > oldest_by) oldest_by = older.head_out_edge;
+      end
+      foreach (link_history[port].items[i]) begin
+        link_change_t change = link_history[port].items[i];
+        if (change.when < relookup_from[pkt.id]) continue;
+        if (change.when > departure) break;
+        if (!change.up) begin
+          down_since = change.when;
+        end else if (down_since >= 0) begin
+          if (((oldest_by > down_since + 3) ? oldest_by : down_since + 3) + 2 <= change.when) return 1'b1;
+          down_since = -1;
+        end
+      end
+      return down_since >= 0 && ((oldest_by > down_since + 3) ? oldest_by : down_since + 3) + 2 <= departure;
     endfunction
 
     function int hop_of(rtr_packet pkt, logic [7:0] entry);
@@ -478,7 +508,10 @@ package carnac_bench_pkg;
           if (pkt.head_in_edge < cycle - 8 || pkt.route_uncertain) continue;
           if ((fault_with(pkt, view) == FAULT_NONE) != (pkt.fault == FAULT_NONE)) route_uncertain(pkt);
         end else if (hop_lost(pkt, port)) begin
-          if (!relookup_from.exists(pkt.id)) relookup_from[pkt.id] = cycle;
+          if (!relookup_from.exists(pkt.id)) begin
+            relookup_from[pkt.id] = cycle;
+            relookup_port[pkt.id] = port;
+          end
           route_uncertain(pkt);
         end
       end
