@@ -71,7 +71,7 @@
       "+test=uniform",
       "+test=resets,local_reset,reset_edge,reg_reset_read",
       "+test=ecc,counters,route_faults",
-      "+test=table_rewrite,escape_hop_down",
+      "+test=table_rewrite,escape_hop_down,route_kept",
       "+test=all_to_all_histories,pointer_lock_second",
       "+test=escape,escape_permits,timeout_max",
       "+test=link_down,link_live_toggle",

@@ -2765,6 +2765,96 @@ module carnac_rtr_tb;
              window[0], window[1], again[0], again[1]);
   endtask
 
+  // TEST 24: ROUTE KEPT BEHIND THE OLDEST HEAD
+  // On input W, packet A holds an adaptive VC of N without credit and keeps its tail at the front of VC v. Behind it
+  // wait H, whose entry permits no adaptive hop, for the escape VC of E, and a train of single-flit heads for
+  // (x + 2, y) routed by E, which fill the buffer. E goes down: H, the oldest head not yet allocated, loses its route
+  // and is dropped, while the heads behind it keep theirs. Firmware moves their entry to S with no adaptive hop, E
+  // comes back, and N is released. Every head of the train must leave on an adaptive VC of E. The second round on
+  // each VC starts the train at another entry, so the two rounds put a head in every entry.
+  task automatic route_kept_case(int vc, int pad);
+    rtr_packet list [$];
+    rtr_packet train [$];
+    rtr_packet blocker;
+    rtr_packet waiting;
+    longint drops_before;
+    int waited = 0;
+    string what = $sformatf("input W vc %0d, train from entry %0d", vc, (pad + 2) % DEPTH);
+
+    // padding moves the train round the buffer
+    if (pad > 0) begin
+      list.push_back(env.make_packet(PORT_W, vc, NODE_X, NODE_Y + 1, 1'b0, pad));
+      wait_delivered(list, 200, $sformatf("%s: padding", what));
+      wait_receivers_settled();
+    end
+
+    // A stops with its tail at the front
+    env.hold_output(PORT_N, 1'b1);
+    blocker = env.make_packet(PORT_W, vc, NODE_X, NODE_Y + 1, 1'b0, DEPTH + 1);
+    wait_received(blocker, DEPTH, 200);
+    waiting = env.make_packet(PORT_W, vc, NODE_X + 1, NODE_Y, 1'b0, 1);
+    for (int i = 0; i < DEPTH - 2; i++) train.push_back(env.make_packet(PORT_W, vc, NODE_X + 2, NODE_Y, 1'b0, 1));
+    while (train[DEPTH - 3].head_in_edge < 0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(20);
+
+    // E down, the entry moved, E up again
+    drops_before = env.expected_count[PORT_W][COUNTER_ROUTE_DROPS];
+    env.alive_next[PORT_E] = 1'b0;
+    wait_cycles(20);
+    env.table_set(PORT_W, NODE_X + 2, NODE_Y, table_entry(PORT_S, 1'b0, PORT_S, 1'b0));
+    table_flush();
+    env.alive_next[PORT_E] = 1'b1;
+    wait_links_up(4'hF, 100);
+    wait_cycles(10);
+    if (waiting.received != 0 || train[0].received != 0) env.fail($sformatf("%s: a head passed A", what));
+
+    // N released
+    // The heads count as resolved while they may still be dropped, so the wait is for their delivery.
+    env.hold_output(PORT_N, 1'b0);
+    waited = 0;
+    while (waited < 400) begin
+      int waiting_heads = 0;
+      foreach (train[i]) if (!train[i].delivered) waiting_heads++;
+      if (waiting_heads == 0 && blocker.delivered) break;
+      wait_cycles(1);
+      waited++;
+    end
+    foreach (train[i]) begin
+      if (!train[i].delivered) begin
+        env.fail($sformatf("%s: %s not delivered 400 cycles after N was released (%0d flits out)", what,
+                           env.packet_name(train[i]), train[i].received));
+      end else if (train[i].out_port != PORT_E || train[i].out_vc == ESCAPE_VC) begin
+        env.fail($sformatf("%s: %s left on %s vc %0d, expected an adaptive vc of E by its route from before E went down",
+                           what, env.packet_name(train[i]), env.port_name(train[i].out_port), train[i].out_vc));
+      end
+    end
+    if (waiting.received != 0) begin
+      env.fail($sformatf("%s: H left on %s although its entry named E while E was down", what,
+                         env.port_name(waiting.out_port)));
+    end else begin
+      waiting.fault = FAULT_HOP_DOWN;
+      env.expected_count[PORT_W][COUNTER_ROUTE_DROPS] = drops_before + 1;
+    end
+    env.table_set(PORT_W, NODE_X + 2, NODE_Y, table_entry(PORT_E, 1'b1, PORT_E, 1'b1));
+    table_flush();
+    drain(1000);
+  endtask
+
+  task automatic run_route_kept();
+    env.table_defaults(PORT_W, NODE_Y + 1);
+    env.table_set(PORT_W, NODE_X + 1, NODE_Y, table_entry(PORT_E, 1'b0, PORT_E, 1'b0));
+    env.table_set(PORT_W, NODE_X + 2, NODE_Y, table_entry(PORT_E, 1'b1, PORT_E, 1'b1));
+    configure(4'hF, DEPTH / 2, 24, 128);
+    for (int vc = 0; vc < ADAPTIVE_VCS; vc++) begin
+      route_kept_case(vc, 0);
+      route_kept_case(vc, DEPTH / 2);
+    end
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2801,6 +2891,7 @@ module carnac_rtr_tb;
       "escape_hop_down": run_escape_hop_down();
       "alive_pulse": run_alive_pulse();
       "reg_reset_read": run_reg_reset_read();
+      "route_kept": run_route_kept();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
