@@ -2490,30 +2490,36 @@ module carnac_rtr_tb;
 
   // TEST 21: ESCAPE HOP LOST BEFORE ALLOCATION
   // P1 from A holds the escape VC of X without credit, and the head H from B waits for that VC with its route
-  // computed while X was up. X's neighbour then goes down for good and firmware moves B's entries for H and for
-  // P3 to the live hop Y, before or after the link falls. H must not wait for X: it leaves by Y, or is dropped and
-  // counted as a route fault while its entry still names X, and P3 behind it in the same input VC leaves. On an
-  // adaptive VC H is escape-eligible and its only productive output Z is down.
-  task automatic escape_hop_case(int hop, int first, int second, int spare, int productive, bit adaptive,
+  // computed while X was up. Behind H in the same input VC, single-flit heads whose entry permits no adaptive hop
+  // wait for the same VC and fill the rest of the buffer. X's neighbour then goes down for good and firmware moves
+  // B's entries for H, the queued heads and P3 to the live hop Y, before or after the link falls. No head may wait
+  // for X: each leaves by Y, or is dropped and counted as a route fault while its entry still names X, and P3
+  // behind them leaves. On an adaptive VC H is escape-eligible and its only productive output Z is down.
+  task automatic escape_hop_case(int hop, int first, int second, int spare, int productive, bit adaptive, int vc,
                                  bit rewrite_first);
     rtr_packet list [$];
+    rtr_packet heads [$];
     rtr_packet blocker;
     rtr_packet waiting;
     rtr_packet behind;
     int row = NODE_Y + 3 + hop;
-    int vc = adaptive ? 0 : ESCAPE_VC;
     int waiting_x = adaptive ? env.neighbour_x(productive) : NODE_X - 3;
     int waiting_y = adaptive ? env.neighbour_y(productive) : row;
+    int queued_x = NODE_X - 1;
     int behind_x = adaptive ? env.neighbour_x(spare) : NODE_X - 2;
     int behind_y = adaptive ? env.neighbour_y(spare) : row;
     logic [7:0] entry_hop = adaptive ? table_entry(hop, 1'b1, HOP_NONE, 1'b1) : table_entry(hop, 1'b0, HOP_NONE, 1'b0);
     logic [7:0] entry_spare = adaptive ? table_entry(spare, 1'b1, HOP_NONE, 1'b1) :
                                          table_entry(spare, 1'b0, HOP_NONE, 1'b0);
+    logic [7:0] queued_hop = table_entry(hop, 1'b0, HOP_NONE, 1'b0);
+    logic [7:0] queued_spare = table_entry(spare, 1'b0, HOP_NONE, 1'b0);
+    int dropped = 0;
     longint drops_before;
+    string fate = "dropped";
     string kind = "escape";
     string order = "after";
     string what;
-    if (adaptive) kind = "adaptive";
+    if (adaptive) kind = $sformatf("adaptive vc %0d", vc);
     if (rewrite_first) order = "before";
     what = $sformatf("%s head from %s, escape hop %s lost, table moved to %s %s the link fell", kind,
                      env.port_name(second), env.port_name(hop), env.port_name(spare), order);
@@ -2521,6 +2527,7 @@ module carnac_rtr_tb;
     // tables: A and B send through X
     env.table_set(first, NODE_X - 4, row, table_entry(hop, 1'b0, HOP_NONE, 1'b0));
     env.table_set(second, waiting_x, waiting_y, entry_hop);
+    env.table_set(second, queued_x, row, queued_hop);
     if (!adaptive) env.table_set(second, behind_x, behind_y, entry_hop);
     table_flush();
 
@@ -2535,14 +2542,21 @@ module carnac_rtr_tb;
     blocker = env.make_packet(first, ESCAPE_VC, NODE_X - 4, row, 1'b0, 3 * DEPTH);
     wait_received(blocker, DEPTH, 200);
 
-    // H waits for it, eligible on an adaptive VC
+    // H waits for it, eligible on an adaptive VC, and the queued heads wait behind H
     waiting = env.make_packet(second, vc, waiting_x, waiting_y, 1'b0, 2);
+    heads.push_back(waiting);
+    for (int i = 0; i < DEPTH - 2; i++) heads.push_back(env.make_packet(second, vc, queued_x, row, 1'b0, 1));
     wait_cycles(adaptive ? env.cfg_t_out + 40 : 40);
-    if (waiting.received != 0) env.fail($sformatf("%s: H left while the escape vc of X was held", what));
+    foreach (heads[i]) begin
+      if (heads[i].received != 0) env.fail($sformatf("%s: %s left while the escape vc of X was held", what,
+                                                     env.packet_name(heads[i])));
+    end
+    if (heads[DEPTH - 2].head_in_edge < 0) env.fail($sformatf("%s: the queued heads did not all arrive", what));
 
     // X goes down, and firmware moves the entries to Y
     if (rewrite_first) begin
       env.table_set(second, waiting_x, waiting_y, entry_spare);
+      env.table_set(second, queued_x, row, queued_spare);
       if (!adaptive) env.table_set(second, behind_x, behind_y, entry_spare);
       table_flush();
       wait_cycles(20);
@@ -2552,6 +2566,7 @@ module carnac_rtr_tb;
     env.alive_next[hop] = 1'b0;
     if (!rewrite_first) begin
       env.table_set(second, waiting_x, waiting_y, entry_spare);
+      env.table_set(second, queued_x, row, queued_spare);
       if (!adaptive) env.table_set(second, behind_x, behind_y, entry_spare);
       table_flush();
     end
@@ -2559,23 +2574,27 @@ module carnac_rtr_tb;
     list.push_back(behind);
     wait_delivered(list, 500, $sformatf("%s: P3 behind H", what));
 
-    // H left by Y, or was dropped for its down hop
-    if (waiting.delivered) begin
-      $display("%s: H left on %s vc %0d", what, env.port_name(waiting.out_port), waiting.out_vc);
-      if (waiting.out_port != spare || waiting.out_vc != ESCAPE_VC) begin
-        env.fail($sformatf("%s: H left on %s vc %0d, expected the escape vc of %s", what,
-                           env.port_name(waiting.out_port), waiting.out_vc, env.port_name(spare)));
+    // each head left by Y, or was dropped for its down hop
+    foreach (heads[i]) begin
+      rtr_packet pkt = heads[i];
+      if (pkt.delivered) begin
+        if (pkt == waiting) fate = "left by Y";
+        if (pkt.out_port != spare || pkt.out_vc != ESCAPE_VC) begin
+          env.fail($sformatf("%s: %s left on %s vc %0d, expected the escape vc of %s", what, env.packet_name(pkt),
+                             env.port_name(pkt.out_port), pkt.out_vc, env.port_name(spare)));
+        end
+      end else if (pkt.received == 0 && behind.delivered) begin
+        if (rewrite_first) env.fail($sformatf("%s: %s dropped although its entry names the live hop %s", what,
+                                              env.packet_name(pkt), env.port_name(spare)));
+        pkt.fault = FAULT_HOP_DOWN;
+        dropped++;
+      end else begin
+        env.fail($sformatf("%s: %s still waits for the down hop %s (%0d flits out) and P3 behind it", what,
+                           env.packet_name(pkt), env.port_name(hop), pkt.received));
       end
-    end else if (waiting.received == 0 && behind.delivered) begin
-      $display("%s: H dropped", what);
-      if (rewrite_first) env.fail($sformatf("%s: H dropped although its entry names the live hop %s", what,
-                                            env.port_name(spare)));
-      waiting.fault = FAULT_HOP_DOWN;
-      env.expected_count[second][COUNTER_ROUTE_DROPS] = drops_before + 1;
-    end else begin
-      env.fail($sformatf("%s: H still waits for the down hop %s (%0d flits out) and P3 behind it", what,
-                         env.port_name(hop), waiting.received));
     end
+    $display("%s: %0d of %0d heads dropped, H %s", what, dropped, heads.size(), fate);
+    env.expected_count[second][COUNTER_ROUTE_DROPS] = drops_before + dropped;
     begin
       logic [31:0] drops;
       reg_read(counter_address(second, COUNTER_ROUTE_DROPS), drops);
@@ -2588,15 +2607,17 @@ module carnac_rtr_tb;
     env.alive_next[hop] = 1'b1;
     wait_cycles(10);
     env.hold_output(hop, 1'b0);
-    list.delete();
-    list.push_back(waiting);
-    wait_delivered(list, 400, $sformatf("%s: H after X came back", what));
+    wait_delivered(heads, 400, $sformatf("%s: heads after X came back", what));
     if (adaptive) env.alive_next[productive] = 1'b1;
     wait_links_up(4'hF, 100);
     drain(1000);
   endtask
 
+  // The waiting input is every port in turn, N to L.
   task automatic run_escape_hop_down();
+    int hops [5] = '{PORT_W, PORT_W, PORT_N, PORT_E, PORT_S};
+    int firsts [5] = '{PORT_L, PORT_N, PORT_E, PORT_S, PORT_W};
+    int spares [5] = '{PORT_S, PORT_S, PORT_W, PORT_N, PORT_E};
     for (int p = 0; p < 5; p++) begin
       for (int row = NODE_Y - 1; row <= NODE_Y + 1; row++) env.table_defaults(p, row);
     end
@@ -2605,13 +2626,13 @@ module carnac_rtr_tb;
       bit adaptive = kind >= 2;
       bit rewrite_first = kind % 2;
       if (adaptive) reg_write(ADDR_T_OUT, 60);
-      for (int hop = 0; hop < 4; hop++) begin
-        int first = (hop + 1) % 5;
-        int second = (hop + 2) % 5;
-        int spare = (hop + 3) % 4;
+      for (int second = 0; second < 5; second++) begin
         int productive = PORT_L;
-        for (int p = 0; p < 4; p++) if (p != hop && p != first && p != second && p != spare) productive = p;
-        escape_hop_case(hop, first, second, spare, productive, adaptive, rewrite_first);
+        int vc = adaptive ? (second + kind) % ADAPTIVE_VCS : ESCAPE_VC;
+        for (int p = 0; p < 4; p++) begin
+          if (p != hops[second] && p != firsts[second] && p != second && p != spares[second]) productive = p;
+        end
+        escape_hop_case(hops[second], firsts[second], second, spares[second], productive, adaptive, vc, rewrite_first);
       end
     end
     check_counters(5'h1F);
