@@ -74,7 +74,7 @@
       "+test=table_rewrite,escape_hop_down,route_kept",
       "+test=all_to_all_histories,pointer_lock_second",
       "+test=escape,escape_permits,timeout_max",
-      "+test=link_down,link_live_toggle",
+      "+test=link_down,link_live_toggle,credit_order",
       "+test=corner_cases,queued_alloc,alive_pulse"
     ]
   },

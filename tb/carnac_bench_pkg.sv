@@ -115,6 +115,8 @@ package carnac_bench_pkg;
     int ring_stuck [VC_COUNT];
     int ring_escape [VC_COUNT];
     int_list heads_out [5][VC_COUNT];
+    bit credit_trace_on;
+    int_list credit_trace [5];
     bit capture_on;
     word_queue captured [int];
 
@@ -218,6 +220,7 @@ package carnac_bench_pkg;
         ring_escape[v] = 0;
       end
       capture_on = 1'b0;
+      credit_trace_on = 1'b0;
       escape_from_adaptive = 0;
       total_delivered = 0;
       total_dropped = 0;
@@ -229,6 +232,7 @@ package carnac_bench_pkg;
         gen_targets[p] = new;
         gen_vcs[p] = new;
         link_history[p] = new;
+        credit_trace[p] = new;
         for (int v = 0; v < VC_COUNT; v++) tx_queue[p][v] = new;
         for (int v = 0; v < VC_COUNT; v++) heads_out[p][v] = new;
         link_up[p] = 1'b0;
@@ -967,6 +971,7 @@ package carnac_bench_pkg;
           fail($sformatf("input %s returned a credit for vc %0d", port_name(p), sample_credit_vc[p]));
           continue;
         end
+        if (credit_trace_on) credit_trace[p].push(int'(sample_credit_vc[p]));
         tx_credit[p][sample_credit_vc[p]]++;
         if (tx_credit[p][sample_credit_vc[p]] > DEPTH) begin
           fail($sformatf("input %s returned more than %0d credits on vc %0d", port_name(p), DEPTH,

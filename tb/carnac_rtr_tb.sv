@@ -2876,6 +2876,57 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 25: CREDIT ORDER
+  // An input whose link comes up with its buffer empty announces DEPTH credits on every VC. Every VC has room until
+  // its last credit, so the credits must take the VCs in turn. The announcement is checked at power-up, after
+  // LINK_LIVE is cleared and set again on each mesh port, and after the neighbour's alive drops on every port.
+  function automatic void check_credit_order(int port, string what);
+    int_list trace = env.credit_trace[port];
+    int count [VC_COUNT];
+    int reported = 0;
+    foreach (count[v]) count[v] = 0;
+    foreach (trace.items[i]) begin
+      int vc = trace.items[i];
+      count[vc]++;
+      if (i > 0 && vc != (trace.items[i-1] + 1) % VC_COUNT) begin
+        if (reported == 0) begin
+          env.fail($sformatf("%s: credit %0d of input %s is for vc %0d after vc %0d, not round-robin", what, i,
+                             env.port_name(port), vc, trace.items[i-1]));
+        end
+        reported++;
+      end
+    end
+    foreach (count[v]) begin
+      if (count[v] != DEPTH) env.fail($sformatf("%s: input %s announced %0d credits on vc %0d, expected %0d", what,
+                                                env.port_name(port), count[v], v, DEPTH));
+    end
+    env.credit_trace[port] = new;
+  endfunction
+
+  task automatic run_credit_order();
+    env.credit_trace_on = 1'b1;
+    configure(4'hF, DEPTH / 2, 24, 128);
+    for (int p = 0; p < 5; p++) check_credit_order(p, "announcement at start");
+    for (int p = 0; p < 4; p++) begin
+      reg_write(ADDR_LINK_LIVE, 32'hF & ~(32'h1 << p));
+      wait_cycles(10);
+      reg_write(ADDR_LINK_LIVE, 32'hF);
+      wait_links_up(4'hF, 100);
+      wait_credits_full(200);
+      check_credit_order(p, "announcement after LINK_LIVE");
+    end
+    for (int p = 0; p < 5; p++) begin
+      env.alive_next[p] = 1'b0;
+      wait_cycles(6);
+      env.alive_next[p] = 1'b1;
+      wait_links_up(4'hF, 100);
+      wait_credits_full(200);
+      check_credit_order(p, "announcement after the neighbour's alive dropped");
+    end
+    env.credit_trace_on = 1'b0;
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2913,6 +2964,7 @@ module carnac_rtr_tb;
       "alive_pulse": run_alive_pulse();
       "reg_reset_read": run_reg_reset_read();
       "route_kept": run_route_kept();
+      "credit_order": run_credit_order();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
