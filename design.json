@@ -73,7 +73,7 @@
       "+test=ecc,counters,route_faults",
       "+test=table_rewrite,escape_hop_down,route_kept",
       "+test=all_to_all_histories,pointer_lock_second",
-      "+test=escape,escape_permits,timeout_max",
+      "+test=escape,escape_permits,timeout_max,timeout_each_vc",
       "+test=link_down,link_live_toggle,credit_order",
       "+test=corner_cases,queued_alloc,alive_pulse"
     ]

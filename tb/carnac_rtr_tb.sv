@@ -2927,6 +2927,58 @@ module carnac_rtr_tb;
     check_counters(5'h1F);
   endtask
 
+  // TEST 26: T_OUT ON EVERY INPUT VC
+  // A single flit from each input on each adaptive VC waits for E (from E, for S), whose adaptive VCs are free but
+  // without credit. With nothing else moving it reaches the output port register at edge T_OUT + 8. Three T_OUT
+  // values in a row meet that edge at every phase of the head's own cycle.
+  task automatic run_timeout_each_vc();
+    rtr_packet fillers [$];
+    int outputs [2] = '{PORT_E, PORT_S};
+    int feeds [2][2] = '{'{PORT_S, PORT_L}, '{PORT_E, PORT_L}};
+    for (int p = 0; p < 5; p++) begin
+      env.table_defaults(p, NODE_Y);
+      env.table_defaults(p, NODE_Y - 1);
+    end
+    configure(4'hF, DEPTH / 2, 24, 128);
+
+    // adaptive VCs of E and S used up
+    foreach (outputs[k]) begin
+      int o = outputs[k];
+      for (int v = 0; v < ADAPTIVE_VCS; v++) env.rx_stall[o][v] = 1'b1;
+      for (int v = 0; v < ADAPTIVE_VCS; v++) begin
+        fillers.push_back(env.make_packet(feeds[k][v % 2], v / 2, env.neighbour_x(o), env.neighbour_y(o), 1'b0,
+                                          DEPTH));
+      end
+    end
+    wait_delivered(fillers, 300, "adaptive VCs of E and S filled");
+
+    for (int t_out = 40; t_out < 43; t_out++) begin
+      reg_write(ADDR_T_OUT, t_out);
+      for (int source = 0; source < 5; source++) begin
+        for (int vc = 0; vc < ADAPTIVE_VCS; vc++) begin
+          int output_port = (source == PORT_E) ? PORT_S : PORT_E;
+          string what = $sformatf("T_OUT %0d, head from %s vc %0d", t_out, env.port_name(source), vc);
+          rtr_packet list [$];
+          rtr_packet head = env.make_packet(source, vc, env.neighbour_x(output_port), env.neighbour_y(output_port),
+                                            1'b0, 1);
+          longint edge_out;
+          list.push_back(head);
+          wait_delivered(list, t_out + 100, what);
+          if (!head.delivered) continue;
+          edge_out = head.head_out_edge - head.head_in_edge;
+          if (head.out_port != output_port || head.out_vc != ESCAPE_VC || edge_out != t_out + 8) begin
+            env.fail($sformatf("%s: in the output port register of %s vc %0d at edge %0d, expected %s vc %0d at %0d",
+                               what, env.port_name(head.out_port), head.out_vc, edge_out, env.port_name(output_port),
+                               ESCAPE_VC, t_out + 8));
+          end
+        end
+      end
+    end
+    foreach (outputs[k]) env.hold_output(outputs[k], 1'b0);
+    drain(1000);
+    check_counters(5'h1F);
+  endtask
+
   // MAIN
   task automatic run_test(string name);
     case (name)
@@ -2965,6 +3017,7 @@ module carnac_rtr_tb;
       "reg_reset_read": run_reg_reset_read();
       "route_kept": run_route_kept();
       "credit_order": run_credit_order();
+      "timeout_each_vc": run_timeout_each_vc();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
   endtask
