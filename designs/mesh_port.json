@@ -77,9 +77,9 @@
       "+test=resets,local_reset,reset_edge",
       "+test=ecc,counters",
       "+test=route_faults",
-      "+test=table_rewrite",
-      "+test=escape,escape_permits",
-      "+test=link_down,link_live_toggle",
+      "+test=table_rewrite,route_kept",
+      "+test=escape,escape_permits,timeout_each_vc",
+      "+test=link_down,link_live_toggle,credit_order",
       "+test=corner_cases,queued_alloc"
     ]
   },
