@@ -77,10 +77,10 @@
       "+test=resets,local_reset,reset_edge",
       "+test=ecc,counters",
       "+test=route_faults",
-      "+test=table_rewrite,route_kept",
-      "+test=escape,escape_permits,timeout_each_vc",
+      "+test=table_rewrite,route_kept,escape_hop_down",
+      "+test=escape,escape_permits,timeout_max,timeout_each_vc",
       "+test=link_down,link_live_toggle,credit_order",
-      "+test=corner_cases,queued_alloc"
+      "+test=corner_cases,queued_alloc,alive_pulse"
     ]
   },
   "spec": "doc/interface.rst",

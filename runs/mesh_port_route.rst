@@ -686,3 +686,69 @@ netlist and layout are route 14's. Sign-off's figures equal route 14's
 except the bench's uniform load, which runs on the top with its switch
 allocator: 0.6618 flits per cycle per port against 0.6697. The own checks
 (``make mesh_port-dft-layout CHECK_STAGE=6_final``) passed.
+
+Route 15: the mended input side
+-------------------------------
+
+Three partition defects were mended in the RTL (the wait count reaches
+0x10000, a waiting head whose escape hop goes down is looked up again, and
+credits are held back on the alive pins), so the partition was built anew
+from an empty build folder at eight threads by ``make mesh_port-eco`` and
+``make mesh_port-final-abstract``.
+
+The first attempt stopped at global route: ``link_in_alive`` went through
+the credit choice into the advance counters' adders and missed setup by
+33.6 ps (TNS -226 ps), from the 800 ps link budget at the pin and 93 ps of
+pin delay::
+
+  Startpoint: link_in_alive (input port clocked by clk)
+  Endpoint: u_input.u_credit.advance[6]$_SDFF_PP0_
+     800.00 1087.59 ^ input external delay
+                   -33.59   slack (VIOLATED)
+
+The gate moved to the credit output and the round-robin pointer, one gate
+before their flops (``854c125``), which returns the same credits, and the
+partition was built again from synthesis at ``e6ad805``.
+
+==============================  ==================  ==================
+figure                          route 14            route 15
+==============================  ==================  ==================
+flops (scan, four chains)       3,708               3,710
+global route                    0 overflow          0 overflow, +4.0 ps
+                                                    with the flow's
+                                                    margin
+hold buffers at the tree, GRT   not kept, 165       777, 193
+detailed route                  0, 21 min 29 s      0, 23 min 19 s
+wire length                     287,882 um          308,354 um
+hold ECO                        nothing to repair   nothing to repair
+sign-off                        PASS (29 checks)    **SIGNOFF PASS
+                                                    mesh_port-base**
+                                                    (28 checks)
+setup, hold                     +5.2 ps, +5.2 ps    +1.1 ps, +6.8 ps
+IR drop, power                  0.88%, 63.7 mW      0.91%, 63.8 mW
+clock                           skew 35.7 ps, port  skew 46.5 ps, port
+                                skew 23.1 ps,       skew 32.4 ps,
+                                latency 260.2 ps    latency 262.8 ps
+utilization                     51.8%               51.9%
+setup at 1,250 ps               +0.6 ps             -2.7 ps (one
+                                                    endpoint,
+                                                    ``queue_head[1]``
+                                                    into the table
+                                                    address)
+==============================  ==================  ==================
+
+Sign-off ran with ``signoff run signoff/mesh_port.toml --record`` on the
+bench of ``1384640``; the own checks (``make mesh_port-dft-layout
+CHECK_STAGE=6_final``) passed, four chains of 927 and 928 flops. Setup
+lost 4.1 ps and the wire grew 7%: the two more wait-count bits and the
+escape hop check in the allocation candidates were not read path by path.
+The port skew of 32.4 ps is over the 30 ps that the partition's clock
+target names for registers on port paths; sign-off's clock checks pass,
+and the figure was not traced further. At 1,250 ps the base misses by
+2.7 ps, so the revision's round 1 (``eco/mesh_port/round1.tcl``) is needed
+again.
+
+.. image:: mesh_port_route15.png
+   :width: 320
+
+Route 15's final layout (ORFS's final image, reduced).
