@@ -162,3 +162,28 @@ Each pass still visits the whole die, so the first three passes cost as
 much as a full route, and the result was not clean when the trial stopped.
 ``ECO_REROUTE_ALL = 1`` stays. The trial's script was not committed, since
 the flow does not use it.
+
+Round 1 on route 15
+-------------------
+
+Route 15, the partition rebuilt on the mended input side, missed 1,250 ps
+by 2.7 ps on one endpoint (``queue_head[1]`` into the routing table's
+address, as route 14 before its round). Round 1 ran unchanged by ``make
+mesh_port-eco-rounds``, ``mesh_port-eco-final`` and
+``mesh_port-eco-touched`` at eight threads, at ``dbc8a1a``:
+
+==========================  =====================================
+figure                      round 1 on route 15
+==========================  =====================================
+setup at 1,250 ps, before   -2.7 ps (slow), by the round's extraction
+cells touched               9 resized of 34,354 (0.03%), none added
+setup and hold after        +0.7 ps (slow), +6.6 ps (fast)
+reroute of every wire       0 violations, 22 min 54 s
+sign-off                    **SIGNOFF PASS mesh_port-eco**
+                            (29 checks): setup +0.6 ps, hold
+                            +6.8 ps, IR 0.93%, 65.6 mW
+own checks (6_final)        pass (``make mesh_port-dft-layout``
+                            on ``build/flow-eco``)
+==========================  =====================================
+
+``eco/mesh_port/round1.touched`` lists the nine cells.

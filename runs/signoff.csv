@@ -50,25 +50,25 @@ mesh_port-base,timed_endpoints,18784
 mesh_port-base,wire_length_um,308354
 mesh_port-eco,bench_all_to_all_grants_after_history,5
 mesh_port-eco,bench_all_to_all_grants_per_cycle,5
-mesh_port-eco,bench_cycles,23752
+mesh_port-eco,bench_cycles,23783
 mesh_port-eco,bench_escape_stream_rate,1
 mesh_port-eco,bench_escape_stream_throughput,1
 mesh_port-eco,bench_head_latency_cycles,7
-mesh_port-eco,bench_measure_end_ns,28450.5
-mesh_port-eco,bench_measure_start_ns,2450.5
+mesh_port-eco,bench_measure_end_ns,28490.8
+mesh_port-eco,bench_measure_start_ns,2490.8
 mesh_port-eco,bench_port_throughput,1
 mesh_port-eco,bench_ring_escape_packets,6
 mesh_port-eco,bench_single_flit_rate,1
-mesh_port-eco,bench_uniform_throughput,0.6618
-mesh_port-eco,cell_area_um2,4042.87
-mesh_port-eco,core_area_um2,12254.5
-mesh_port-eco,die_area_um2,12737.4
+mesh_port-eco,bench_uniform_throughput,0.6766
+mesh_port-eco,cell_area_um2,4165.04
+mesh_port-eco,core_area_um2,12494.8
+mesh_port-eco,die_area_um2,12982.3
 mesh_port-eco,excepted_endpoints,0
 mesh_port-eco,exceptions,4
-mesh_port-eco,hold_slack_ns,0.005211
+mesh_port-eco,hold_slack_ns,0.006794
 mesh_port-eco,period_ns,1.25
-mesh_port-eco,power_mw,65.5114
-mesh_port-eco,setup_slack_ns,0.00618
-mesh_port-eco,synth_cells,24765
-mesh_port-eco,timed_endpoints,18776
-mesh_port-eco,wire_length_um,287882
+mesh_port-eco,power_mw,65.6188
+mesh_port-eco,setup_slack_ns,0.000587
+mesh_port-eco,synth_cells,25527
+mesh_port-eco,timed_endpoints,18784
+mesh_port-eco,wire_length_um,308343
