@@ -204,11 +204,11 @@ The router has full scan with mux-D scan flops, in 24 chains
 ==========  ==========================  ==================  ==================================
 chains      ``scan_in``, ``scan_out``   through             flops per chain
 ==========  ==========================  ==================  ==================================
-0 to 3      [3:0]                       ``u_port_n``        927 (route 13)
-4 to 7      [7:4]                       ``u_port_e``        927 (route 13)
-8 to 11     [11:8]                      ``u_port_s``        927 (route 13)
-12 to 15    [15:12]                     ``u_port_w``        927 (route 13)
-16 to 23    [23:16]                     the top             874 and 875 (top run 6)
+0 to 3      [3:0]                       ``u_port_n``        927 and 928 (route 15)
+4 to 7      [7:4]                       ``u_port_e``        927 and 928 (route 15)
+8 to 11     [11:8]                      ``u_port_s``        927 and 928 (route 15)
+12 to 15    [15:12]                     ``u_port_w``        927 and 928 (route 15)
+16 to 23    [23:16]                     the top             877 and 878 (top run 13)
 ==========  ==========================  ==================  ==================================
 
 Chains 0 to 15 carry no top flop. The top's wiring takes each partition
@@ -231,9 +231,9 @@ Chains invert. ASAP7's scan flops have only the inverted output ``QN``, and
 each flop's ``QN`` drives the next flop's ``SI``, so a bit is inverted at
 every stage (``flow/common/scan_swap.tcl``). A bit shifted in reaches the
 k-th flop of its chain inverted k - 1 times and leaves a chain of n flops
-inverted n times. The partition's chains of 927 flops therefore invert,
-while the top's chains invert or not as their length is odd or even, which
-each build sets. Test patterns must take this into account. The scan shift
+inverted n times. A chain therefore inverts when its length is odd, which
+each build sets (route 15's partition chains of 927 flops invert, those of
+928 do not). Test patterns must take this into account. The scan shift
 check (``make carnac_rtr-dft-layout``) reports each chain's length and
 whether it inverts.
 

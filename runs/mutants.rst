@@ -301,3 +301,58 @@ flits a cycle with the same two requests each cycle and every credit
 available, since refusal-free cycles reset the refusal run and no output
 is refused twice running. It runs as ``test=pointer_lock_second`` and
 fails, a listed miss (``signoff/pending``, ``pointer-lock-second``).
+
+The mended input side and register block
+----------------------------------------
+
+The mends of the wait count, the escape hop check until allocation, the
+credits on the alive pins and the register block's read data brought four
+tests (``test=timeout_max``, ``escape_hop_down``, ``alive_pulse`` and
+``reg_reset_read``), each seen failing on the RTL before its mend and
+passing after it, also at ``VC_COUNT`` 6 (``make bench-vc6``). The
+reference model now follows the interface's route rules: a head whose
+escape hop went down may be dropped or leave by a later lookup, a queued
+head keeps its route until it is the oldest not yet allocated, and an
+adaptive output counts as up at allocation, not at the head's arrival.
+
+CI's mutation check on the mended RTL (``make ci-bench`` at ``1384640``)
+left new survivors in the new logic. Tests for them followed:
+
+=================================================  =====================================
+survivor                                           test that catches it
+=================================================  =====================================
+the unroute slot compare stuck at 1 (every entry   ``test=route_kept``: heads queued
+of a VC loses its route)                           behind the oldest keep their route
+                                                   while their hop is down
+the same compare stuck at 0 in ``u_port_n``'s      ``test=escape_hop_down``, now on every
+escape VC                                          input, with a head in every entry
+``credit_open`` inverted in the round-robin        ``test=credit_order``: the announced
+pointer's update                                   credits go round the VCs in turn
+``!candidate_hop_up[0]`` stuck at 1 (heads looked  ``test=timeout_each_vc``: a head
+up again every cycle)                              passing ``T_OUT`` leaves at edge
+                                                   ``T_OUT`` + 8 from every input and VC
+=================================================  =====================================
+
+The partition's runs in ``designs/mesh_port.json`` carry these tests, so
+its mutation check counts them. CI at ``9adfa85`` then read 90% and 95%
+for the partition by the top bench alone (survivor 105, the decode gate's
+reset term, argued equivalent above) and 93.3% and 95% for the top
+(survivors 14, the clock gate's test pin; 24, the local port's head queue
+written on every flit; 97, a route store's slot compare stuck at 1 in the
+local port's permits). Two mask mutants of the escape VC's requests stay
+caught only by the partition's own bench: the top's allocator never reads
+the escape VC's masks, so no top pin shows them.
+
+Weaknesses of the bench found on the way, not mended:
+
+- once a packet's route is uncertain (its escape hop went down while it
+  waited), it counts as resolved, so a test that only waits for delivery
+  returns at once for it;
+- the escape hop check at allocation never binds, since in every
+  link-change test the adaptive output is also the escape hop;
+- a packet that may have been sunk or dropped widens both counters' ranges,
+  with no joint check that it was exactly one;
+- no test checks the register block's 64-cycle restart guard, and
+  ``test=reg_reset_read`` assumes the bench's 10 ns ``reg_clk``;
+- ``test=resets`` reaches its watchdog at ``+period_ns=1.25`` (before and
+  after the mends); sign-off runs it at 1.3 ns.

@@ -13,45 +13,36 @@ specification is in `doc/` (start with `doc/index.rst`).
 
 The design is in closure of the base revision at 1,300 ps and of the
 1,250 ps revision by timing ECO. Release 1.0 is not marked: no `make
-signoff` has yet run through both revisions of both levels.
+signoff` has yet run through both revisions of both levels. The figures
+below come from commit `dbc8a1a` and the runs it names; the RTL of that
+commit mends five defects at the ports and in the shift constraints (RTL
+freeze, below).
 
-- Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 14, built by
-  `make signoff-base` from an empty build folder at commit `9af57e7` and
-  again, the same to the last figure, at `e144a55`: setup +5.2 ps, hold
-  +5.2 ps, IR drop 0.88%, and +0.6 ps at 1,250 ps. Rebuilt once more and
-  signed off at `c8547a1` (the refused step), with the same figures but
-  the top bench's uniform load (0.662). Rebuilt and signed off again at
-  `9840913` (the partition's flow reading only its own files), with the
-  same figures.
+- Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 15, built from
+  an empty build folder at eight threads (`make mesh_port-eco` and `make
+  mesh_port-final-abstract`) on the mended RTL and signed off with the
+  bench of `1384640`: setup +1.1 ps, hold +6.8 ps, IR drop 0.91%,
+  63.8 mW, 308,354 um of wire, and -2.7 ps at 1,250 ps
+  (`runs/mesh_port_route.rst`). Route 14, on the RTL before the mends,
+  signed off at +5.2 ps, hold +5.2 ps.
 - Partition, ECO revision: **SIGNOFF PASS** `mesh_port-eco` at 1,250 ps,
-  round 1 of `eco/mesh_port/` on route 14 (setup +6.2 ps, hold +5.2 ps,
-  IR 0.90%, 3 of 33,183 instances touched), again at `c8547a1`.
-- Top, base: not signed off. Run 6 (route 13's views) fails setup on two
-  link inputs by 33.9 ps and the slew limit on 154 port buffer inputs,
-  from port buffers far from their die pins, and hold on two local inputs
-  by 0.7 ps. The port buffer step that answers it reached global route in
-  runs 8, 9 and 10 with no overflow and +53.1, +52.7 and +50.3 ps; runs 8
-  and 9 were lost with build machines, and run 10 (`make signoff-base` at
-  `e144a55`, with the clock balance on the partitions' pin slew) was in
-  its detailed route (9,047 violations after the third pass, 1 h 45 min
-  in) when the last landing was made, and was lost with its machine too.
-  Run 11 (route 14's views, the RTL of `c8547a1` with the refused step)
-  reached global route with no overflow but -9.2 ps (a link `alive`
-  input into the register block's read data) and 3,960 hold buffers at
-  the tree (the local port's input registers clocked after the input
-  reference at the fast corner: 15.7 ps between the branches, the rest
-  derate and early-late difference on the common tree, which a reference
-  pin does not take back); its detailed route was in its second pass
-  (34,811 violations after the first, as run 10) at this landing (`runs/carnac_rtr_signoff.rst`).
-- Top run 12 (route 14's views rebuilt at `9840913`, the `alive` inputs
-  sampled in `reg_core.sv`) reached global route with setup +52.2 ps
-  (run 11: -9.2 ps), hold +6.4 ps, no slew miss and 1,653,178 um; the
-  tree step needed 1,373 hold buffers (run 11: 3,960). Its detailed route
-  stood at 10,069 violations after two passes (M2 end-of-line keep-outs
-  lead) at this landing, so it has no routed result.
+  round 1 of `eco/mesh_port/` on route 15 (setup +0.6 ps, hold +6.8 ps,
+  IR 0.93%, 65.6 mW, 9 of 34,354 instances resized,
+  `runs/eco_rounds.rst`).
+- Top, base: not signed off. Run 13 (route 15's final views, the mended
+  RTL and shift timing) reached global route with no overflow, setup
+  +52.3 ps and hold +9.3 ps by the flow's own figures, and four pins 12.6
+  ps over the 320 ps slew limit; in the shift mode, now timed as one
+  clock, the paths from `reg_clk` flops into `clk` flops hold by +10.3 ps
+  and more at the fast corner on global routes. Its detailed route was
+  running at this landing (33,963 violations after the first pass, M2
+  end-of-line keep-outs leading, as runs 10 to 12), so it has no routed
+  result, sign-off or flat timing (`runs/carnac_rtr_signoff.rst`). Run 6
+  (route 13's views) is the last routed and signed-off top: setup
+  -33.9 ps on two link inputs and 154 pins over the slew limit.
 - Function: `test=pointer_lock_second` fails (a listed miss): under one
-  fixed three-VC request pattern the switch pointers stay locked at about
-  3.76 flits per cycle in 33 of 64 trials, so the refused step does not
+  fixed three-VC request pattern the switch pointers stay locked below
+  five flits a cycle in 41 of 64 trials, so the refused step does not
   meet one flit per cycle per port for every pattern, and the top's bench
   check fails until the pointer rule is fixed (`runs/switch_pointers.rst`).
   CI runs the bench without it and checks that it still fails.
@@ -60,8 +51,8 @@ signoff` has yet run through both revisions of both levels.
   run 6.
 - Flat timing 5 (route 13 and run 6) meets the switch loop, the crossbar
   write and hold, but not the link input above nor the five register means
-  (48.0 ps apart, against 15 ps). Run 10's rebalance read 10.8 ps (slow)
-  and 16.0 ps (fast) on global routes with the fourth attempt.
+  (48.0 ps apart, against 15 ps). The rebalance expected 13.9 ps at run
+  13's global route.
 
 ## RTL freeze
 
@@ -80,7 +71,24 @@ untouched by it. A second change answers a report: top run 11's global
 route missed setup by 9.2 ps from `link_e_in_alive` into the register
 block's read data, so the four `alive` inputs are now sampled in
 `reg_core.sv` before the read multiplexer (`LINK_STATUS` reads them one
-core cycle later, `doc/interface.rst`). The partition's flow now reads only
+core cycle later, `doc/interface.rst`). Four more changes each mend a
+defect found by a directed test, which the bench now holds
+(`test=timeout_max`, `escape_hop_down`, `alive_pulse` and
+`reg_reset_read`, each seen failing on the RTL before its mend): the wait
+count of `vc_queue.sv` reaches 0x10000, so a `T_OUT` or `WT_TH` of 0xFFFF
+is passed (`2943d05`); a head not yet allocated whose escape hop goes down
+is looked up again, so it leaves by a rewritten entry or is dropped, and
+no longer waits for that link for good (`2943d05`); the input side holds
+its credits back on the `alive` pins, so a drop of `alive` shorter than
+the link state's lag loses no flit (`2943d05`, moved to the credit output
+in `854c125` after route 15's first global route missed setup by 33.6 ps
+on the pin's path into the credit counters); and `reg_core.sv` keeps its
+read data through a core reset and starts no access in the 64 cycles
+after it, so a read cut by a reset returns the value read before it or
+after it, never 0 (`25cf56f`). The fifth defect was in the shift
+constraints, which treated `clk` and `reg_clk` as asynchronous: they are
+now one clock in shift, the flow times hold between them, and the top's
+chains start with their `reg_clk` flops (`524d9ff`). The partition's flow now reads only
 the files that `designs/mesh_port.json` lists, so a change to the top's
 RTL no longer rebuilds the partition. Coverage runs in CI from
 the freeze on: 100% of lines and 99.3% of branches over the bench runs
@@ -89,7 +97,10 @@ the freeze on: 100% of lines and 99.3% of branches over the bench runs
 ## Targets and results
 
 Each figure names its run; the run records are in `runs/` and the table of
-runs in `runs/runs.rst`. Route 14 and top runs 9 and 10 came from `make
+runs in `runs/runs.rst`. Route 15 and top run 13 were built from an empty
+build folder at `e6ad805` (the flow's targets run one by one, eight threads
+for the partition and 14 for the top), route 15 was signed off at
+`1384640` and its revision at `a1243db`. Route 14 and top runs 9 and 10 came from `make
 signoff-base` in an empty build folder, at `9af57e7` (route 14, run 9) and
 at `e144a55` (route 14 again, run 10); route 14's ECO round ran with `make
 mesh_port-eco-rounds` and the following steps at `e144a55`. Route 13 was
@@ -109,15 +120,15 @@ off again and top run 11 built at `c8547a1`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1,300 ps | route 14 (`make signoff-base` at `9af57e7`), sign-off PASS: setup +5.2 ps, hold +5.2 ps; route 13 with its hold ECO, sign-off PASS: setup +3.2 ps (slow), hold +1.9 ps (fast, both modes); before the ECO hold -4.3 ps on one credit input; route 12 sign-off PASS: +3.8 ps, +7.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
+| core clock, partition | 1,300 ps | route 15 (mended RTL, `dbc8a1a`), sign-off PASS: setup +1.1 ps, hold +6.8 ps; route 14 (`make signoff-base` at `9af57e7`), sign-off PASS: setup +5.2 ps, hold +5.2 ps; route 13 with its hold ECO, sign-off PASS: setup +3.2 ps (slow), hold +1.9 ps (fast, both modes); before the ECO hold -4.3 ps on one credit input; route 12 sign-off PASS: +3.8 ps, +7.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | core clock, top | 1,300 ps | run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top round 1 not run; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
-| clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 13 sign-off: skew 45.0 ps, port skew 30.4 ps, latency 258.2 ps, clock slew 27.8 ps; route 12: port skew 17.3 ps | [mesh_port route](runs/mesh_port_route.rst) |
+| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top round 1 not run; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
+| clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 15 sign-off: skew 46.5 ps, port skew 32.4 ps, latency 262.8 ps; route 13 sign-off: skew 45.0 ps, port skew 30.4 ps, latency 258.2 ps, clock slew 27.8 ps; route 12: port skew 17.3 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | clock tree, top | five register means within 15 ps at SS and FF | flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route, with no routed figure yet | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
 | DRC, LVS | no class beyond a stock block's | route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
-| power | reported | partition 63.7 mW on the workload at SS (route 13); top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.91%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
+| power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset, after two random histories and after each of 32 (`test=all_to_all_histories`, with the refused step; 4.21 after one on the frozen RTL) | bench, [switch pointers](runs/switch_pointers.rst) |
@@ -128,20 +139,19 @@ off again and top run 11 built at `c8547a1`.
 | SLVT share | at most 32% per level | 13.8% of the routed partition's cells (route 12), 12.9% of the routed top's (run 6) | `check_layout.tcl` |
 | channels | at most 12 um | four of 3.95 um between `u_port_s` and `u_local`'s SRAMs (run 6) | `check_layout.tcl` |
 | cells (estimate) | planned about 25,000 per partition and 26,500 in the top | 24,765 and 26,498 synthesized at `VC_COUNT` 3 (the first estimates, 20,000 and 18,000, are corrected in the specification) | [VC_COUNT sizing](runs/vc_count.rst) |
-| scan chains | at most about 1,000 flops | partition four of 927 (inverting), all shift in route 13's netlist; top 16 through the partitions and eight of 874 and 875, all shift in run 6's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
-| mutants | 85% (all), 70% (control) | partition 100% and 95% with its own bench (route 13's sign-off); top 90% and 85% with the refused step (its bench, `signoff run --only ... mutants`; two survivors in the step's logic, listed in the mutation record) | [mutation record](runs/mutants.rst) |
+| scan chains | at most about 1,000 flops | partition 927 and 928 flops, all shift in route 15's netlist; top run 13 eight of 877 and 878 (placed, chain 16 opening with the 82 `reg_clk` flops); top 16 through the partitions and eight of 874 and 875, all shift in run 6's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
+| mutants | 85% (all), 70% (control) | partition 100% and 95% with both benches, 90% and 95% with the top bench alone (CI run of `9adfa85`, survivor 105, argued equivalent in the mutation record); earlier 100% and 95% (route 13's sign-off); top 93.3% and 95% (CI run of `9adfa85`: survivors 14 and 24 of all, 97 of control); earlier 90% and 85% with the refused step | [mutation record](runs/mutants.rst) |
 
 ## Closed and open
 
 Closed: the specification and interface with the review cases R1 to R21,
 two Murphi models and the switch pointer model, the full RTL at
-`VC_COUNT` 3 (frozen, with one change since: the switch pointers' refused
-step, which removes the all-to-all lock in the model and the bench), the
+`VC_COUNT` 3 (frozen, with the changes listed under RTL freeze), the
 testbench and a partition-level bench, unit benches, constraints by mode for both levels, the partition's outline from
-its synthesized content, **the partition signed off (SIGNOFF PASS, route
-14 from an empty build folder, and route 13 with its hold ECO)**, **the
-partition's 1,250 ps revision signed off (SIGNOFF PASS `mesh_port-eco`,
-round 1 on route 14)**,
+its synthesized content, **the partition signed off on the mended RTL
+(SIGNOFF PASS, route 15 from an empty build folder)**, **the partition's
+1,250 ps revision signed off (SIGNOFF PASS `mesh_port-eco`, round 1 on
+route 15)**, the shift mode timed with `clk` and `reg_clk` as one clock,
 the ECO rounds' stage with its touched-instance count, the link pin order (facing routers line up bit for
 bit, held by the layout check), the switch loop's shares set from both
 levels' figures, the supply model fed from the tile's M8 grid with the
@@ -157,9 +167,13 @@ input in CI.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- the top's base: run 6's sign-off misses (above); runs 8, 9 and 10 carry
-  the port buffer step and the flow's strap fix to global route with no
-  overflow, but none has been routed to sign-off in a landing;
+- the top's base: run 6's sign-off misses (above); runs 8 to 13 carry the
+  port buffer step and the flow's strap fix to global route with no
+  overflow, but none has been routed to sign-off in a landing, and run 13,
+  the first on the mended RTL and shift timing, was in its detailed route
+  at this landing; the shift mode's hold across the two clock trees is
+  therefore read only on run 13's global routes (+10.3 ps at the fast
+  corner);
 - the five register means, 48.0 ps apart at the slow corner and 40.3 ps at
   the fast in flat timing 5, against 15 ps, after three attempts; the
   cause read on run 6 is the partitions' clock pin slew, which the views'
@@ -173,13 +187,17 @@ Open, each with its figure in `signoff/pending` or its run record:
   (`eco-reroute`): with only the changed nets' wires destroyed the router
   did not converge; a round that changes nothing now leaves the routed
   database as it stands;
-- two mutants of the refused step survive the top's bench (the refused
-  flag's request term stuck at 0, which turns the step off, and the run
-  term stuck at 0): the bench's traffic locks the pointers too seldom to
-  tell them apart. A draft test that holds a locking request pattern
-  caught both but read 4.5 flits a cycle on the present RTL in one of 16
-  trials, not traced, so it was not added (`runs/mutants.rst`);
-- uniform random load gives 0.662 flits per cycle per port (0.670 before
+- three mutants survive the top's bench in CI (a clock gate's test pin
+  inverted, the local port's head queue written on every flit, and a
+  route store's slot compare stuck at 1 in the local port's permits), and
+  one the partition's (`runs/mutants.rst`);
+- the bench's reference model widens a packet's outcome once its escape
+  hop went down, and a test that only waits for delivery then returns at
+  once; the escape hop check at allocation never binds in the bench, since
+  in every link-change test the adaptive output is also the escape hop;
+  the 64-cycle restart guard of the register block is not checked by a
+  test (`runs/mutants.rst`);
+- uniform random load gives 0.677 flits per cycle per port (0.670 before
   the refused step); the
   specification explains it as head-of-line blocking in the two FIFO VCs
   (no limit binds it);
@@ -188,10 +206,10 @@ Open, each with its figure in `signoff/pending` or its run record:
   seven or eight levels although the RTL selects between precomputed values
   at the end; the shares absorb it, and the RTL is unchanged;
 - `make signoff` (both revisions, both levels) has not run to its end from
-  a clean checkout: the partition's base half did (route 14, about two
-  hours to GDS and sign-off on this machine), and the top's base takes
-  about four hours more, so the whole run is longer than one working
-  session.
+  a clean checkout: the partition's two halves ran step by step from an
+  empty build folder (route 15, about 2 h 40 min with the revision on this
+  machine), and the top's base takes about five hours more, so the whole
+  run is longer than one working session.
 
 Nothing at the top is signed off: only a `SIGNOFF PASS` of the full run
 would be.
@@ -208,6 +226,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `.ci/run` (`make ci`) | the test command: unit benches; lock, design, coverage and mutants on the partition with its own bench; lock, design, bench, coverage and mutants on the top; the partition through placement with its CI checks, the floorplan check and the own DFT and layout checks (each also run on its bad input); the top's synthesis; `signoff run --early` on both levels |
 | `make bench` | lock, design and bench on both levels |
 | `make unit` | the unit benches in `tests/unit` |
+| `make bench-vc6` | the bench's timeout, escape hop, alive pulse and register reset tests at `VC_COUNT` 6, on a copy of `rtl/` (in CI) |
 | `make mesh_port-place`, `make carnac_rtr-place` | placement of each level, results in `build/flow/<level>/` |
 | `make carnac_rtr-top-report` | the top's placement with loop, crossbar and congestion reports |
 | `make mesh_port-abstract` | the partition's LEF and slow, typical and fast Liberty for the top |
