@@ -679,3 +679,77 @@ first pass's count. The second pass ended at 10,069 violations after 35 min
 39 s (33.2 GB peak), still led by M2 end-of-line keep-outs (4,374), and the
 third was running at this landing. Run 12 has no routed result, sign-off or
 flat timing.
+
+Run 13: the mended RTL and shift timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build machine was replaced again, so route 15 (the partition on the
+mended input side) came first, and the top ran at 14 threads from
+synthesis on its final views, by ``make carnac_rtr-eco MESH_PORT_VIEWS_FROM=``
+at ``e6ad805``. Besides the partition's mends, the top carries the register
+block's kept read data and restart guard, and the shift timing: the flow
+now times hold between ``clk`` and ``reg_clk``, and the chains start with
+their ``reg_clk`` flops. The stitch put all 82 of them at the start of
+chain 16, so one hop changes clock, from ``u_reg_fe`` into
+``u_local.u_input.corrected_data[22]``.
+
+=============================  ===================  ===================
+figure                         run 12               run 13
+=============================  ===================  ===================
+hold endpoints at the tree     3,646                3,094
+hold buffers at the tree       1,373                4,013
+five means, expected spread    11.9 ps              13.9 ps
+wire before repair             1,653,178 um         1,657,517 um
+slew misses at global route    2,371 (498 resized)  2,223 (516 resized)
+hold buffers at global route   498 (469 endpoints)  478 (420 endpoints)
+setup at global route          +52.19 ps            +52.33 ps
+hold at global route           +6.40 ps             +9.30 ps
+slew after repair              0 pins               4 pins at 332.6 ps
+overflow                       0                    0
+=============================  ===================  ===================
+
+Why the tree step took three times run 12's hold buffers from fewer
+endpoints was not read. The ``reg_clk`` tree is two buffers deep, 76 ps at
+the slow corner against 749 ps for the local port's registers on the
+``clk`` tree, so each path from a ``reg_clk`` flop into a ``clk`` flop takes
+several hold delay cells (six ``HB4xp67`` on the scan hop); those are about
+45 paths. The four slew pins are ``B1`` inputs of four cells alike, as run
+10's four at 329.5 ps, and were not traced.
+
+The shift mode was read on the global-route database with its own
+constraints (``constraints/carnac_rtr.shift.sdc``, global-route parasitics,
+a scratch script of ``estimate_parasitics -global_routing`` and
+``report_checks``)::
+
+  corner  from reg_clk into clk (hold)          worst
+  slow    corrected_data[22]/SI (the scan hop)  +123.3 ps (placement estimate)
+  fast    u_reg_core.tbl_wdata[17]/D            +10.3 ps
+  fast    corrected_data[22]/SI (the scan hop)  +11.7 ps
+  both    worst hold over all shift paths       +3.6 ps
+
+Read with placement parasitics instead, the same paths missed by up to
+73.8 ps at the fast corner in both the shift and the flow's constraints,
+so the flow's view and the shift mode agree and only the estimate
+differs. Sign-off on the routed database is the check that binds.
+
+Detailed routing: the first pass ended at 33,963 violations after 12 min
+38 s (30.4 GB peak), the second at 9,784 after 15 min 9 s, with this
+machine otherwise idle. The report after the second pass
+(``5_route_drc.rpt-1.rpt``, written since ``5dc8dd6``) places them:
+
+::
+
+  4,338 Lef58EolKeepOut M2     1,007 Lef58SpacingEndOfLine M2
+    951 Metal Spacing M3         716 Short M2
+  M2 markers by 25 um square: (225, 200) 1,281; (250, 200) 1,241;
+  (250, 175) 934; (225, 175) 590; elsewhere at most 339
+
+Four squares of 25 um at the die's centre hold 4,046 of the M2 markers.
+That 100 by 60 um region (x 200 to 300 um, y 170 to 230 um) holds 16,960
+cells, 2,448 um2 of them (0.41 of its area), mostly the crossbar's and the
+allocators' ``AO22x1`` (2,643) and ``AO221x1`` (2,618) cells and 1,816 scan
+flops: about 2.8 cells per square micron of four- and five-input cells at
+a placement density of 0.55, which the M2 pin access can't serve. Cells
+cover about 4% of the top's core, so padding the cells or lowering the
+density there costs no area; that is the next trial, judged at the first
+pass.

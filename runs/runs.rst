@@ -114,6 +114,14 @@ route 14 reroute trial         mesh_port    eco trial    3    \-          \-    
 top run 12, alive sampled      carnac_rtr   cts          3    \-          \-        repaired  \-             1,373 hold buffers (3,646 endpoints)
 top run 12                     carnac_rtr   global rte   3    +52.2       0         +6.4      0              1,653,178 um, 498 hold bufs, 0 slew
 top run 12                     carnac_rtr   route        3    \-          \-        \-        10,069 (DRT)   pass 2 of routing at landing, 14t
+route 15, credit gate on room  mesh_port    global rte   3    -33.6       -0.226    not read  0              stopped: link_in_alive into credits
+route 15                       mesh_port    global rte   3    +4.0        0         not read  0              777 + 193 hold bufs, 359,774 um GR
+route 15                       mesh_port    route        3    +0.8        0         +6.6      0 violations   308,354 um, 23 min, 8t
+route 15 sign-off, 1384640     mesh_port    sign-off     3    +1.1        0         +6.8      0 violations   PASS, IR 0.91%, 63.8 mW
+route 15 round 1, 1,250 ps     mesh_port    sign-off     3    +0.6        0         +6.8      0 violations   PASS eco, 9 cells resized
+top run 13, mended RTL         carnac_rtr   cts          3    \-          \-        repaired  \-             4,013 hold buffers (3,094 endpoints)
+top run 13                     carnac_rtr   global rte   3    +52.3       0         +9.3      0              1,657,517 um, 478 hold bufs, 4 slew
+top run 13                     carnac_rtr   route        3    \-          \-        \-        9,784 (DRT)    pass 2, centre M2 EOL keep-outs, 14t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
