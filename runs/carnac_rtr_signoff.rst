@@ -753,3 +753,19 @@ a placement density of 0.55, which the M2 pin access can't serve. Cells
 cover about 4% of the top's core, so padding the cells or lowering the
 density there costs no area; that is the next trial, judged at the first
 pass.
+
+The route then cleared in 16 passes and 48 min 17 s to 0 violations and
+1,531,513 um (33,963, 9,784, 8,653, 790, 168, 28, then single digits), the
+first routed top since run 6. Its hold ECO (``flow/common/eco.tcl``, read
+on the extracted routes) found the scan hop from ``reg_clk`` into ``clk``
+short at the fast corner, the one miss, and 17 more endpoints inside the
+5 ps margin, among them the register port's write data crossings::
+
+  ECO before setup_wns_ps slow 8.1
+  ECO before hold_wns_ps fast -13.3
+         0 |  0 |  0 | ... | -13.270 | -13.270 | u_local.u_input.corrected_data[22]$_DFF_P_/SI
+     final |  0 | 18 | ... |   5.476 |   0.000 | u_local.u_input.corrected_data[508]$_DFF_P_/D
+  ECO route nets_changed 36
+  ECO route nets_rerouted 66158
+
+It added 18 hold buffers and routes every wire again (``eco-reroute``).

@@ -121,7 +121,7 @@ route 15 sign-off, 1384640     mesh_port    sign-off     3    +1.1        0     
 route 15 round 1, 1,250 ps     mesh_port    sign-off     3    +0.6        0         +6.8      0 violations   PASS eco, 9 cells resized
 top run 13, mended RTL         carnac_rtr   cts          3    \-          \-        repaired  \-             4,013 hold buffers (3,094 endpoints)
 top run 13                     carnac_rtr   global rte   3    +52.3       0         +9.3      0              1,657,517 um, 478 hold bufs, 4 slew
-top run 13                     carnac_rtr   route        3    \-          \-        \-        9,784 (DRT)    pass 2, centre M2 EOL keep-outs, 14t
+top run 13                     carnac_rtr   route        3    +8.1        0         -13.3     0 violations   1,531,513 um, 16 passes, 48 min, 14t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
