@@ -3081,6 +3081,7 @@ module carnac_rtr_tb;
       case (tests[i])
         "workload": env.watchdog_cycles = 40000;
         "escape": env.watchdog_cycles = 25000;
+        "escape_hop_down": env.watchdog_cycles = 60000;
         "counters": env.watchdog_cycles = 80000;
         "timeout_max": env.watchdog_cycles = 300000;
         "reg_reset_read": env.watchdog_cycles = 100000;
