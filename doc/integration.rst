@@ -3,8 +3,8 @@ Carnac-RTR integration
 
 Carnac-RTR is the five-port router of one compute tile, hardened as the
 block ``carnac_rtr`` with four placed copies of the partition ``mesh_port``.
-The block is a square of side D = 445.5 um with a 178.2 um square notch at
-its southwest corner, which is left for the tile's network interface
+The block is a square of side D = 449.6 um with a 179.8 um square notch at
+its southwest corner (top run 13; D follows the partition's side), which is left for the tile's network interface
 (*Carnac-RTR specification*, Outline). The router routes signals on M2 to M7
 and owns M7 over its whole area. The tile owns M8 and above, and feeds the
 router from there.

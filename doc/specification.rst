@@ -513,7 +513,8 @@ routed cell and tap area (the ratio that route 10 showed, 4,129 um2 routed
 from the same synthesis), plus 2,224 um2 of SRAM, at 52%. That gives a
 core of 110.70 um and a die of 112.86 um square, within the locked 111.5
 to 114.0 um, and the routed partition must hold 52% within 1.5 points
-(``scripts/check_layout.tcl``).
+(``scripts/check_layout.tcl``). The mended RTL of route 15 synthesizes to
+more cells, and the same rule gives 113.94 um square.
 
 Pin groups
 ~~~~~~~~~~
@@ -591,7 +592,10 @@ set D, each divided by 0.6 because the notch takes 0.4D:
   port buffer rows above ``u_port_n``, 267.1 um with 36 um corridors, so
   D >= 445.2 um.
 
-D is rounded up to five rows, 445.5 um, and the notch is 178.2 um. The
+D is rounded up to five rows, 445.5 um, and the notch is 178.2 um. With
+route 15's partition of 113.94 um the sums are 440.9 and 448.8 um, so D
+is 449.6 um and the notch 179.8 um (top run 13), inside the 450 um limit
+by 0.4 um. The
 bound on the bottoms of E and W becomes D - 112.9 - 64.4 = D - 177 um
 (268.5 um), and they sit at 0.4D + 36 = 214.2 um. ``check_layout.tcl``
 holds the notch at 0.4D and these bounds on the routed top. The up-column

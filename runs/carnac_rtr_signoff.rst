@@ -769,3 +769,41 @@ short at the fast corner, the one miss, and 17 more endpoints inside the
   ECO route nets_rerouted 66158
 
 It added 18 hold buffers and routes every wire again (``eco-reroute``).
+
+The reroute cleared in 9 passes and 54 min 42 s to 0 violations, and ``make
+carnac_rtr-final`` wrote the GDS. The own checks (``make
+carnac_rtr-dft-layout CHECK_STAGE=6_final``) pass: 24 chains shift (16 to
+23 of 877 and 878 flops), the reset check reads 36 of 36 and the layout
+check 0 misses, once the partition's feed points were written again for
+route 15's larger outline (``2dc7f00``; the first run of the check failed
+on the old points). The partition grew to 113.94 um, so D is 449.6 um and
+the notch 179.8 um.
+
+Sign-off (``signoff run signoff/carnac_rtr.toml --record``, started on the
+final database at ``bbd35c8``):
+
+=====================  ================================================
+check                  run 13
+=====================  ================================================
+setup, functional      +57.0 ps (slow), +364.9 ps (fast)
+hold, functional       +25.7 ps (slow), +4.7 ps (fast)
+setup, shift           +4,114 ps (slow)
+hold, shift            +25.7 ps (slow), **-1.4 ps** (fast): one endpoint,
+                       ``u_reg_fe.core_address[4]`` into
+                       ``u_reg_core.address_q[4]``, a register port
+                       crossing from ``reg_clk`` into ``clk``
+electrical             no pin over a limit (run 6: 154 slew pins); the
+                       check asks for the pending row to go
+lvs, macros, grid      pass (run 3's short into ``u_port_n`` is gone)
+bench, coverage,       fail on ``test=pointer_lock_second``, the listed
+mutants, gatesim       miss; gatesim's final netlist also stopped
+                       ``test=escape_hop_down`` at the 30,000-cycle
+                       watchdog in its last round (about 29,000 cycles
+                       on the RTL), so that test got 60,000 (``671243c``)
+=====================  ================================================
+
+The routed hold ECO held 5 ps of margin in the flow's reading of the same
+paths, and sign-off reads the crossing 1.4 ps short at the fast corner in
+shift. The next step is the ECO stage's hold margin on the routed database,
+which reroutes every wire (about 50 minutes). The setup miss of run 6 on
+the link inputs and its slew misses are gone.

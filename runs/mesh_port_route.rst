@@ -725,7 +725,7 @@ sign-off                        PASS (29 checks)    **SIGNOFF PASS
                                                     mesh_port-base**
                                                     (28 checks)
 setup, hold                     +5.2 ps, +5.2 ps    +1.1 ps, +6.8 ps
-IR drop, power                  0.88%, 63.7 mW      0.91%, 63.8 mW
+IR drop, power                  0.88%, 63.7 mW      0.84%, 63.8 mW
 clock                           skew 35.7 ps, port  skew 46.5 ps, port
                                 skew 23.1 ps,       skew 32.4 ps,
                                 latency 260.2 ps    latency 262.8 ps
@@ -738,7 +738,9 @@ setup at 1,250 ps               +0.6 ps             -2.7 ps (one
 ==============================  ==================  ==================
 
 Sign-off ran with ``signoff run signoff/mesh_port.toml --record`` on the
-bench of ``1384640``; the own checks (``make mesh_port-dft-layout
+bench of ``1384640``, and again at ``2dc7f00`` with the feed points
+regenerated (below), the same but for IR, 0.91% first and 0.84% on the
+new points; the own checks (``make mesh_port-dft-layout
 CHECK_STAGE=6_final``) passed, four chains of 927 and 928 flops. Setup
 lost 4.1 ps and the wire grew 7%: the two more wait-count bits and the
 escape hop check in the allocation candidates were not read path by path.
@@ -752,3 +754,12 @@ again.
    :width: 320
 
 Route 15's final layout (ORFS's final image, reduced).
+
+The partition's outline follows its synthesized content
+(``flow/mesh_port/outline.tcl``), and the mended RTL synthesized to 25,527
+cells against 24,765, so route 15 is 113.94 um square (12,982 um2) where
+route 14 was 112.86 um. The top's straps then cross the partition's M6 pins
+at other points, and top run 13's feed check failed on the stated ones
+(441 VDD and 462 VSS crossings not stated). ``scripts/partition_sources.tcl``
+wrote ``signoff/mesh_port.sources.toml`` again from route 15's LEF, and both
+revisions were signed off again on it.

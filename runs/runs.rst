@@ -117,11 +117,13 @@ top run 12                     carnac_rtr   route        3    \-          \-    
 route 15, credit gate on room  mesh_port    global rte   3    -33.6       -0.226    not read  0              stopped: link_in_alive into credits
 route 15                       mesh_port    global rte   3    +4.0        0         not read  0              777 + 193 hold bufs, 359,774 um GR
 route 15                       mesh_port    route        3    +0.8        0         +6.6      0 violations   308,354 um, 23 min, 8t
-route 15 sign-off, 1384640     mesh_port    sign-off     3    +1.1        0         +6.8      0 violations   PASS, IR 0.91%, 63.8 mW
+route 15 sign-off, 2dc7f00     mesh_port    sign-off     3    +1.1        0         +6.8      0 violations   PASS, IR 0.84%, 63.8 mW
 route 15 round 1, 1,250 ps     mesh_port    sign-off     3    +0.6        0         +6.8      0 violations   PASS eco, 9 cells resized
 top run 13, mended RTL         carnac_rtr   cts          3    \-          \-        repaired  \-             4,013 hold buffers (3,094 endpoints)
 top run 13                     carnac_rtr   global rte   3    +52.3       0         +9.3      0              1,657,517 um, 478 hold bufs, 4 slew
 top run 13                     carnac_rtr   route        3    +8.1        0         -13.3     0 violations   1,531,513 um, 16 passes, 48 min, 14t
+top run 13 hold ECO            carnac_rtr   route        3    +8.1        0         +5.5      0 violations   18 hold buffers, all rerouted, 55 min
+top run 13 sign-off, bbd35c8   carnac_rtr   sign-off     3    +57.0       0         -1.4      0 violations   FAIL: shift hold, listed miss; D 449.6
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

@@ -21,7 +21,7 @@ freeze, below).
 - Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 15, built from
   an empty build folder at eight threads (`make mesh_port-eco` and `make
   mesh_port-final-abstract`) on the mended RTL and signed off with the
-  bench of `1384640`: setup +1.1 ps, hold +6.8 ps, IR drop 0.91%,
+  bench of `1384640`: setup +1.1 ps, hold +6.8 ps, IR drop 0.84% (on the feed points of `2dc7f00`),
   63.8 mW, 308,354 um of wire, and -2.7 ps at 1,250 ps
   (`runs/mesh_port_route.rst`). Route 14, on the RTL before the mends,
   signed off at +5.2 ps, hold +5.2 ps.
@@ -30,16 +30,15 @@ freeze, below).
   IR 0.93%, 65.6 mW, 9 of 34,354 instances resized,
   `runs/eco_rounds.rst`).
 - Top, base: not signed off. Run 13 (route 15's final views, the mended
-  RTL and shift timing) reached global route with no overflow, setup
-  +52.3 ps and hold +9.3 ps by the flow's own figures, and four pins 12.6
-  ps over the 320 ps slew limit; in the shift mode, now timed as one
-  clock, the paths from `reg_clk` flops into `clk` flops hold by +10.3 ps
-  and more at the fast corner on global routes. Its detailed route was
-  running at this landing (33,963 violations after the first pass, M2
-  end-of-line keep-outs leading, as runs 10 to 12), so it has no routed
-  result, sign-off or flat timing (`runs/carnac_rtr_signoff.rst`). Run 6
-  (route 13's views) is the last routed and signed-off top: setup
-  -33.9 ps on two link inputs and 154 pins over the slew limit.
+  RTL and shift timing) routed to 0 violations, and its routed hold ECO
+  answered the scan hop from `reg_clk` into `clk` (-13.3 ps) with 18 hold
+  buffers. Its sign-off meets functional setup (+57.0 ps) and hold
+  (+4.7 ps), and every slew, capacitance and LVS item, where run 6 missed
+  setup by 33.9 ps and slew on 154 pins; it misses hold by 1.4 ps in the
+  shift mode at the fast corner on one register port crossing, and the
+  bench's listed miss keeps bench, coverage, mutants and gatesim failing
+  (`runs/carnac_rtr_signoff.rst`). Its own checks pass (24 chains, reset,
+  layout, feed points). D is now 449.6 um, after the partition's 113.94.
 - Function: `test=pointer_lock_second` fails (a listed miss): under one
   fixed three-VC request pattern the switch pointers stay locked below
   five flits a cycle in 41 of 64 trials, so the refused step does not
@@ -127,14 +126,14 @@ off again and top run 11 built at `c8547a1`.
 | clock tree, top | five register means within 15 ps at SS and FF | flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route, with no routed figure yet | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
 | DRC, LVS | no class beyond a stock block's | route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.91%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
 | power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset, after two random histories and after each of 32 (`test=all_to_all_histories`, with the refused step; 4.21 after one on the frozen RTL) | bench, [switch pointers](runs/switch_pointers.rst) |
 | single-flit stream | 1 flit per cycle | 1.000 on an adaptive VC and 1.000 on the escape VC | bench `test=single_flit,escape_stream` |
-| partition outline | 111.5 to 114.0 um square, 52% utilization | 112.86 um square (12,737 um2), 51.9% routed with the SRAMs (route 13) | [mesh_port route](runs/mesh_port_route.rst) |
-| top outline | at most 450 um a side, notch 0.4D | D = 445.5 um, notch 178.2 um; the layout check passes on run 6 | `check_layout.tcl` |
+| partition outline | 111.5 to 114.0 um square, 52% utilization | 113.94 um square (12,982 um2), 51.9% routed (route 15; the outline follows the synthesized content); 112.86 um square (12,737 um2), 51.9% routed with the SRAMs (route 13) | [mesh_port route](runs/mesh_port_route.rst) |
+| top outline | at most 450 um a side, notch 0.4D | D = 449.6 um, notch 179.8 um (run 13, from route 15's 113.94 um); D = 445.5 um, notch 178.2 um before; the layout check passes on run 6 | `check_layout.tcl` |
 | link pin order | facing routers line up bit for bit | every outgoing link pin over its incoming twin in the partition (M3 over M5), `u_port_n` over `u_port_s`; the layout check compares 2,348 facing pairs on run 6 with no miss; order tabled in the integration notes | `check_layout.tcl`, [integration](doc/integration.rst) |
 | SLVT share | at most 32% per level | 13.8% of the routed partition's cells (route 12), 12.9% of the routed top's (run 6) | `check_layout.tcl` |
 | channels | at most 12 um | four of 3.95 um between `u_port_s` and `u_local`'s SRAMs (run 6) | `check_layout.tcl` |
@@ -169,11 +168,10 @@ Open, each with its figure in `signoff/pending` or its run record:
 
 - the top's base: run 6's sign-off misses (above); runs 8 to 13 carry the
   port buffer step and the flow's strap fix to global route with no
-  overflow, but none has been routed to sign-off in a landing, and run 13,
-  the first on the mended RTL and shift timing, was in its detailed route
-  at this landing; the shift mode's hold across the two clock trees is
-  therefore read only on run 13's global routes (+10.3 ps at the fast
-  corner);
+  overflow; run 13, the first on the mended RTL and shift timing, is
+  routed and misses only the shift mode's hold on one crossing from
+  `reg_clk` into `clk` by 1.4 ps (fast corner), to be answered by the ECO
+  stage's hold margin;
 - the five register means, 48.0 ps apart at the slow corner and 40.3 ps at
   the fast in flat timing 5, against 15 ps, after three attempts; the
   cause read on run 6 is the partitions' clock pin slew, which the views'
