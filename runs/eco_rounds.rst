@@ -186,4 +186,6 @@ own checks (6_final)        pass (``make mesh_port-dft-layout``
                             on ``build/flow-eco``)
 ==========================  =====================================
 
-``eco/mesh_port/round1.touched`` lists the nine cells.
+``eco/mesh_port/round1.touched`` lists the nine cells. The sign-off ran again at ``f8ef7a4`` on the
+feed points regenerated for route 15's outline (``2dc7f00``): SIGNOFF PASS
+``mesh_port-eco`` once more, the same but for IR, 0.86%.

@@ -27,7 +27,7 @@ freeze, below).
   signed off at +5.2 ps, hold +5.2 ps.
 - Partition, ECO revision: **SIGNOFF PASS** `mesh_port-eco` at 1,250 ps,
   round 1 of `eco/mesh_port/` on route 15 (setup +0.6 ps, hold +6.8 ps,
-  IR 0.93%, 65.6 mW, 9 of 34,354 instances resized,
+  IR 0.86% on the regenerated feed points, 65.6 mW, 9 of 34,354 instances resized,
   `runs/eco_rounds.rst`).
 - Top, base: not signed off. Run 13 (route 15's final views, the mended
   RTL and shift timing) routed to 0 violations, and its routed hold ECO
