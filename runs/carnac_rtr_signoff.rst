@@ -802,6 +802,10 @@ mutants, gatesim       miss; gatesim's final netlist also stopped
                        on the RTL), so that test got 60,000 (``671243c``)
 =====================  ================================================
 
+At this landing sign-off had reported these and IR (pass) and was still
+running its DRC, routing, clock and constraint checks, so its verdict line
+is not recorded here; it cannot be PASS while the items above fail.
+
 The routed hold ECO held 5 ps of margin in the flow's reading of the same
 paths, and sign-off reads the crossing 1.4 ps short at the fast corner in
 shift. The next step is the ECO stage's hold margin on the routed database,
