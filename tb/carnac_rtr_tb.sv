@@ -2708,11 +2708,13 @@ module carnac_rtr_tb;
   // rst_n falls 0 to 79 clk cycles after reg_req rises and stays low for 30 to 60 cycles, during a read of WT_TH
   // (77) or a write of 91 to it. An access acknowledged before the reset acts, or at one of the first three reg_clk
   // edges after, counts as done before the reset: a read returns 77, and WT_TH is then back at its reset value 24.
-  // Any other acknowledge comes once the core is out of reset, and a read then returns 24 and a write leaves 91.
+  // Any other acknowledge comes once the core is out of reset, no earlier than 64 clk cycles after rst_n rises, and
+  // a read then returns 24 and a write leaves 91.
   task automatic reg_reset_case(bit write, int offset, int low_cycles, output int edges_after);
     logic [31:0] data;
     logic [31:0] after;
     realtime reset_acts;
+    realtime reset_released;
     realtime reset_ends;
     realtime ack_rise;
     bit before_reset;
@@ -2739,6 +2741,7 @@ module carnac_rtr_tb;
         repeat (low_cycles - 3) @(posedge clk);
         #0.29;
         rst_n = 1'b1;
+        reset_released = $realtime;
         repeat (4) @(posedge clk);
         reset_ends = $realtime;
       end
@@ -2762,6 +2765,10 @@ module carnac_rtr_tb;
     if (edges_after == 0) what = {what, ", reg_ack before the reset acted"};
     else what = $sformatf("%s, reg_ack at reg_clk edge %0d after the reset acted", what, edges_after);
     if (!before_reset && ack_rise < reset_ends) env.fail($sformatf("%s: the core was still in reset", what));
+    if (!before_reset && ack_rise < reset_released + 64.0 * period_ns) begin
+      env.fail($sformatf("%s: reg_ack %0d clk cycles after rst_n rose, expected 64 or more", what,
+                         int'($floor((ack_rise - reset_released) / period_ns))));
+    end
     expected_data = before_reset ? 32'd77 : 32'd24;
     expected_after = (write && !before_reset) ? 32'd91 : 32'd24;
     if (!write && data != expected_data) begin
