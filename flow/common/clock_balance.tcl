@@ -336,3 +336,170 @@ if {[llength $outer] > 0 && $registers_buf ne "NULL"} {
     utl::info FLW 969 "clock balance: register means at $corner: [join $line {, }]"
   }
 }
+
+# REGISTER PORT CLOCK AGAINST THE TOP'S REGISTERS
+# In shift, clk and reg_clk are one clock (integration notes, Test mode and
+# scan), and hold is timed between them. Built alone, reg_clk's tree reached
+# its registers in about 44 ps at the fast corner against about 440 ps of clk
+# at the top's registers (top run 13), so every path from a reg_clk register
+# into a clk register (the register port crossings and the chains' one clock
+# change) took about 400 ps of hold buffers: eight HB4 cells on
+# u_reg_core.address_q[4]. At the slow corner those cells took most of the
+# crossings' one-cycle bound (+57.0 ps left on tbl_wdata[17]), and after
+# routing that path missed shift hold by 1.4 ps. Delay buffers therefore go
+# between the reg_clk port and its tree: as many as the gaps clearly hold at
+# once, then one at a time (a BUFx2 for the last step) while the larger of
+# the slow and fast gaps keeps falling, and one out again while the reg_clk
+# registers stand later than the top's at both corners and that helps. The
+# crossings' functional bound ignores clock latency, and the register port's
+# budgets count from reg_clk's mean arrival, so neither moves.
+proc reg_clk_gaps {clk_sinks reg_sinks} {
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[balance_mean $clk_sinks $corner clk] - [balance_mean $reg_sinks $corner reg_clk]}]
+  }
+  return $gaps
+}
+
+# Worst hold over the paths from the scan inputs into those registers, in ps.
+proc reg_clk_scan_hold {pins} {
+  set worst 1e9
+  if {[llength $pins] == 0} {
+    return $worst
+  }
+  sta::find_timing
+  foreach path [find_timing_paths -path_delay min -from [get_ports scan_in*] -to $pins -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# One delay buffer between the chain's last net and the tree's root.
+proc reg_clk_delay_add {master} {
+  set block $::balance_block
+  set tail $::reg_clk_tail
+  set loads {}
+  foreach iterm [$tail getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set index [llength $::reg_clk_chain]
+  set net [odb::dbNet_create $block "reg_clk_delay_$index"]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block $master "reg_clk_delay_buf_$index"]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$delay findITerm A] connect $tail
+  [$delay findITerm Y] connect $net
+  lappend ::reg_clk_chain [list $delay $tail]
+  set ::reg_clk_tail $net
+}
+
+# The chain's last delay buffer out again.
+proc reg_clk_delay_remove {} {
+  lassign [lindex $::reg_clk_chain end] delay upstream
+  set net $::reg_clk_tail
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $delay} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $delay
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbNet_destroy $net
+  set ::reg_clk_chain [lrange $::reg_clk_chain 0 end-1]
+  set ::reg_clk_tail $upstream
+}
+
+set reg_port [$block findBTerm reg_clk]
+if {$reg_port ne "NULL" && [$reg_port getNet] ne "NULL" && $registers_buf ne "NULL"} {
+  set ::reg_clk_tail [$reg_port getNet]
+  set ::reg_clk_chain {}
+  set reg_sinks [balance_sinks $::reg_clk_tail]
+  set clk_sinks [balance_sinks [[$registers_buf findITerm Y] getNet]]
+  if {[llength $reg_sinks] == 0 || [llength $clk_sinks] == 0} {
+    utl::error FLW 976 "clock balance: [llength $reg_sinks] reg_clk and [llength $clk_sinks] clk registers found"
+  }
+  lassign [reg_clk_gaps $clk_sinks $reg_sinks] slow fast
+  utl::info FLW 977 [format "clock balance: reg_clk registers %.1f ps (slow) and %.1f ps (fast) ahead of the top's registers before, %d registers" \
+    $slow $fast [llength $reg_sinks]]
+  # A BUFx4f delay buffer adds about 17 ps at the slow corner and 10 ps at
+  # the fast (see above); four fifths of the smaller count go in at once.
+  set bulk [expr {int(0.8 * min($slow / 17.0, $fast / 10.0))}]
+  for {set i 0} {$i < $bulk} {incr i} {
+    reg_clk_delay_add $::balance_delay_master
+  }
+  estimate_parasitics -placement
+  lassign [reg_clk_gaps $clk_sinks $reg_sinks] slow fast
+  set fine [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set master $::balance_delay_master
+  for {set step 0} {$step < 100} {incr step} {
+    set worst [expr {max(abs($slow), abs($fast))}]
+    if {$slow > 0 || $fast > 0} {
+      reg_clk_delay_add $master
+      set undo reg_clk_delay_remove
+    } elseif {[llength $::reg_clk_chain] > 0} {
+      set removed [[lindex $::reg_clk_chain end 0] getMaster]
+      reg_clk_delay_remove
+      set undo [list reg_clk_delay_add $removed]
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+    lassign [reg_clk_gaps $clk_sinks $reg_sinks] next_slow next_fast
+    if {max(abs($next_slow), abs($next_fast)) < $worst} {
+      set slow $next_slow
+      set fast $next_fast
+      continue
+    }
+    {*}$undo
+    estimate_parasitics -placement
+    if {$master eq $fine || $fine eq "NULL" || !($slow > 0 || $fast > 0)} {
+      break
+    }
+    set master $fine
+  }
+
+  # A chain that opens with reg_clk registers takes its scan input's hold
+  # from the top's registers (the port budget's reference), while the
+  # functional mode bounds the same path by one core cycle from that
+  # reference. Balanced at both corners, the scan input into
+  # u_reg_fe.core_write_data[5] missed hold by 48.0 ps at the slow corner
+  # with 69 ps of setup left, and the hold repair added nothing there
+  # (RSZ-0064, top run 14's first tree). Delay buffers therefore come out
+  # again until those paths keep CLOCK_SCAN_HOLD_PS at both corners, and the
+  # register port crossings, with a core cycle of setup to spare, take the
+  # hold cells instead.
+  set floor [expr {[info exists ::env(CLOCK_SCAN_HOLD_PS)] ? $::env(CLOCK_SCAN_HOLD_PS) : 25}]
+  set scan_pins {}
+  foreach pin $reg_sinks {
+    set si [get_pins -quiet "[file dirname $pin]/SI"]
+    if {[llength $si]} {
+      lappend scan_pins {*}$si
+    }
+  }
+  set hold [reg_clk_scan_hold $scan_pins]
+  utl::info FLW 993 [format "clock balance: scan inputs into reg_clk registers keep %.1f ps of hold" $hold]
+  while {$hold < $floor && [llength $::reg_clk_chain] > 0} {
+    reg_clk_delay_remove
+    estimate_parasitics -placement
+    set hold [reg_clk_scan_hold $scan_pins]
+  }
+  if {$hold < $floor} {
+    utl::warn FLW 994 [format "clock balance: scan inputs into reg_clk registers keep %.1f ps of hold with no delay buffer" $hold]
+  }
+
+  lassign [reg_clk_gaps $clk_sinks $reg_sinks] slow fast
+  utl::info FLW 978 [format "clock balance: reg_clk registers %.1f ps (slow) and %.1f ps (fast) ahead of the top's registers with %d delay buffers" \
+    $slow $fast [llength $::reg_clk_chain]]
+}

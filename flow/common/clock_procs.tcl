@@ -1,11 +1,11 @@
 # Latest arrival of a rising clock at a pin, in ps, at one corner.
-proc balance_arrival {pin corner} {
+proc balance_arrival {pin corner {clock clk}} {
   set vertex [lindex [$pin vertices] 0]
   set result ""
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[string match "* $corner ^max clk ^*" [$path tag]]} {
+    if {[string match "* $corner ^max $clock ^*" [$path tag]]} {
       set result [expr {[$path arrival] * 1e12}]
     }
   }
@@ -34,7 +34,7 @@ proc balance_sinks {net} {
   return $pins
 }
 
-proc balance_mean {names {corner ""}} {
+proc balance_mean {names {corner ""} {clock clk}} {
   if {$corner eq ""} {
     set corner $::balance_corner
   }
@@ -43,7 +43,7 @@ proc balance_mean {names {corner ""}} {
   set sum 0.0
   set count 0
   foreach name $names {
-    set arrival [balance_arrival [get_pins $name] $corner]
+    set arrival [balance_arrival [get_pins $name] $corner $clock]
     if {$arrival ne ""} {
       set sum [expr {$sum + $arrival}]
       incr count
