@@ -55,8 +55,12 @@ The block builds its own trees from the pins, so the tile only brings each
 clock to its pin. ``clk`` drives a clock hub at the centre of the four
 partitions' clock pins, and five branches built alike feed the partitions
 and the top's own registers (*Carnac-RTR specification*, Clock trees).
-``reg_clk`` has a tree of its own (``flow/common/clock_trunk.tcl``). A register access crosses into ``clk``
-through a four-phase handshake with two-flop synchronizers both ways.
+``reg_clk`` has a tree of its own (``flow/common/clock_trunk.tcl``). A
+chain of delay buffers at its root brings its registers to within about
+100 ps ahead of the top's registers (``flow/common/clock_balance.tcl``),
+because in shift the two clocks are one (Test mode and scan, below). A
+register access crosses into ``clk`` through a four-phase handshake with
+two-flop synchronizers both ways.
 
 Port budgets count from a reference inside the block, the mean clock
 arrival at its registers, and not from the clock pin. In the block's
@@ -251,7 +255,11 @@ latch. The shift constraints time ``clk`` and ``reg_clk`` as one clock, with
 no false path or maximum delay between them, so the register port's
 crossings and that change of clock are checked for setup and hold. The flow
 times hold between the two clocks in every mode, and its hold repair pads
-the paths from ``reg_clk`` flops into ``clk`` flops. In shift ``clk`` and
+the paths from ``reg_clk`` flops into ``clk`` flops. The ``reg_clk``
+registers are kept a little ahead of the ``clk`` registers rather than
+level with them: the scan input that opens a chain takes its hold from the
+``clk`` registers' mean, while the functional mode bounds the same path by
+one core cycle, which leaves no room for hold cells there. In shift ``clk`` and
 ``reg_clk`` must therefore be driven from one source, with their edges
 aligned at the pins, as the scan shift check drives them. Sign-off has the
 functional and shift modes only, and no capture mode is constrained
