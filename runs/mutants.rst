@@ -352,7 +352,12 @@ Weaknesses of the bench found on the way, not mended:
   link-change test the adaptive output is also the escape hop;
 - a packet that may have been sunk or dropped widens both counters' ranges,
   with no joint check that it was exactly one;
-- no test checks the register block's 64-cycle restart guard, and
-  ``test=reg_reset_read`` assumes the bench's 10 ns ``reg_clk``;
+- ``test=reg_reset_read`` assumes the bench's 10 ns ``reg_clk``. Since
+  ``c1cde3f`` it also checks the register block's 64-cycle restart guard
+  (no acknowledge of an access done again earlier than 64 ``clk`` cycles
+  after ``rst_n`` rises): a hand-made mutant whose guard counts 3 bits
+  passed the bench before and fails it at 29 to 36 cycles. A scratch copy
+  of the bench read the RTL's earliest acknowledge 85 cycles after
+  ``rst_n`` at 1.3 ns. That mutant is not one of the tool's;
 - ``test=resets`` reaches its watchdog at ``+period_ns=1.25`` (before and
   after the mends); sign-off runs it at 1.3 ns.

@@ -192,9 +192,8 @@ Open, each with its figure in `signoff/pending` or its run record:
 - the bench's reference model widens a packet's outcome once its escape
   hop went down, and a test that only waits for delivery then returns at
   once; the escape hop check at allocation never binds in the bench, since
-  in every link-change test the adaptive output is also the escape hop;
-  the 64-cycle restart guard of the register block is not checked by a
-  test (`runs/mutants.rst`);
+  in every link-change test the adaptive output is also the escape hop
+  (`runs/mutants.rst`);
 - uniform random load gives 0.677 flits per cycle per port (0.670 before
   the refused step); the
   specification explains it as head-of-line blocking in the two FIFO VCs
