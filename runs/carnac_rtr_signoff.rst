@@ -802,12 +802,82 @@ mutants, gatesim       miss; gatesim's final netlist also stopped
                        on the RTL), so that test got 60,000 (``671243c``)
 =====================  ================================================
 
-At this landing sign-off had reported these and IR (pass) and was still
-running its DRC, routing, clock and constraint checks, so its verdict line
-is not recorded here; it cannot be PASS while the items above fail.
+Sign-off had reported these, IR and DRC (both pass) when the session
+ended in its routing and clock checks, so its verdict line is not
+recorded; it cannot be PASS while the items above fail.
 
-The routed hold ECO held 5 ps of margin in the flow's reading of the same
-paths, and sign-off reads the crossing 1.4 ps short at the fast corner in
-shift. The next step is the ECO stage's hold margin on the routed database,
+The routed hold ECO aimed at 5 ps of margin on placement estimates of its
+18 new cells; after the reroute its own figures already read the crossing
+1.4 ps short at the fast corner (``ECO after hold_wns_ps fast -1.4``), as
+sign-off does in shift. The next step is the ECO stage's hold margin on the routed database,
 which reroutes every wire (about 50 minutes). The setup miss of run 6 on
 the link inputs and its slew misses are gone.
+
+Run 14: ``reg_clk`` brought up to ``clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 13's miss comes from the trees, not the ECO. In shift ``clk`` and
+``reg_clk`` are one clock, but ``reg_clk``'s tree was built alone, 44 ps deep
+at the fast corner against 440 ps of ``clk`` at ``u_reg_core``. Every path
+from a ``reg_clk`` register into a ``clk`` register took about 400 ps of
+hold cells (eight ``HB4xp67`` on ``address_q[4]``, the tree step's worst
+start at -494 ps), and at the slow corner those cells took most of the
+crossings' one-cycle functional bound (the worst functional setup, +57.0 ps,
+was the crossing into ``tbl_wdata[17]``). A few picoseconds of routed error
+on such long padding then decide the result.
+
+``c425b7a`` puts a chain of ``BUFx4f`` delay buffers between the ``reg_clk``
+pin and its tree (``flow/common/clock_balance.tcl``). Run 14 is run 13 again
+from its placement, at 14 threads, with that change only. The first tree
+(run 14a) balanced the chain's 33 buffers at both corners, which left the
+``reg_clk`` registers 26.6 ps late at the slow corner and 28.5 ps early at the
+fast, since the chain scales with the corner more than the ``clk`` tree.
+That tree left one endpoint unrepaired (RSZ-0064): the scan input into
+``u_reg_fe.core_write_data[5]``, which opens chain 16, missed hold by
+48.0 ps at the slow corner in a scratch session (-88.4 ps in the tree
+step's own reading). Its hold counts from the ``clk`` registers' mean, the
+port budget's reference, and in the functional mode the same path is
+bounded by one core cycle from that reference, with 69 ps left, so the
+repair had no room for a hold cell. Run 14a was stopped in global routing.
+The chain now gives buffers back until those scan inputs keep 25 ps
+(``CLOCK_SCAN_HOLD_PS``):
+
+::
+
+  [INFO FLW-0977] clock balance: reg_clk registers 543.5 ps (slow) and 353.0 ps (fast) ahead of the top's registers before, 84 registers
+  [INFO FLW-0993] clock balance: scan inputs into reg_clk registers keep -88.4 ps of hold
+  [INFO FLW-0978] clock balance: reg_clk registers 95.4 ps (slow) and 97.8 ps (fast) ahead of the top's registers with 26 delay buffers
+
+The tree step reads input hold about 40 ps worse than a fresh session
+(-88.4 against -48.0 ps on that path), since OpenSTA keeps the reference
+pins of the first SDC read when the step reads it again after the balance.
+That errs on the safe side here and was not mended.
+
+=============================  ===================  ===================
+figure                         run 13               run 14
+=============================  ===================  ===================
+``reg_clk`` registers ahead    543.5 / 353.0 ps     95.4 / 97.8 ps
+of the top's (slow / fast)                          (26 delay buffers)
+hold endpoints at the tree     3,094                3,095
+hold buffers at the tree       4,013                3,758
+five means, expected spread    13.9 ps              11.8 ps
+hold buffers at global route   478                  635 (554 endpoints)
+setup at global route          +52.3 ps             +36.0 ps
+hold at global route           +9.3 ps              +10.0 ps
+overflow, wire at global rte   0, 1,657,517 um      0, 1,660,294 um
+detailed route                 0 in 16 passes,      0 in 17 passes,
+                               48 min 17 s          48 min 59 s
+routed hold, fast (flow)       -13.3 ps             +2.1 ps
+routed setup, slow (flow)      +8.1 ps              +14.7 ps
+hold ECO                       18 cells             13 cells
+=============================  ===================  ===================
+
+The worst setup at global route is the flow's own: ``scan_en``, which the
+flow leaves free for hold repair, into ``u_reg_fe``'s enable pins under the
+crossings' one-cycle bound, now that those registers are clocked about
+600 ps later. Sign-off holds ``scan_en`` by case analysis in both modes, so
+the path is not timed there. Routed, no endpoint missed hold; the worst
+was the crossing into ``address_q[3]`` at +2.1 ps, and the ECO padded the
+13 endpoints under its 5 ps margin (``ECO repair ... final 5.144``) and
+routed every wire again.
+

@@ -124,6 +124,10 @@ top run 13                     carnac_rtr   global rte   3    +52.3       0     
 top run 13                     carnac_rtr   route        3    +8.1        0         -13.3     0 violations   1,531,513 um, 16 passes, 48 min, 14t
 top run 13 hold ECO            carnac_rtr   route        3    +8.1        0         +5.5      0 violations   18 hold buffers, all rerouted, 55 min
 top run 13 sign-off, bbd35c8   carnac_rtr   sign-off     3    +57.0       0         -1.4      0 violations   FAIL: shift hold, listed miss; D 449.6
+top run 14a, reg_clk level     carnac_rtr   cts          3    \-          \-        -48.0     \-             33 reg_clk delay bufs; RSZ-0064, stopped
+top run 14, reg_clk ahead      carnac_rtr   cts          3    \-          \-        repaired  \-             26 reg_clk delay bufs, 3,758 hold bufs
+top run 14                     carnac_rtr   global rte   3    +36.0       0         +10.0     0              1,660,294 um, 635 hold bufs, 0 slew
+top run 14                     carnac_rtr   route        3    +14.7       0         +2.1      0 violations   1,531,409 um, 17 passes, 49 min, 14t
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's
