@@ -56,8 +56,8 @@ clock to its pin. ``clk`` drives a clock hub at the centre of the four
 partitions' clock pins, and five branches built alike feed the partitions
 and the top's own registers (*Carnac-RTR specification*, Clock trees).
 ``reg_clk`` has a tree of its own (``flow/common/clock_trunk.tcl``). A
-chain of delay buffers at its root brings its registers to within about
-100 ps ahead of the top's registers (``flow/common/clock_balance.tcl``),
+chain of delay buffers at its root brings its registers to about 100 ps
+ahead of the top's registers at the tree step (``flow/common/clock_balance.tcl``),
 because in shift the two clocks are one (Test mode and scan, below). A
 register access crosses into ``clk`` through a four-phase handshake with
 two-flop synchronizers both ways.
@@ -88,7 +88,9 @@ mesh_port-final-abstract``).
 The five means must agree within 15 ps at both corners in flat timing.
 Flat timing 5 spread them by 48.0 ps (slow) and 40.3 ps (fast), with
 ``u_port_e`` and ``u_port_w`` the late ones, so that target is still open.
-No latency of ``reg_clk``'s tree is recorded.
+``reg_clk`` reaches its 84 registers at 513.6 ps (slow) and 294.1 ps
+(fast) from its pin, against 656.3 and 427.7 ps for the top's own ``clk``
+registers, as top run 14's sign-off reads the routed trees.
 
 Port timing
 -----------
