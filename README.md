@@ -14,9 +14,10 @@ specification is in `doc/` (start with `doc/index.rst`).
 The design is in closure of the base revision at 1,300 ps and of the
 1,250 ps revision by timing ECO. Release 1.0 is not marked: no `make
 signoff` has yet run through both revisions of both levels. The figures
-below come from commit `dbc8a1a` and the runs it names; the RTL of that
-commit mends five defects at the ports and in the shift constraints (RTL
-freeze, below).
+below come from the runs they name. The RTL mends five defects at the
+ports and in the shift constraints (RTL freeze, below); the partition's
+figures come from `dbc8a1a`, and top run 14 was built and signed off at
+`2c78ae3`, whose RTL, flow and constraints are those of this landing.
 
 - Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 15, built from
   an empty build folder at eight threads (`make mesh_port-eco` and `make
@@ -29,16 +30,17 @@ freeze, below).
   round 1 of `eco/mesh_port/` on route 15 (setup +0.6 ps, hold +6.8 ps,
   IR 0.86% on the regenerated feed points, 65.6 mW, 9 of 34,354 instances resized,
   `runs/eco_rounds.rst`).
-- Top, base: not signed off. Run 13 (route 15's final views, the mended
-  RTL and shift timing) routed to 0 violations, and its routed hold ECO
-  answered the scan hop from `reg_clk` into `clk` (-13.3 ps) with 18 hold
-  buffers. Its sign-off meets functional setup (+57.0 ps) and hold
-  (+4.7 ps), and every slew, capacitance and LVS item, where run 6 missed
-  setup by 33.9 ps and slew on 154 pins; it misses hold by 1.4 ps in the
-  shift mode at the fast corner on one register port crossing, and the
-  bench's listed miss keeps bench, coverage, mutants and gatesim failing
-  (`runs/carnac_rtr_signoff.rst`). Its own checks pass (24 chains, reset,
-  layout, feed points). D is now 449.6 um, after the partition's 113.94.
+- Top, base: not signed off. Run 14 (route 15's final views, the mended
+  RTL and shift timing, and `reg_clk`'s tree brought up to `clk` at its
+  root) routed to 0 violations, and its sign-off meets every timing item
+  in both modes at both corners: functional setup +7.0 ps and hold
+  +5.6 ps, shift hold +4.0 ps on the register port crossings, which run 13
+  missed by 1.4 ps. It misses slew on 26 pins of one crossbar select net
+  by up to 18.9 ps at the slow corner, which the routed hold ECO's reroute
+  of every wire lengthened, and the bench's listed miss keeps bench,
+  coverage, mutants and gatesim failing (`runs/carnac_rtr_signoff.rst`).
+  Its own checks pass (24 chains, reset, layout, feed points). D is 449.6
+  um, after the partition's 113.94.
 - Function: `test=pointer_lock_second` fails (a listed miss): under one
   fixed three-VC request pattern the switch pointers stay locked below
   five flits a cycle in 41 of 64 trials, so the refused step does not
@@ -46,8 +48,8 @@ freeze, below).
   check fails until the pointer rule is fixed (`runs/switch_pointers.rst`).
   CI runs the bench without it and checks that it still fails.
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
-  and has not run, since no routed top base has been signed off after
-  run 6.
+  and has not run; run 14 is the first routed top base that meets timing
+  at 1,300 ps.
 - Flat timing 5 (route 13 and run 6) meets the switch loop, the crossbar
   write and hold, but not the link input above nor the five register means
   (48.0 ps apart, against 15 ps). The rebalance expected 13.9 ps at run
@@ -99,7 +101,10 @@ Each figure names its run; the run records are in `runs/` and the table of
 runs in `runs/runs.rst`. Route 15 and top run 13 were built from an empty
 build folder at `e6ad805` (the flow's targets run one by one, eight threads
 for the partition and 14 for the top), route 15 was signed off at
-`1384640` and its revision at `a1243db`. Route 14 and top runs 9 and 10 came from `make
+`1384640` and its revision at `a1243db`. Top run 14 is run 13 again
+from its placement (the placement is the same), with the tree step and
+everything after it run by `make carnac_rtr-eco`, `make carnac_rtr-final`
+and the sign-off at `2c78ae3`. Route 14 and top runs 9 and 10 came from `make
 signoff-base` in an empty build folder, at `9af57e7` (route 14, run 9) and
 at `e144a55` (route 14 again, run 10); route 14's ECO round ran with `make
 mesh_port-eco-rounds` and the following steps at `e144a55`. Route 13 was
@@ -113,18 +118,18 @@ built in the checkout's build folder, route 10, top run 2 and flat timing 2
 came from `make signoff` in a fresh clone of `d2ff1d9`. Sign-off timing is
 extracted, at the slow corner for setup and the fast for hold, with 5% OCV
 (10% on the typical-only SRAM views). The records and this table were
-written at the commit of this landing, whose flow and constraints are
-those of `e144a55` and whose RTL is that of `c8547a1`; route 14 was signed
-off again and top run 11 built at `c8547a1`.
+written at the commit of this landing, whose RTL, flow and constraints are
+those of `2c78ae3`; route 14 was signed off again and top run 11 built at
+`c8547a1`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 15 (mended RTL, `dbc8a1a`), sign-off PASS: setup +1.1 ps, hold +6.8 ps; route 14 (`make signoff-base` at `9af57e7`), sign-off PASS: setup +5.2 ps, hold +5.2 ps; route 13 with its hold ECO, sign-off PASS: setup +3.2 ps (slow), hold +1.9 ps (fast, both modes); before the ECO hold -4.3 ps on one credit input; route 12 sign-off PASS: +3.8 ps, +7.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| core clock, top | 1,300 ps | run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| core clock, top | 1,300 ps | run 14 sign-off (`2c78ae3`): setup +7.0 ps (slow), hold +5.6 ps (fast), shift hold +4.0 ps (fast), every timing item met; run 13: setup +57.0 ps, shift hold -1.4 ps on a register port crossing; run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
 | core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top round 1 not run; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 15 sign-off: skew 46.5 ps, port skew 32.4 ps, latency 262.8 ps; route 13 sign-off: skew 45.0 ps, port skew 30.4 ps, latency 258.2 ps, clock slew 27.8 ps; route 12: port skew 17.3 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | clock tree, top | five register means within 15 ps at SS and FF | flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route, with no routed figure yet | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 14: 0 overflow, 0 router violations (17 passes, 49 min, 14 threads), and again after its hold ECO's reroute; top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
 | DRC, LVS | no class beyond a stock block's | route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
 | IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
 | power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
@@ -138,7 +143,7 @@ off again and top run 11 built at `c8547a1`.
 | SLVT share | at most 32% per level | 13.8% of the routed partition's cells (route 12), 12.9% of the routed top's (run 6) | `check_layout.tcl` |
 | channels | at most 12 um | four of 3.95 um between `u_port_s` and `u_local`'s SRAMs (run 6) | `check_layout.tcl` |
 | cells (estimate) | planned about 25,000 per partition and 26,500 in the top | 24,765 and 26,498 synthesized at `VC_COUNT` 3 (the first estimates, 20,000 and 18,000, are corrected in the specification) | [VC_COUNT sizing](runs/vc_count.rst) |
-| scan chains | at most about 1,000 flops | partition 927 and 928 flops, all shift in route 15's netlist; top run 13 eight of 877 and 878 (placed, chain 16 opening with the 82 `reg_clk` flops); top 16 through the partitions and eight of 874 and 875, all shift in run 6's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
+| scan chains | at most about 1,000 flops | partition 927 and 928 flops, all shift in route 15's netlist; top run 14 eight of 877 and 878, all shift in its final netlist (chain 16 opening with the 82 `reg_clk` flops); top 16 through the partitions and eight of 874 and 875, all shift in run 6's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
 | mutants | 85% (all), 70% (control) | partition 100% and 95% with both benches, 90% and 95% with the top bench alone (CI run of `9adfa85`, survivor 105, argued equivalent in the mutation record); earlier 100% and 95% (route 13's sign-off); top 93.3% and 95% (CI run of `9adfa85`: survivors 14 and 24 of all, 97 of control); earlier 90% and 85% with the refused step | [mutation record](runs/mutants.rst) |
 
 ## Closed and open
@@ -151,6 +156,8 @@ its synthesized content, **the partition signed off on the mended RTL
 (SIGNOFF PASS, route 15 from an empty build folder)**, **the partition's
 1,250 ps revision signed off (SIGNOFF PASS `mesh_port-eco`, round 1 on
 route 15)**, the shift mode timed with `clk` and `reg_clk` as one clock,
+with `reg_clk`'s tree brought up to `clk`'s, the top's setup and hold in
+both modes at both corners (run 14's sign-off),
 the ECO rounds' stage with its touched-instance count, the link pin order (facing routers line up bit for
 bit, held by the layout check), the switch loop's shares set from both
 levels' figures, the supply model fed from the tile's M8 grid with the
@@ -166,12 +173,10 @@ input in CI.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- the top's base: run 6's sign-off misses (above); runs 8 to 13 carry the
-  port buffer step and the flow's strap fix to global route with no
-  overflow; run 13, the first on the mended RTL and shift timing, is
-  routed and misses only the shift mode's hold on one crossing from
-  `reg_clk` into `clk` by 1.4 ps (fast corner), to be answered by the ECO
-  stage's hold margin;
+- the top's base: run 14 meets every timing item and misses slew on one
+  crossbar select net (26 pins, up to 18.9 ps over at the slow corner),
+  to be answered by a design repair in the routed ECO, which routes every
+  wire again (about an hour);
 - the five register means, 48.0 ps apart at the slow corner and 40.3 ps at
   the fast in flat timing 5, against 15 ps, after three attempts; the
   cause read on run 6 is the partitions' clock pin slew, which the views'
