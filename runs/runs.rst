@@ -128,6 +128,9 @@ top run 14a, reg_clk level     carnac_rtr   cts          3    \-          \-    
 top run 14, reg_clk ahead      carnac_rtr   cts          3    \-          \-        repaired  \-             26 reg_clk delay bufs, 3,758 hold bufs
 top run 14                     carnac_rtr   global rte   3    +36.0       0         +10.0     0              1,660,294 um, 635 hold bufs, 0 slew
 top run 14                     carnac_rtr   route        3    +14.7       0         +2.1      0 violations   1,531,409 um, 17 passes, 49 min, 14t
+top run 14 hold ECO            carnac_rtr   route        3    +7.0        0         +4.0      0 violations   13 hold bufs, all rerouted, 26 slew pins
+top run 14 sign-off, 2c78ae3   carnac_rtr   sign-off     3    +7.0        0         +4.0      0 violations   FAIL: slew, clock slew, listed miss; IR 1.56%
+flat timing 6 (route 15, r14)  both         sign-off     3    -120.3      not read  +3.2      \-             means spread 22.1 ps, loop +0.2 ps
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

@@ -1,29 +1,31 @@
 name,figure,value
 carnac_rtr-base,bench_all_to_all_grants_after_history,5
 carnac_rtr-base,bench_all_to_all_grants_per_cycle,5
-carnac_rtr-base,bench_cycles,23752
+carnac_rtr-base,bench_cycles,23783
 carnac_rtr-base,bench_escape_stream_rate,1
 carnac_rtr-base,bench_escape_stream_throughput,1
 carnac_rtr-base,bench_head_latency_cycles,7
-carnac_rtr-base,bench_measure_end_ns,28450.5
-carnac_rtr-base,bench_measure_start_ns,2450.5
+carnac_rtr-base,bench_measure_end_ns,28490.8
+carnac_rtr-base,bench_measure_start_ns,2490.8
+carnac_rtr-base,bench_pointer_lock_below_five,0
+carnac_rtr-base,bench_pointer_lock_lowest,5
 carnac_rtr-base,bench_port_throughput,1
 carnac_rtr-base,bench_ring_escape_packets,6
 carnac_rtr-base,bench_single_flit_rate,1
-carnac_rtr-base,bench_uniform_throughput,0.6697
-carnac_rtr-base,cell_area_um2,7605.83
-carnac_rtr-base,core_area_um2,197509
-carnac_rtr-base,die_area_um2,198470
-carnac_rtr-base,excepted_endpoints,392
-carnac_rtr-base,exceptions,18
-carnac_rtr-base,hold_slack_ns,-0.000661
+carnac_rtr-base,bench_uniform_throughput,0.6766
+carnac_rtr-base,cell_area_um2,7846.59
+carnac_rtr-base,core_area_um2,201125
+carnac_rtr-base,die_area_um2,202095
+carnac_rtr-base,excepted_endpoints,170
+carnac_rtr-base,exceptions,14
+carnac_rtr-base,hold_slack_ns,0.003976
 carnac_rtr-base,max_delays_ns,11.3
 carnac_rtr-base,period_ns,1.3
-carnac_rtr-base,power_mw,87.0426
-carnac_rtr-base,setup_slack_ns,-0.033864
-carnac_rtr-base,synth_cells,39467
-carnac_rtr-base,timed_endpoints,45008
-carnac_rtr-base,wire_length_um,1.51542e+06
+carnac_rtr-base,power_mw,343.091
+carnac_rtr-base,setup_slack_ns,0.006967
+carnac_rtr-base,synth_cells,39943
+carnac_rtr-base,timed_endpoints,45120
+carnac_rtr-base,wire_length_um,1.53115e+06
 mesh_port-base,bench_all_to_all_grants_after_history,5
 mesh_port-base,bench_all_to_all_grants_per_cycle,5
 mesh_port-base,bench_cycles,23783

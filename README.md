@@ -37,7 +37,9 @@ figures come from `dbc8a1a`, and top run 14 was built and signed off at
   +5.6 ps, shift hold +4.0 ps on the register port crossings, which run 13
   missed by 1.4 ps. It misses slew on 26 pins of one crossbar select net
   by up to 18.9 ps at the slow corner, which the routed hold ECO's reroute
-  of every wire lengthened, and the bench's listed miss keeps bench,
+  of every wire lengthened, and the clock pin slew on two far sinks of one
+  leaf net (77.1 ps at the typical corner against 60); LVS, DRC and IR
+  (1.56%) pass; the bench's listed miss keeps bench,
   coverage, mutants and gatesim failing (`runs/carnac_rtr_signoff.rst`).
   Its own checks pass (24 chains, reset, layout, feed points). D is 449.6
   um, after the partition's 113.94.
@@ -50,10 +52,11 @@ figures come from `dbc8a1a`, and top run 14 was built and signed off at
 - Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
   and has not run; run 14 is the first routed top base that meets timing
   at 1,300 ps.
-- Flat timing 5 (route 13 and run 6) meets the switch loop, the crossbar
-  write and hold, but not the link input above nor the five register means
-  (48.0 ps apart, against 15 ps). The rebalance expected 13.9 ps at run
-  13's global route.
+- Flat timing 6 (route 15 and run 14) meets the switch loop (+0.2 ps),
+  the crossbar write (+10.4 ps) and hold (+3.2 ps), but not one link input
+  (`link_w_in_data[17]`, -120.3 ps at the slow corner) nor the five
+  register means, now 22.1 and 23.1 ps apart against 15 ps (48.0 and
+  40.3 ps in flat timing 5).
 
 ## RTL freeze
 
@@ -126,13 +129,13 @@ those of `2c78ae3`; route 14 was signed off again and top run 11 built at
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 15 (mended RTL, `dbc8a1a`), sign-off PASS: setup +1.1 ps, hold +6.8 ps; route 14 (`make signoff-base` at `9af57e7`), sign-off PASS: setup +5.2 ps, hold +5.2 ps; route 13 with its hold ECO, sign-off PASS: setup +3.2 ps (slow), hold +1.9 ps (fast, both modes); before the ECO hold -4.3 ps on one credit input; route 12 sign-off PASS: +3.8 ps, +7.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | core clock, top | 1,300 ps | run 14 sign-off (`2c78ae3`): setup +7.0 ps (slow), hold +5.6 ps (fast), shift hold +4.0 ps (fast), every timing item met; run 13: setup +57.0 ps, shift hold -1.4 ps on a register port crossing; run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top round 1 not run; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
+| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top round 1 not run, run 14 at 1,250 ps -43.0 ps on 89 endpoints (`u_port_s/cfg_link_up` into `u_va.grant[9]`); route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 15 sign-off: skew 46.5 ps, port skew 32.4 ps, latency 262.8 ps; route 13 sign-off: skew 45.0 ps, port skew 30.4 ps, latency 258.2 ps, clock slew 27.8 ps; route 12: port skew 17.3 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| clock tree, top | five register means within 15 ps at SS and FF | flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route, with no routed figure yet | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| clock tree, top | five register means within 15 ps at SS and FF | flat timing 6 (route 15, run 14): spread 22.1 ps (slow) and 23.1 ps (fast), `u_port_n` the earliest, the fourth attempt's first routed figure; `reg_clk` registers 513.6 ps from the pin against the top's `clk` registers' 656.3 ps (slow); run 14's clock pin slew 77.1 ps at the typical corner on two far sinks of one leaf net (limit 60); flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 14: 0 overflow, 0 router violations (17 passes, 49 min, 14 threads), and again after its hold ECO's reroute; top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
-| DRC, LVS | no class beyond a stock block's | route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
-| power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| DRC, LVS | no class beyond a stock block's | top run 14: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; top run 14 sign-off 1.56%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
+| power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 14 343.1 mW; top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset, after two random histories and after each of 32 (`test=all_to_all_histories`, with the refused step; 4.21 after one on the frozen RTL) | bench, [switch pointers](runs/switch_pointers.rst) |
@@ -177,15 +180,16 @@ Open, each with its figure in `signoff/pending` or its run record:
   crossbar select net (26 pins, up to 18.9 ps over at the slow corner),
   to be answered by a design repair in the routed ECO, which routes every
   wire again (about an hour);
-- the five register means, 48.0 ps apart at the slow corner and 40.3 ps at
-  the fast in flat timing 5, against 15 ps, after three attempts; the
-  cause read on run 6 is the partitions' clock pin slew, which the views'
-  one insertion figure left out; the fourth attempt reads a table of
-  insertion against pin slew at each pin (`runs/carnac_rtr_clock.rst`),
-  and reached 10.8 and 16.0 ps at run 10's global route, with no routed
-  flat timing yet;
-- the 1,250 ps revision of the top: round 1 written, not run; its sign-off
-  and flat timing at 1,250 ps wait for a routed top base;
+- the five register means, 22.1 ps apart at the slow corner and 23.1 ps
+  at the fast in flat timing 6, against 15 ps: the fourth attempt (a
+  table of insertion against pin slew at each partition pin,
+  `runs/carnac_rtr_clock.rst`) halved flat timing 5's 48.0 and 40.3 ps,
+  and three earlier attempts are recorded;
+- run 14's clock pin slew on two far sinks of one crossbar leaf net
+  (77.1 ps at the typical corner, limit 60) and one link input in flat
+  timing 6 (-120.3 ps, not traced);
+- the 1,250 ps revision of the top: round 1 written, not run; run 14 reads
+  -43.0 ps on 89 endpoints at 1,250 ps;
 - the ECO stage routes every wire again when a round changes anything
   (`eco-reroute`): with only the changed nets' wires destroyed the router
   did not converge; a round that changes nothing now leaves the routed
