@@ -9,7 +9,7 @@ port serve the tile. It is built as two hardened levels: the partition
 the VC and switch allocators, the local port and the register block. The
 specification is in `doc/` (start with `doc/index.rst`).
 
-<img src="runs/carnac_rtr_run6.png" width="260" alt="carnac_rtr, routed run 6: four mesh_port instances around the top's logic, u_port_n over u_port_s, u_local's SRAMs against the southwest notch">
+<img src="runs/carnac_rtr_run14.png" width="260" alt="carnac_rtr, routed run 14: four mesh_port instances around the top's logic, u_port_n over u_port_s, u_local's SRAMs against the southwest notch">
 
 The design is in closure of the base revision at 1,300 ps and of the
 1,250 ps revision by timing ECO. Release 1.0 is not marked: no `make
