@@ -21,6 +21,6 @@ $(FLOW_BUILD)/%/results/5_2_route_pre_eco.odb: $(FLOW_BUILD)/%/results/5_1_grt.o
 	cp -p $(@D)/5_2_route.odb $@
 
 $(FLOW_BUILD)/%/results/5_2_route_eco.odb: $(FLOW_BUILD)/%/results/5_2_route_pre_eco.odb \
-  $(ECO_SCRIPT) $(CARNAC_ROOT)/flow/%/config.mk
+  $(ECO_SCRIPT) $(CARNAC_ROOT)/flow/common/clock_sinks.tcl $(CARNAC_ROOT)/flow/%/config.mk
 	$(call orfs,$*) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco run
 	cp -p $@ $(@D)/5_2_route.odb

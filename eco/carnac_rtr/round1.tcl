@@ -14,7 +14,11 @@
 # -38.6 ps), logic paths where faster cells and buffers serve. Buffering
 # needs the resizer on Steiner trees rather than routes (RSZ-0074 on the
 # partition's first trial), hence ECO_GLOBAL_ROUTE = full (eco/README.rst).
-set ::env(ECO_REPAIR) {setup hold}
+#
+# The round routes every wire again, which lengthened a crossbar select net
+# over the slew limit in run 14's base ECO; the design repair therefore runs
+# first, with the level's ECO_SLEW_MARGIN (flow/carnac_rtr/config.mk).
+set ::env(ECO_REPAIR) {design setup hold}
 set ::env(ECO_SETUP_SLACK_MARGIN) 10
 set ::env(ECO_HOLD_SLACK_MARGIN) 5
 set ::env(ECO_REROUTE_ALL) 1

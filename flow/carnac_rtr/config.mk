@@ -153,6 +153,23 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
 # the same extraction. Every wire is then routed again from the guides: with
 # the untouched nets' wires kept, the router read 1.3 million violations on
 # route 13 and crashed.
-export ECO_REPAIR = hold
+#
+# Run 14's ECO, hold alone, routed every wire again and lengthened one
+# crossbar select net (a BUFx6f driving 86 loads at the die's centre) from
+# 305.9 to 338.9 ps of slew at the slow corner, over the 320 ps limit; the
+# first route's nets above 280 ps were five. The design repair therefore runs
+# first, with a slew margin of 20% (256 ps): about twice the growth seen,
+# and 26 nets of the first route above it. Setup follows with no margin, to
+# take back what the design repair may cost, and hold last. Register clock
+# pins over 55 ps of slew at the slow corner move to the nearest leaf of
+# their tree (flow/common/clock_sinks.tcl): run 14's two clock pin slew
+# misses at the typical corner (limit 60 ps, worst 77.1) read 85.0 and
+# 61.5 ps at the slow corner before its ECO, so the slow figure does not
+# bound the typical one, and every other register clock pin on a leaf read
+# 50.2 ps or less.
+export ECO_REPAIR = design setup hold
+export ECO_SLEW_MARGIN = 20
+export ECO_SETUP_SLACK_MARGIN = 0
 export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_CLOCK_SINK_SLEW_PS = 55
 export ECO_REROUTE_ALL = 1

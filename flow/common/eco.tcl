@@ -124,27 +124,6 @@ proc cell_places {block} {
 
 report_figures before
 
-# CLOCK NETWORK
-# The tree builder, clock_trunk.tcl and clock_balance.tcl type every net of
-# the tree CLOCK. These nets and their drivers are marked dont_touch. The
-# sinks are scan flops, clock gates and SRAMs, which the repair can't resize
-# (SDF* and ICG* are dont_use), and marking them would stop hold buffers at
-# their data pins (RSZ-3009).
-set clock_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  dict set clock_nets [$net getName] $net
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
-    }
-  }
-}
-log_figure "repair clock_nets_frozen" [dict size $clock_nets]
-
 # REPAIR
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -193,23 +172,61 @@ if {$incremental} {
   log_figure "repair nets_unrouted" $cleared
 }
 
+# CLOCK SINKS
+# With ECO_CLOCK_SINK_SLEW_PS set, a register clock pin whose slew on a leaf
+# net is above it at the slow corner moves to the nearest leaf of the same
+# tree (clock_sinks.tcl). This is the one change the ECO makes to the clock
+# network, and it comes before the nets are frozen; global routing, started
+# above, gives the changed leaves new guides.
+set moved_clock_nets {}
+if {[env_var_exists_and_non_empty ECO_CLOCK_SINK_SLEW_PS]} {
+  source $::env(CARNAC_ROOT)/flow/common/clock_sinks.tcl
+  set moved_clock_nets [move_slow_clock_sinks $block $::env(ECO_CLOCK_SINK_SLEW_PS)]
+  log_figure "clock_sinks nets_changed" [llength $moved_clock_nets]
+}
+
+# CLOCK NETWORK
+# The tree builder, clock_trunk.tcl and clock_balance.tcl type every net of
+# the tree CLOCK. These nets and their drivers are marked dont_touch. The
+# sinks are scan flops, clock gates and SRAMs, which the repair can't resize
+# (SDF* and ICG* are dont_use), and marking them would stop hold buffers at
+# their data pins (RSZ-3009).
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  dict set clock_nets [$net getName] $net
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+log_figure "repair clock_nets_frozen" [dict size $clock_nets]
+
 # ECO_REPAIR lists the repairs, in order, from design (slew, capacitance and
 # fanout), setup and hold; ECO_HOLD_SLACK_MARGIN and ECO_SETUP_SLACK_MARGIN
 # replace the flow's margins, since a round on the routed database works on
-# extracted parasitics and needs no allowance for routing to come. On
+# extracted parasitics and needs no allowance for routing to come.
+# ECO_SLEW_MARGIN and ECO_CAP_MARGIN replace the design repair's margins: the
+# ECO routes every wire again, and that alone can lengthen a net. On
 # global-route parasitics, repair_design builds every net's tree from the
 # database's guides and stops on the first that misses a pin (RSZ-0074). It
 # runs on placement trees instead. The nets it leaves alone keep their
 # extracted parasitics, and the nets that a repair changes are estimated from
 # placement.
 set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {design setup hold}}]
-foreach {name flow_name} {ECO_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN} {
+foreach {name flow_name} {ECO_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN
+    ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN} {
   if {[env_var_exists_and_non_empty $name]} {
     set ::env($flow_name) $::env($name)
   }
 }
 log_figure "repair steps" $repairs
 log_figure "repair margins_ps" "setup $::env(SETUP_SLACK_MARGIN) hold $::env(HOLD_SLACK_MARGIN)"
+log_figure "repair margins_percent" "slew [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}] capacitance [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]"
 est::set_parasitics_src placement
 foreach repair $repairs {
   switch $repair {
@@ -276,7 +293,7 @@ set changed_nets [dict create]
 dict for {name signature} [net_signatures $block] {
   if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
     dict set changed_nets $name 1
-    if {[dict exists $clock_nets $name]} {
+    if {[dict exists $clock_nets $name] && $name ni $moved_clock_nets} {
       utl::error FLW 970 "the repair changed the clock net $name"
     }
   }

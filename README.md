@@ -238,7 +238,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make mesh_port-abstract` | the partition's LEF and slow, typical and fast Liberty for the top |
 | `make <level>-dft-layout` | scan shift, reset check and layout check on a level's database (`CHECK_STAGE`, default `3_place`) |
 | `make signoff` | both levels to GDS with the hold ECO on each routed database, own checks, `signoff run` on each and the flat timing; a failed check or verdict is listed in `build/signoff/misses.txt` and the run goes on to the next level, then fails |
-| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database: the repairs of `ECO_REPAIR` (hold, in `make signoff`) on extracted parasitics, then every wire routed again from the guides (a round that changes no cell or net leaves the database as it stands) |
+| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database: the repairs of the level's `ECO_REPAIR` on extracted parasitics (hold on the partition; design repair with a 20% slew margin, setup and hold on the top, whose register clock pins over `ECO_CLOCK_SINK_SLEW_PS` move to the nearest leaf of their tree first), then every wire routed again from the guides (a round that changes no cell or net leaves the database as it stands) |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at three corners and resolved SDC of both modes for each routed level, in `build/handoff/<revision>/<level>/` (`HANDOFF_REVISION`, `HANDOFF_FLOW`) |
 | `signoff run signoff/<level>.toml -D flow=FOLDER` | sign-off of a trial build whose flow folder is FOLDER |
 | `make flat-timing` | flat timing of both levels from their sign-off outputs, one corner a session |
@@ -246,5 +246,6 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make carnac_rtr-port-slack` | the top's worst setup into and out of each group of partition pins at 1,300 ps, the top's side of the partition's shares |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/vc_count.sh V` | the cell counts behind the `VC_COUNT` choice |
+| `scripts/commit_mtimes.py` | dates each tracked file by the last commit that changed it, so that make reruns on a kept `build/` only the stages whose inputs a commit has changed since |
 
-`build/` holds every result and is never committed. The flow runs at a fixed thread count a level, since the detailed router's result depends on it: eight for the partition (`FLOW_THREADS`) and 14 for the top (`FLOW_THREADS_carnac_rtr`). The top's detailed routing needed about 31 GB at eight threads.
+`build/` holds every result and is never committed. Where it is kept across checkouts, run `scripts/commit_mtimes.py` after each checkout and before make: a new checkout dates every file now, and make would otherwise take every kept result as out of date. The flow runs at a fixed thread count a level, since the detailed router's result depends on it: eight for the partition (`FLOW_THREADS`) and 14 for the top (`FLOW_THREADS_carnac_rtr`). The top's detailed routing needed about 31 GB at eight threads.
