@@ -17,7 +17,10 @@
 #
 # The round routes every wire again, which lengthened a crossbar select net
 # over the slew limit in run 14's base ECO; the design repair therefore runs
-# first, with the level's ECO_SLEW_MARGIN (flow/carnac_rtr/config.mk).
+# first, with the level's ECO_SLEW_MARGIN (flow/carnac_rtr/config.mk). The
+# partition's views give its input pins the cells' 320 ps slew limit
+# (ABSTRACT_PIN_MAX_TRANSITION_PS), so the same repair buffers the nets that
+# reach a partition pin slower than that (522 on run 14).
 set ::env(ECO_REPAIR) {design setup hold}
 set ::env(ECO_SETUP_SLACK_MARGIN) 10
 set ::env(ECO_HOLD_SLACK_MARGIN) 5

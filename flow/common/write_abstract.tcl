@@ -88,6 +88,45 @@ if {$post_tree} {
 set view [file join $::env(RESULTS_DIR) ${name}_$corner.lib]
 write_timing_model -library_name ${name}_$corner -cell_name $name $view
 
+# SLEW LIMIT AT THE INPUT PINS
+# write_timing_model gives the view's input pins no max_transition, and its
+# checks at them are scalars taken at one slew. The top's design repair and
+# sign-off then bound no slew at a partition pin: on top run 14, 522 nets
+# reached the partitions' pins above the 320 ps that the cells behind them
+# allow (up to 925 ps on crossbar data, 521 ps on link inputs), and flat
+# timing read a link input 120.3 ps short where the top's sign-off, on the
+# views, met it. With ABSTRACT_PIN_MAX_TRANSITION_PS set, each input pin but
+# the clock's takes that max_transition, in the view's time unit (ps), so
+# that the top buffers such nets and its sign-off checks them.
+if {[info exists ::env(ABSTRACT_PIN_MAX_TRANSITION_PS)] && $::env(ABSTRACT_PIN_MAX_TRANSITION_PS) ne ""} {
+  set limit $::env(ABSTRACT_PIN_MAX_TRANSITION_PS)
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set pattern {(pin\("([^"]+)"\) \{\n(\s+)direction : input;\n)}
+  set placed 0
+  set out ""
+  set from 0
+  foreach {whole head port indent} [regexp -all -inline -indices $pattern $text] {
+    set port_name [string range $text {*}$port]
+    set head_end [lindex $head 1]
+    append out [string range $text $from $head_end]
+    if {$port_name ne "clk"} {
+      append out "[string range $text {*}$indent]max_transition : $limit;\n"
+      incr placed
+    }
+    set from [expr {$head_end + 1}]
+  }
+  append out [string range $text $from end]
+  if {$placed == 0} {
+    utl::error FLW 997 "write_abstract: no input pin found in $view"
+  }
+  set file [open $view w]
+  puts -nonewline $file $out
+  close $file
+  utl::info FLW 998 "write_abstract: max_transition $limit ps on $placed input pins of $view"
+}
+
 # CLOCK PIN BEFORE THE TREE
 # Before the tree, clk is one unbuffered net: the model gives the pin over
 # 1 pF and a clock tree path of about 1.5 ns, which the top would add to

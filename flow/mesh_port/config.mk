@@ -90,6 +90,14 @@ export CLOCK_BALANCE_CORNER = slow
 export CLOCK_SRAM_LEVELS = 2
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
+# VIEWS FOR THE TOP
+# Every input pin of the partition's Liberty views but the clock's takes the
+# 320 ps max_transition of the ASAP7 cells behind it (their library default,
+# which binds every cell input), so that the top's design repair buffers a
+# slow net into a partition and its sign-off checks it
+# (flow/common/write_abstract.tcl).
+export ABSTRACT_PIN_MAX_TRANSITION_PS = 320
+
 # ECO ON THE ROUTED DATABASE
 # Hold buffers for the last misses after detailed routing (flow/eco.mk),
 # repaired on extracted parasitics with a small margin, since sign-off reads
