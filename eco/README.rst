@@ -52,13 +52,23 @@ sources ``flow/common/eco.tcl``, which
   into every corner),
 - marks the clock tree's nets and drivers ``dont_touch``,
 - runs the listed repairs (``ECO_REPAIR``) with gate cloning and pin swaps
-  turned off (``SKIP_GATE_CLONING``, ``SKIP_PIN_SWAP``),
+  turned off (``SKIP_GATE_CLONING``, ``SKIP_PIN_SWAP``); the top's round
+  repairs design (slew, on the partition views' pin limits too) before
+  setup and hold, since routing every wire again can lengthen a net,
 - locks every cell that kept its master around detailed placement, so that
   only new and resized cells move,
 - gives the changed nets new guides by incremental global routing and routes
   the design again (see below),
 - writes the list of every cell it added, removed, resized or moved; make
   copies it here as ``LEVEL/roundN.touched``, a generated file that says so.
+
+The base's own ECO stage (``make LEVEL-eco``, ``flow/eco.mk``) runs the
+same script with the level's settings in ``flow/LEVEL/config.mk``: hold
+alone on the partition; on the top, design repair with a 20% slew margin
+(``ECO_SLEW_MARGIN``), setup and hold, after moving each register clock pin
+whose slew on a leaf net is over ``ECO_CLOCK_SINK_SLEW_PS`` to the nearest
+leaf of its tree (``flow/common/clock_sinks.tcl``). That move is the only
+change an ECO makes to the clock tree, and the top's round leaves it out.
 
 Each round logs its slack before and after on its own extraction (``ECO
 before`` and ``ECO after`` lines in ``build/flow-eco/LEVEL/logs``). A round

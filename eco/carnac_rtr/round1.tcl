@@ -22,6 +22,9 @@
 # (ABSTRACT_PIN_MAX_TRANSITION_PS), so the same repair buffers the nets that
 # reach a partition pin slower than that (522 on run 14).
 set ::env(ECO_REPAIR) {design setup hold}
+# A round leaves the clock tree as the base built it (the revision's
+# [frozen] table holds it); the base's ECO stage moved its far clock sinks.
+unset -nocomplain ::env(ECO_CLOCK_SINK_SLEW_PS)
 set ::env(ECO_SETUP_SLACK_MARGIN) 10
 set ::env(ECO_HOLD_SLACK_MARGIN) 5
 set ::env(ECO_REROUTE_ALL) 1
