@@ -147,11 +147,23 @@ set places [cell_places $block]
 # buffers runs with ECO_GLOBAL_ROUTE = full: the repairs work on Steiner
 # trees, and global routing then runs afresh over the whole design, which
 # every wire follows (ECO_REROUTE_ALL must be 1).
+# ECO_VT_ONLY = 1 is a round that may only swap a cell for another
+# threshold voltage of the same layout (VT swap), which leaves every pin
+# where it was; this is checked after the repairs, and no cell moves. The
+# swaps are then applied to the start database in a session of their own,
+# which keeps every wire, and nothing is routed again.
+set route_none [expr {[env_var_exists_and_non_empty ECO_VT_ONLY] && $::env(ECO_VT_ONLY)}]
 set incremental [expr {![env_var_exists_and_non_empty ECO_GLOBAL_ROUTE] || $::env(ECO_GLOBAL_ROUTE) eq "incremental"}]
 if {!$incremental && !([env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL))} {
   utl::error FLW 975 "ECO_GLOBAL_ROUTE = full needs ECO_REROUTE_ALL = 1"
 }
-if {$incremental} {
+if {$route_none} {
+  # Incremental global routing must be started before a VT swap: with the
+  # router idle, a swap crashed in its callback (grt::GlobalRouter::addDirtyNet
+  # from dbInst::swapMaster).
+  global_route -start_incremental
+  log_figure "route vt_only" "only same-layout threshold-voltage swaps"
+} elseif {$incremental} {
   global_route -start_incremental
 } else {
   # The resizer builds buffered trees from routes whenever the design holds
@@ -217,6 +229,50 @@ log_figure "repair clock_nets_frozen" [dict size $clock_nets]
 # runs on placement trees instead. The nets it leaves alone keep their
 # extracted parasitics, and the nets that a repair changes are estimated from
 # placement.
+# slew_vt swaps the driver of each net with a slew miss (report_check_types
+# -max_slew) for the SLVT cell of the same size and layout, which drives
+# harder and keeps every wire.
+proc repair_slew_by_vt_swap {} {
+  tee -quiet -variable text "report_check_types -max_slew -violators"
+  set swapped 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 979 "slew_vt: no pin $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver [get_cells -of_objects $candidate]
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 980 "slew_vt: the net of $name has no cell driver"
+      continue
+    }
+    set master [get_property $driver ref_name]
+    if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] || $vt eq "SL"} {
+      utl::warn FLW 981 "slew_vt: [get_full_name $driver] ($master) has no faster threshold voltage"
+      continue
+    }
+    set target [get_lib_cells -quiet */${stem}SL]
+    if {$target eq ""} {
+      utl::error FLW 982 "slew_vt: no ${stem}SL"
+    }
+    replace_cell $driver [lindex $target 0]
+    log_figure "repair slew_vt" "$name [get_full_name $driver] $master -> ${stem}SL"
+    incr swapped
+  }
+  log_figure "repair slew_vt_swapped" $swapped
+}
+
 set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {design setup hold}}]
 foreach {name flow_name} {ECO_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN
     ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN} {
@@ -233,8 +289,83 @@ foreach repair $repairs {
     design { repair_design_helper }
     setup { repair_timing_helper -setup }
     hold { repair_timing_helper -hold }
+    slew_vt { repair_slew_by_vt_swap }
     default { utl::error FLW 971 "ECO_REPAIR: unknown repair $repair" }
   }
+}
+
+# A master's layout: its size and every pin's shapes.
+proc master_layout {master} {
+  set layout [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend layout [list [$mterm getName] [lsort $shapes]]
+  }
+  return [lsort $layout]
+}
+if {$route_none} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 983 "ECO_VT_ONLY: the repair added $name"
+    }
+    if {[dict get $places $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+      utl::error FLW 984 "ECO_VT_ONLY: the repair moved $name"
+    }
+    set before [dict get $masters $name]
+    if {$before ne [[$inst getMaster] getName]} {
+      set db [ord::get_db]
+      if {[master_layout [$db findMaster $before]] ne [master_layout [$inst getMaster]]} {
+        utl::error FLW 985 "ECO_VT_ONLY: $name went from $before to [[$inst getMaster] getName], another layout"
+      }
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    utl::error FLW 986 "ECO_VT_ONLY: the repair removed cells"
+  }
+  # The swaps are applied to the start database by odb alone in a session
+  # of their own (vt_swap_apply.tcl), which keeps every wire: in this one
+  # the swaps cost the wires of the nets on the swapped cells, and routing
+  # those nets alone on this design did not converge (1.6 million
+  # violations a fifth into the first pass).
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters $name] ne $master} {
+      lappend swaps [list $name $master]
+    }
+  }
+  log_figure "repair cells_resized" [llength $swaps]
+  set list_file [file rootname $eco_result].swaps
+  set file [open $list_file w]
+  foreach swap [lsort -index 0 $swaps] {
+    puts $file [join $swap]
+  }
+  close $file
+  if {[env_var_exists_and_non_empty ECO_TOUCHED]} {
+    set file [open $::env(ECO_TOUCHED) w]
+    foreach swap [lsort -index 0 $swaps] {
+      puts $file "[lindex $swap 0] resized [lindex $swap 1]"
+    }
+    close $file
+  }
+  if {[catch {exec env VT_START=$eco_start VT_LIST=$list_file VT_RESULT=$eco_result \
+      [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit \
+      $::env(CARNAC_ROOT)/flow/common/vt_swap_apply.tcl} output]} {
+    utl::error FLW 987 "ECO_VT_ONLY: vt_swap_apply.tcl failed: $output"
+  }
+  if {![regexp -line {^VT swapped (\d+) instances} $output -> applied] || $applied != [llength $swaps]} {
+    utl::error FLW 988 "ECO_VT_ONLY: vt_swap_apply.tcl did not apply the swaps: $output"
+  }
+  log_figure "route kept" "[llength $swaps] swaps applied to the start database, every wire kept"
+  log_figure "run time_s" [expr {[clock seconds] - $start}]
+  exit 0
 }
 
 # LEGALIZE NEW AND RESIZED CELLS
@@ -249,7 +380,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+if {!$route_none} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -359,7 +492,8 @@ log_figure "route nets_rerouted" $rerouted
 
 set attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
 for {set attempt 1} {1} {incr attempt} {
-  set route_file $::env(LOG_DIR)/5_2_eco_route_$attempt.log
+  set stem [expr {[env_var_exists_and_non_empty RUN_LOG_NAME_STEM] ? $::env(RUN_LOG_NAME_STEM) : "5_2_eco"}]
+  set route_file $::env(LOG_DIR)/${stem}_route_$attempt.log
   set failed [catch {tee -file $route_file "detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt $route_args"} message]
   if {!$failed} {
     break
