@@ -85,6 +85,17 @@ views carry the table of ``runs/carnac_rtr_clock.rst`` beside each
 Liberty file (``mesh_port_<corner>_clock.txt``, made by ``make
 mesh_port-final-abstract``).
 
+The partition's Liberty views give each input pin but ``clk`` a
+``max_transition`` of 320 ps, the limit of the ASAP7 cells behind it
+(``ABSTRACT_PIN_MAX_TRANSITION_PS``, ``flow/common/write_abstract.tcl``).
+Their setup and hold checks at a pin are scalars taken at one slew, so
+without that limit a net could reach a partition pin at any slew unseen by
+the top's repair and sign-off: top run 14 drove 522 nets into partition
+pins above 320 ps (crossbar data up to 925 ps), and a link input that
+sign-off met read -120.3 ps in flat timing 6. Flat timing, on both
+levels' netlists and SPEF, remains the measure of a path across the
+partition's edge.
+
 The five means must agree within 15 ps at both corners in flat timing.
 Flat timing 5 spread them by 48.0 ps (slow) and 40.3 ps (fast), with
 ``u_port_e`` and ``u_port_w`` the late ones, so that target is still open.
