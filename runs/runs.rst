@@ -131,6 +131,12 @@ top run 14                     carnac_rtr   route        3    +14.7       0     
 top run 14 hold ECO            carnac_rtr   route        3    +7.0        0         +4.0      0 violations   13 hold bufs, all rerouted, 26 slew pins
 top run 14 sign-off, 2c78ae3   carnac_rtr   sign-off     3    +7.0        0         +4.0      0 violations   FAIL: slew, clock slew, listed miss; IR 1.56%
 flat timing 6 (route 15, r14)  both         sign-off     3    -120.3      not read  +3.2      \-             means spread 22.1 ps, loop +0.2 ps
+top run 15 ECO stage           carnac_rtr   route        3    -2.3        0         +1.9      0 violations   1,213 cells, 2 sinks moved, 7 passes, 68 min
+top run 15 closing round       carnac_rtr   route        3    +6.0        0         +1.9      0 violations   3 VT swaps, every wire kept, 0 slew
+top run 15 sign-off, 2f2ce37   carnac_rtr   sign-off     3    +6.0        0         +1.9      0 violations   FAIL: listed miss only; IR 1.59%, 344 mW
+flat timing 7 (route 15, r15)  both         sign-off     3    -30.4       not read  +1.9      \-             link in -11.8 ps, means spread 22.3 ps
+top run 15 eco round 1         carnac_rtr   route        3    -30.6       -0.09     -11.1     0 violations   1,250 ps; 172 changes, GRT afresh, 27 slew
+top run 15 eco round 2         carnac_rtr   route        3    +5.2        not read  -11.1     0 violations   1,250 ps; 40 VT swaps, 12 slew misses
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

@@ -13,19 +13,19 @@ carnac_rtr-base,bench_port_throughput,1
 carnac_rtr-base,bench_ring_escape_packets,6
 carnac_rtr-base,bench_single_flit_rate,1
 carnac_rtr-base,bench_uniform_throughput,0.6766
-carnac_rtr-base,cell_area_um2,7846.59
+carnac_rtr-base,cell_area_um2,8206.22
 carnac_rtr-base,core_area_um2,201125
 carnac_rtr-base,die_area_um2,202095
 carnac_rtr-base,excepted_endpoints,170
 carnac_rtr-base,exceptions,14
-carnac_rtr-base,hold_slack_ns,0.003976
+carnac_rtr-base,hold_slack_ns,0.0019
 carnac_rtr-base,max_delays_ns,11.3
 carnac_rtr-base,period_ns,1.3
-carnac_rtr-base,power_mw,343.091
-carnac_rtr-base,setup_slack_ns,0.006967
+carnac_rtr-base,power_mw,344.006
+carnac_rtr-base,setup_slack_ns,0.005993
 carnac_rtr-base,synth_cells,39943
 carnac_rtr-base,timed_endpoints,45120
-carnac_rtr-base,wire_length_um,1.53115e+06
+carnac_rtr-base,wire_length_um,1.5272e+06
 mesh_port-base,bench_all_to_all_grants_after_history,5
 mesh_port-base,bench_all_to_all_grants_per_cycle,5
 mesh_port-base,bench_cycles,23783

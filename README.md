@@ -9,15 +9,15 @@ port serve the tile. It is built as two hardened levels: the partition
 the VC and switch allocators, the local port and the register block. The
 specification is in `doc/` (start with `doc/index.rst`).
 
-<img src="runs/carnac_rtr_run14.png" width="260" alt="carnac_rtr, routed run 14: four mesh_port instances around the top's logic, u_port_n over u_port_s, u_local's SRAMs against the southwest notch">
+<img src="runs/carnac_rtr_run15.png" width="260" alt="carnac_rtr, routed run 15: four mesh_port instances around the top's logic, u_port_n over u_port_s, u_local's SRAMs against the southwest notch">
 
 The design is in closure of the base revision at 1,300 ps and of the
 1,250 ps revision by timing ECO. Release 1.0 is not marked: no `make
 signoff` has yet run through both revisions of both levels. The figures
 below come from the runs they name. The RTL mends five defects at the
 ports and in the shift constraints (RTL freeze, below); the partition's
-figures come from `dbc8a1a`, and top run 14 was built and signed off at
-`2c78ae3`, whose RTL, flow and constraints are those of this landing.
+figures come from `dbc8a1a`, and top run 15 was built and signed off at
+`2f2ce37`, whose RTL, flow and constraints are those of this landing.
 
 - Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 15, built from
   an empty build folder at eight threads (`make mesh_port-eco` and `make
@@ -29,34 +29,39 @@ figures come from `dbc8a1a`, and top run 14 was built and signed off at
 - Partition, ECO revision: **SIGNOFF PASS** `mesh_port-eco` at 1,250 ps,
   round 1 of `eco/mesh_port/` on route 15 (setup +0.6 ps, hold +6.8 ps,
   IR 0.86% on the regenerated feed points, 65.6 mW, 9 of 34,354 instances resized,
-  `runs/eco_rounds.rst`).
-- Top, base: not signed off. Run 14 (route 15's final views, the mended
-  RTL and shift timing, and `reg_clk`'s tree brought up to `clk` at its
-  root) routed to 0 violations, and its sign-off meets every timing item
-  in both modes at both corners: functional setup +7.0 ps and hold
-  +5.6 ps, shift hold +4.0 ps on the register port crossings, which run 13
-  missed by 1.4 ps. It misses slew on 26 pins of one crossbar select net
-  by up to 18.9 ps at the slow corner, which the routed hold ECO's reroute
-  of every wire lengthened, and the clock pin slew on two far sinks of one
-  leaf net (77.1 ps at the typical corner against 60); LVS, DRC and IR
-  (1.56%) pass; the bench's listed miss keeps bench,
-  coverage, mutants and gatesim failing (`runs/carnac_rtr_signoff.rst`).
-  Its own checks pass (24 chains, reset, layout, feed points). D is 449.6
-  um, after the partition's 113.94.
+  `runs/eco_rounds.rst`). Its views were written again at `74779b7` with
+  a 320 ps slew limit on every input pin but `clk`, and are otherwise
+  unchanged.
+- Top, base: not signed off, only because of the listed bench miss below.
+  Run 15 (run 14's routed database; the ECO stage with design repair on
+  views that bound the slew at the partitions' pins, 1,200 buffers, the two
+  far clock sinks moved to nearer leaves, every wire routed again; then a
+  closing round of three threshold-voltage swaps that keeps every wire)
+  passes every layout item of sign-off: functional setup +6.0 ps, hold
+  +1.9 ps in both modes, no slew or capacitance miss (partition pins
+  included), clock pin slew 59.5 ps at the typical corner (limit 60), port
+  skew 32.4 ps, LVS, DRC, IR 1.59%, 344 mW. Its verdict fails on bench,
+  coverage, mutants and gatesim for `pointer_lock_second` alone
+  (`runs/carnac_rtr_signoff.rst`). Its own checks pass (24 chains, reset,
+  layout, feed points). D is 449.6 um, after the partition's 113.94.
 - Function: `test=pointer_lock_second` fails (a listed miss): under one
   fixed three-VC request pattern the switch pointers stay locked below
   five flits a cycle in 41 of 64 trials, so the refused step does not
   meet one flit per cycle per port for every pattern, and the top's bench
   check fails until the pointer rule is fixed (`runs/switch_pointers.rst`).
   CI runs the bench without it and checks that it still fails.
-- Top, ECO revision: its round 1 (`eco/carnac_rtr/round1.tcl`) is written
-  and has not run; run 14 is the first routed top base that meets timing
-  at 1,300 ps.
-- Flat timing 6 (route 15 and run 14) meets the switch loop (+0.2 ps),
-  the crossbar write (+10.4 ps) and hold (+3.2 ps), but not one link input
-  (`link_w_in_data[17]`, -120.3 ps at the slow corner) nor the five
-  register means, now 22.1 and 23.1 ps apart against 15 ps (48.0 and
-  40.3 ps in flat timing 5).
+- Top, ECO revision: not met. On run 15, round 1 (design, setup and hold
+  repair, then global routing afresh) repaired setup from -44.0 to
+  +12.1 ps before routing and left -30.6 ps, hold -11.1 ps and 27 slew
+  misses after it; round 2 (40 threshold-voltage swaps, wires kept) reads
+  setup +5.2 ps but hold -11.1 ps and 12 slew misses at partition pins on
+  its own extraction. The touched count passes (211 of 71,999 instances).
+- Flat timing 7 (route 15 and run 15) meets the switch loop (+3.7 ps),
+  the crossbar write (+100.1 ps) and hold (+1.9 ps); one link input
+  reads -11.8 ps (flat timing 6: -120.3 ps, before the views bound the
+  pin slew), a path from the core reset's synchronizer into `u_port_e`
+  -30.4 ps (not traced), and the five register means are 22.3 and 22.4 ps
+  apart against 15 ps.
 
 ## RTL freeze
 
@@ -104,7 +109,13 @@ Each figure names its run; the run records are in `runs/` and the table of
 runs in `runs/runs.rst`. Route 15 and top run 13 were built from an empty
 build folder at `e6ad805` (the flow's targets run one by one, eight threads
 for the partition and 14 for the top), route 15 was signed off at
-`1384640` and its revision at `a1243db`. Top run 14 is run 13 again
+`1384640` and its revision at `a1243db`. Top run 15 is run 14 again from
+its routed database (before run 14's hold ECO), with the ECO stage and
+everything after it run by `make carnac_rtr-eco` (its closing round by the
+rule's recipe, by hand), `make carnac_rtr-final`, the sign-off and the
+1,250 ps rounds at `2f2ce37`; the partition's views carry the pin slew
+limit of `74779b7`, added to route 15's views without running the top's
+earlier stages again. Top run 14 is run 13 again
 from its placement (the placement is the same), with the tree step and
 everything after it run by `make carnac_rtr-eco`, `make carnac_rtr-final`
 and the sign-off at `2c78ae3`. Route 14 and top runs 9 and 10 came from `make
@@ -122,20 +133,20 @@ came from `make signoff` in a fresh clone of `d2ff1d9`. Sign-off timing is
 extracted, at the slow corner for setup and the fast for hold, with 5% OCV
 (10% on the typical-only SRAM views). The records and this table were
 written at the commit of this landing, whose RTL, flow and constraints are
-those of `2c78ae3`; route 14 was signed off again and top run 11 built at
+those of `2f2ce37`; route 14 was signed off again and top run 11 built at
 `c8547a1`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 15 (mended RTL, `dbc8a1a`), sign-off PASS: setup +1.1 ps, hold +6.8 ps; route 14 (`make signoff-base` at `9af57e7`), sign-off PASS: setup +5.2 ps, hold +5.2 ps; route 13 with its hold ECO, sign-off PASS: setup +3.2 ps (slow), hold +1.9 ps (fast, both modes); before the ECO hold -4.3 ps on one credit input; route 12 sign-off PASS: +3.8 ps, +7.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| core clock, top | 1,300 ps | run 14 sign-off (`2c78ae3`): setup +7.0 ps (slow), hold +5.6 ps (fast), shift hold +4.0 ps (fast), every timing item met; run 13: setup +57.0 ps, shift hold -1.4 ps on a register port crossing; run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top round 1 not run, run 14 at 1,250 ps -43.0 ps on 89 endpoints (`u_port_s/cfg_link_up` into `u_va.grant[9]`); route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
+| core clock, top | 1,300 ps | run 15 sign-off (`2f2ce37`): setup +6.0 ps (slow), hold +1.9 ps (fast, both modes), every timing, clock and electrical item met, the partition pins' slew included; flat timing 7: switch loop +3.7 ps, crossbar write +100.1 ps, link input -11.8 ps, a reset path into `u_port_e` -30.4 ps (slow, not traced), hold +1.9 ps; run 14 sign-off (`2c78ae3`): setup +7.0 ps (slow), hold +5.6 ps (fast), shift hold +4.0 ps (fast), every timing item met; run 13: setup +57.0 ps, shift hold -1.4 ps on a register port crossing; run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top rounds 1 and 2 on run 15 (`2f2ce37`): from -44.0 ps on 77 endpoints, round 1 repaired setup to +12.1 ps and its global routing afresh left -30.6 ps, hold -11.1 ps and 27 slew misses; round 2 (threshold-voltage swaps, wires kept) reads setup +5.2 ps, hold -11.1 ps, 12 slew misses on its own extraction; run 14 at 1,250 ps -43.0 ps on 89 endpoints; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 15 sign-off: skew 46.5 ps, port skew 32.4 ps, latency 262.8 ps; route 13 sign-off: skew 45.0 ps, port skew 30.4 ps, latency 258.2 ps, clock slew 27.8 ps; route 12: port skew 17.3 ps | [mesh_port route](runs/mesh_port_route.rst) |
-| clock tree, top | five register means within 15 ps at SS and FF | flat timing 6 (route 15, run 14): spread 22.1 ps (slow) and 23.1 ps (fast), `u_port_n` the earliest, the fourth attempt's first routed figure; `reg_clk` registers 513.6 ps from the pin against the top's `clk` registers' 656.3 ps (slow); run 14's clock pin slew 77.1 ps at the typical corner on two far sinks of one leaf net (limit 60); flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 14: 0 overflow, 0 router violations (17 passes, 49 min, 14 threads), and again after its hold ECO's reroute; top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
-| DRC, LVS | no class beyond a stock block's | top run 14: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; top run 14 sign-off 1.56%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
-| power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 14 343.1 mW; top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| clock tree, top | five register means within 15 ps at SS and FF | flat timing 7 (route 15, run 15): spread 22.3 ps (slow) and 22.4 ps (fast); run 15's clock pin slew 59.5 ps at the typical corner (limit 60), port skew 32.4 ps; flat timing 6 (route 15, run 14): spread 22.1 ps (slow) and 23.1 ps (fast), `u_port_n` the earliest, the fourth attempt's first routed figure; `reg_clk` registers 513.6 ps from the pin against the top's `clk` registers' 656.3 ps (slow); run 14's clock pin slew 77.1 ps at the typical corner on two far sinks of one leaf net (limit 60); flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 15's ECO stage: every wire again to 0 violations (7 passes, 68 min, 14 threads); top run 14: 0 overflow, 0 router violations (17 passes, 49 min, 14 threads), and again after its hold ECO's reroute; top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
+| DRC, LVS | no class beyond a stock block's | top run 15: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; top run 14: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; top run 15 sign-off 1.59%; top run 14 sign-off 1.56%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
+| power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 15 344 mW; top run 14 343.1 mW; top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset, after two random histories and after each of 32 (`test=all_to_all_histories`, with the refused step; 4.21 after one on the frozen RTL) | bench, [switch pointers](runs/switch_pointers.rst) |
@@ -146,7 +157,7 @@ those of `2c78ae3`; route 14 was signed off again and top run 11 built at
 | SLVT share | at most 32% per level | 13.8% of the routed partition's cells (route 12), 12.9% of the routed top's (run 6) | `check_layout.tcl` |
 | channels | at most 12 um | four of 3.95 um between `u_port_s` and `u_local`'s SRAMs (run 6) | `check_layout.tcl` |
 | cells (estimate) | planned about 25,000 per partition and 26,500 in the top | 24,765 and 26,498 synthesized at `VC_COUNT` 3 (the first estimates, 20,000 and 18,000, are corrected in the specification) | [VC_COUNT sizing](runs/vc_count.rst) |
-| scan chains | at most about 1,000 flops | partition 927 and 928 flops, all shift in route 15's netlist; top run 14 eight of 877 and 878, all shift in its final netlist (chain 16 opening with the 82 `reg_clk` flops); top 16 through the partitions and eight of 874 and 875, all shift in run 6's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
+| scan chains | at most about 1,000 flops | partition 927 and 928 flops, all shift in route 15's netlist; top runs 14 and 15 eight of 877 and 878, all shift in their final netlists (chain 16 opening with the 82 `reg_clk` flops); top 16 through the partitions and eight of 874 and 875, all shift in run 6's netlist | `make <level>-dft-layout CHECK_STAGE=6_final` |
 | mutants | 85% (all), 70% (control) | partition 100% and 95% with both benches, 90% and 95% with the top bench alone (CI run of `9adfa85`, survivor 105, argued equivalent in the mutation record); earlier 100% and 95% (route 13's sign-off); top 93.3% and 95% (CI run of `9adfa85`: survivors 14 and 24 of all, 97 of control); earlier 90% and 85% with the refused step | [mutation record](runs/mutants.rst) |
 
 ## Closed and open
@@ -159,8 +170,10 @@ its synthesized content, **the partition signed off on the mended RTL
 (SIGNOFF PASS, route 15 from an empty build folder)**, **the partition's
 1,250 ps revision signed off (SIGNOFF PASS `mesh_port-eco`, round 1 on
 route 15)**, the shift mode timed with `clk` and `reg_clk` as one clock,
-with `reg_clk`'s tree brought up to `clk`'s, the top's setup and hold in
-both modes at both corners (run 14's sign-off),
+with `reg_clk`'s tree brought up to `clk`'s, the top's base at 1,300 ps
+in every layout item of sign-off (run 15: timing in both modes, clock and
+electrical items with the partition pins' slew bounded by the views, LVS,
+DRC, IR; its verdict fails only on the listed `pointer_lock_second`),
 the ECO rounds' stage with its touched-instance count, the link pin order (facing routers line up bit for
 bit, held by the layout check), the switch loop's shares set from both
 levels' figures, the supply model fed from the tile's M8 grid with the
@@ -176,24 +189,24 @@ input in CI.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- the top's base: run 14 meets every timing item and misses slew on one
-  crossbar select net (26 pins, up to 18.9 ps over at the slow corner),
-  to be answered by a design repair in the routed ECO, which routes every
-  wire again (about an hour);
-- the five register means, 22.1 ps apart at the slow corner and 23.1 ps
-  at the fast in flat timing 6, against 15 ps: the fourth attempt (a
+- the top's 1,250 ps revision: run 15's rounds leave hold -11.1 ps and 12
+  slew misses at partition pins after round 1's global routing afresh
+  (setup +5.2 ps after round 2); next, round 1 with incremental global
+  routing and a hold repair that keeps the wires;
+- the five register means, 22.3 ps apart at the slow corner and 22.4 ps
+  at the fast in flat timing 7 (22.1 and 23.1 ps in flat timing 6), against 15 ps: the fourth attempt (a
   table of insertion against pin slew at each partition pin,
   `runs/carnac_rtr_clock.rst`) halved flat timing 5's 48.0 and 40.3 ps,
   and three earlier attempts are recorded;
-- run 14's clock pin slew on two far sinks of one crossbar leaf net
-  (77.1 ps at the typical corner, limit 60) and one link input in flat
-  timing 6 (-120.3 ps, not traced);
-- the 1,250 ps revision of the top: round 1 written, not run; run 14 reads
-  -43.0 ps on 89 endpoints at 1,250 ps;
+- flat timing 7 across the partition edge: a link input at -11.8 ps
+  (flat timing 6: -120.3 ps, traced to slew the views did not bound) and a
+  path from the core reset's synchronizer into `u_port_e` at -30.4 ps, not
+  traced; the top's sign-off on the views meets both;
 - the ECO stage routes every wire again when a round changes anything
   (`eco-reroute`): with only the changed nets' wires destroyed the router
   did not converge; a round that changes nothing now leaves the routed
-  database as it stands;
+  database as it stands, and a closing round of threshold-voltage swaps
+  (`eco/carnac_rtr/close.tcl`, the revision's round 2) keeps every wire;
 - three mutants survive the top's bench in CI (a clock gate's test pin
   inverted, the local port's head queue written on every flit, and a
   route store's slot compare stuck at 1 in the local port's permits), and
@@ -238,7 +251,7 @@ platform), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 | `make mesh_port-abstract` | the partition's LEF and slow, typical and fast Liberty for the top |
 | `make <level>-dft-layout` | scan shift, reset check and layout check on a level's database (`CHECK_STAGE`, default `3_place`) |
 | `make signoff` | both levels to GDS with the hold ECO on each routed database, own checks, `signoff run` on each and the flat timing; a failed check or verdict is listed in `build/signoff/misses.txt` and the run goes on to the next level, then fails |
-| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database: the repairs of the level's `ECO_REPAIR` on extracted parasitics (hold on the partition; design repair with a 20% slew margin, setup and hold on the top, whose register clock pins over `ECO_CLOCK_SINK_SLEW_PS` move to the nearest leaf of their tree first), then every wire routed again from the guides (a round that changes no cell or net leaves the database as it stands) |
+| `make <level>-eco`, then `make <level>-final` | the ECO stage on the routed database: the repairs of the level's `ECO_REPAIR` on extracted parasitics (hold on the partition; design repair with a 20% slew margin, setup and hold on the top, whose register clock pins over `ECO_CLOCK_SINK_SLEW_PS` move to the nearest leaf of their tree first), then every wire routed again from the guides (a round that changes no cell or net leaves the database as it stands); then the level's closing round `eco/<level>/close.tcl` where there is one (the top's: threshold-voltage swaps only, every wire kept) |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at three corners and resolved SDC of both modes for each routed level, in `build/handoff/<revision>/<level>/` (`HANDOFF_REVISION`, `HANDOFF_FLOW`) |
 | `signoff run signoff/<level>.toml -D flow=FOLDER` | sign-off of a trial build whose flow folder is FOLDER |
 | `make flat-timing` | flat timing of both levels from their sign-off outputs, one corner a session |
