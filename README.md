@@ -55,7 +55,9 @@ figures come from `dbc8a1a`, and top run 15 was built and signed off at
   +12.1 ps before routing and left -30.6 ps, hold -11.1 ps and 27 slew
   misses after it; round 2 (40 threshold-voltage swaps, wires kept) reads
   setup +5.2 ps but hold -11.1 ps and 12 slew misses at partition pins on
-  its own extraction. The touched count passes (211 of 71,999 instances).
+  its own extraction, and its sign-off reads the same hold (11 functional
+  and 19 shift endpoints) and slew misses. The touched count passes (211
+  of 71,999 instances), and so does the `frozen` check against the base.
 - Flat timing 7 (route 15 and run 15) meets the switch loop (+3.7 ps),
   the crossbar write (+100.1 ps) and hold (+1.9 ps); one link input
   reads -11.8 ps (flat timing 6: -120.3 ps, before the views bound the
