@@ -7,9 +7,15 @@
 # cells for a faster threshold voltage of the same layout (ECO_VT_ONLY,
 # checked cell by cell): the drivers of the nets with a slew miss for the
 # SLVT cell (slew_vt), then the resizer's VT swap on the paths under 5 ps of
-# setup. The swaps are applied to the start database in a session of their
-# own, which keeps every wire; nothing is routed again.
-set ::env(ECO_REPAIR) {slew_vt setup}
+# setup, then slower threshold voltages on the paths under 3 ps of hold
+# where setup keeps 5 ps (hold_vt). Round 1's first run on top run 15 left
+# hold 11.1 ps short on scan inputs fed straight from the chain's previous
+# flop, where only the launch register can slow the path without new wires.
+# The swaps are applied to the start database in a session of their own,
+# which keeps every wire; nothing is routed again.
+set ::env(ECO_REPAIR) {slew_vt setup hold_vt}
+set ::env(ECO_HOLD_SLACK_MARGIN) 3
+set ::env(ECO_HOLD_VT_SETUP_FLOOR_PS) 5
 set ::env(ECO_VT_ONLY) 1
 set ::env(SETUP_MOVE_SEQUENCE) vt_swap
 set ::env(ECO_SETUP_SLACK_MARGIN) 5

@@ -273,6 +273,88 @@ proc repair_slew_by_vt_swap {} {
   log_figure "repair slew_vt_swapped" $swapped
 }
 
+# hold_vt swaps cells on each path under the hold margin for a slower
+# threshold voltage of the same layout (SLVT for LVT, LVT for RVT), from the
+# launch register on, and keeps each swap only where the setup slack through
+# the cell's output stays at ECO_HOLD_VT_SETUP_FLOOR_PS or more; otherwise the
+# cell goes back. It keeps every wire, as slew_vt does, and serves where a
+# path has no cell between two registers (a scan input fed straight from the
+# next flop of its chain), which a hold buffer would need new wires for.
+# The paths' pins are taken by name before any slack is asked for: a pin's
+# slack query updates timing and frees the paths found.
+proc hold_path_outputs {} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set records {}
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend records [list [get_full_name [get_property $path endpoint]] $outputs]
+  }
+  return $records
+}
+proc endpoint_hold_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+  if {$path eq ""} {
+    utl::error FLW 976 "hold_vt: no hold path to $name"
+  }
+  return [get_property $path slack]
+}
+proc repair_hold_by_vt_swap {} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set floor $::env(ECO_HOLD_VT_SETUP_FLOOR_PS)
+  set slower {SL L L R}
+  set swapped 0
+  set kept_back 0
+  set records [hold_path_outputs]
+  log_figure "repair hold_vt_endpoints" [llength $records]
+  foreach record $records {
+    lassign $record endpoint outputs
+    set slack [endpoint_hold_slack $endpoint]
+    foreach output $outputs {
+      if {$slack >= $margin} {
+        break
+      }
+      set inst [get_cells -of_objects [get_pins $output]]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] || $vt eq "R"} {
+        continue
+      }
+      set target [get_lib_cells -quiet */${stem}[dict get $slower $vt]]
+      if {$target eq ""} {
+        continue
+      }
+      replace_cell $inst [lindex $target 0]
+      set setup [get_property [get_pins $output] slack_max]
+      if {$setup < $floor} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        incr kept_back
+        continue
+      }
+      set slack [endpoint_hold_slack $endpoint]
+      log_figure "repair hold_vt" "$endpoint [get_full_name $inst] $master -> [get_property $inst ref_name] hold [format %.1f $slack] setup [format %.1f $setup]"
+      incr swapped
+    }
+    if {$slack < $margin} {
+      log_figure "repair hold_vt_short" "$endpoint [format %.1f $slack]"
+    }
+  }
+  log_figure "repair hold_vt_swapped" $swapped
+  log_figure "repair hold_vt_kept_back" $kept_back
+}
+
 set repairs [expr {[env_var_exists_and_non_empty ECO_REPAIR] ? $::env(ECO_REPAIR) : {design setup hold}}]
 foreach {name flow_name} {ECO_HOLD_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN SETUP_SLACK_MARGIN
     ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN} {
@@ -290,6 +372,7 @@ foreach repair $repairs {
     setup { repair_timing_helper -setup }
     hold { repair_timing_helper -hold }
     slew_vt { repair_slew_by_vt_swap }
+    hold_vt { repair_hold_by_vt_swap }
     default { utl::error FLW 971 "ECO_REPAIR: unknown repair $repair" }
   }
 }

@@ -34,11 +34,14 @@ foreach line [split [read $file] \n] {
   if {[string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 2} {
+  # Split on blanks, not read as a Tcl list: odb names keep their escaped
+  # brackets (data_q\[274\]), which list parsing would drop.
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} {
     puts "VT FAIL: unparsed line: $line"
     exit 1
   }
-  lassign $line name master_name
+  lassign $fields name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
