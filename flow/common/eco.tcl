@@ -524,8 +524,114 @@ if {[dict size $changed_nets] == 0 && [llength $touched] == 0} {
   file copy -force $eco_start $eco_result
   exit 0
 }
+# Signal nets with two pins or more and neither wires nor guides: the
+# detailed router skips them and reports no violation.
+proc unguided_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+# The global-route cell holding (x, y): {xMin yMin xMax yMax}.
+proc gcell_of {block x y} {
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set cell {}
+  foreach {lines point high} [list [$grid getGridX] $x [$die xMax] [$grid getGridY] $y [$die yMax]] {
+    set index [lsearch -integer -sorted -bisect $lines $point]
+    set low [lindex $lines [expr {max($index, 0)}]]
+    set next [lindex $lines [expr {$index + 1}]]
+    lappend cell $low [expr {$next eq "" ? $high : $next}]
+  }
+  return [list [lindex $cell 0] [lindex $cell 2] [lindex $cell 1] [lindex $cell 3]]
+}
+# A terminal's centre and the highest routing level of its pin shapes.
+proc terminal_access {term} {
+  set level 0
+  if {[string match *dbITerm* $term]} {
+    set box [$term getBBox]
+    foreach mpin [[$term getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set level [expr {max($level, [[$shape getTechLayer] getRoutingLevel])}]
+      }
+    }
+  } else {
+    set box [$term getBBox]
+    foreach bpin [$term getBPins] {
+      foreach shape [$bpin getBoxes] {
+        set level [expr {max($level, [[$shape getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $level]
+}
+proc guide_by_hand {block net} {
+  set tech [[ord::get_db] getTech]
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  if {[llength $terms] != 2} {
+    utl::error FLW 968 "[$net getName] has [llength $terms] pins and no guides"
+  }
+  # The vertical trunk (M5) runs in the column of the pin on the higher
+  # layer, as a partition's M5 pin is reached from above, and the
+  # horizontal trunk (M4) in the other pin's row.
+  set first [terminal_access [lindex $terms 0]]
+  set second [terminal_access [lindex $terms 1]]
+  if {[lindex $first 2] < [lindex $second 2]} {
+    lassign [list $second $first] first second
+  }
+  lassign $first xv yv lv
+  lassign $second xh yh lh
+  set gv [gcell_of $block $xv $yv]
+  set gh [gcell_of $block $xh $yh]
+  set corner [list [lindex $gv 0] [lindex $gh 1] [lindex $gv 2] [lindex $gh 3]]
+  set guides {}
+  foreach {cell from to} [list $gv $lv 5 $corner 4 5 $gh $lh 4] {
+    for {set level [expr {min($from, $to)}]} {$level < max($from, $to)} {incr level} {
+      lappend guides [list $level [expr {$level + 1}] $cell]
+    }
+  }
+  lappend guides [list 5 5 [list [lindex $gv 0] [expr {min([lindex $gv 1], [lindex $gh 1])}] \
+                              [lindex $gv 2] [expr {max([lindex $gv 3], [lindex $gh 3])}]]]
+  lappend guides [list 4 4 [list [expr {min([lindex $gv 0], [lindex $gh 0])}] [lindex $gh 1] \
+                              [expr {max([lindex $gv 2], [lindex $gh 2])}] [lindex $gh 3]]]
+  foreach guide $guides {
+    lassign $guide level via_level box
+    set layer [$tech findRoutingLayer $level]
+    set via_layer [$tech findRoutingLayer $via_level]
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] 0
+    log_figure "route guide_by_hand" [$net getName] [$layer getName] [$via_layer getName] {*}$box
+  }
+}
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # Incremental global routing gave one new net of round 1's second run on
+  # top run 15 no guides (net32837, from a repair buffer at the die's
+  # northeast corner into u_port_e's link_in_data[0], the pin beside which
+  # link_in_data[1] to [3] were guided), and the detailed router then left
+  # it without wires and reported no violation. Marking it for the global
+  # router again (a pin reconnected) gave it no guides either. Such a net,
+  # with two pins, gets guides by hand: a stack at each pin's global-route
+  # cell, M5 along the column of the pin on the higher layer and M4 along
+  # the other pin's row, the pattern the global router gave the net before
+  # the repair split it.
+  set unguided [unguided_nets $block]
+  log_figure "route nets_unguided" [llength $unguided]
+  foreach net $unguided {
+    guide_by_hand $block $net
+  }
+  set unguided [unguided_nets $block]
+  if {[llength $unguided] > 0} {
+    utl::error FLW 969 "[llength $unguided] nets have no guides: [lmap net $unguided {$net getName}]"
+  }
 } else {
   set access_args {}
   append_env_var access_args dbProcessNode -db_process_node 1
@@ -608,7 +714,11 @@ for {set attempt 1} {1} {incr attempt} {
 }
 log_figure "route attempts" $attempt
 log_figure "route drc_violations" [drt::detailed_route_num_drvs]
-log_figure "route design_is_routed" [design_is_routed -verbose]
+set routed [design_is_routed -verbose]
+log_figure "route design_is_routed" $routed
+if {!$routed} {
+  utl::error FLW 967 "a net is left without wires after detailed routing"
+}
 
 # SUPPLY PINS
 # global_connect skips dont_touch cells, and the mark is kept in the
