@@ -138,6 +138,15 @@ slack_line "link in hold" [find_timing_paths -path_delay min -from [get_ports li
 slack_line "link out setup" [find_timing_paths -path_delay max -through $links_out -to [get_ports link_*]]
 slack_line "link out hold" [find_timing_paths -path_delay min -through $links_out -to [get_ports link_*]]
 
+# Each endpoint that misses (up to five) is printed in full, clock paths,
+# slews and loads with it, so that the log shows where a path loses its
+# time: flat timing 7's two setup misses lost it in the partitions' first
+# hold buffers, reached at 234 and 291 ps of slew.
+report_checks -path_delay max -slack_max 0 -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1
+report_checks -path_delay min -slack_max 0 -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1
+
 # CLOCK ARRIVAL AT THE REGISTERS
 # The latest rising arrival of clk at each register's clock pin, read from
 # the timer's paths; a pin with none fails.
