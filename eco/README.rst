@@ -88,21 +88,48 @@ incremental global routing, four threads) no longer showed it: the first
 pass ended at 227 violations and the third at 6, but the three passes took
 49 minutes, against 43 minutes for routing every wire to 0 violations
 (``runs/eco_rounds.rst``). Keeping the wires saves no time, so the setting
-stands. Two modes remain:
+stands. Three modes remain:
 
-- ``ECO_GLOBAL_ROUTE = incremental`` (mesh_port's round 1): incremental
-  global routing gives the changed nets new guides and keeps the others'.
-  On a routed database the resizer then builds a net's buffered tree from
-  its route, and it stopped on a routed net whose route missed a pin
-  (RSZ-0074), so such a round only sizes cells and swaps threshold voltages
-  (``SETUP_MOVE_SEQUENCE = vt_swap,sizeup``).
-- ``ECO_GLOBAL_ROUTE = full`` (carnac_rtr's round 1): every wire and guide
-  goes before the repairs, which then build buffered trees as Steiner
-  trees, while the nets they leave alone keep their extracted parasitics
-  (a trial on route 13 read the same -20.9 ps at the repair's first
-  iteration as before). With the routes kept, a buffer removal crashed in
-  the global router's ``getPinGridPositions``, with the guides cleared as
-  well. Global routing then runs afresh over the whole design.
+- ``ECO_GLOBAL_ROUTE = incremental`` (mesh_port's round 1, the top's
+  round 1 and the base's ECO stage): incremental global routing gives the
+  changed nets new guides and keeps the others'. On mesh_port's first
+  trial the resizer, building a buffered tree from a routed net's route,
+  stopped on one whose route missed a pin (RSZ-0074), so mesh_port's round
+  only sizes cells and swaps threshold voltages (``SETUP_MOVE_SEQUENCE =
+  vt_swap,sizeup``). On the top, the base's ECO stage (1,213 buffers on run
+  15) and round 1 (690 cells) buffered this way without it. In round 1's
+  second run one new net got no guides, and the detailed router left it
+  without wires and reported no violation; marking it for the global
+  router again gave it none either. A net left without guides now gets
+  them by hand (a stack at each pin's global-route cell, M5 in the column
+  of the pin on the higher layer, M4 in the other pin's row), a net that
+  cannot be guided stops the round, and so does any net without wires
+  after detailed routing.
+- ``ECO_GLOBAL_ROUTE = full`` (the top's round 1 in its first run): every
+  wire and guide goes before the repairs, which then build buffered trees
+  as Steiner trees, while the nets they leave alone keep their extracted
+  parasitics (a trial on route 13 read the same -20.9 ps at the repair's
+  first iteration as before). With the routes kept, a buffer removal
+  crashed in the global router's ``getPinGridPositions``, with the guides
+  cleared as well. Global routing then runs afresh over the whole design.
+  On top run 15 that moved setup from +12.1 ps at the repair to -30.6 ps,
+  fast-corner hold from +1.9 to -11.1 ps (the clock tree's own wires
+  moved) and sent 27 nets over their slew limit, so the top no longer uses
+  it.
+- ``ECO_VT_ONLY = 1`` (the top's closing round ``carnac_rtr/close.tcl``
+  in the base's ECO stage, and its revision's round 2): the repairs may
+  only swap a cell for another threshold voltage of the same layout, which
+  is checked cell by cell (size and every pin's shapes). ``slew_vt`` gives
+  the driver of each net over its slew limit the SLVT cell, ``setup`` is
+  the resizer's VT swap, and ``hold_vt`` gives the cells of each path under
+  the hold margin, the launch register first, a slower threshold voltage,
+  taking a swap back where the setup slack through the cell falls under
+  ``ECO_HOLD_VT_SETUP_FLOOR_PS``. The swaps are applied to the start
+  database by odb alone in a session of their own
+  (``flow/common/vt_swap_apply.tcl``), which keeps every wire and checks
+  that no net lost its wires: in the repair's own session the swaps cost
+  the wires of the nets on the swapped cells, and routing only those six
+  nets on run 15 read 1.6 million violations a fifth into the first pass.
 
 Why the ECO stage made setup worse
 ----------------------------------
