@@ -137,6 +137,10 @@ top run 15 sign-off, 2f2ce37   carnac_rtr   sign-off     3    +6.0        0     
 flat timing 7 (route 15, r15)  both         sign-off     3    -30.4       not read  +1.9      \-             link in -11.8 ps, means spread 22.3 ps
 top run 15 eco round 1         carnac_rtr   route        3    -30.6       -0.09     -11.1     0 violations   1,250 ps; 172 changes, GRT afresh, 27 slew
 top run 15 eco round 2         carnac_rtr   route        3    +5.2        not read  -11.1     0 violations   1,250 ps; 40 VT swaps, 12 slew misses
+top run 15 eco round 1, 2nd    carnac_rtr   route        3    -24.0       -0.15     +5.8      0 violations   1,250 ps; 801 changes, GRT incremental
+top run 15 eco round 2, 2nd    carnac_rtr   route        3    +6.0        0         not read  0 violations   1,250 ps; 25 VT swaps, 0 slew, own
+top run 15 eco sign-off, 2nd   carnac_rtr   sign-off     3    +6.0        0         +5.8      0 violations   FAIL: listed miss only; IR 1.67%, 354.1 mW
+flat timing 8 (eco, r15 2nd)   both         sign-off     3    -37.4       not read  +5.8      \-             1,250 ps; loop -31.2, link in -16.3, means 24.7
 =============================  ===========  ===========  ===  ==========  ========  ========  =============  ===========================
 
 Hold at the tree and at global route is after repair, with the flow's

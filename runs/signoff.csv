@@ -26,6 +26,33 @@ carnac_rtr-base,setup_slack_ns,0.005993
 carnac_rtr-base,synth_cells,39943
 carnac_rtr-base,timed_endpoints,45120
 carnac_rtr-base,wire_length_um,1.5272e+06
+carnac_rtr-eco,bench_all_to_all_grants_after_history,5
+carnac_rtr-eco,bench_all_to_all_grants_per_cycle,5
+carnac_rtr-eco,bench_cycles,23783
+carnac_rtr-eco,bench_escape_stream_rate,1
+carnac_rtr-eco,bench_escape_stream_throughput,1
+carnac_rtr-eco,bench_head_latency_cycles,7
+carnac_rtr-eco,bench_measure_end_ns,28490.8
+carnac_rtr-eco,bench_measure_start_ns,2490.8
+carnac_rtr-eco,bench_pointer_lock_below_five,0
+carnac_rtr-eco,bench_pointer_lock_lowest,5
+carnac_rtr-eco,bench_port_throughput,1
+carnac_rtr-eco,bench_ring_escape_packets,6
+carnac_rtr-eco,bench_single_flit_rate,1
+carnac_rtr-eco,bench_uniform_throughput,0.6766
+carnac_rtr-eco,cell_area_um2,8344.62
+carnac_rtr-eco,core_area_um2,201125
+carnac_rtr-eco,die_area_um2,202095
+carnac_rtr-eco,excepted_endpoints,170
+carnac_rtr-eco,exceptions,14
+carnac_rtr-eco,hold_slack_ns,0.00582
+carnac_rtr-eco,max_delays_ns,11.25
+carnac_rtr-eco,period_ns,1.25
+carnac_rtr-eco,power_mw,354.102
+carnac_rtr-eco,setup_slack_ns,0.005973
+carnac_rtr-eco,synth_cells,39943
+carnac_rtr-eco,timed_endpoints,45120
+carnac_rtr-eco,wire_length_um,1.5264e+06
 mesh_port-base,bench_all_to_all_grants_after_history,5
 mesh_port-base,bench_all_to_all_grants_per_cycle,5
 mesh_port-base,bench_cycles,23783

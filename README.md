@@ -12,12 +12,20 @@ specification is in `doc/` (start with `doc/index.rst`).
 <img src="runs/carnac_rtr_run15.png" width="260" alt="carnac_rtr, routed run 15: four mesh_port instances around the top's logic, u_port_n over u_port_s, u_local's SRAMs against the southwest notch">
 
 The design is in closure of the base revision at 1,300 ps and of the
-1,250 ps revision by timing ECO. Release 1.0 is not marked: no `make
+1,250 ps revision by timing ECO: both levels of both revisions pass every
+layout item of sign-off, and the top's verdicts fail only on one listed
+bench miss; flat timing across the partition edge is open. Release 1.0 is not marked: no `make
 signoff` has yet run through both revisions of both levels. The figures
 below come from the runs they name. The RTL mends five defects at the
 ports and in the shift constraints (RTL freeze, below); the partition's
-figures come from `dbc8a1a`, and top run 15 was built and signed off at
-`2f2ce37`, whose RTL, flow and constraints are those of this landing.
+figures come from `dbc8a1a`, top run 15 was built and signed off at
+`2f2ce37`, and its 1,250 ps revision built at `f29589b` and signed off at
+`dc73d7b`. The RTL and constraints
+of both are this landing's. The flow differs from `2f2ce37`'s only in the
+ECO changes of `a8ecb59` and `f29589b`, which the base's ECO stage on run
+15 did not call on: its routing left no net without guides, and its
+closing round's swap list held no bracketed name. Flat timing prints its misses in
+full since `dc73d7b`.
 
 - Partition, base: **SIGNOFF PASS** `mesh_port-base`, route 15, built from
   an empty build folder at eight threads (`make mesh_port-eco` and `make
@@ -50,20 +58,29 @@ figures come from `dbc8a1a`, and top run 15 was built and signed off at
   meet one flit per cycle per port for every pattern, and the top's bench
   check fails until the pointer rule is fixed (`runs/switch_pointers.rst`).
   CI runs the bench without it and checks that it still fails.
-- Top, ECO revision: not met. On run 15, round 1 (design, setup and hold
-  repair, then global routing afresh) repaired setup from -44.0 to
-  +12.1 ps before routing and left -30.6 ps, hold -11.1 ps and 27 slew
-  misses after it; round 2 (40 threshold-voltage swaps, wires kept) reads
-  setup +5.2 ps but hold -11.1 ps and 12 slew misses at partition pins on
-  its own extraction, and its sign-off reads the same hold (11 functional
-  and 19 shift endpoints) and slew misses. The touched count passes (211
-  of 71,999 instances), and so does the `frozen` check against the base.
+- Top, ECO revision: sign-off on the views meets 1,250 ps; flat timing
+  does not. On run 15, the second attempt's round 1 (design, setup and
+  hold repair, incremental global routing, every wire routed again) and
+  round 2 (25 threshold-voltage swaps, wires kept), at `f29589b`: its
+  sign-off reads functional setup +6.0 ps (slow), hold +5.8 ps (fast,
+  both modes), no slew or capacitance miss, every clock item, LVS, DRC (405
+  windows), IR 1.67%, 354.1 mW (SIGNOFF FAIL `carnac_rtr-eco`, 3,491 s); its verdict fails
+  only on the listed `pointer_lock_second`. The touched count passes
+  (824 of 71,999 instances, 1.14%), and so do the own checks and the
+  `frozen` check against the base. Flat timing 8 (both revisions' sign-off
+  folders, 1,250 ps) reads the switch loop at -31.2 ps, a link input at
+  -16.3 ps and the register means 24.7 ps apart: the views' checks at the
+  partitions' input pins do not charge a pin that is reached slowly
+  (`signoff/pending`). The first attempt (global routing afresh) left hold
+  -11.1 ps and 12 slew misses (`runs/carnac_rtr_signoff.rst`).
 - Flat timing 7 (route 15 and run 15) meets the switch loop (+3.7 ps),
   the crossbar write (+100.1 ps) and hold (+1.9 ps); one link input
   reads -11.8 ps (flat timing 6: -120.3 ps, before the views bound the
   pin slew), a path from the core reset's synchronizer into `u_port_e`
-  -30.4 ps (not traced), and the five register means are 22.3 and 22.4 ps
-  apart against 15 ps.
+  -30.4 ps, and the five register means are 22.3 and 22.4 ps apart
+  against 15 ps. Both setup misses were traced to the partitions' input
+  hold buffers, reached at 234 and 291 ps of slew, which the views'
+  single-slew checks at the pins do not charge.
 
 ## RTL freeze
 
@@ -114,8 +131,10 @@ for the partition and 14 for the top), route 15 was signed off at
 `1384640` and its revision at `a1243db`. Top run 15 is run 14 again from
 its routed database (before run 14's hold ECO), with the ECO stage and
 everything after it run by `make carnac_rtr-eco` (its closing round by the
-rule's recipe, by hand), `make carnac_rtr-final`, the sign-off and the
-1,250 ps rounds at `2f2ce37`; the partition's views carry the pin slew
+rule's recipe, by hand), `make carnac_rtr-final` and the sign-off at
+`2f2ce37`, and its 1,250 ps rounds (`make carnac_rtr-eco-rounds`,
+`-eco-final`, `-eco-touched`) at `f29589b` and its own checks and sign-off
+at `dc73d7b`, whose flow is this landing's; the partition's views carry the pin slew
 limit of `74779b7`, added to route 15's views without running the top's
 earlier stages again. Top run 14 is run 13 again
 from its placement (the placement is the same), with the tree step and
@@ -142,13 +161,13 @@ those of `2f2ce37`; route 14 was signed off again and top run 11 built at
 |---|---|---|---|
 | core clock, partition | 1,300 ps | route 15 (mended RTL, `dbc8a1a`), sign-off PASS: setup +1.1 ps, hold +6.8 ps; route 14 (`make signoff-base` at `9af57e7`), sign-off PASS: setup +5.2 ps, hold +5.2 ps; route 13 with its hold ECO, sign-off PASS: setup +3.2 ps (slow), hold +1.9 ps (fast, both modes); before the ECO hold -4.3 ps on one credit input; route 12 sign-off PASS: +3.8 ps, +7.8 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | core clock, top | 1,300 ps | run 15 sign-off (`2f2ce37`): setup +6.0 ps (slow), hold +1.9 ps (fast, both modes), every timing, clock and electrical item met, the partition pins' slew included; flat timing 7: switch loop +3.7 ps, crossbar write +100.1 ps, link input -11.8 ps, a reset path into `u_port_e` -30.4 ps (slow, not traced), hold +1.9 ps; run 14 sign-off (`2c78ae3`): setup +7.0 ps (slow), hold +5.6 ps (fast), shift hold +4.0 ps (fast), every timing item met; run 13: setup +57.0 ps, shift hold -1.4 ps on a register port crossing; run 6 sign-off (route 13's views): setup -33.9 ps (`link_e_in_vc[2]` into `u_port_e`, 2 endpoints), hold -0.7 ps (2 local port inputs); run 5 sign-off: setup +9.8 ps, hold -3.6 ps (2 local port inputs); flat timing 5: switch loop +37.4 ps, crossbar write +2.0 ps, hold +1.1 ps (fast), link input -70.4 ps (slow); flat timing 4: crossbar write -17.5 ps | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top rounds 1 and 2 on run 15 (`2f2ce37`): from -44.0 ps on 77 endpoints, round 1 repaired setup to +12.1 ps and its global routing afresh left -30.6 ps, hold -11.1 ps and 27 slew misses; round 2 (threshold-voltage swaps, wires kept) reads setup +5.2 ps, hold -11.1 ps, 12 slew misses on its own extraction; run 14 at 1,250 ps -43.0 ps on 89 endpoints; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
+| core clock, eco | 1,250 ps (`mesh_port-eco`, `carnac_rtr-eco`) | partition round 1 on route 15, sign-off PASS `mesh_port-eco`: setup +0.6 ps, hold +6.8 ps, IR 0.93%, 9 of 34,354 instances resized (before it -2.7 ps); round 1 on route 14, sign-off PASS `mesh_port-eco`: setup +6.2 ps, hold +5.2 ps, IR 0.90%, 65.5 mW, 3 of 33,183 instances touched (before it +0.6 ps); on route 13: PASS, +8.2 ps, hold +2.5 ps ([ECO rounds](runs/eco_rounds.rst)); top rounds 1 and 2 on run 15, second attempt (`f29589b`), sign-off on the views: setup +6.0 ps (slow), hold +5.8 ps (fast, both modes), no slew miss, every layout item met, verdict FAIL on the listed bench miss alone, 824 of 71,999 instances touched (before them -44.0 ps on 77 endpoints); flat timing 8 at 1,250 ps: switch loop -31.2 ps, worst -37.4 ps, link input -16.3 ps, means 24.7 and 22.1 ps apart; first attempt (`2f2ce37`, global routing afresh): setup +5.2 ps, hold -11.1 ps, 12 slew misses; run 14 at 1,250 ps -43.0 ps on 89 endpoints; route 13 at 1,250 ps: -20.5 ps (`scan_in[3]` in the functional mode, its budget scaling with the period); top run 6 -57.0 ps on 28 endpoints (the link input); run 5 -39.2 ps | `make <level>-slack-eco` |
 | clock tree, partition | registers on port paths within 30 ps of the mean (ASAP7) | route 15 sign-off: skew 46.5 ps, port skew 32.4 ps, latency 262.8 ps; route 13 sign-off: skew 45.0 ps, port skew 30.4 ps, latency 258.2 ps, clock slew 27.8 ps; route 12: port skew 17.3 ps | [mesh_port route](runs/mesh_port_route.rst) |
 | clock tree, top | five register means within 15 ps at SS and FF | flat timing 7 (route 15, run 15): spread 22.3 ps (slow) and 22.4 ps (fast); run 15's clock pin slew 59.5 ps at the typical corner (limit 60), port skew 32.4 ps; flat timing 6 (route 15, run 14): spread 22.1 ps (slow) and 23.1 ps (fast), `u_port_n` the earliest, the fourth attempt's first routed figure; `reg_clk` registers 513.6 ps from the pin against the top's `clk` registers' 656.3 ps (slow); run 14's clock pin slew 77.1 ps at the typical corner on two far sinks of one leaf net (limit 60); flat timing 5 (run 6): spread 48.0 ps (slow) and 40.3 ps (fast), `u_port_e` and `u_port_w` about 45 ps after the top's registers; at its global route the rebalance had read 12.4 and 13.2 ps; flat timing 4 (run 5): 55.0 and 44.2 ps; flat timing 3 (run 3): 43.6 and 36.5 ps. Three attempts are recorded, and the cause read on run 6 is the partitions' clock pin slew; the fourth attempt (insertion read at each pin's slew) gave 10.8 and 16.0 ps at run 10's global route | [top clock](runs/carnac_rtr_clock.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
-| routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 15's ECO stage: every wire again to 0 violations (7 passes, 68 min, 14 threads); top run 14: 0 overflow, 0 router violations (17 passes, 49 min, 14 threads), and again after its hold ECO's reroute; top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
-| DRC, LVS | no class beyond a stock block's | top run 15: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; top run 14: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
-| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; top run 15 sign-off 1.59%; top run 14 sign-off 1.56%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
-| power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 15 344 mW; top run 14 343.1 mW; top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
+| routing | partition M1-M6, top M1-M7, no overflow | route 15: 0 overflow, 0 router violations (23 min, 8 threads); top run 15's 1,250 ps round 1 (second attempt): every wire again to 0 violations (six passes, 65 min, 14 threads), one net guided by hand; top run 15's ECO stage: every wire again to 0 violations (7 passes, 68 min, 14 threads); top run 14: 0 overflow, 0 router violations (17 passes, 49 min, 14 threads), and again after its hold ECO's reroute; top run 13: 0 overflow at global route; route 14: 0 overflow, 0 router violations (21 min, 8 threads); top runs 8, 9 and 10 at global route: 0 overflow; route 13: 0 overflow, 0 router violations (34 min, 8 threads), and again after the hold ECO; top run 6: 0 overflow, 0 router violations (54 min, 14 threads) | [mesh_port route](runs/mesh_port_route.rst), [top clock](runs/carnac_rtr_clock.rst) |
+| DRC, LVS | no class beyond a stock block's | top run 15's 1,250 ps revision: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; top run 15: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; top run 14: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; route 13: 0 and 0 (ASAP7 has no LVS deck, so metal is traced to pins); top run 6: LVS passes, DRC 0 on the 405 of 2,025 windows the deck ran; run 5: M7 and V6 misses where partition strap links meet core straps (fixed in the flow since, after run 6's floorplan) | [top sign-off](runs/carnac_rtr_signoff.rst) |
+| IR drop | 1.0% partition, 2.0% top (locked) | route 15 sign-off 0.84%; top run 15 sign-off 1.59%, its 1,250 ps revision 1.67%; top run 14 sign-off 1.56%; route 14 sign-off 0.88%; route 13 sign-off 0.88%, fed where the top's M7 straps cross its M6 pins; top run 6 sign-off 1.22% on each rail, fed at its M7 crossings of a 20 um M8 grid, with the partitions' power counted | [mesh_port route](runs/mesh_port_route.rst), [supply](runs/carnac_rtr_supply.rst) |
+| power | reported | partition 63.8 mW on the workload at SS (route 15); 63.7 mW on the workload at SS (route 13); top run 15 344 mW, its 1,250 ps revision 354.1 mW; top run 14 343.1 mW; top run 5 342.4 mW with each partition at route 12's 64.08 mW | [mesh_port route](runs/mesh_port_route.rst), [top sign-off](runs/carnac_rtr_signoff.rst) |
 | throughput | 1 flit per cycle per port (goal 0.99) | 1.000, lowest of five inputs, derangement workload | bench `test=workload` |
 | head latency | at most 8 cycles | 7 cycles | bench `test=latency` |
 | all-to-all | 5 grants per cycle | 5.000 from reset, after two random histories and after each of 32 (`test=all_to_all_histories`, with the refused step; 4.21 after one on the frozen RTL) | bench, [switch pointers](runs/switch_pointers.rst) |
@@ -176,6 +195,9 @@ with `reg_clk`'s tree brought up to `clk`'s, the top's base at 1,300 ps
 in every layout item of sign-off (run 15: timing in both modes, clock and
 electrical items with the partition pins' slew bounded by the views, LVS,
 DRC, IR; its verdict fails only on the listed `pointer_lock_second`),
+the top's 1,250 ps revision in every layout item of sign-off (run 15's
+rounds at `f29589b`: setup +6.0 ps, hold +5.8 ps, LVS, DRC, IR 1.67%;
+the same single listed miss),
 the ECO rounds' stage with its touched-instance count, the link pin order (facing routers line up bit for
 bit, held by the layout check), the switch loop's shares set from both
 levels' figures, the supply model fed from the tile's M8 grid with the
@@ -191,10 +213,13 @@ input in CI.
 
 Open, each with its figure in `signoff/pending` or its run record:
 
-- the top's 1,250 ps revision: run 15's rounds leave hold -11.1 ps and 12
-  slew misses at partition pins after round 1's global routing afresh
-  (setup +5.2 ps after round 2); next, round 1 with incremental global
-  routing and a hold repair that keeps the wires;
+- the top's 1,250 ps revision in flat timing: its sign-off on the views
+  meets setup (+6.0 ps), hold (+5.8 ps) and slew, but flat timing 8 reads
+  the switch loop at -31.2 ps (the worst path, -37.4 ps, enters
+  `u_port_w` at `sa_grant[0]` at 171 ps of slew), a link input at
+  -16.3 ps and the register means 24.7 ps apart; the mend (views that
+  charge a slowly reached pin, or a lower pin slew limit) changes both
+  levels' layouts;
 - the five register means, 22.3 ps apart at the slow corner and 22.4 ps
   at the fast in flat timing 7 (22.1 and 23.1 ps in flat timing 6), against 15 ps: the fourth attempt (a
   table of insertion against pin slew at each partition pin,
@@ -202,8 +227,9 @@ Open, each with its figure in `signoff/pending` or its run record:
   and three earlier attempts are recorded;
 - flat timing 7 across the partition edge: a link input at -11.8 ps
   (flat timing 6: -120.3 ps, traced to slew the views did not bound) and a
-  path from the core reset's synchronizer into `u_port_e` at -30.4 ps, not
-  traced; the top's sign-off on the views meets both;
+  path from the core reset's synchronizer into `u_port_e` at -30.4 ps,
+  both traced to the partitions' input hold buffers reached at 234 and
+  291 ps of slew; the top's sign-off on the views meets both;
 - the ECO stage routes every wire again when a round changes anything
   (`eco-reroute`): with only the changed nets' wires destroyed the router
   did not converge; a round that changes nothing now leaves the routed
