@@ -63,9 +63,10 @@ full since `dc73d7b`.
   hold repair, incremental global routing, every wire routed again) and
   round 2 (25 threshold-voltage swaps, wires kept), at `f29589b`: its
   sign-off reads functional setup +6.0 ps (slow), hold +5.8 ps (fast,
-  both modes), no slew or capacitance miss, every clock item, LVS, DRC (405
-  windows), IR 1.67%, 354.1 mW (SIGNOFF FAIL `carnac_rtr-eco`, 3,491 s); its verdict fails
-  only on the listed `pointer_lock_second`. The touched count passes
+  both modes) and no slew or capacitance miss; every clock item, LVS, DRC
+  (405 windows) and IR (1.67%) pass, at 354.1 mW. Its verdict (SIGNOFF
+  FAIL `carnac_rtr-eco`, 3,491 s) fails only on the listed
+  `pointer_lock_second`. The touched count passes
   (824 of 71,999 instances, 1.14%), and so do the own checks and the
   `frozen` check against the base. Flat timing 8 (both revisions' sign-off
   folders, 1,250 ps) reads the switch loop at -31.2 ps, a link input at
